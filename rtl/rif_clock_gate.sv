@@ -1,0 +1,19 @@
+// ============================================================================
+// rif_clock_gate.sv : integrated clock gate, open while shifting
+// ============================================================================
+
+module rif_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+// ============================================================================
+// rif_sync.sv : two-flop synchronizer
+// ============================================================================
+
+module rif_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // No reset and no logic ahead of the first flop, so that only a clean
+  // register output is sampled asynchronously
+  always_ff @(posedge clk) begin
+    meta     <= async_in;
+    sync_out <= meta;
+  end
+
+endmodule
