@@ -1,0 +1,724 @@
+.. ===========================================================================
+.. specification.rst : architecture, floorplan and budgets of Wagga-RIF
+.. ===========================================================================
+
+=========================
+Wagga-RIF specification
+=========================
+
+1. Design
+=========
+
+Wagga-RIF is the requester ID filter of an eight-port PCIe Gen5 switch. It
+checks every request TLP header against the rule table of its port before the
+crossbar sees it, in ASAP7 at a core clock of 1 GHz. A port takes one header
+per cycle. Each header is looked up by requester ID, PASID and 2 MB address
+region in four skewed-hash ways of 256 rules, one 256x128 SRAM per way, with
+every rule row protected by a SEC-DED code. An allowed request leaves with its
+egress permission vector. A denied non-posted request is answered with an
+Unsupported Request completion, in order with the other outcomes of its port,
+and a denied posted write is dropped and counted. Software writes rules and
+reads counters and the violation log over a 200 MHz register ring.
+
+The ports, data formats, register map, timing, reset behaviour and collision
+rules seen from outside are defined in *Wagga-RIF interface*. This
+specification gives the architecture behind them, with its floorplan, clocking
+and budgets.
+
+The block is built in two levels. The partition ``rif_port`` is hardened once
+and placed eight times (``u_port0`` to ``u_port7``) in one row. The top
+``wagga_rif`` holds the partitions, the register ring node, the update engine,
+the deny counters and the violation log. The names in the following table are
+fixed for the whole design, and the sign-off limits use them.
+
+=================================== ==========================================
+Item                                Name
+=================================== ==========================================
+top module and sign-off level       ``wagga_rif``
+partition module and sign-off level ``rif_port``
+sign-off modes                      ``func``, ``shift``
+clocks at the top                   ``core_clk``, ``ring_clk``,
+                                    ``scan_clk0`` to ``scan_clk4``
+clocks at the partition             ``core_clk``, ``scan_clk``
+resets at the top                   ``rst_core_n``, ``rst_ring_n``
+port prefixes at the top            ``hdr<p>_``, ``vrd<p>_``, ``cpl<p>_``,
+                                    ``ring_in_``, ``ring_out_``, ``scan_``
+sizing parameter                    ``WAYS``, 3 to 6, planned 4
+=================================== ==========================================
+
+1.1 Partition ports
+-------------------
+
+The top-level ports are listed in *Wagga-RIF interface*, section 2. The
+partition has the header, verdict and completion streams of one port without
+the port number, and the ports in the following table toward the top strip.
+Headers enter on the partition's south edge, and every other pin is on its
+north edge, which faces the strip.
+
+=============== ===== ===== ====== ===============================================
+Port            Dir   Width Edge   Description
+=============== ===== ===== ====== ===============================================
+``core_clk``    in    1     north  core clock
+``scan_clk``    in    1     north  shift clock of the partition's scan group
+``test_mode``   in    1     north  1 selects ``scan_clk``
+``scan_en``     in    1     north  1 shifts the chains
+``scan_in``     in    4     north  chain inputs
+``scan_out``    out   4     north  chain outputs, through lockup latches
+``rst_n``       in    1     north  core reset, active low, already synchronized
+``hdr_valid``   in    1     south  header offered
+``hdr_data``    in    160   south  header, as ``hdr<p>_data``
+``hdr_ready``   out   1     south  header accepted
+``vrd_valid``   out   1     north  allowed request offered
+``vrd_data``    out   168   north  egress vector and header
+``vrd_ready``   in    1     north  allowed request taken
+``cpl_valid``   out   1     north  UR completion offered
+``cpl_data``    out   96    north  completion header
+``cpl_ready``   in    1     north  completion taken
+``bc_valid``    in    1     north  broadcast for this partition
+``bc_data``     in    141   north  broadcast (section 4.2)
+``ev_valid``    out   1     north  event of one header
+``ev_data``     out   115   north  event (section 4.4)
+``init_done``   out   1     north  table clear finished
+=============== ===== ===== ====== ===============================================
+
+2. Clocks, resets and modes
+===========================
+
+The block has two functional clocks and five shift clocks, listed in the
+following table. The hold uncertainty is 8 ps for every clock.
+
+================ ========= ================ ===================================== ===========
+Clock            Frequency Enters           Drives                                Setup unc.
+================ ========= ================ ===================================== ===========
+``core_clk``     1 GHz     north, centre    partitions, update engine core side,  30 ps
+                                            counters and log
+``ring_clk``     200 MHz   west             ring node and update engine ring side 150 ps
+``scan_clk<g>``  100 MHz   west             scan group ``g`` in shift mode        300 ps
+================ ========= ================ ===================================== ===========
+
+``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two
+domains crosses through a synchronizer wrapper. The core clock follows from
+32 GT/s on a 32-bit lane datapath.
+
+The block is signed off in the two modes of the following table. Both setup
+and hold are closed in each.
+
+====== ============= =========== =========================================
+Mode   ``test_mode`` ``scan_en`` Clocks
+====== ============= =========== =========================================
+func   0             0           ``core_clk``, ``ring_clk``
+shift  1             1           ``scan_clk0`` to ``scan_clk4``, staggered
+====== ============= =========== =========================================
+
+Each partition has a clock multiplexer at its clock entry that selects
+``scan_clk`` when ``test_mode`` is 1, and the top has one for its core
+registers and one for its ring registers. Clock gates, synchronizers, clock
+multiplexers, lockup latches and SRAMs are instantiated only through wrappers.
+
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at their
+pins. Each is synchronized in its own domain. Every other register has a
+synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
+reset. The partition receives ``rst_n`` already synchronized. The behaviour of
+each reset alone is given in section 5.
+
+3. Partition pipeline
+=====================
+
+3.1 Stage budget
+----------------
+
+A header takes seven stages from its input handshake (edge 0) to its output
+handshake (edge 7), one cycle less than the eight allowed, which leaves one
+cycle for wire or repair. The logic available in a plain register-to-register
+stage at SS, 0.63 V, 100 C is derived in the following table. The 5% OCV is
+applied as a late derate on the launch path.
+
+========================================== =========
+Item                                       ps
+========================================== =========
+clock period                               1000
+setup uncertainty                          -30
+scan flip-flop setup                       -36
+launch path allowed                        934
+launch path after 5% derate (934 / 1.05)   889
+scan flip-flop clock to output             -95
+logic and wire                             794
+plain stage budget                         790
+========================================== =========
+
+The last 4 ps are left for the derate on the part of the clock tree that
+launch and capture do not share. All stage figures in this section are the
+plan's estimates for RVT cells and are replaced by the first synthesis and
+placement runs (section 8.4).
+
+3.2 Stages
+----------
+
+The stages are given in the following table. Edge ``n`` is the ``core_clk``
+edge ``n`` cycles after the header's input handshake.
+
+===== ======= ============================================ ===========================
+Edge  Stage   Work                                         Budget
+===== ======= ============================================ ===========================
+0     IN      input register, field extract                input path 650 ps
+1     HASH    type decode, four hashes to the SRAM address six XOR levels, 390 ps
+              pins
+2     READ    SRAM read, raw rows registered without logic SRAM clock to output 240 ps
+3     ECC     syndrome and single-bit correction of four   about 640 ps
+              rows
+4     CMP     four key and epoch compares, rights and      about 350 ps
+              egress fields
+5     VERDICT hit count, rights against type, deny reason, about 400 ps
+              completion header, event
+6     OUT     outcome queue, output registers              output path 550 ps
+===== ======= ============================================ ===========================
+
+The input path is what is left of the cycle after the top's header input delay
+of 350 ps, and the output path what is left after the 450 ps output delay of
+the verdict and completion ports. Their split between the top and the
+partition is given in section 7.9.
+
+The HASH stage ends at the SRAM inputs, whose setup is 55 ps, and the SRAM
+clock is taken 50 ps ahead of the register clock (section 7.6). This leaves
+1000 - 30 - 55 - 50 = 865 ps, 824 ps after the derate and 729 ps after clock
+to output. The densest row bit of the planned hash matrices has 51 taps, so a
+balanced tree of two-input XORs is six levels deep, about 390 ps. The
+remaining 339 ps carry the wire from the input registers to the four SRAMs at
+the partition's west and east edges.
+
+The READ stage has the SRAM's clock to output of 240 ps, which is the typical
+view of the macro plus 10%. It is an estimate, because the kit has no slow or
+fast view of the SRAM. The stage also gains the 50 ps clock advance, and its
+raw rows go to registers beside the SRAM read pins without logic.
+
+The ECC stage is the tightest. Every syndrome bit is the XOR of 64 codeword
+bits (section 3.3), six XOR levels, and the column match, correction and
+uncorrectable flag add three to four levels, for about 640 ps in RVT. This
+leaves 150 ps of the stage budget. LVT cells are used in this stage where the
+placed timing needs them.
+
+3.3 Rule row, code and hashes
+-----------------------------
+
+A rule row is one 128-bit codeword of a (128,120) Hsiao SEC-DED code. Its
+fields, the code's columns and the syndrome rules are defined in *Wagga-RIF
+interface*, section 4.3. The 80-bit key is defined in section 4.1 of that
+document, and the hash matrix of each way in section 4.2. One hash module
+serves the partitions and the update engine, so a row index is always computed
+by the same logic. The column weights (56 of weight 3, 56 of weight 5, 8 of
+weight 7 and the 8 check bits) put exactly 64 ones in each row of the check
+matrix, so every syndrome bit is a tree of the same depth.
+
+3.4 Verdict
+-----------
+
+Every header reads one row in each way. The verdict rules, the reason codes
+and where each outcome leaves are given in *Wagga-RIF interface*, section 4.4.
+When several ways hit, their rights and egress vectors are ANDed and a
+multiple-hit event is counted, so that software can move a rule from one way
+to another without a window in which its traffic is denied. A single-bit error
+is corrected in the lookup and reported, and the SRAM row is left for software
+to rewrite. An uncorrectable row in any way denies the header.
+
+The kit's behavioural model of ``fakeram_256x128`` stores the OR of old and
+new data on a write. The project's own model overwrites the row and is used as
+the macro's model in every simulation. ``ce_in`` is high only in a slot that
+reads or writes, and read data of an idle slot never reaches a control output.
+
+3.5 Outcome queue and header ready
+----------------------------------
+
+Outcomes leave in header order across ``vrd_`` and ``cpl_`` from one in-order
+outcome queue, which is bypassed when it is empty. A denied posted write takes
+no entry. ``hdr_ready`` is a register, so no stage ever stalls. It is set for
+the next cycle only if the free queue entries exceed the headers that can
+still reach the queue. Those are the headers in the six stage registers from
+IN to VERDICT and the one that may be accepted on the same edge under the old
+value of ``hdr_ready``, seven in all. With both ready inputs high, the queue
+stays empty and at most seven headers are in flight, so eight entries keep
+``hdr_ready`` high at full rate, and no back-pressure of any length can
+overflow them. An entry holds 169 bits (the larger verdict word and a kind
+bit), so the queue has 1,352 flip-flops.
+
+``hdr_ready`` is also low in the write slot of a rule write (section 4.3),
+during the table clear after a core reset, and while ``rst_n`` is low. It is
+ANDed with the registered reset so that no header is accepted on the edge at
+which a reset takes hold.
+
+4. Top: rule update, counters and log
+=====================================
+
+4.1 Commit across the clock domains
+-----------------------------------
+
+The ring node sits at the west end of the top strip in the ring domain.
+Software stages a rule in ring registers and writes the commit register, as
+given in *Wagga-RIF interface*, section 6.3. The ring side of the update
+engine hashes the staged key for the chosen way and encodes the row while the
+rule is staged, because it has a 5 ns cycle, and XORs the error-injection mask
+into the encoded row at the commit.
+
+The commit transfer flips a commit toggle, and the encoded row, row index, way,
+kind and port mask are held for the crossing. The core side at the centre of
+the strip synchronizes the toggle with two flip-flops, captures the held data
+on the next edge, and answers with an acknowledge toggle that crosses back
+through its own synchronizer. STATUS[1] is high from the commit transfer until
+the acknowledge arrives. While it is high, the ring node holds
+``ring_in_ready`` low for every write to a staging register or to COMMIT, so
+the held data never change while the core side captures them.
+
+4.2 Broadcast
+-------------
+
+The core side sends each captured commit to the partitions as one ``bc_``
+transfer, driven straight from the centre into the ``bc_`` input register of
+every partition (345 um at most). ``bc_valid`` is raised only for the
+partitions selected by the port mask. The fields of ``bc_data`` are given in
+the following table.
+
+============ ======= ===========================================================
+Field        Bits    Contents
+============ ======= ===========================================================
+kind         140:139 0 rule write, 1 epoch change, 2 completer ID
+way          138:136 way of a rule write
+row          135:128 row index of a rule write
+payload      127:0   codeword of a rule write, epoch in [27:0], or completer ID
+                     in [15:0]
+============ ======= ===========================================================
+
+4.3 Rule latency
+----------------
+
+The rule latency is counted from edge e1, the first ``core_clk`` edge after
+the ``ring_clk`` edge of the commit transfer. The steps are given in the
+following table.
+
+====== ================== =================================================
+Edge   Where              Action
+====== ================== =================================================
+e1, e2 centre             commit toggle synchronizer
+e3     centre             capture of the held rule, acknowledge toggle
+e4     partition          ``bc_`` input register
+e5     partition          ``hdr_ready`` register low for the write slot
+e6     partition          no header accepted
+e7     partition          SRAM write in the HASH slot left empty at e6
+====== ================== =================================================
+
+A header accepted at e7 or later reads the new row, and a header accepted at
+e5 or earlier reads the old one. When the first synchronizer flip-flop resolves
+late, every step moves one edge later. Since e1 lies at most one core cycle
+after the commit transfer, a rule governs every lookup that enters 8 core
+cycles or more after the commit transfer. Every partition applies a broadcast at the same edge,
+so the reference model is exact for every port.
+
+A port loses exactly one header slot for each rule write that its port mask
+selects. An epoch change or a completer ID change takes no slot and applies to
+headers accepted from e7 on. Several commits are applied in commit order, each
+as a full crossing of its own. The testbench measures the latency from the
+commit transfer on the ring, with the phase of the ring clock swept.
+
+4.4 Counters and log
+--------------------
+
+Each slice of the strip above a partition holds that port's five deny
+counters and its violation log. The partition reports one event per header on
+``ev_``, with the fields of the following table. The slice adds the timestamp.
+
+============= ======= ================================================
+Field         Bits    Contents
+============= ======= ================================================
+address       114:53  address[63:2]
+privileged    52      privileged-mode bit
+PASID         51:32   PASID
+requester ID  31:16   requester ID
+Fmt and Type  15:8    Fmt and Type of the header
+reason        7:5     reason code
+uncorrectable 4       a way had an uncorrectable row
+corrected     3       a way had a corrected row
+multiple hit  2       several ways hit
+UR            1       UR completion sent
+drop          0       posted write dropped
+============= ======= ================================================
+
+The counters are 32 bits and saturate. A counter clear subtracts the value
+that the last ring read of that counter returned, so an event counted after
+that read is kept, and so is an event on the clearing edge. A denied header is
+written into the lowest free entry of the four-entry log, and the log stops
+when all entries are valid. Software frees entries one by one with LOG_FREE,
+so a denial that software has not read is never erased. Reading the first word
+of an entry takes a snapshot of the whole entry, so its five words always
+belong to one header. The timestamp comes from a 32-bit free-running counter
+in each slice, and every slice leaves reset on the same edge, so timestamps
+are equal across ports. The exact register behaviour is given in *Wagga-RIF
+interface*, section 6.4.
+
+Ring reads of core-domain registers are sent as a read request broadcast along
+the strip and answered on a pipelined 32-bit read-return chain to the centre.
+The result crosses to the ring domain as held data with a synchronized toggle.
+
+5. Reset of each domain alone
+=============================
+
+Each domain can be reset while the other runs. No port accepts a transfer on
+an edge at which the logic behind it is in reset, because every ready output
+is ANDed with its domain's registered reset. The effect of each reset alone is
+given in the following table.
+
+============================ ===================================== ==================================
+Item                         Core reset alone                      Ring reset alone
+============================ ===================================== ==================================
+rule tables                  cleared with the all-zero row         kept, lookups go on
+epochs, completer IDs        cleared                               kept
+counters, log, timestamp     cleared                               kept
+staged rule, injection mask  kept                                  cleared
+STATUS                       [3] set, [0] low until the clear ends cleared
+ready outputs                ``hdr<p>_ready`` low, and low for the ``ring_in_ready`` low
+                             256-cycle clear after it
+valid outputs                ``vrd<p>_valid`` and ``cpl<p>_valid`` ``ring_out_valid`` low
+                             low
+commit outstanding           cancelled, STATUS[2] set              carried out only if the core side
+                                                                   captured it before it saw the
+                                                                   ring reset
+ring read waiting            answered with the error bit           dropped with the ring node
+============================ ===================================== ==================================
+
+5.1 Table clear
+---------------
+
+After a core reset each partition writes the all-zero codeword into every row
+of every way (256 cycles) with ``hdr_ready`` low, and then raises
+``init_done``. The all-zero row is a valid codeword with the valid bit clear.
+STATUS[0] rises in the ring domain once all eight partitions report
+``init_done``, through a synchronizer. A commit offered during the clear is
+held with ``ring_in_ready`` low until STATUS[0] rises. The core side also
+neither captures nor acknowledges a commit before every partition reports
+``init_done``, so no rule write meets the clear in one SRAM even when a commit
+crossed just before a core reset was seen in the ring domain.
+
+5.2 Commits and reads around a core reset
+-----------------------------------------
+
+A commit that finds the core domain in reset, or that is outstanding when a
+core reset begins, is cancelled. Nothing is written, STATUS[1] falls and
+STATUS[2] is set until STATUS_CLEAR is written, so the ring stays usable and
+software can see that it must commit again. A ring read of a core-domain
+register that waits across a core reset, or that arrives during one, is
+answered with the error bit set and data 0.
+
+5.3 Crossings during and after a reset
+--------------------------------------
+
+Each domain receives the other's reset through a synchronizer. While either
+domain is in reset, and for three cycles of the receiving clock after it ends,
+the receiving end of every toggle loads its last-seen value from its
+synchronizer and acts on nothing. Without this, a core reset alone would clear
+the last-seen value of the commit toggle, and the core side would replay the
+last commit two edges after release. A ring reset alone would likewise invent
+a commit or a read response.
+
+The ring node starts no crossing before its own window of three ring cycles
+has ended. A commit or read accepted in the first ring cycle after a reset
+waits in the node until then, with STATUS[1] high or ``ring_in_ready`` low as
+usual. The toggle would otherwise reach the other end while that end still
+reloads its last-seen value, and the commit or read would be lost with
+STATUS[1] stuck high. Since the core side only answers the ring, this rule
+covers both directions.
+
+6. Test modes and scan
+======================
+
+Scan shifts in five groups, each on its own shift clock. Group ``g`` (0 to 3)
+is ``u_port(2g)`` and ``u_port(2g+1)`` on ``scan_clk<g>``, and group 4 is the
+top on ``scan_clk4``. The rising shift edges of groups 0 to 4 lie at 0, 2, 4,
+6 and 8 ns of the 10 ns period, so that each edge switches the flip-flops of
+one group only, at most two partitions, which the wafer-sort probes can
+supply.
+
+Each partition has four chains. Each chain leaves the partition through a
+lockup latch on the partition's own shift clock, which gives the next
+partition of the group half a period of hold margin against the skew between
+the two clock trees. The top joins chain ``k`` of ``u_port(2g)`` to chain
+``k`` of ``u_port(2g+1)`` and brings it out as ``scan_in[4g+k]`` and
+``scan_out[4g+k]``. Chains 16 to 19 hold the top's own registers, in both the
+core and the ring domain, and all of them shift on ``scan_clk4``.
+
+No chain crosses from one group to another. If a register on an earlier edge
+fed one on a later edge, the later register would capture the value that its
+predecessor had just taken, and one bit would be lost. Static timing sees that
+path as an ordinary 2 ns path with setup and hold met, so only the scan shift
+simulation through every chain would find it.
+
+In shift mode every SRAM is disabled, so the shift IR case counts 0.1 mW per
+SRAM. The chains are stitched in the layout, and the chain order is written
+with the netlists.
+
+7. Floorplan and clocking
+=========================
+
+Every size in this section is the plan's estimate or derived from it. None has
+been measured yet, and each is derived again from the first synthesis and
+placement of its level (section 8.4).
+
+7.1 Partition outline
+---------------------
+
+The partition size follows from its four SRAMs and the planned cell area at
+54% utilization, where utilization counts the SRAMs with the cells. The
+derivation is given in the following table.
+
+============================================== ==============
+Item                                           Value
+============================================== ==============
+SRAM ``fakeram_256x128``                       16.72 x 84 um
+four SRAMs                                     5,617 um2
+standard cells, about 21,000                   3,000 um2
+area at 54% (8,617 / 0.54)                     15,960 um2
+height, two SRAMs and two bands (168 + 35)     203 um
+width (15,960 / 203)                           79 um
+central channel (79 - 2 x 16.72)               45.6 um
+============================================== ==============
+
+The 35 um of bands is split as about 29 um for the north band (2,290 um2) and
+about 6 um for the south band. The channel between the SRAM columns is about
+40 um clear of the SRAM keep-outs.
+
+7.2 Die outline
+---------------
+
+The die is one row of eight partitions between a top strip on the north side
+and a band of rows on the south side. Its width is 8 x 79 + 7 x 6 = 674 um of
+partitions and channels, with about 8 um at each end for the boundary, so
+about 690 um. Its height is 203 um of partition, 20 um of strip and 5 um of
+south band, 228 um, with the boundary about 235 um. This gives about
+690 x 235 um, a ratio of 2.9 to 1, and an area of 0.162 mm2.
+
+Channels between partitions are 6 um wide, and never wider than 12 um. They
+hold no rows, because rows under 14 um wide beside a macro get no taps, and
+most of each channel's length runs between the SRAM columns of two
+partitions.
+
+7.3 Inside the partition
+------------------------
+
+The four SRAMs stand in two columns against the west and east edges, two
+high, with their pins (M4, on one long edge) facing the central channel. Each
+is flipped so that its address and clock pins are at its south end and its
+read data at its north end. Headers enter at the south band, where the IN and
+HASH stages sit. The read data feed the ECC stages beside the upper ends of
+the SRAMs, and CMP and VERDICT sit at the top of the channel. The outcome
+queue and output registers fill the north band and the top of the channel,
+next to the output pins. The ``hdr_ready`` register is placed by the south
+pins, and the queue's free count reaches it across the partition height within
+its cycle.
+
+7.4 Top strip and south band
+----------------------------
+
+The strip is about 20 um tall across the whole width. It holds the ring node
+at the west end, the core side of the update engine at the centre, and one
+slice above each partition. The verdict and completion nets cross the strip to
+the north edge on M5 and M7 through their port buffers in the strip. The south
+band is about 5 um of full-width rows under the partitions and holds the
+buffers of the 1,296 header ports (162 per port), which sign-off requires at
+every switching top port. Without the band, each header net would run about
+215 um up to the strip and back.
+
+7.5 Pins
+--------
+
+The pins on each edge are counted in the following table. The ASAP7 vertical
+layers M5 and M7 have pitches of 48 nm and 64 nm.
+
+========================= ====== ======== ====================================
+Edge                      Pins   Length   Use of tracks
+========================= ====== ======== ====================================
+partition south           162    79 um    one pin in 10 M5 tracks
+partition north           540    79 um    one pin in 3 M5 tracks
+top south                 1,296  632 um   under their partitions, in port order
+top north                 2,146  690 um   one pin in 6.7 M5 tracks
+top west                  181    235 um   ring, ring clock and reset, test
+========================= ====== ======== ====================================
+
+``core_clk`` and ``rst_core_n`` sit at the centre of the north edge.
+
+7.6 Clock distribution
+----------------------
+
+``core_clk`` enters at the centre of the north edge, so the trunk along the
+690 um strip is half as long as from a corner. It reaches each partition's
+clock pin on its north edge, and the partition's own tree starts at the clock
+multiplexer behind that pin. ``ring_clk`` drives only the ring node at the
+west end.
+
+SRAM clocks are taken ahead of the register tree by about 50 ps. The SRAM
+inputs need 50 ps of hold, and the advance meets it without long buffer chains
+on the address and data nets. The READ stage gains the same 50 ps. At FF, about
+27 ps of the advance remains as hold margin (plan estimate).
+
+7.7 Layers
+----------
+
+The routing and supply layers are given in the following table.
+
+========= ============ ==============================================
+Level     Signals      Supply
+========= ============ ==============================================
+rif_port  M1 to M6     own grid, supply pins brought out on M6
+wagga_rif M1 to M7     M7 straps down to the partitions, M8 and M9
+                       mesh to the bumps
+========= ============ ==============================================
+
+7.8 Power grid and IR drop
+--------------------------
+
+VDD and VSS bumps stand on a 50 um pitch for each rail over the whole block,
+about 65 per rail over 0.162 mm2. Each bump is modelled as source points along
+the M9 straps under its pad, and not as one point, which would read about
+twice the drop.
+
+The static IR limit is 3% per rail at 1.25 times the power of all eight ports
+taking a header every cycle with rule writes streaming. Static drop is linear
+in current, so this is 2.4% at the workload's own power. The drops of the two
+levels add, so the limit is shared out as given in the following table. The
+same split is used in shift mode at random-fill activity, where it leaves
+0.6% of the 3% unused.
+
+=============== ========== ================================================
+Level           IR limit   Plan review estimate
+=============== ========== ================================================
+``wagga_rif``   1.9%       1.3% at 1.6 W/mm2, bumps modelled over the pad
+``rif_port``    0.5%       0.2% at 1.6 W/mm2
+sum             2.4%
+=============== ========== ================================================
+
+Each SRAM is counted at 2.5 mW when active and 0.1 mW when disabled.
+
+7.9 Partition port budgets
+--------------------------
+
+The partition's port budgets are derived from the top's external delays. Each
+partition pin sees the top's delay plus its port buffer and wire, plus a
+margin. The buffer and wire figure is an estimate of about 50 ps for one port
+buffer at SS and at most about 20 um of wire. The margin is 50 ps on inputs
+and 100 ps on outputs, because an output also carries the top's clock
+insertion delay to the partition until that delay is measured. The budgets are
+given in the following table, relative to ``core_clk`` at the top's clock port.
+
+============================== ==== ======== ========== ======= ================
+Partition pin                  Dir  Top      Buffer and Margin  Partition budget
+                                    external wire
+                                    delay
+============================== ==== ======== ========== ======= ================
+``hdr_valid``, ``hdr_data``    in   350 ps   50 ps      50 ps   input 450 ps
+``hdr_ready``                  out  300 ps   50 ps      100 ps  output 450 ps
+``vrd_valid``, ``vrd_data``    out  450 ps   50 ps      100 ps  output 600 ps
+``vrd_ready``                  in   450 ps   50 ps      50 ps   input 550 ps
+``cpl_valid``, ``cpl_data``    out  450 ps   50 ps      100 ps  output 600 ps
+``cpl_ready``                  in   450 ps   50 ps      50 ps   input 550 ps
+============================== ==== ======== ========== ======= ================
+
+The pins toward the strip have budgets of their own, given in the following
+table. The broadcast figure is the plan review's estimate of about 190 ps on
+repeated M6 from the centre to the farthest partition, after 95 ps of clock to
+output.
+
+============================== ==== ====================================== ================
+Partition pin                  Dir  Path outside the partition             Partition budget
+============================== ==== ====================================== ================
+``bc_valid``, ``bc_data``      in   centre register, up to 345 um          input 400 ps
+``rst_n``                      in   centre register, up to 345 um          input 400 ps
+``ev_valid``, ``ev_data``      out  slice register directly above          output 200 ps
+``init_done``                  out  AND of eight at the centre             output 400 ps
+``scan_in``                    in   lockup latch of the previous partition input 5.5 ns
+                                    (shift mode)
+``scan_out``                   out  next partition or top register         output 1.0 ns
+                                    (shift mode)
+============================== ==== ====================================== ================
+
+The partition's constraints give ``core_clk`` a source latency equal to the
+top's insertion delay at the partition's clock pin. It is zero until the top's
+clock tree is built, which is pessimistic for inputs and optimistic for
+outputs. Flat timing across the hierarchy checks every boundary path in the
+end.
+
+8. Sizing and budgets
+=====================
+
+8.1 Size and the WAYS rule
+--------------------------
+
+The block's size is stated as placed: about 184,000 cells and 32 SRAMs, a
+partition of about 21,000 cells placed eight times and a top of about 16,000.
+A first synthesis has no clock tree, hold buffers or port buffers and counts
+far fewer cells (about 140,000 in all), so it is never compared with the placed
+figure. The first synthesis counts the cells, and the first placement of each
+level measures the growth to placed cells.
+
+``WAYS`` is then set within 3 to 6 to bring the block nearest its size, judged
+on placed cells and SRAM count together, each as a fraction of its target. One
+step of ``WAYS`` moves the SRAM count by a quarter (8 of 32), so ``WAYS``
+stays at 4 unless the placed cell count is off by more than that. The outline
+is then derived again for the chosen value, at 3:1 and 54%.
+
+8.2 Threshold voltage mix
+-------------------------
+
+Synthesis maps to RVT cells. LVT cells are allowed where timing needs them,
+first in the ECC stage. SLVT cells are at most 35% of the cells of each level,
+checked on the placed design of each.
+
+8.3 Reported figures
+--------------------
+
+The figures that sign-off and the project's own scripts report are listed in
+the following table with their targets.
+
+============================== ============================== =====================
+Figure                         Source                         Target
+============================== ============================== =====================
+``bench_header_rate_pct``      workload run, lowest port      99.9% of the cycles
+                                                              not taken by rule
+                                                              writes, or more
+``bench_verdict_latency_max``  any run with output ready high 8 cycles or fewer
+``bench_rule_latency_max``     rule latency run, ring phase   8 core cycles or
+                               swept                          fewer
+partition utilization          floorplan check                54%
+channel width                  floorplan check                12 um at most
+SLVT share                     placed design, each level      35% at most
+shift hold, chain integrity    scan shift simulation, flat    no lost bit, hold
+                               timing                         met in ``shift``
+IR drop                        IR runs, func and shift        3% per rail with
+                                                              both levels
+============================== ============================== =====================
+
+8.4 Measured figures
+--------------------
+
+The figures measured by synthesis and placement are entered in the following
+table as the runs are made. No run has been made yet.
+
+============================== ============ ============== ===============
+Figure                         Plan         Measured       Run
+============================== ============ ============== ===============
+``rif_port`` synthesized cells 21,000       not yet run
+``rif_port`` placed cells      21,000       not yet run
+``wagga_rif`` own placed cells 16,000       not yet run
+``rif_port`` outline           79 x 203 um  not yet run
+die outline                    690 x 235 um not yet run
+partition utilization          54%          not yet run
+outcome queue flip-flops       1,352        not yet run
+ECC stage logic                640 ps       not yet run
+HASH stage logic               390 ps       not yet run
+broadcast, centre to far port  190 ps       not yet run
+SLVT share                     35% at most  not yet run
+IR drop, ``rif_port``          0.2%         not yet run
+IR drop, ``wagga_rif``         1.3%         not yet run
+============================== ============ ============== ===============
+
+8.5 RTL freeze
+--------------
+
+The RTL is not yet frozen. At freeze the outline is added to the sign-off
+limits of each level and coverage joins the checks run on every landing. A
+change asked for after freeze is made as an ECO on the frozen database, and
+the frozen RTL and scripts stay as they are.
