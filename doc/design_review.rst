@@ -1,0 +1,234 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================
+Wagga-RIF design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reading it against the
+requirements only. Each case was worked through the plan step by step, its
+budgets were recomputed, and only faults that could be shown with a failing
+case were kept. The plan was then fixed, and the rules now stand in
+*Wagga-RIF specification* and *Wagga-RIF interface*. Findings R1 to R11 come
+from that review. S1 to S3 come from a second reading of the plan against the
+requirements, also before design work.
+
+Each finding is listed in the following table. A testbench run is named by its
+plusarg (``+workload``, ``+rule_latency`` and so on). A flow run is named by
+its level and stage. The status column shows "planned" until the run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A rule moved from way 1 to way 3 hits in both ways for about 30 cycles
+       while the old copy is removed. Every multiple hit was denied, so its
+       posted writes were dropped and its reads got UR. Removing first opens a
+       miss window instead.
+     - serious
+     - Several hitting ways are judged by the AND of their rights and egress
+       vectors, and a multiple-hit event is counted.
+     - ``multihit``: a rule is moved under a header every cycle, no deny is
+       expected and one MULTI count per overlapping header.
+     - planned
+   * - R2
+     - A staging write one ring cycle after a commit could land while the core
+       side, up to about 4 ns later, was still capturing. One rule's key and
+       the next rule's rights were encoded together as a clean codeword.
+     - serious
+     - The core side answers each capture with an acknowledge toggle, and the
+       ring node holds ``ring_in_ready`` low for staging and commit writes
+       until it arrives (STATUS[1]).
+     - ``rule_latency``: back-to-back rule loads with the ring phase swept,
+       every row checked against the reference model. The sign-off crossing
+       check does not judge data stability.
+     - planned
+   * - R3
+     - Counted from the ring commit, two synchronizer flip-flops, a capture
+       and the planned engine, slice and partition stages gave 8 to 10 core
+       cycles, over the 8 allowed.
+     - serious
+     - The ring side hashes and encodes while the rule is staged, the slice
+       stage is dropped, and the centre drives the partitions' ``bc_``
+       registers directly. A rule governs headers from e7, or e8 when the
+       synchronizer resolves late.
+     - ``rule_latency`` (``FIGURE rule_latency_max``), and flat timing of the
+       broadcast path from the centre to ``u_port0`` and ``u_port7``.
+     - planned
+   * - R4
+     - A commit within about 40 core cycles of a core reset was overwritten
+       by the table clear, or met it in the same single-port SRAM cycle.
+     - serious
+     - Each partition raises ``init_done`` after its clear, and the core side
+       neither captures nor acknowledges a commit until all eight have.
+     - ``reset``: a commit in the first ring cycle after a core reset ends,
+       with rule rows below, at and above the clear pointer, then a matching
+       header.
+     - planned
+   * - R5
+     - After one commit, a core reset alone cleared the core's last-seen
+       toggle value, and two edges after release the old rule was written
+       again. A ring reset alone cleared the ring toggle and could commit a
+       half-staged rule. Read toggles returned stale data the same way.
+     - serious
+     - Each domain receives the other's reset through a synchronizer. During
+       either reset and three cycles after, each toggle receiver reloads its
+       last-seen value and acts on nothing. A ring reset clears staging.
+     - ``reset``: each reset alone after one commit and after two, in
+       mid-traffic, each followed by a ring read and a header in the first
+       cycle after release.
+     - planned
+   * - R6
+     - The only clear of the counters and log was a core reset, which also
+       erased the rules. With a denial every cycle, a log entry read as several
+       words changed between words.
+     - serious
+     - Ring registers clear counters and free log entries. The log stops when
+       full, has a valid bit per entry, and a read of an entry's first word
+       snapshots the entry.
+     - ``log``: a denied write every cycle, an entry read whole and checked
+       for one header, a clear, then new entries.
+     - planned
+   * - R7
+     - An outcome queue of 16 entries of 169 bits is 2,704 flip-flops, about
+       1,210 um2 with the output and compare registers, 63% of the 2,290 um2
+       north band before repair and clock tree.
+     - serious
+     - The depth follows the credit loop, eight entries for at most seven
+       headers in flight, and the queue also uses the top of the central
+       channel.
+     - ``rif_port`` global placement, utilization by region. ``backpressure``:
+       long spells of ``vrd_ready`` and ``cpl_ready`` low, no loss or
+       overflow, full rate otherwise.
+     - planned
+   * - R8
+     - A first synthesis has no tree, hold or port buffers, about 140,000
+       cells. Matching that to the 184,000 placed cells picked six ways,
+       48 SRAMs, three high, and a 2.2:1 die.
+     - serious
+     - The size is compared as placed, on cells and SRAM count together, each
+       as a fraction of its target. The outline is derived again for the
+       chosen ``WAYS``.
+     - ``rif_port`` global placement, synthesized and placed cells reported
+       beside the outline check.
+     - planned
+   * - R9
+     - The kit's SRAM model stores the OR of old and new data and drives X
+       after an idle edge. Rewriting rule R with rule N stored R|N, usually
+       uncorrectable, sometimes miscorrected into a third rule.
+     - minor
+     - The project's own overwrite model is the macro's model in every
+       simulation. ``ce_in`` is gated by the slot's use, and idle read data
+       reaches no control output.
+     - Four-state simulation with a header in the first ready cycle after
+       reset. ``deny``: a row rewritten with a different key, the old key
+       missing.
+     - planned
+   * - R10
+     - ``hdr_ready`` is a register with a synchronous reset, so on the first
+       edge that sees ``rst_n`` low it still drove 1 and the header offered on
+       that edge was lost. ``ring_in_ready`` did the same at a ring reset.
+     - minor
+     - Each ready is ANDed with its domain's registered reset.
+     - ``reset``: an assertion that no transfer happens on an edge at which its
+       domain is in reset, each reset alone in mid-traffic with valid held
+       high.
+     - planned
+   * - R11
+     - Sign-off requires a buffer at every switching top port, and the 1,296
+       header ports land on the partitions' south edges, where the top had no
+       rows. Each net would run about 215 um to the strip and back on M7.
+     - minor
+     - A band of full-width rows about 5 um tall under the partitions holds
+       the header port buffers.
+     - ``wagga_rif`` floorplan with port buffers and global route, and the
+       sign-off electrical check of port buffers.
+     - planned
+   * - S1
+     - A core reset with a rule commit outstanding left STATUS[1] high with no
+       acknowledge to come, and the ring node held every later staging write,
+       so the ring hung.
+     - serious
+     - The commit is cancelled, STATUS[2] is set until STATUS_CLEAR, and the
+       ring stays usable.
+     - ``reset``: a commit outstanding when a core reset begins, and one that
+       finds the core in reset, each followed by STATUS reads and a new
+       commit.
+     - planned
+   * - S2
+     - A commit accepted during the table clear waited at the core side until
+       the clear ended, so it took effect far more than 8 cycles after the
+       commit transfer, and the first headers after the clear missed the rule.
+     - serious
+     - A commit is held with ``ring_in_ready`` low until the tables are ready,
+       through a synchronized ready (STATUS[0]) in the ring domain.
+     - ``reset``: a commit offered during the clear, its acceptance edge
+       checked against STATUS[0], and a header right after the rule latency.
+     - planned
+   * - S3
+     - Clearing a port's log erased denials that software had never read, and
+       clearing a counter lost the events counted after its last read.
+     - serious
+     - LOG_FREE frees entries one by one. A counter clear subtracts the value
+       last read, and keeps events on the clearing edge.
+     - ``log``: a denied write every cycle across reads, frees and counter
+       clears, every denial accounted for.
+     - planned
+
+2. Budgets recomputed
+=====================
+
+The budgets in the following table were recomputed in the review and hold.
+Each is the plan's estimate until the run named beside it measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 25 10
+
+   * - Budget
+     - Recomputed
+     - Measured by
+     - Status
+   * - Plain stage logic at SS
+     - about 790 ps
+     - ``rif_port`` placement timing
+     - planned
+   * - Hash, six XOR levels in RVT
+     - about 390 ps
+     - ``rif_port`` placement timing
+     - planned
+   * - ECC syndrome and correction in RVT, the tightest stage, LVT where
+       needed
+     - about 640 ps
+     - ``rif_port`` placement timing
+     - planned
+   * - Broadcast from the centre to the farthest partition, repeated M6
+     - about 190 ps
+     - flat timing of the broadcast path
+     - planned
+   * - Verdict and completion outputs
+     - about 230 ps of 550 ps
+     - ``wagga_rif`` floorplan with port buffers
+     - planned
+   * - SRAM input hold at FF with the 50 ps clock advance
+     - about 27 ps left
+     - ``rif_port`` hold at FF after clock tree
+     - planned
+   * - IR at the workload's power, bumps modelled over the pad
+     - 1.3% top, 0.2% partition, against 1.9% and 0.5%
+     - IR runs of both levels, func and shift
+     - planned
+
+No run has been made yet, so every figure above is an estimate. A change of
+the architecture is reviewed the same way before it is made.
