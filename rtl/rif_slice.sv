@@ -1,0 +1,295 @@
+// ============================================================================
+// rif_slice.sv : deny counters and violation log of one port
+// ============================================================================
+
+module rif_slice import rif_pkg::*; #(
+  parameter int INDEX = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            ev_valid,
+  input  logic [EV_W-1:0] ev_data,
+  input  logic            access_valid,
+  input  logic [2:0]      access_port,
+  input  logic [5:0]      access_offset,
+  input  logic            access_write,
+  input  logic [4:0]      access_data,
+  input  logic            return_in_valid,
+  input  logic [31:0]     return_in_data,
+  output logic            return_out_valid,
+  output logic [31:0]     return_out_data
+);
+
+  localparam int COUNTERS = 5;
+  localparam int ENTRIES  = 4;
+  localparam int HEAD_W   = 24;
+  localparam int TAIL_W   = 118;
+  localparam int ENTRY_W  = HEAD_W + TAIL_W;
+
+  // ---------------------------------------------------------------------------
+  // Event register
+  // ---------------------------------------------------------------------------
+  logic            event_valid;
+  logic            event_clk;
+  logic [EV_W-1:0] event_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= ev_valid;
+    end
+  end
+
+  rif_clock_gate u_event_gate (
+    .clk     (clk),
+    .enable  (ev_valid),
+    .scan_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_data <= ev_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access register
+  // ---------------------------------------------------------------------------
+  logic       selected;
+  logic [5:0] offset;
+  logic       write;
+  logic [4:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selected <= 1'b0;
+    end else begin
+      selected <= access_valid && access_port == 3'(INDEX);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      offset     <= access_offset;
+      write      <= access_write;
+      write_data <= access_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Access decode
+  // ---------------------------------------------------------------------------
+  logic                read_now;
+  logic                write_now;
+  logic [1:0]          entry_index;
+  logic [2:0]          word_index;
+  logic                log_word;
+  logic [COUNTERS-1:0] counter_read;
+  logic [COUNTERS-1:0] counter_clear;
+  logic [ENTRIES-1:0]  log_free;
+  logic [ENTRIES-1:0]  snapshot;
+
+  assign read_now    = selected & ~write;
+  assign write_now   = selected & write;
+  assign entry_index = 2'(offset[5:3] - 3'd1);
+  assign word_index  = offset[2:0];
+  assign log_word    = offset >= 6'h08 && offset < 6'h28 && word_index < 3'd5;
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_decode
+    assign counter_read[k]  = read_now && offset == 6'(k);
+    assign counter_clear[k] = write_now && offset == 6'h06 && write_data[k];
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_decode
+    assign log_free[e] = write_now && offset == 6'h07 && write_data[e];
+    assign snapshot[e] = read_now && offset == 6'(8 + 8 * e);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Deny counters
+  // ---------------------------------------------------------------------------
+  // A clear subtracts the value returned by the last read of that counter, so
+  // events counted after the read survive. last_read starts at all ones, so
+  // a counter never read since reset clears to the events of the clearing
+  // edge, and a difference below zero stops at zero.
+  logic [31:0] count     [COUNTERS];
+  logic [31:0] last_read [COUNTERS];
+
+  logic [COUNTERS-1:0] events;
+
+  assign events = {event_data[EV_UNCORR], event_data[EV_CORRECTED], event_data[EV_MULTI], event_data[EV_UR], event_data[EV_DROP]};
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        increment;
+    logic [32:0] difference;
+    logic [31:0] base;
+    logic [32:0] sum;
+
+    assign increment  = event_valid & events[k];
+    assign difference = {1'b0, count[k]} - {1'b0, last_read[k]};
+    assign base       = counter_clear[k] ? (difference[32] ? 32'd0 : difference[31:0]) : count[k];
+    assign sum        = {1'b0, base} + 33'(increment);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[k]     <= '0;
+        last_read[k] <= '1;
+      end else begin
+        count[k] <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+        if (counter_read[k]) begin
+          last_read[k] <= count[k];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Timestamp
+  // ---------------------------------------------------------------------------
+  logic [31:0] stamp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp <= '0;
+    end else begin
+      stamp <= stamp + 32'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Violation log
+  // ---------------------------------------------------------------------------
+  // A freed entry can take a denial on the freeing edge itself
+  logic               denial;
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] kept;
+  logic [ENTRIES-1:0] fill;
+  logic [ENTRY_W-1:0] new_entry;
+  logic [ENTRY_W-1:0] entry    [ENTRIES];
+  logic [TAIL_W-1:0]  snap     [ENTRIES];
+  logic [ENTRIES-1:0] snap_valid;
+
+  assign denial = event_valid & (event_data[EV_DROP] | event_data[EV_UR]);
+  assign kept   = entry_valid & ~log_free;
+
+  always_comb begin
+    fill = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!kept[e]) begin
+        fill = ENTRIES'(1) << e;
+      end
+    end
+    fill = denial ? fill : '0;
+  end
+
+  assign new_entry = {event_data[EV_REASON_LO +: 3],
+                      event_data[EV_PRIV],
+                      event_data[EV_PASID_LO +: 20],
+                      event_data[EV_REQID_LO +: 16],
+                      event_data[EV_FMTTYPE_LO +: 8],
+                      event_data[EV_ADDR_LO +: 62],
+                      stamp};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      snap_valid  <= '0;
+    end else begin
+      entry_valid <= kept | fill;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (snapshot[e]) begin
+          snap_valid[e] <= entry_valid[e];
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic               entry_clk;
+    logic               snap_clk;
+    logic [ENTRY_W-1:0] stored;
+    logic [TAIL_W-1:0]  snapped;
+
+    rif_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (fill[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= new_entry;
+    end
+
+    rif_clock_gate u_snap_gate (
+      .clk     (clk),
+      .enable  (snapshot[e]),
+      .scan_en (scan_en),
+      .gclk    (snap_clk)
+    );
+
+    always_ff @(posedge snap_clk) begin
+      snapped <= stored[TAIL_W-1:0];
+    end
+
+    assign entry[e] = stored;
+    assign snap[e]  = snapped;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+  // An entry that is not valid reads as zero in every word, which also keeps
+  // rows never written since reset off the ring
+  logic [HEAD_W-1:0] head;
+  logic [TAIL_W-1:0] tail;
+  logic              head_valid;
+  logic              tail_valid;
+  logic [31:0]       log_data;
+  logic [31:0]       read_data;
+
+  assign head       = entry[entry_index][ENTRY_W-1 -: HEAD_W];
+  assign tail       = snap[entry_index];
+  assign head_valid = entry_valid[entry_index];
+  assign tail_valid = snap_valid[entry_index];
+
+  always_comb begin
+    case (word_index)
+      3'd0:    log_data = head_valid ? {1'b1, head[23:21], 7'd0, head[20:0]} : 32'd0;
+      3'd1:    log_data = tail_valid ? {tail[117:102], tail[101:94], 8'd0} : 32'd0;
+      3'd2:    log_data = tail_valid ? tail[93:62] : 32'd0;
+      3'd3:    log_data = tail_valid ? {tail[61:32], 2'b00} : 32'd0;
+      default: log_data = tail_valid ? tail[31:0] : 32'd0;
+    endcase
+  end
+
+  always_comb begin
+    case (offset)
+      6'h00:   read_data = count[0];
+      6'h01:   read_data = count[1];
+      6'h02:   read_data = count[2];
+      6'h03:   read_data = count[3];
+      6'h04:   read_data = count[4];
+      default: read_data = log_word ? log_data : 32'd0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read-return chain
+  // ---------------------------------------------------------------------------
+  // Only one access is in flight, so idle hops carry zero and an OR merges
+  // this slice's answer into the chain. A write is answered with zero data.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_out_valid <= 1'b0;
+    end else begin
+      return_out_valid <= return_in_valid | selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_out_data <= return_in_data | (read_now ? read_data : 32'd0);
+  end
+
+endmodule
