@@ -103,12 +103,12 @@ domains crosses through a synchronizer wrapper. The core clock follows from
 The block is signed off in the two modes of the following table. Both setup
 and hold are closed in each.
 
-====== ============= =========== =========================================
-Mode   ``test_mode`` ``scan_en`` Clocks
-====== ============= =========== =========================================
-func   0             0           ``core_clk``, ``ring_clk``
-shift  1             1           ``scan_clk0`` to ``scan_clk4``, staggered
-====== ============= =========== =========================================
+====== ============= =============== =========================================
+Mode   ``test_mode`` ``scan_en``     Clocks
+====== ============= =============== =========================================
+func   0             0               ``core_clk``, ``ring_clk``
+shift  1             timed input     ``scan_clk0`` to ``scan_clk4``, staggered
+====== ============= =============== =========================================
 
 Each partition has a clock multiplexer at its clock entry that selects
 ``scan_clk`` when ``test_mode`` is 1, and the top has one for its core
@@ -416,13 +416,14 @@ the last-seen value of the commit toggle, and the core side would replay the
 last commit two edges after release. A ring reset alone would likewise invent
 a commit or a read response.
 
-The ring node starts no crossing before its own window of three ring cycles
-has ended. A commit or read accepted in the first ring cycle after a reset
-waits in the node until then, with STATUS[1] high or ``ring_in_ready`` low as
-usual. The toggle would otherwise reach the other end while that end still
-reloads its last-seen value, and the commit or read would be lost with
-STATUS[1] stuck high. Since the core side only answers the ring, this rule
-covers both directions.
+The ring node holds ``ring_in_ready`` low for a commit or a core-domain
+register access until its own window of three ring cycles has ended, because
+a toggle flipped earlier could reach the other end while that end still
+reloads its last-seen value. The commit or read would then be lost, with
+STATUS[1] or the read left waiting for good. Since the core side only answers
+the ring, this one rule covers both directions. A commit or core-domain access
+that finds the core domain in reset is not held, and fails at once as given in
+section 5.2.
 
 6. Test modes and scan
 ======================
@@ -597,49 +598,52 @@ Each SRAM is counted at 2.5 mW when active and 0.1 mW when disabled.
 --------------------------
 
 The partition's port budgets are derived from the top's external delays. Each
-partition pin sees the top's delay plus its port buffer and wire, plus a
-margin. The buffer and wire figure is an estimate of about 50 ps for one port
-buffer at SS and at most about 20 um of wire. The margin is 50 ps on inputs
-and 100 ps on outputs, because an output also carries the top's clock
-insertion delay to the partition until that delay is measured. The budgets are
-given in the following table, relative to ``core_clk`` at the top's clock port.
+partition pin sees the top's delay plus the part of the cycle used by the
+top's port buffer and wire, plus a margin. The buffer and wire are estimated
+at about 50 ps, one port buffer at SS and at most about 20 um of wire, and the
+margin is 20 ps, or 10 ps on ``hdr_ready``, a single net whose buffer is
+placed at the pin. The functional budgets are given in the following table.
 
-============================== ==== ======== ========== ======= ================
-Partition pin                  Dir  Top      Buffer and Margin  Partition budget
-                                    external wire
+============================== ==== ======== ============ ================
+Partition pin                  Dir  Top      Outside the  Partition budget
+                                    external partition
                                     delay
-============================== ==== ======== ========== ======= ================
-``hdr_valid``, ``hdr_data``    in   350 ps   50 ps      50 ps   input 450 ps
-``hdr_ready``                  out  300 ps   50 ps      100 ps  output 450 ps
-``vrd_valid``, ``vrd_data``    out  450 ps   50 ps      100 ps  output 600 ps
-``vrd_ready``                  in   450 ps   50 ps      50 ps   input 550 ps
-``cpl_valid``, ``cpl_data``    out  450 ps   50 ps      100 ps  output 600 ps
-``cpl_ready``                  in   450 ps   50 ps      50 ps   input 550 ps
-============================== ==== ======== ========== ======= ================
+============================== ==== ======== ============ ================
+``hdr_valid``, ``hdr_data``    in   350 ps   70 ps        input 420 ps
+``hdr_ready``                  out  300 ps   60 ps        output 360 ps
+``vrd_valid``, ``vrd_data``    out  450 ps   70 ps        output 520 ps
+``vrd_ready``                  in   450 ps   70 ps        input 520 ps
+``cpl_valid``, ``cpl_data``    out  450 ps   70 ps        output 520 ps
+``cpl_ready``                  in   450 ps   70 ps        input 520 ps
+============================== ==== ======== ============ ================
 
-The pins toward the strip have budgets of their own, given in the following
-table. The broadcast figure is the plan review's estimate of about 190 ps on
-repeated M6 from the centre to the farthest partition, after 95 ps of clock to
-output.
+The pins toward the strip get 450 ps each way, given in the following table
+with the path outside the partition. The broadcast path is the plan review's
+estimate of about 190 ps on repeated M6 from the centre to the farthest
+partition, which with 95 ps of clock to output leaves 165 ps of the 450 ps.
 
 ============================== ==== ====================================== ================
 Partition pin                  Dir  Path outside the partition             Partition budget
 ============================== ==== ====================================== ================
-``bc_valid``, ``bc_data``      in   centre register, up to 345 um          input 400 ps
-``rst_n``                      in   centre register, up to 345 um          input 400 ps
-``ev_valid``, ``ev_data``      out  slice register directly above          output 200 ps
-``init_done``                  out  AND of eight at the centre             output 400 ps
-``scan_in``                    in   lockup latch of the previous partition input 5.5 ns
-                                    (shift mode)
-``scan_out``                   out  next partition or top register         output 1.0 ns
-                                    (shift mode)
+``bc_valid``, ``bc_data``      in   centre register, up to 345 um          input 450 ps
+``rst_n``                      in   centre register, up to 345 um          input 450 ps
+``ev_valid``, ``ev_data``      out  slice register directly above          output 450 ps
+``init_done``                  out  AND of eight at the centre             output 450 ps
 ============================== ==== ====================================== ================
 
-The partition's constraints give ``core_clk`` a source latency equal to the
-top's insertion delay at the partition's clock pin. It is zero until the top's
-clock tree is built, which is pessimistic for inputs and optimistic for
-outputs. Flat timing across the hierarchy checks every boundary path in the
-end.
+In shift mode every partition port is budgeted 2.0 ns each way against
+``scan_clk``, because the top drives and samples each of them from registers
+or lockup latches on the same shift clock. ``scan_en`` is timed as an input in
+that mode, so that the shift paths and the capture after the last shift edge
+are both checked.
+
+Every budget counts from the mean clock arrival at the registers of its own
+level, as sign-off measures port budgets. The budgets of the two levels add up
+only if the top's own registers and the partitions' registers see the clock
+at the same mean time. The top's clock tree is therefore balanced against the
+partitions' insertion delay from their timing model, and the margin covers
+what remains. Flat timing across the hierarchy checks every boundary path in
+the end.
 
 8. Sizing and budgets
 =====================
