@@ -49,11 +49,11 @@ sizing parameter                    ``WAYS``, 3 to 6, planned 4
 1.1 Partition ports
 -------------------
 
-The top-level ports are listed in *Wagga-RIF interface*, section 2. The
-partition has the header, verdict and completion streams of one port without
-the port number, and the ports in the following table toward the top strip.
-Headers enter on the partition's south edge, and every other pin is on its
-north edge, which faces the strip.
+The top-level ports are listed in *Wagga-RIF interface*, section 2, and the
+partition's ports in the following table. The partition's header, verdict and
+completion streams are those of one port without the port number. Headers
+enter on its south edge, and every other pin is on its north edge, which faces
+the top strip.
 
 =============== ===== ===== ====== ===============================================
 Port            Dir   Width Edge   Description
@@ -128,8 +128,8 @@ each reset alone is given in section 5.
 ----------------
 
 A header takes seven stages from its input handshake (edge 0) to its output
-handshake (edge 7), one cycle less than the eight allowed, which leaves one
-cycle for wire or repair. The logic available in a plain register-to-register
+handshake (edge 7), which leaves one of the eight allowed cycles for wire or
+repair. The logic available in a plain register-to-register
 stage at SS, 0.63 V, 100 C is derived in the following table. The 5% OCV is
 applied as a late derate on the launch path.
 
@@ -308,8 +308,8 @@ A header accepted at e7 or later reads the new row, and a header accepted at
 e5 or earlier reads the old one. When the first synchronizer flip-flop resolves
 late, every step moves one edge later. Since e1 lies at most one core cycle
 after the commit transfer, a rule governs every lookup that enters 8 core
-cycles or more after the commit transfer. Every partition applies a broadcast at the same edge,
-so the reference model is exact for every port.
+cycles or more after the commit transfer. Every partition applies a broadcast
+at the same edge, so the reference model is exact for every port.
 
 A port loses exactly one header slot for each rule write that its port mask
 selects. An epoch change or a completer ID change takes no slot and applies to
@@ -390,10 +390,9 @@ of every way (256 cycles) with ``hdr_ready`` low, and then raises
 ``init_done``. The all-zero row is a valid codeword with the valid bit clear.
 STATUS[0] rises in the ring domain once all eight partitions report
 ``init_done``, through a synchronizer. A commit offered during the clear is
-held with ``ring_in_ready`` low until STATUS[0] rises. The core side also
-neither captures nor acknowledges a commit before every partition reports
-``init_done``, so no rule write meets the clear in one SRAM even when a commit
-crossed just before a core reset was seen in the ring domain.
+held with ``ring_in_ready`` low until STATUS[0] rises. As a second guard, the
+core side neither captures nor acknowledges a commit before every partition
+reports ``init_done``, so no rule write can meet the clear in one SRAM.
 
 5.2 Commits and reads around a core reset
 -----------------------------------------
@@ -490,10 +489,10 @@ The die is one row of eight partitions between a top strip on the north side
 and a band of rows on the south side. Its width is 8 x 79 + 7 x 6 = 674 um of
 partitions and channels, with about 8 um at each end for the boundary, so
 about 690 um. Its height is 203 um of partition, 20 um of strip and 5 um of
-south band, 228 um, with the boundary about 235 um. This gives about
+south band, 228 um, and about 7 um of boundary brings it to about 235 um. This gives about
 690 x 235 um, a ratio of 2.9 to 1, and an area of 0.162 mm2.
 
-Channels between partitions are 6 um wide, and never wider than 12 um. They
+Channels between partitions are 6 um wide, and 12 um at most. They
 hold no rows, because rows under 14 um wide beside a macro get no taps, and
 most of each channel's length runs between the SRAM columns of two
 partitions.
@@ -548,8 +547,8 @@ top west                  181    235 um   ring, ring clock and reset, test
 ``core_clk`` enters at the centre of the north edge, so the trunk along the
 690 um strip is half as long as from a corner. It reaches each partition's
 clock pin on its north edge, and the partition's own tree starts at the clock
-multiplexer behind that pin. ``ring_clk`` drives only the ring node at the
-west end.
+multiplexer behind that pin. ``ring_clk`` drives only the ring node and the
+ring side of the update engine, both at the west end.
 
 SRAM clocks are taken ahead of the register tree by about 50 ps. The SRAM
 inputs need 50 ps of hold, and the advance meets it without long buffer chains
@@ -699,12 +698,15 @@ IR drop                        IR runs, func and shift        3% per rail with
 --------------------
 
 The figures measured by synthesis and placement are entered in the following
-table as the runs are made. No run has been made yet.
+table as the runs are made, each with the name of its run record. The plan
+column holds the plan's estimates, and the synthesized count is the placed
+estimate scaled by the plan review's 140,000 synthesized to 184,000 placed
+cells.
 
 ============================== ============ ============== ===============
 Figure                         Plan         Measured       Run
 ============================== ============ ============== ===============
-``rif_port`` synthesized cells 21,000       not yet run
+``rif_port`` synthesized cells about 16,000 not yet run
 ``rif_port`` placed cells      21,000       not yet run
 ``wagga_rif`` own placed cells 16,000       not yet run
 ``rif_port`` outline           79 x 203 um  not yet run
