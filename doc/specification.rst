@@ -229,16 +229,23 @@ reads or writes, and read data of an idle slot never reaches a control output.
 ----------------------------------
 
 Outcomes leave in header order across ``vrd_`` and ``cpl_`` from one in-order
-outcome queue, which is bypassed when it is empty. A denied posted write takes
-no entry. ``hdr_ready`` is a register, so no stage ever stalls. It is set for
-the next cycle only if the free queue entries exceed the headers that can
-still reach the queue. Those are the headers in the six stage registers from
-IN to VERDICT and the one that may be accepted on the same edge under the old
-value of ``hdr_ready``, seven in all. With both ready inputs high, the queue
-stays empty and at most seven headers are in flight, so eight entries keep
-``hdr_ready`` high at full rate, and no back-pressure of any length can
-overflow them. An entry holds 169 bits (the larger verdict word and a kind
-bit), so the queue has 1,352 flip-flops.
+outcome queue of eight entries in front of the output register. The queue is
+bypassed when it is empty, and a denied posted write takes no place in it.
+``hdr_ready`` is a register, so no stage ever stalls, and it is computed as a
+credit. It is set for the next cycle only if fewer than nine headers are
+counted against the nine places of the queue and the output register. The
+count holds the headers in the six stage registers from IN to VERDICT, the
+outcomes held in the queue and the output register, and one header that may
+be accepted on the same edge under the old value of ``hdr_ready``. The ready
+inputs are left out of the count, so the ready register has no path from an
+input pin.
+
+At most seven headers are on their way to the outputs at any time, six in the
+stage registers and one accepted under the old ready. At full rate with both
+ready inputs high, the count settles at eight (those seven and the outcome in
+the output register), so ``hdr_ready`` stays high, and no back-pressure of any
+length can overflow the nine places. An entry holds 169 bits (the larger
+verdict word and a kind bit), so the queue has 1,352 flip-flops.
 
 ``hdr_ready`` is also low in the write slot of a rule write (section 4.3),
 during the table clear after a core reset, and while ``rst_n`` is low. It is
