@@ -12,8 +12,8 @@ Wagga-RIF integration notes
 Wagga-RIF is a hard block of about 690 x 235 um (0.162 mm2) in ASAP7, a
 rectangle of about 3:1 holding one row of eight port partitions. The outline
 is the plan's estimate and is derived again from the first placement. It is
-delivered in the LEF, which is not yet built. Every edge's pins are given in
-the following table. The port list and formats are defined in *Wagga-RIF
+delivered in the LEF, which is not yet built. The pins of each edge are given
+in the following table. The port list and formats are defined in *Wagga-RIF
 interface*, section 2.
 
 ====== ====================================================== =======================================
@@ -31,9 +31,9 @@ east   none
 ====== ====================================================== =======================================
 
 The block routes its signals on M1 to M7 and its supply mesh on M8 and M9, so
-no chip-level wiring may cross the outline. The transaction layers of the
-eight ports should sit south of the block in port order and the crossbar
-north of it, so that no header or verdict net has to run along the block.
+no chip-level wiring may cross the outline. The block expects the transaction
+layers of the eight ports south of it in port order and the crossbar north of
+it, so that no header or verdict net has to run along the block.
 
 2. Supply and bumps
 ===================
@@ -81,7 +81,8 @@ block synchronizes everything that crosses between them.
 released inside the block through a synchronizer on their own clock. Every
 other register has a synchronous reset, so each reset must be held low for at
 least four cycles of its own clock while that clock runs. At power-up both
-resets are asserted together, and they can be released in either order.
+resets are asserted together with both clocks running, and they can be
+released in either order.
 
 Each reset can also be applied alone while the other domain runs. The effect
 of each is given in the following table, and in full in *Wagga-RIF
