@@ -33,13 +33,19 @@ module rif_broadcast_rx import rif_pkg::*; #(
 
   rif_clock_gate u_data_gate (
     .clk     (clk),
-    .enable  (bc_valid),
+    .enable  (bc_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
 
+  // The payload is cleared by reset because the table clear writes it as the
+  // all-zero codeword, which keeps logic off the SRAM data pins
   always_ff @(posedge data_clk) begin
-    data <= bc_data;
+    if (!rst_n) begin
+      data <= '0;
+    end else begin
+      data <= bc_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -71,11 +77,22 @@ module rif_broadcast_rx import rif_pkg::*; #(
   // Rule write
   // ---------------------------------------------------------------------------
   // hdr_ready is taken low at B+1, so the HASH slot sampled at B+3 is empty
-  // and carries the write
+  // and carries the write. The strobe of each way is a register because it
+  // selects the SRAM address.
+  logic [WAYS-1:0] write_next;
+
   assign write_slot = held[0] & rule & way_present;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    assign write_way[w] = held[2] & rule & (32'(way) == w);
+    assign write_next[w] = held[1] & rule & (32'(way) == w);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_way <= '0;
+    end else begin
+      write_way <= write_next;
+    end
   end
 
   assign write_row  = data[BC_ROW_LO +: ROW_BITS];

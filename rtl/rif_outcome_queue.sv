@@ -23,23 +23,16 @@ module rif_outcome_queue import rif_pkg::*; (
   // ---------------------------------------------------------------------------
   // Output register state
   // ---------------------------------------------------------------------------
-  logic             out_busy;
-  logic             taken;
-  logic             out_free;
-  logic [PTR_W:0]   count;
-  logic             stored;
-  logic             load;
-  logic             pop;
-  logic             enqueue;
-  logic [VRD_W:0]   next;
+  logic out_busy;
+  logic taken;
+  logic out_free;
+  logic stored;
+  logic load;
 
   assign out_busy = vrd_valid | cpl_valid;
   assign taken    = (vrd_valid & vrd_ready) | (cpl_valid & cpl_ready);
   assign out_free = ~out_busy | taken;
-  assign stored   = count != 0;
   assign load     = out_free & (stored | push_valid);
-  assign pop      = out_free & stored;
-  assign enqueue  = push_valid & (stored | ~out_free);
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -52,6 +45,7 @@ module rif_outcome_queue import rif_pkg::*; (
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
   logic [VRD_W:0]   entry [DEPTH];
+  logic [VRD_W:0]   next;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic           entry_clk;
@@ -76,6 +70,32 @@ module rif_outcome_queue import rif_pkg::*; (
   // ---------------------------------------------------------------------------
   // Pointers and output valid
   // ---------------------------------------------------------------------------
+  // The ready inputs arrive late, so each next state is formed for a busy
+  // and for a free output register and out_free picks one at the end
+  logic [PTR_W:0]   count;
+  logic [PTR_W:0]   count_busy;
+  logic [PTR_W:0]   count_free;
+  logic [PTR_W-1:0] write_busy;
+  logic [PTR_W-1:0] write_free;
+  logic [PTR_W-1:0] read_free;
+  logic             vrd_free;
+  logic             cpl_free;
+  logic             head_only;
+
+  assign stored = count != 0;
+
+  // Busy: an arrival stays in the queue
+  assign count_busy = count + (PTR_W+1)'(push_valid);
+  assign write_busy = write_ptr + PTR_W'(push_valid);
+
+  // Free: the head leaves, and an arrival stays only behind a stored outcome
+  assign head_only  = stored & ~push_valid;
+  assign count_free = count - (PTR_W+1)'(head_only);
+  assign write_free = write_ptr + PTR_W'(push_valid & stored);
+  assign read_free  = read_ptr + PTR_W'(stored);
+  assign vrd_free   = (stored | push_valid) & ~next[VRD_W];
+  assign cpl_free   = (stored | push_valid) & next[VRD_W];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -83,18 +103,15 @@ module rif_outcome_queue import rif_pkg::*; (
       count     <= '0;
       vrd_valid <= 1'b0;
       cpl_valid <= 1'b0;
+    end else if (out_free) begin
+      write_ptr <= write_free;
+      read_ptr  <= read_free;
+      count     <= count_free;
+      vrd_valid <= vrd_free;
+      cpl_valid <= cpl_free;
     end else begin
-      if (enqueue) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
-      if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      count <= count + (PTR_W+1)'(enqueue) - (PTR_W+1)'(pop);
-      if (out_free) begin
-        vrd_valid <= load & ~next[VRD_W];
-        cpl_valid <= load & next[VRD_W];
-      end
+      write_ptr <= write_busy;
+      count     <= count_busy;
     end
   end
 

@@ -62,7 +62,6 @@ module rif_port import rif_pkg::*; #(
   logic                clear_busy;
   logic [ROW_BITS-1:0] clear_row;
   logic [ROW_BITS-1:0] table_row;
-  logic [CODE_W-1:0]   table_data;
 
   rif_broadcast_rx #(
     .WAYS (WAYS)
@@ -88,9 +87,8 @@ module rif_port import rif_pkg::*; #(
     .done  (init_done)
   );
 
-  // One write row and data for every way
-  assign table_row  = clear_busy ? clear_row : write_row;
-  assign table_data = clear_busy ? '0 : write_data;
+  // One write row for every way, and write_data is zero during the clear
+  assign table_row = clear_busy ? clear_row : write_row;
 
   // ---------------------------------------------------------------------------
   // IN: input register
@@ -196,7 +194,7 @@ module rif_port import rif_pkg::*; #(
       .enable (ram_enable),
       .write  (table_write),
       .addr   (ram_addr),
-      .wdata  (table_data),
+      .wdata  (write_data),
       .rdata  (ram_rdata)
     );
 
