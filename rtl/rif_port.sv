@@ -185,8 +185,9 @@ module rif_port import rif_pkg::*; #(
       .row (lookup_row)
     );
 
+    // Every SRAM stays disabled while the chains shift
     assign table_write = clear_busy | write_way[w];
-    assign ram_enable  = table_write | in_valid;
+    assign ram_enable  = (table_write | in_valid) & ~scan_en;
     assign ram_addr    = table_write ? table_row : lookup_row;
 
     rif_sram u_sram (
