@@ -38,13 +38,17 @@ module rif_broadcast_rx import rif_pkg::*; #(
     .gclk    (data_clk)
   );
 
+  always_ff @(posedge data_clk) begin
+    data[BC_W-1:CODE_W] <= bc_data[BC_W-1:CODE_W];
+  end
+
   // The payload is cleared by reset because the table clear writes it as the
   // all-zero codeword, which keeps logic off the SRAM data pins
   always_ff @(posedge data_clk) begin
     if (!rst_n) begin
-      data <= '0;
+      data[CODE_W-1:0] <= '0;
     end else begin
-      data <= bc_data;
+      data[CODE_W-1:0] <= bc_data[CODE_W-1:0];
     end
   end
 

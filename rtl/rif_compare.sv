@@ -3,13 +3,13 @@
 // ============================================================================
 
 module rif_compare import rif_pkg::*; (
-  input  logic [DATA_W-1:0]          rule,
-  input  logic                       uncorrectable,
-  input  logic [KEY_W-1:0]           key,
-  input  logic [EPOCH_W-1:0]         epoch,
-  output logic                       hit,
-  output logic [2:0]                 rights,
-  output logic [VRD_W-HDR_W-1:0]     egress
+  input  logic [DATA_W-1:0]      rule,
+  input  logic                   uncorrectable,
+  input  logic [KEY_W-1:0]       key,
+  input  logic [EPOCH_W-1:0]     epoch,
+  output logic                   hit,
+  output logic [2:0]             rights,
+  output logic [VRD_W-HDR_W-1:0] egress
 );
 
   logic key_match;

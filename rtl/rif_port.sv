@@ -248,36 +248,36 @@ module rif_port import rif_pkg::*; #(
   end
 
   // Header copies beside the rows
-  logic             read_clk;
+  logic             read_header_clk;
   logic [HDR_W-1:0] read_header;
   logic [2:0]       read_need;
   logic             read_posted;
-  logic             ecc_clk;
+  logic             ecc_header_clk;
   logic [HDR_W-1:0] ecc_header;
   logic [2:0]       ecc_need;
   logic             ecc_posted;
 
-  rif_clock_gate u_read_gate (
+  rif_clock_gate u_read_header_gate (
     .clk     (clk),
     .enable  (hash_valid),
     .scan_en (scan_en),
-    .gclk    (read_clk)
+    .gclk    (read_header_clk)
   );
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge read_header_clk) begin
     read_header <= hash_header;
     read_need   <= hash_need;
     read_posted <= hash_posted;
   end
 
-  rif_clock_gate u_ecc_gate (
+  rif_clock_gate u_ecc_header_gate (
     .clk     (clk),
     .enable  (read_valid),
     .scan_en (scan_en),
-    .gclk    (ecc_clk)
+    .gclk    (ecc_header_clk)
   );
 
-  always_ff @(posedge ecc_clk) begin
+  always_ff @(posedge ecc_header_clk) begin
     ecc_header <= read_header;
     ecc_need   <= read_need;
     ecc_posted <= read_posted;

@@ -5,21 +5,21 @@
 module rif_verdict import rif_pkg::*; #(
   parameter int WAYS = 4
 ) (
-  input  logic                            valid,
-  input  logic [HDR_W-1:0]                header,
-  input  logic [2:0]                      need,
-  input  logic                            posted,
-  input  logic [WAYS-1:0]                 hit,
-  input  logic [WAYS-1:0][2:0]            rights,
+  input  logic                             valid,
+  input  logic [HDR_W-1:0]                 header,
+  input  logic [2:0]                       need,
+  input  logic                             posted,
+  input  logic [WAYS-1:0]                  hit,
+  input  logic [WAYS-1:0][2:0]             rights,
   input  logic [WAYS-1:0][VRD_W-HDR_W-1:0] egress,
-  input  logic                            corrected,
-  input  logic                            uncorrectable,
-  input  logic [15:0]                     completer_id,
-  output logic                            entry_valid,
-  output logic                            entry_cpl,
-  output logic [VRD_W-1:0]                entry_data,
-  output logic                            event_valid,
-  output logic [EV_W-1:0]                 event_data
+  input  logic                             corrected,
+  input  logic                             uncorrectable,
+  input  logic [15:0]                      completer_id,
+  output logic                             entry_valid,
+  output logic                             entry_cpl,
+  output logic [VRD_W-1:0]                 entry_data,
+  output logic                             event_valid,
+  output logic [EV_W-1:0]                  event_data
 );
 
   localparam int EGRESS_W = VRD_W - HDR_W;
