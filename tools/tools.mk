@@ -1,0 +1,58 @@
+# ============================================================================
+# tools.mk : commands of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE   ?= laypnr
+SIM_EXE   ?= poppy
+EQUIV_EXE ?= eqcheck
+
+TOOLS_FILES := tools/tools.mk tools/synth.tcl $(wildcard tools/hooks/*.tcl) $(wildcard tools/*.py)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,OUT_DIR,RTL,SDC,LIBS,DONT_USE)
+SYNTH_EFFORT ?= medium
+
+define synthesize
+	@mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_LIBS='$(5)' SYNTH_DONT_USE='$(6)' SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH_EXE) --run-record $(2)/synth.record.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(2)/synth.log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG,ENV): one stage script in a session of its own.
+# Tool hooks for the layout scripts lie in tools/hooks and are found by name.
+define layout
+	@mkdir -p $(dir $(2))
+	$(3) FLOW_HOOKS=tools/hooks $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	  || { tail -40 $(2); exit 1; }
+	@grep -E '^(figure|flow|scan):' $(2) || true
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call equivalence,TOP,RTL,NETLIST,STAGES,WORK_DIR,CLOCKS,CONSTANTS,REMOVED_PORTS)
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real folder with its inputs one folder below.
+EQUIV_WALL_S ?= 1800
+
+define equivalence
+	@rm -rf $(5) && mkdir -p $(5)/in
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(KIT_LIBS_SS) $(KIT_SRAM_LIB),--lib $(lib)) \
+	  $(foreach port,$(8),--remove-port $(port)) --findings $(5)/in/ref.findings \
+	  -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	python3 tools/equiv_job.py --top $(1) --netlist $(3) --out $(5) \
+	  --libs '$(KIT_LIBS_SS) $(KIT_SRAM_LIB)' --stages $(4) --clocks '$(6)' \
+	  --constants '$(7)' --remove-ports '$(8)' --wall $(EQUIV_WALL_S) --threads $(THREADS)
+	cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -15 equiv.log; test $$status -eq 0
+endef
