@@ -1,0 +1,94 @@
+# ============================================================================
+# flow.tcl : reading views, saving stages, hooks
+# ============================================================================
+
+set ::flow_lib [file dirname [file normalize [info script]]]
+set ::block    $::env(FLOW_BLOCK)
+set ::kit      $::env(FLOW_KIT)
+set ::work     $::env(FLOW_WORK)
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+# ----------------------------------------------------------------------------
+# Tool hooks
+# ----------------------------------------------------------------------------
+# A hook holds commands that only one layout tool knows. It is sourced at
+# the named point of a stage when the tool's folder has one of that name.
+proc flow_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set path [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $path]} {
+    puts "flow: hook $name"
+    uplevel #0 [list source $path]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+proc read_kit_lefs {} {
+  read_lef $::kit/lef/asap7_tech_1x.lef
+  foreach vt $::vts {
+    read_lef $::kit/lef/asap7sc7p5t_$vt.lef
+  }
+  foreach macro $::macro_views {
+    read_lef $::kit/lef/$macro.lef
+  }
+}
+
+# Standard cells first, so that their units (ps, fF) hold for the session
+proc read_kit_libs {corner} {
+  foreach vt $::vts {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty $::kit/lib/${group}_${vt}_${corner}.lib
+    }
+  }
+  foreach macro $::macro_views {
+    read_liberty $::kit/lib/$macro.lib
+  }
+}
+
+proc set_kit_rc {} {
+  source $::kit/setRC.tcl
+  set_wire_rc -clock -layer $::clock_rc_layer
+}
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+proc stage_path {stage suffix} {
+  return [file join $::work $stage.$suffix]
+}
+
+proc load_netlist {netlist} {
+  read_kit_lefs
+  read_kit_libs $::setup_corner
+  read_verilog $netlist
+  link_design $::block
+  set_kit_rc
+}
+
+proc load_stage {stage} {
+  read_kit_libs $::setup_corner
+  read_db [stage_path $stage odb]
+  set_kit_rc
+}
+
+proc save_stage {stage} {
+  write_db  [stage_path $stage odb]
+  write_def [stage_path $stage def]
+  puts "flow: saved $stage"
+}
+
+proc save_netlist {stage} {
+  write_verilog [stage_path $stage v]
+}
+
+proc read_mode_sdc {sdc} {
+  read_sdc $sdc
+  set_dont_use $::dont_use
+}

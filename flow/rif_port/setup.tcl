@@ -1,0 +1,83 @@
+# ============================================================================
+# setup.tcl : port partition settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views and corners
+# ----------------------------------------------------------------------------
+set ::vts          {L R SL}
+set ::macro_views  {fakeram_256x128}
+set ::setup_corner SS
+set ::hold_corner  FF
+set ::func_sdc     constraints/rif_port_func.sdc
+set ::shift_sdc    constraints/rif_port_shift.sdc
+
+# Clock wires are estimated on M5, where the tree is routed
+set ::clock_rc_layer M5
+
+# Flops, latches and clock gates stay on the first threshold (LVT), so that
+# repair keeps them on the Vt that the clock tree is built for
+set ::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+                SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+                ICG*_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set ::sram_master    fakeram_256x128
+set ::site           asap7sc7p5t
+set ::utilization    0.54
+
+# A row piece beside a macro needs 14 um to hold a tap, so the channel
+# between the SRAM columns is kept to that plus the halo on each side and
+# two sites on each side that the row ends lose to the site grid.
+set ::macro_halo_x   1.08
+set ::macro_halo_y   0.54
+set ::channel_min    [expr {14.0 + 2 * $::macro_halo_x + 4 * 0.054}]
+
+# Share of the rows above and below the SRAM columns that lies south
+set ::south_share    0.33
+
+set ::tap_master     TAPCELL_ASAP7_75t_L
+set ::tap_distance   25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set ::south_pins     {hdr_valid hdr_data* hdr_ready}
+set ::pin_hor_layers {M4}
+set ::pin_ver_layers {M3 M5}
+set ::pin_spacing    2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set ::rail_width     0.018
+set ::m5_width       0.12
+set ::m5_spacing     0.072
+set ::m5_pitch       5.4
+set ::m5_offset      0.9
+set ::m6_width       0.288
+set ::m6_spacing     0.096
+set ::m6_pitch       5.4
+set ::m6_offset      0.513
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set ::scan_chains    4
+set ::scan_enable    scan_en
+set ::scan_in        scan_in
+set ::scan_out       scan_out
+set ::scan_clock     scan_clk
+set ::lockup_master  DLLx1_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set ::min_layer      M1
+set ::signal_layers  M2-M6
+set ::clock_layers   M2-M6
+set ::place_density  0.62
+set ::place_pad      1
+set ::place_setup_margin 10
