@@ -12,10 +12,14 @@ module rif_reset_cross (
 
   logic [1:0] hold_count;
 
-  rif_reset_sync u_remote_sync (
-    .clk         (clk),
-    .rst_async_n (remote_rst_async_n),
-    .rst_n       (remote_rst_n)
+  // Both edges of the other reset are synchronized, so that no decision of
+  // this domain sees an asynchronous edge. The view still falls before a
+  // toggle that the other reset clears can pass its own synchronizer, since
+  // that toggle changes a clock-to-output delay after the reset.
+  rif_sync u_remote_sync (
+    .clk      (clk),
+    .async_in (remote_rst_async_n),
+    .sync_out (remote_rst_n)
   );
 
   // Toggle receivers stay quiet through either reset and three cycles after

@@ -61,16 +61,20 @@ module rif_slice import rif_pkg::*; #(
   logic       write;
   logic [4:0] write_data;
 
+  logic addressed;
+
+  assign addressed = access_valid && access_port == 3'(INDEX);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       selected <= 1'b0;
     end else begin
-      selected <= access_valid && access_port == 3'(INDEX);
+      selected <= addressed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (addressed) begin
       offset     <= access_offset;
       write      <= access_write;
       write_data <= access_data;

@@ -205,12 +205,8 @@ module wagga_rif import rif_pkg::*; #(
   logic core_ring_rst_n;
   // verilator lint_on UNUSEDSIGNAL
 
-  // Each synchronized reset also clears the other domain's view of it
-  // asynchronously, so that a toggle receiver goes quiet at once
-  // verilator lint_off SYNCASYNCNET
   logic core_rst_n;
   logic ring_rst_n;
-  // verilator lint_on SYNCASYNCNET
 
   rif_clock_mux u_core_clock_mux (
     .core_clk  (core_clk),
@@ -383,6 +379,9 @@ module wagga_rif import rif_pkg::*; #(
   logic [EV_W-1:0] ev_data  [PORTS];
   logic [3:0]      chain_in  [PORTS];
   logic [3:0]      chain_out [PORTS];
+  logic [3:0]      scan_clocks;
+
+  assign scan_clocks = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam int OUTER = p < PORTS / 2 ? p - 1 : p + 1;
@@ -450,21 +449,17 @@ module wagga_rif import rif_pkg::*; #(
   // ---------------------------------------------------------------------------
   // Chain k of port 2g continues into chain k of port 2g+1. Chains 16 to 19
   // hold the top's own registers and are stitched in the layout.
-  logic [3:0] scan_clocks;
-
-  assign scan_clocks = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
-
   for (genvar g = 0; g < 4; g++) begin : g_chain
-    assign chain_in[2 * g]         = scan_in[4 * g +: 4];
-    assign chain_in[2 * g + 1]     = chain_out[2 * g];
-    assign scan_out[4 * g +: 4]    = chain_out[2 * g + 1];
+    assign chain_in[2 * g]      = scan_in[4 * g +: 4];
+    assign chain_in[2 * g + 1]  = chain_out[2 * g];
+    assign scan_out[4 * g +: 4] = chain_out[2 * g + 1];
   end
 
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0] top_scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign top_scan_in    = scan_in[19:16];
+  assign top_scan_in     = scan_in[19:16];
   assign scan_out[19:16] = 4'd0;
 
 endmodule
