@@ -112,7 +112,8 @@ are non-posted.
 
 ``hdr<p>_ready`` is a register. It is low while the core domain is in reset,
 during the table clear that follows (section 8), and in the slot that each
-rule write to the port takes (section 7). It is also low when the outcome
+rule write to the port takes (section 7). A rule write to a way number of
+``WAYS`` or more takes no slot. It is also low when the outcome
 queue could overflow, which happens only when ``vrd<p>_ready`` or
 ``cpl<p>_ready`` is held low. With both ready inputs high and no rule writes,
 a port accepts one header every cycle.
@@ -365,8 +366,10 @@ set. STATUS[2] stays set until STATUS_CLEAR is written.
 Each counter is 32 bits and stops at 0xFFFFFFFF. COUNTER_CLEAR subtracts from
 each selected counter the value that the last ring read of that counter
 returned, so an event counted after that read is kept, as is an event on the
-clearing edge. A counter never read since reset is cleared to the events of
-the clearing edge.
+clearing edge. The clear also sets that last-read value to zero, which is its
+value after a core reset, so a clear with no read since the previous clear
+or reset leaves the counter unchanged. No event is ever removed from a count
+unless software has read it.
 
 A denied header (dropped write or UR completion) is written into the lowest
 free entry of its port's four-entry log, with its reason, key fields, Fmt and
@@ -419,6 +422,13 @@ asserted. The core domain keeps its tables and traffic goes on.
 While either domain is in reset, and for three cycles of the receiving clock
 after it ends, each end of a crossing reloads its last-seen value and acts on
 nothing, so a reset of one domain never replays or invents a commit or a read.
+For the same three ring cycles after either reset, ``ring_in_ready`` stays low
+for commits and core-domain accesses. A commit that is outstanding when a ring
+reset begins is carried out whole or not at all, so software must read the
+rule back through its traffic or commit it again.
+
+Each reset must be held low for at least four ``ring_clk`` cycles (20 ns)
+with both clocks running, so that the other domain sees it.
 
 9. Collisions and order
 =======================

@@ -1,0 +1,47 @@
+# ============================================================================
+# wagga_rif.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/wagga_rif.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/wagga_rif/synth/wagga_rif.v"
+def   = "build/wagga_rif/final/wagga_rif.def"
+gds   = "build/wagga_rif/final/wagga_rif.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/wagga_rif_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wagga_rif_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model ORs a write into the row, so the project's own model is used.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name   = "rif_port"
+lef    = "build/rif_port/views/rif_port.lef"
+gds    = "build/rif_port/final/rif_port.gds"
+lib    = { slow = "build/rif_port/views/rif_port_SS.lib", typical = "build/rif_port/views/rif_port_TT.lib", fast = "build/rif_port/views/rif_port_FF.lib" }
+report = "build/signoff/rif_port/report.json"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
