@@ -13,7 +13,6 @@ module rif_update_ring import rif_pkg::*; #(
   input  logic              register_write,
   input  logic [4:0]        register_address,
   input  logic [31:0]       register_data,
-  input  logic [4:0]        read_address,
   output logic [31:0]       read_data,
   output logic              stage_hold,
   output logic              commit_hold,
@@ -55,16 +54,16 @@ module rif_update_ring import rif_pkg::*; #(
       inject       <= '0;
     end else if (register_write) begin
       case (register_address)
-        5'h10: key[31:0]     <= register_data;
-        5'h11: key[63:32]    <= register_data;
-        5'h12: key[79:64]    <= register_data[15:0];
-        5'h13: rule          <= register_data[14:0];
-        5'h14: epoch         <= register_data[EPOCH_W-1:0];
-        5'h15: ports         <= register_data[PORTS-1:0];
-        5'h16: completer_id  <= register_data[15:0];
-        5'h18: inject[31:0]  <= register_data;
-        5'h19: inject[63:32] <= register_data;
-        5'h1A: inject[95:64] <= register_data;
+        5'h10: key[31:0]      <= register_data;
+        5'h11: key[63:32]     <= register_data;
+        5'h12: key[79:64]     <= register_data[15:0];
+        5'h13: rule           <= register_data[14:0];
+        5'h14: epoch          <= register_data[EPOCH_W-1:0];
+        5'h15: ports          <= register_data[PORTS-1:0];
+        5'h16: completer_id   <= register_data[15:0];
+        5'h18: inject[31:0]   <= register_data;
+        5'h19: inject[63:32]  <= register_data;
+        5'h1A: inject[95:64]  <= register_data;
         5'h1B: inject[127:96] <= register_data;
         5'h1F: begin
           if (kind == BC_RULE) begin
@@ -214,7 +213,7 @@ module rif_update_ring import rif_pkg::*; #(
   // Register read
   // ---------------------------------------------------------------------------
   always_comb begin
-    case (read_address)
+    case (register_address)
       5'h00:   read_data = ID_VALUE;
       5'h01:   read_data = {28'd0, ~core_rst_n, failed, pending, tables_ready & core_rst_n};
       5'h10:   read_data = key[31:0];

@@ -194,8 +194,10 @@ module wagga_rif import rif_pkg::*; #(
   // ---------------------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------------------
-  logic clk;
-  logic ring_clk_top;
+  logic top_core_clk;
+  logic top_ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
   logic core_quiet;
   logic ring_core_rst_n;
   logic ring_quiet;
@@ -205,31 +207,28 @@ module wagga_rif import rif_pkg::*; #(
   logic core_ring_rst_n;
   // verilator lint_on UNUSEDSIGNAL
 
-  logic core_rst_n;
-  logic ring_rst_n;
-
   rif_clock_mux u_core_clock_mux (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk4),
     .test_mode (test_mode),
-    .clk       (clk)
+    .clk       (top_core_clk)
   );
 
   rif_clock_mux u_ring_clock_mux (
     .core_clk  (ring_clk),
     .scan_clk  (scan_clk4),
     .test_mode (test_mode),
-    .clk       (ring_clk_top)
+    .clk       (top_ring_clk)
   );
 
   rif_reset_sync u_core_reset_sync (
-    .clk         (clk),
+    .clk         (top_core_clk),
     .rst_async_n (rst_core_n),
     .rst_n       (core_rst_n)
   );
 
   rif_reset_sync u_ring_reset_sync (
-    .clk         (ring_clk_top),
+    .clk         (top_ring_clk),
     .rst_async_n (rst_ring_n),
     .rst_n       (ring_rst_n)
   );
@@ -237,7 +236,7 @@ module wagga_rif import rif_pkg::*; #(
   // Each domain sees the other's synchronized reset, which covers the whole
   // time that the other side's toggles are held at their reset values
   rif_reset_cross u_core_reset_cross (
-    .clk                (clk),
+    .clk                (top_core_clk),
     .rst_n              (core_rst_n),
     .remote_rst_async_n (ring_rst_n),
     .remote_rst_n       (core_ring_rst_n),
@@ -245,7 +244,7 @@ module wagga_rif import rif_pkg::*; #(
   );
 
   rif_reset_cross u_ring_reset_cross (
-    .clk                (ring_clk_top),
+    .clk                (top_ring_clk),
     .rst_n              (ring_rst_n),
     .remote_rst_async_n (core_rst_n),
     .remote_rst_n       (ring_core_rst_n),
@@ -274,7 +273,7 @@ module wagga_rif import rif_pkg::*; #(
   logic [PORTS-1:0] commit_ports;
 
   rif_ring_node u_ring_node (
-    .clk                 (ring_clk_top),
+    .clk                 (top_ring_clk),
     .rst_n               (ring_rst_n),
     .core_rst_n          (ring_core_rst_n),
     .quiet               (ring_quiet),
@@ -301,7 +300,7 @@ module wagga_rif import rif_pkg::*; #(
   rif_update_ring #(
     .WAYS (WAYS)
   ) u_update_ring (
-    .clk                (ring_clk_top),
+    .clk                (top_ring_clk),
     .rst_n              (ring_rst_n),
     .scan_en            (scan_en),
     .core_rst_n         (ring_core_rst_n),
@@ -309,7 +308,6 @@ module wagga_rif import rif_pkg::*; #(
     .register_write     (register_write),
     .register_address   (register_address),
     .register_data      (register_data),
-    .read_address       (register_address),
     .read_data          (register_read_data),
     .stage_hold         (stage_hold),
     .commit_hold        (commit_hold),
@@ -335,7 +333,7 @@ module wagga_rif import rif_pkg::*; #(
   logic [31:0]      return_data  [PORTS];
 
   rif_update_core u_update_core (
-    .clk                 (clk),
+    .clk                 (top_core_clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .quiet               (core_quiet),
@@ -350,7 +348,7 @@ module wagga_rif import rif_pkg::*; #(
   );
 
   rif_core_access u_core_access (
-    .clk                  (clk),
+    .clk                  (top_core_clk),
     .rst_n                (core_rst_n),
     .quiet                (core_quiet),
     .request_toggle_async (request_toggle),
@@ -401,7 +399,7 @@ module wagga_rif import rif_pkg::*; #(
     rif_slice #(
       .INDEX (p)
     ) u_slice (
-      .clk              (clk),
+      .clk              (top_core_clk),
       .rst_n            (core_rst_n),
       .scan_en          (scan_en),
       .ev_valid         (ev_valid[p]),
