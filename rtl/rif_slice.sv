@@ -113,35 +113,34 @@ module rif_slice import rif_pkg::*; #(
   // ---------------------------------------------------------------------------
   // Deny counters
   // ---------------------------------------------------------------------------
-  // A clear subtracts the value returned by the last read of that counter, so
-  // events counted after the read survive. last_read starts at all ones, so
-  // a counter never read since reset clears to the events of the clearing
-  // edge, and a difference below zero stops at zero.
-  logic [31:0] count     [COUNTERS];
-  logic [31:0] last_read [COUNTERS];
-
+  // A clear subtracts the value returned by the last read of that counter and
+  // then zeroes it, so only events that software has read are removed. A
+  // counter never falls below its last-read value, so the difference needs
+  // no floor.
   logic [COUNTERS-1:0] events;
+  logic [31:0]         count     [COUNTERS];
+  logic [31:0]         last_read [COUNTERS];
 
   assign events = {event_data[EV_UNCORR], event_data[EV_CORRECTED], event_data[EV_MULTI], event_data[EV_UR], event_data[EV_DROP]};
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        increment;
-    logic [32:0] difference;
     logic [31:0] base;
     logic [32:0] sum;
 
-    assign increment  = event_valid & events[k];
-    assign difference = {1'b0, count[k]} - {1'b0, last_read[k]};
-    assign base       = counter_clear[k] ? (difference[32] ? 32'd0 : difference[31:0]) : count[k];
-    assign sum        = {1'b0, base} + 33'(increment);
+    assign increment = event_valid & events[k];
+    assign base      = counter_clear[k] ? count[k] - last_read[k] : count[k];
+    assign sum       = {1'b0, base} + 33'(increment);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[k]     <= '0;
-        last_read[k] <= '1;
+        last_read[k] <= '0;
       end else begin
         count[k] <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
-        if (counter_read[k]) begin
+        if (counter_clear[k]) begin
+          last_read[k] <= '0;
+        end else if (counter_read[k]) begin
           last_read[k] <= count[k];
         end
       end
