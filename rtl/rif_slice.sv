@@ -56,28 +56,33 @@ module rif_slice import rif_pkg::*; #(
   // ---------------------------------------------------------------------------
   // Access register
   // ---------------------------------------------------------------------------
-  logic       selected;
-  logic [5:0] offset;
-  logic       write;
-  logic [4:0] write_data;
-
-  logic addressed;
+  // The clear and free masks are decoded ahead of the register, because a
+  // clear feeds the subtract and increment of every counter in one cycle
+  logic                addressed;
+  logic                selected;
+  logic [5:0]          offset;
+  logic                write;
+  logic [COUNTERS-1:0] counter_clear;
+  logic [ENTRIES-1:0]  log_free;
 
   assign addressed = access_valid && access_port == 3'(INDEX);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      selected <= 1'b0;
+      selected      <= 1'b0;
+      counter_clear <= '0;
+      log_free      <= '0;
     end else begin
-      selected <= addressed;
+      selected      <= addressed;
+      counter_clear <= addressed && access_write && access_offset == 6'h06 ? access_data[COUNTERS-1:0] : '0;
+      log_free      <= addressed && access_write && access_offset == 6'h07 ? access_data[ENTRIES-1:0] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (addressed) begin
-      offset     <= access_offset;
-      write      <= access_write;
-      write_data <= access_data;
+      offset <= access_offset;
+      write  <= access_write;
     end
   end
 
@@ -85,28 +90,22 @@ module rif_slice import rif_pkg::*; #(
   // Access decode
   // ---------------------------------------------------------------------------
   logic                read_now;
-  logic                write_now;
   logic [1:0]          entry_index;
   logic [2:0]          word_index;
   logic                log_word;
   logic [COUNTERS-1:0] counter_read;
-  logic [COUNTERS-1:0] counter_clear;
-  logic [ENTRIES-1:0]  log_free;
   logic [ENTRIES-1:0]  snapshot;
 
   assign read_now    = selected & ~write;
-  assign write_now   = selected & write;
   assign entry_index = 2'(offset[5:3] - 3'd1);
   assign word_index  = offset[2:0];
   assign log_word    = offset >= 6'h08 && offset < 6'h28 && word_index < 3'd5;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter_decode
-    assign counter_read[k]  = read_now && offset == 6'(k);
-    assign counter_clear[k] = write_now && offset == 6'h06 && write_data[k];
+    assign counter_read[k] = read_now && offset == 6'(k);
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_decode
-    assign log_free[e] = write_now && offset == 6'h07 && write_data[e];
     assign snapshot[e] = read_now && offset == 6'(8 + 8 * e);
   end
 
