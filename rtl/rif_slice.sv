@@ -242,8 +242,8 @@ module rif_slice import rif_pkg::*; #(
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
-  // An entry that is not valid reads as zero in every word, which also keeps
-  // rows never written since reset off the ring
+  // An entry that is not valid reads as zero in every word, so entries never
+  // written since reset return no unknown data
   logic [HEAD_W-1:0] head;
   logic [TAIL_W-1:0] tail;
   logic              head_valid;
