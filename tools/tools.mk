@@ -34,7 +34,7 @@ define layout
 	@mkdir -p $(dir $(2))
 	$(3) FLOW_HOOKS=tools/hooks $(PNR_EXE) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	  || { tail -40 $(2); exit 1; }
-	@grep -E '^(figure|flow|scan):' $(2) || true
+	@grep -E '^(figure|flow|scan|check):' $(2) || true
 endef
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+# ============================================================================
+# equiv_job.py : eqcheck job and netlist copy for one block
+# ============================================================================
+
+import argparse
+import re
+import shutil
+from pathlib import Path
+
+
+def drop_ports(text, top, ports):
+    """Turns the named outputs of the top module into plain wires."""
+    start = text.index(f"module {top} (")
+    end = text.index("endmodule", start)
+    module = text[start:end]
+    header_end = module.index(");")
+    header = module[:header_end]
+    for port in ports:
+        header = re.sub(rf"\s*\b{re.escape(port)}\b,?", "", header, count=1)
+    header = re.sub(r",\s*$", "", header)
+    body = module[header_end:]
+    for port in ports:
+        body = re.sub(rf"^(\s*)output(\s.*\b{re.escape(port)};)", r"\1wire\2", body, flags=re.M)
+    return text[:start] + header + body + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--libs", required=True)
+    parser.add_argument("--stages", required=True)
+    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--constants", default="")
+    parser.add_argument("--remove-ports", default="")
+    parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--threads", type=int, default=8)
+    args = parser.parse_args()
+
+    out = Path(args.out).resolve()
+    inputs = out / "in"
+    ports = args.remove_ports.split()
+
+    netlist = Path(args.netlist).read_text()
+    (inputs / "net.v").write_text(drop_ports(netlist, args.top, ports))
+    shutil.copytree(Path(args.stages).resolve(), inputs / "stages", dirs_exist_ok=True)
+
+    libs = [str(Path(lib).resolve()) for lib in args.libs.split()]
+    clocks = args.clocks.split()
+    constants = dict(item.split("=") for item in args.constants.split())
+
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
+        "hints: ['in/stages']",
+        f"budget_wall_s: {args.wall}",
+        f"threads: {args.threads}",
+        "report_json: report.json",
+    ]
+    if len(clocks) > 1:
+        job.append("control_rule: off")
+    if constants:
+        job.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
+    (out / "job.yaml").write_text("\n".join(job) + "\n")
+
+
+if __name__ == "__main__":
+    main()
