@@ -90,6 +90,19 @@ $(KIT_RCX):
 	cp $(KIT_HOME)/rcx_patterns.rules $@
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# $(call picture,DEF,PNG,POWER): OpenROAD draws the layout without a window
+PICTURE_EXE ?= openroad
+
+define picture
+	FLOW_KIT=$(KIT) PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_POWER=$(3) \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-picture \
+	  $(PICTURE_EXE) -no_splash -exit flow/lib/picture.tcl > $(2:.png=.picture.log) 2>&1
+	@test -s $(2)
+endef
+
+# ----------------------------------------------------------------------------
 # Tools and blocks
 # ----------------------------------------------------------------------------
 include tools/tools.mk
@@ -98,7 +111,7 @@ include $(sort $(wildcard flow/*/block.mk))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci-flow: rif_port-ci
+ci-flow: rif_port-ci eqcheck-rif_port
 
 .PHONY: clean-rif_port
 clean-rif_port:

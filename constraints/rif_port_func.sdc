@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports test_mode]
 # Registers load their functional data while scan_en is low
 set_case_analysis 0 [get_ports scan_en]
 
+# The shift clock is held low outside test. The clock entry's consensus term
+# still joins it to core_clk, which the timer would take for a gating check.
+set_case_analysis 0 [get_ports scan_clk]
+
 # ----------------------------------------------------------------------------
 # Derates and port environment
 # ----------------------------------------------------------------------------
@@ -64,7 +68,11 @@ set_input_delay {*}$outside -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# scan_en is held low in this mode, so no register captures what the chain
-# ports carry, and the chain is timed in the shift mode alone
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+# scan_en is held low in this mode, so the next partition's first scan flop
+# never captures what the lockup latch passes to scan_out
+set_false_path -to [get_ports {scan_out[*]}]

@@ -16,6 +16,11 @@ set_clock_uncertainty -hold  8   [get_clocks scan_clk]
 # The clock entry selects scan_clk while test_mode is high
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds core_clk low while it shifts. The clock entry's consensus
+# term still joins it to scan_clk, which the timer would take for a gating
+# check.
+set_case_analysis 0 [get_ports core_clk]
+
 # ----------------------------------------------------------------------------
 # Derates and port environment
 # ----------------------------------------------------------------------------

@@ -9,10 +9,13 @@ foreach lef [glob $kit/lef/asap7sc7p5t_*.lef $kit/lef/fakeram_*.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
+# The straps on M5 and M6 hide the cells, so they are drawn only on request
+set layers {M1 M2 M3 M4}
+if {$::env(PICTURE_POWER)} {
+  lappend layers M5 M6
+}
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6} {
+foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
-gui::set_display_controls "Nets/Power" visible $::env(PICTURE_POWER)
-gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_POWER)
-save_image -resolution 0.05 $::env(PICTURE_PNG)
+save_image -resolution 0.1 $::env(PICTURE_PNG)

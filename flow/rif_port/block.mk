@@ -60,3 +60,39 @@ $(PORT_DIR)/3_place.odb: $(PORT_DIR)/3_place.sum
 rif_port-floorplan: $(PORT_DIR)/1_floorplan.odb
 rif_port-pdn:       $(PORT_DIR)/2_pdn.odb
 rif_port-place:     $(PORT_DIR)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Both modes' constraints are read on the placed partition. A query that
+# matches nothing, an unconstrained endpoint, an illegal cell or macro, or
+# an unconnected supply fails the target.
+PORT_CHECKED := $(PORT_DIR)/3_place.checked
+
+$(PORT_CHECKED): $(PORT_DIR)/3_place.odb flow/rif_port/check.tcl flow/lib/checks.tcl $(PORT_SETUP)
+	$(call layout,flow/rif_port/check.tcl,$(PORT_DIR)/check_func.log,$(PORT_ENV) FLOW_STAGE=3_place FLOW_MODE=func)
+	$(call layout,flow/rif_port/check.tcl,$(PORT_DIR)/check_shift.log,$(PORT_ENV) FLOW_STAGE=3_place FLOW_MODE=shift)
+	touch $@
+
+.PHONY: rif_port-ci
+rif_port-ci: $(PORT_CHECKED)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The placed netlist, chains stitched, against the RTL with scan_en low and
+# the scan outputs taken off both sides
+PORT_PLACED_NETLIST := $(PORT_DIR)/3_place.v
+
+.PHONY: eqcheck-rif_port
+eqcheck-rif_port: $(PORT_DIR)/3_place.odb
+	$(call equivalence,rif_port,$(PORT_RTL),$(PORT_PLACED_NETLIST),$(PORT_DIR)/synth/stages,$(PORT_DIR)/equiv,core_clk scan_clk,scan_en=0,scan_out)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+$(PORT_DIR)/%.png: $(PORT_DIR)/%.odb flow/lib/picture.tcl
+	$(call picture,$(PORT_DIR)/$*.def,$@,false)
+
+.PHONY: rif_port-picture
+rif_port-picture: $(PORT_DIR)/3_place.png $(PORT_DIR)/2_pdn.png

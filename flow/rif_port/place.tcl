@@ -28,6 +28,7 @@ place_pins \
 # Scan chains
 # ----------------------------------------------------------------------------
 scan_stitch [stage_path scan_chains txt]
+global_connect
 global_placement -incremental -timing_driven -routability_driven -density $::place_density \
   -pad_left $::place_pad -pad_right $::place_pad
 
@@ -42,6 +43,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::place_setup_margin
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
