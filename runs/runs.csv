@@ -1,0 +1,5 @@
+run,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+port-synth-01,rif_port,synth,-53,-106,,,,1809,10225,30eb700,first synthesis at SS; 3896 registers; misses on rst_n to valid outputs
+port-fp-01,rif_port,floorplan,,,,,,2091,10212,before 4e7b90d,channel rows of 13.99 um dropped by the 14 um row limit; 82 rows left
+port-place-01,rif_port,place,-37.9,-75.6,-9.5,0.099,,2183,11126,before 4e7b90d,repair moved 3600 flops off LVT; rst_n paths miss
+port-place-02,rif_port,place,-55.9,-97.0,-7.8,0.099,,2176,11112,e6cd02d,flops kept on LVT; only rst_n paths miss; checks and equivalence pass
