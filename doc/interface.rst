@@ -377,6 +377,9 @@ Type, address and timestamp. When all four entries are valid, further denials
 are counted but not logged. LOG_FREE clears the valid bit of each selected
 entry, which can then take a new denial. A read of word 0 of an entry takes a
 snapshot of the whole entry, and words 1 to 4 are read from that snapshot.
+Each port has one snapshot, so words 1 to 4 of an entry read 0 unless the
+last word-0 read of that port was of the same entry and found it valid. An
+entry that is not valid reads 0 in every word.
 The timestamp is a 32-bit free-running count of core cycles that starts at 0
 on the first edge after a core reset, equal in every port.
 

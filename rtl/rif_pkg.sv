@@ -8,8 +8,6 @@ package rif_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
   localparam int PORTS      = 8;
-  localparam int MAX_WAYS   = 6;
-  localparam int ROWS       = 256;
   localparam int ROW_BITS   = 8;
   localparam int HDR_W      = 160;
   localparam int VRD_W      = 168;
@@ -134,7 +132,7 @@ package rif_pkg;
     logic [CHECK_W-1:0] column;
     for (int d = 0; d < DATA_W; d++) begin
       column  = ecc_column(d);
-      mask[d] = column[check_bit];
+      mask[d] = column[check_bit % CHECK_W];
     end
     return mask;
   endfunction

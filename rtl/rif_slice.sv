@@ -18,7 +18,8 @@ module rif_slice import rif_pkg::*; #(
   input  logic            return_in_valid,
   input  logic [31:0]     return_in_data,
   output logic            return_out_valid,
-  output logic [31:0]     return_out_data
+  output logic [31:0]     return_out_data,
+  output logic            port_rst_n
 );
 
   localparam int COUNTERS = 5;
@@ -26,6 +27,19 @@ module rif_slice import rif_pkg::*; #(
   localparam int HEAD_W   = 24;
   localparam int TAIL_W   = 118;
   localparam int ENTRY_W  = HEAD_W + TAIL_W;
+
+  // ---------------------------------------------------------------------------
+  // Partition reset
+  // ---------------------------------------------------------------------------
+  // The partition gates its ready and valid outputs with this register, so
+  // it is placed right above the partition and not at the centre of the strip
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_rst_n <= 1'b0;
+    end else begin
+      port_rst_n <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Event register
@@ -169,8 +183,13 @@ module rif_slice import rif_pkg::*; #(
   logic [ENTRIES-1:0] fill;
   logic [ENTRY_W-1:0] new_entry;
   logic [ENTRY_W-1:0] entry    [ENTRIES];
-  logic [TAIL_W-1:0]  snap     [ENTRIES];
-  logic [ENTRIES-1:0] snap_valid;
+  logic [TAIL_W-1:0]  snap;
+  logic [1:0]         snap_entry;
+  logic               snap_valid;
+  logic               snap_now;
+  logic               snap_clk;
+
+  assign snap_now = |snapshot;
 
   assign denial = event_valid & (event_data[EV_DROP] | event_data[EV_UR]);
   assign kept   = entry_valid & ~log_free;
@@ -196,22 +215,33 @@ module rif_slice import rif_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      snap_valid  <= '0;
+      snap_valid  <= 1'b0;
+      snap_entry  <= 2'd0;
     end else begin
       entry_valid <= kept | fill;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (snapshot[e]) begin
-          snap_valid[e] <= entry_valid[e];
-        end
+      if (snap_now) begin
+        snap_valid <= entry_valid[entry_index];
+        snap_entry <= entry_index;
       end
     end
   end
 
+  // One snapshot serves the port, because software reads an entry's words
+  // in order and word 0 of another entry replaces it
+  rif_clock_gate u_snap_gate (
+    .clk     (clk),
+    .enable  (snap_now),
+    .scan_en (scan_en),
+    .gclk    (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap <= entry[entry_index][TAIL_W-1:0];
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic               entry_clk;
-    logic               snap_clk;
     logic [ENTRY_W-1:0] stored;
-    logic [TAIL_W-1:0]  snapped;
 
     rif_clock_gate u_entry_gate (
       .clk     (clk),
@@ -224,19 +254,7 @@ module rif_slice import rif_pkg::*; #(
       stored <= new_entry;
     end
 
-    rif_clock_gate u_snap_gate (
-      .clk     (clk),
-      .enable  (snapshot[e]),
-      .scan_en (scan_en),
-      .gclk    (snap_clk)
-    );
-
-    always_ff @(posedge snap_clk) begin
-      snapped <= stored[TAIL_W-1:0];
-    end
-
     assign entry[e] = stored;
-    assign snap[e]  = snapped;
   end
 
   // ---------------------------------------------------------------------------
@@ -252,9 +270,9 @@ module rif_slice import rif_pkg::*; #(
   logic [31:0]       read_data;
 
   assign head       = entry[entry_index][ENTRY_W-1 -: HEAD_W];
-  assign tail       = snap[entry_index];
+  assign tail       = snap;
   assign head_valid = entry_valid[entry_index];
-  assign tail_valid = snap_valid[entry_index];
+  assign tail_valid = snap_valid && snap_entry == entry_index;
 
   always_comb begin
     case (word_index)

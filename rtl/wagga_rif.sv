@@ -387,6 +387,7 @@ module wagga_rif import rif_pkg::*; #(
 
     logic        return_in_valid;
     logic [31:0] return_in_data;
+    logic        port_rst_n;
 
     if (END) begin : g_end
       assign return_in_valid = 1'b0;
@@ -412,7 +413,8 @@ module wagga_rif import rif_pkg::*; #(
       .return_in_valid  (return_in_valid),
       .return_in_data   (return_in_data),
       .return_out_valid (return_valid[p]),
-      .return_out_data  (return_data[p])
+      .return_out_data  (return_data[p]),
+      .port_rst_n       (port_rst_n)
     );
 
     rif_port #(
@@ -424,7 +426,7 @@ module wagga_rif import rif_pkg::*; #(
       .scan_en   (scan_en),
       .scan_in   (chain_in[p]),
       .scan_out  (chain_out[p]),
-      .rst_n     (core_rst_n),
+      .rst_n     (port_rst_n),
       .hdr_valid (hdr_valid[p]),
       .hdr_data  (hdr_data[p]),
       .hdr_ready (hdr_ready[p]),
