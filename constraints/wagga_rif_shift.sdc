@@ -1,0 +1,87 @@
+# ============================================================================
+# wagga_rif_shift.sdc : scan shift mode of the top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# Group g rises at 2g ns, so that the five groups never switch together.
+for {set group 0} {$group < 5} {incr group} {
+    set rise [expr {2000 * $group}]
+    create_clock -name scan_clk$group -period 10000 -waveform [list $rise [expr {$rise + 5000}]] [get_ports scan_clk$group]
+}
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
+set_clock_uncertainty -hold  8   [get_clocks scan_clk*]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift mode: the clock muxes pass the shift clocks, and every scan flop takes
+# its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] wagga_rif_common.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains 4g to 4g+3 run through ports 2g and 2g+1 on scan_clk<g>, and chains
+# 16 to 19 through the top's own registers on scan_clk4.
+source /opt/signoff/sdc.tcl
+
+for {set group 0} {$group < 5} {incr group} {
+    set clock($group) [at_mean_arrival scan_clk$group]
+    set chains {}
+    for {set k 0} {$k < 4} {incr k} { lappend chains [expr {4 * $group + $k}] }
+    set scan_in  [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
+    set scan_out [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
+    set_input_delay  {*}$clock($group) -max 2000 $scan_in
+    set_input_delay  {*}$clock($group) -min 0    $scan_in
+    set_output_delay {*}$clock($group) -max 2000 $scan_out
+    set_output_delay {*}$clock($group) -min 0    $scan_out
+}
+
+# ----------------------------------------------------------------------------
+# Header, verdict and completion streams
+# ----------------------------------------------------------------------------
+# In shift mode each port's streams are timed against the shift clock of its
+# partition, with the external delays of functional mode.
+for {set port 0} {$port < 8} {incr port} {
+    set group [expr {$port / 2}]
+    set hdr_in     [get_ports [list hdr${port}_valid hdr${port}_data\[*\]]]
+    set hdr_out    [get_ports hdr${port}_ready]
+    set result_out [get_ports [list vrd${port}_valid vrd${port}_data\[*\] cpl${port}_valid cpl${port}_data\[*\]]]
+    set result_in  [get_ports [list vrd${port}_ready cpl${port}_ready]]
+
+    set_input_delay  {*}$clock($group) -max 350 $hdr_in
+    set_input_delay  {*}$clock($group) -min 0   $hdr_in
+    set_output_delay {*}$clock($group) -max 300 $hdr_out
+    set_output_delay {*}$clock($group) -min 0   $hdr_out
+    set_output_delay {*}$clock($group) -max 450 $result_out
+    set_output_delay {*}$clock($group) -min 0   $result_out
+    set_input_delay  {*}$clock($group) -max 450 $result_in
+    set_input_delay  {*}$clock($group) -min 0   $result_in
+}
+
+# ----------------------------------------------------------------------------
+# Register ring
+# ----------------------------------------------------------------------------
+set ring_in  [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+
+set_input_delay  {*}$clock(4) -max 2200 $ring_in
+set_input_delay  {*}$clock(4) -min 0    $ring_in
+set_output_delay {*}$clock(4) -max 2200 $ring_out
+set_output_delay {*}$clock(4) -min 0    $ring_out
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Both resets are asynchronous at the pins and enter only their reset
+# synchronizers, which clear at once and release on their own clock. The
+# bound keeps the release wires short; hold has no meaning without a clock.
+set reset_sync [get_cells {u_core_reset_sync.* u_ring_reset_sync.*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to $reset_sync
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to $reset_sync

@@ -1,0 +1,147 @@
+# ============================================================================
+# place.tcl : port buffers, placement and repair of the top's own cells
+# ============================================================================
+
+source flow/wagga_rif/setup.tcl
+
+load_stage 2_pdn
+read_liberty $::partition_lib
+read_mode_sdc $::func_sdc
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+set block [ord::get_db_block]
+set reports [file join $::work reports]
+file mkdir $reports
+
+# The regions hold each unit to its part of the strip in global placement.
+# They are then released, since repair buffers join no group and the
+# legalizer would push them out of every region into the few free rows.
+proc release_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+buffer_ports -buffer_cell $::port_buffer
+
+# The case analysis of functional mode keeps the port buffer off these
+foreach port {test_mode scan_en} {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# A buffer of a port beside the strip joins the region next to its pin, so
+# that global placement keeps it in the strip and not in the south band.
+proc join_port_buffers {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set regions {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend regions [list [$box xMin] [$box xMax] [$box yMin] [lindex [$region getGroups] 0]]
+  }
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 1)}]
+    foreach entry $regions {
+      lassign $entry x0 x1 y0 group
+      if {[$pin yMin] < $y0 || $x < $x0 || $x >= $x1} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+      break
+    }
+  }
+  puts "place: $joined port buffers joined the strip regions"
+}
+
+join_port_buffers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $::place_density
+release_regions
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Utilization of the rows south of the partitions (band) and north of them
+# (strip), taps included
+set part_top 0
+set part_bottom [[$block getCoreArea] yMax]
+foreach inst [partitions] {
+  set part_bottom [expr {min($part_bottom, [[$inst getBBox] yMin])}]
+  set part_top    [expr {max($part_top,    [[$inst getBBox] yMax])}]
+}
+
+proc area_um2 {width height} {
+  return [expr {[microns $width] * [microns $height]}]
+}
+
+array set row_area  {band 0.0 strip 0.0}
+array set cell_area {band 0.0 strip 0.0}
+array set cells     {band 0 strip 0}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set side [expr {[$box yMin] < $part_bottom ? "band" : "strip"}]
+  set row_area($side) [expr {$row_area($side) + [area_um2 [$box dx] [$box dy]]}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set side [expr {[[$inst getBBox] yMin] < $part_bottom ? "band" : "strip"}]
+  set cell_area($side) [expr {$cell_area($side) + [area_um2 [$master getWidth] [$master getHeight]]}]
+  incr cells($side)
+}
+foreach side {band strip} {
+  puts [format "figure: %s_cells %d" $side $cells($side)]
+  puts [format "figure: %s_utilization_pct %.1f" $side [expr {100 * $cell_area($side) / $row_area($side)}]]
+}
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} \
+  > $reports/3_place_setup.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 \
+  > $reports/3_place_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 \
+  > $reports/3_place_outputs.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports/3_place_electrical.rpt
+puts [format "figure: setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "figure: setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+flow_hook place_end
+save_stage 3_place
