@@ -14,9 +14,10 @@ CHECK_PORT_CHAINS ?= $(BUILD)/rif_port/scan_chains.txt
 CHECK_PORT_NET    ?= $(BUILD)/rif_port/3_place.v
 CHECK_TOP_DEF     ?= $(BUILD)/wagga_rif/3_place.def
 CHECK_TOP_LEF     ?= $(BUILD)/rif_port/views/rif_port.lef
+CHECK_TOP_NET     ?= $(BUILD)/wagga_rif/synth/wagga_rif.v
 
 .PHONY: checks checks-negative
-checks: check-floorplan-rif_port check-scan-rif_port check-xreset
+checks: check-floorplan-rif_port check-scan-rif_port check-xreset check-xreset-netlist
 checks-negative: check-floorplan-negative check-scan-negative check-xreset-negative
 
 # $(call expect_failure,LOG,EXPECTED): passes only when the check failed and
@@ -92,3 +93,35 @@ check-scan-negative: $(CHECK_CELLS)/models.f
 	  $(CHECKS_DIR)/negative/scan_skip_flop.v
 	! $(call scan_shift,rif_port,$(CHECKS_DIR)/negative/scan_skip_flop.v,$(CHECK_PORT_CHAINS),$(CHECKS_DIR)/negative/scan_rif_port)
 	$(call expect_failure,$(CHECKS_DIR)/negative/scan_rif_port/sim.log,tests/cases/scan_skip_flop.expect)
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# The RTL runs with the project's SRAM and clock gate models. The netlist
+# run joins the top's synthesized netlist to the partition's netlist and
+# takes the clock gate from the kit's cell models.
+XRESET_RTL := $(shell python3 flow/lib/rtl_files.py wagga_rif rtl)
+
+# $(call xreset,FILES,WORK_DIR,FLAGS), one shell command
+define xreset
+( rm -rf $(2) && mkdir -p $(2) && \
+  for file in $(1) checks/xreset/xreset_tb.sv; do echo $$file; done > $(2)/files.f || exit 2; \
+  status=0; \
+  $(call check_simulate,$(2)/files.f,xreset_tb,$(2)/sim.log,$(CHECK_SEED),$(3)) || status=$$?; \
+  grep -E '^(PASS|FAIL|unknown|xreset)' $(2)/sim.log || tail -20 $(2)/sim.log; \
+  test $$status -eq 0 && grep -qE '^xreset: [0-9]+ groups, 0 failed' $(2)/sim.log )
+endef
+
+.PHONY: check-xreset check-xreset-netlist check-xreset-negative
+check-xreset:
+	$(call xreset,$(XRESET_RTL) sim/fakeram_256x128.sv sim/ICGx2_ASAP7_75t_R.sv,$(CHECKS_DIR)/xreset_rtl)
+
+check-xreset-netlist: $(CHECK_CELLS)/models.f
+	$(call xreset,$$(cat $(CHECK_CELLS)/models.f) sim/fakeram_256x128.sv $(CHECK_TOP_NET) $(CHECK_PORT_NET),$(CHECKS_DIR)/xreset_netlist,$(NETLIST_SIM_FLAGS))
+
+XRESET_BAD := $(CHECKS_DIR)/negative/xreset_source/rif_outcome_queue.sv
+
+check-xreset-negative:
+	tclsh tests/cases/xreset_unreset_valid.tcl rtl/rif_outcome_queue.sv $(XRESET_BAD)
+	! $(call xreset,$(filter-out rtl/rif_outcome_queue.sv,$(XRESET_RTL)) $(XRESET_BAD) sim/fakeram_256x128.sv sim/ICGx2_ASAP7_75t_R.sv,$(CHECKS_DIR)/negative/xreset_rtl)
+	$(call expect_failure,$(CHECKS_DIR)/negative/xreset_rtl/sim.log,tests/cases/xreset_unreset_valid.expect)
