@@ -52,6 +52,21 @@ proc read_kit_libs {corner} {
   }
 }
 
+# Every corner gets the SRAM's one typical view
+proc read_kit_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt $::vts {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner $::kit/lib/${group}_${vt}_${corner}.lib
+      }
+    }
+    foreach macro $::macro_views {
+      read_liberty -corner $corner $::kit/lib/$macro.lib
+    }
+  }
+}
+
 proc set_kit_rc {} {
   source $::kit/setRC.tcl
   set_wire_rc -clock -layer $::clock_rc_layer
@@ -72,8 +87,12 @@ proc load_netlist {netlist} {
   set_kit_rc
 }
 
-proc load_stage {stage} {
-  read_kit_libs $::setup_corner
+proc load_stage {stage {corners {}}} {
+  if {[llength $corners]} {
+    read_kit_corners $corners
+  } else {
+    read_kit_libs $::setup_corner
+  }
   read_db [stage_path $stage odb]
   set_kit_rc
 }

@@ -63,27 +63,103 @@ proc inst_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Flops are cut into equal strips by x. Each chain runs south through the
-# west half of its strip and back north through the east half, so it starts
-# and ends near its ports on the north edge.
+# The instance that drives a flop's clock pin: a clock gate, or the clock
+# entry for flops on the ungated clock
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Nearest neighbour walk from a start point through placed items {inst x y}
+proc nearest_walk {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    lassign $item inst x y
+  }
+  return $order
+}
+
+# Flops behind one clock gate share most of their clock path, so a chain
+# takes each gate's flops in one run and pays the skew between branches
+# only where it passes from one gate to the next. Groups go whole to the
+# shortest chain, largest first. Each chain starts at the north edge and
+# walks from flop to nearest flop, finishing one group before the next.
 proc scan_order {flops chains} {
-  set placed {}
+  set groups {}
   foreach inst $flops {
     lassign [inst_center $inst] x y
-    lappend placed [list $inst $x $y]
+    dict lappend groups [clock_group $inst] [list $inst $x $y]
   }
-  set placed [lsort -integer -index 1 $placed]
+  set sizes {}
+  dict for {group items} $groups {
+    lappend sizes [list $group [llength $items]]
+  }
 
-  set total  [llength $placed]
+  set lengths [lrepeat $chains 0]
+  set members [lrepeat $chains {}]
+  foreach entry [lsort -integer -decreasing -index 1 $sizes] {
+    lassign $entry group size
+    set shortest 0
+    for {set chain 1} {$chain < $chains} {incr chain} {
+      if {[lindex $lengths $chain] < [lindex $lengths $shortest]} {
+        set shortest $chain
+      }
+    }
+    lset lengths $shortest [expr {[lindex $lengths $shortest] + $size}]
+    lset members $shortest [concat [lindex $members $shortest] [list $group]]
+  }
+
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
   set orders {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last  [expr {($chain + 1) * $total / $chains - 1}]
-    set strip [lrange $placed $first $last]
-    set half  [expr {[llength $strip] / 2}]
-    set down  [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set up    [lsort -integer -increasing -index 2 [lrange $strip $half end]]
-    lappend orders [lmap item [concat $down $up] {lindex $item 0}]
+    set x [expr {[$die xMin] + ($chain + 0.5) * [$die dx] / $chains}]
+    set y [$die yMax]
+    set pending [lindex $members $chain]
+    set order {}
+    while {[llength $pending]} {
+      # Next group: the one whose nearest flop lies closest
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach group $pending {
+        foreach item [dict get $groups $group] {
+          set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      set group [lindex $pending $best]
+      set pending [lreplace $pending $best $best]
+      set walk [nearest_walk [dict get $groups $group] $x $y]
+      lassign [lindex $walk end] last x y
+      foreach item $walk {
+        lappend order [lindex $item 0]
+      }
+    }
+    lappend orders $order
   }
   return $orders
 }

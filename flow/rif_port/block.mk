@@ -37,7 +37,7 @@ rif_port-synth: $(PORT_NETLIST)
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves its own as
 # .odb and .def. Its stamp holds the sums of the scripts and of that input.
-PORT_FLOW_LIB := flow/lib/flow.tcl flow/lib/report.tcl flow/lib/scan.tcl
+PORT_FLOW_LIB := flow/lib/flow.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/clock.tcl
 PORT_SETUP    := flow/rif_port/setup.tcl $(PORT_SDC) $(PORT_FLOW_LIB) $(TOOLS_FILES)
 PORT_ENV      := FLOW_BLOCK=rif_port FLOW_KIT=$(KIT) FLOW_WORK=$(PORT_DIR) THREADS=$(THREADS)
 
@@ -56,10 +56,16 @@ $(PORT_DIR)/3_place.sum: $(PORT_DIR)/2_pdn.odb FORCE
 $(PORT_DIR)/3_place.odb: $(PORT_DIR)/3_place.sum
 	$(call layout,flow/rif_port/place.tcl,$(PORT_DIR)/3_place.log,$(PORT_ENV))
 
-.PHONY: rif_port-floorplan rif_port-pdn rif_port-place
+$(PORT_DIR)/4_cts.sum: $(PORT_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(PORT_DIR)/3_place.odb flow/rif_port/clock.tcl $(PORT_SETUP))
+$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/4_cts.sum
+	$(call layout,flow/rif_port/clock.tcl,$(PORT_DIR)/4_cts.log,$(PORT_ENV))
+
+.PHONY: rif_port-floorplan rif_port-pdn rif_port-place rif_port-cts
 rif_port-floorplan: $(PORT_DIR)/1_floorplan.odb
 rif_port-pdn:       $(PORT_DIR)/2_pdn.odb
 rif_port-place:     $(PORT_DIR)/3_place.odb
+rif_port-cts:       $(PORT_DIR)/4_cts.odb
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -81,3 +81,28 @@ set ::clock_layers   M2-M6
 set ::place_density  0.62
 set ::place_pad      1
 set ::place_setup_margin 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set ::clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::clock_root_buffer  BUFx12f_ASAP7_75t_L
+set ::clock_max_skew     30
+
+# The SRAMs are clocked about 50 ps ahead of the registers, which covers
+# their 50 ps input hold without long buffer chains and gives the read
+# stage the same time
+set ::sram_clock_advance 50
+set ::sram_clock_buffer  BUFx6f_ASAP7_75t_L
+set ::sram_buffer_delay  25
+set ::clock_wire_delay   0.3
+
+set ::cts_setup_margin   10
+set ::cts_hold_margin    5
+
+# Port registers need up to 75 ps of hold at SS, because their input budgets
+# start at 0 ps from the mean clock arrival and the 5% derates part the
+# early and late trees by 10% of the insertion delay. The delay cells, which
+# the general rule bars with the other xp cells, take a quarter of the
+# buffers that plain buffers need for that.
+set ::hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
