@@ -13,8 +13,10 @@ CHECK_PORT_DEF    ?= $(BUILD)/rif_port/3_place.def
 CHECK_PORT_CHAINS ?= $(BUILD)/rif_port/scan_chains.txt
 CHECK_PORT_NET    ?= $(BUILD)/rif_port/3_place.v
 CHECK_TOP_DEF     ?= $(BUILD)/wagga_rif/3_place.def
-CHECK_TOP_LEF     ?= $(BUILD)/rif_port/views/rif_port.lef
+CHECK_TOP_LEF     ?= $(PARTITION_LEF)
 CHECK_TOP_NET     ?= $(BUILD)/wagga_rif/synth/wagga_rif.v
+CHECK_TOP_PLACED  ?= $(BUILD)/wagga_rif/3_place.v
+CHECK_TOP_CHAINS  ?= $(BUILD)/wagga_rif/scan_chains.txt
 
 .PHONY: checks checks-negative
 checks: check-floorplan-rif_port check-scan-rif_port check-xreset check-xreset-netlist
@@ -74,7 +76,7 @@ $(CHECK_CELLS)/models.f:
 define scan_shift
 ( rm -rf $(4) && mkdir -p $(4) && \
   tclsh checks/scan_shift/chains.tcl $(1) $(4)/chains.svh $(3) && \
-  { cat $(CHECK_CELLS)/models.f; echo sim/fakeram_256x128.sv; echo $(2); \
+  { cat $(CHECK_CELLS)/models.f; echo sim/fakeram_256x128.sv; for file in $(2); do echo $$file; done; \
     echo +incdir+$(4); echo checks/scan_shift/scan_shift_tb.sv; } > $(4)/files.f || exit 2; \
   status=0; \
   $(call check_simulate,$(4)/files.f,scan_shift_tb,$(4)/sim.log,$(CHECK_SEED),$(NETLIST_SIM_FLAGS) $(5)) \
@@ -83,9 +85,13 @@ define scan_shift
   test $$status -eq 0 && grep -qE '^scan shift: [0-9]+ chains, 0 failed' $(4)/sim.log )
 endef
 
-.PHONY: check-scan-rif_port check-scan-negative
+.PHONY: check-scan-rif_port check-scan-wagga_rif check-scan-negative
 check-scan-rif_port: $(CHECK_CELLS)/models.f
 	$(call scan_shift,rif_port,$(CHECK_PORT_NET),$(CHECK_PORT_CHAINS),$(CHECKS_DIR)/scan_rif_port)
+
+# The top's run takes the partition's netlist for each of its copies
+check-scan-wagga_rif: $(CHECK_CELLS)/models.f
+	$(call scan_shift,wagga_rif,$(CHECK_TOP_PLACED) $(CHECK_PORT_NET),$(CHECK_PORT_CHAINS) $(CHECK_TOP_CHAINS),$(CHECKS_DIR)/scan_wagga_rif,+define+SCAN_TOP)
 
 check-scan-negative: $(CHECK_CELLS)/models.f
 	@mkdir -p $(CHECKS_DIR)/negative

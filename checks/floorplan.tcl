@@ -440,6 +440,21 @@ proc check_flop_cover {chains} {
   }
   set ok [expr {[llength $all] > 0 && $missing == 0 && $twice == 0}]
   result $ok "scan flops" "[llength $all] flops, [dict size $count] on chains, $missing on none, $twice twice"
+
+  # Flops without a scan twin. Only those with an asynchronous reset, which
+  # the reset synchronizers need, may stay off the chains.
+  set plain 0
+  set asynchronous 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFASR} $master]} {
+      incr asynchronous
+    } elseif {[regexp {^DFF} $master]} {
+      incr plain
+    }
+  }
+  result [expr {$plain == 0}] "plain flops" \
+    "$plain without scan, $asynchronous with asynchronous reset left off the chains"
 }
 
 # The chain order file lists each chain's flops and its lockup latch
@@ -705,7 +720,6 @@ proc check_top {} {
 
   set row_y {}
   set order_ok 1
-  set widths {}
   set previous ""
   set gaps {}
   foreach entry $parts {
@@ -726,8 +740,9 @@ proc check_top {} {
 [expr {$order_ok ? "port order west to east" : "out of port order"}]"
   if {[llength $gaps]} {
     set widest [tcl::mathfunc::max {*}$gaps]
-    result [expr {$widest <= $::channel_max}] channels [format "%.3f to %.3f um, at most %.1f um" \
-      [tcl::mathfunc::min {*}$gaps] $widest $::channel_max]
+    set narrowest [tcl::mathfunc::min {*}$gaps]
+    result [expr {$narrowest >= 0 && $widest <= $::channel_max}] channels \
+      [format "%.3f to %.3f um, 0 to %.1f um allowed" $narrowest $widest $::channel_max]
   } else {
     result 0 channels "fewer than two partitions"
   }

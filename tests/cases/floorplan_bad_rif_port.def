@@ -66,7 +66,9 @@ SPECIALNETS 2 ;
       + ROUTED M6 288 + SHAPE STRIPE ( 0 10800 ) ( 49842 10800 ) ;
 END SPECIALNETS
 NETS 7 ;
-    - hdr_valid ( PIN hdr_valid ) + USE SIGNAL ;
+    - hdr_valid ( PIN hdr_valid ) + USE SIGNAL
+      + ROUTED M2 ( 22005 1000 ) ( 22005 5000 )
+      NEW M7 ( 20000 3000 ) ( 30000 * ) ;
     - vrd_valid ( PIN vrd_valid ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( first_flop SI ) + USE SIGNAL ;
     - chain_0_1 ( first_flop QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
