@@ -20,6 +20,9 @@ set_clock_uncertainty -hold  8   [get_clocks {core_clk ring_clk}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester holds the shift clocks and scan inputs low in functional mode
+set_case_analysis 0 [get_ports {scan_clk* scan_in[*]}]
+
 source [file join [file dirname [info script]] wagga_rif_common.sdc]
 
 # ----------------------------------------------------------------------------

@@ -22,6 +22,9 @@ set_clock_uncertainty -hold  8   [get_clocks scan_clk*]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the functional clocks low while it shifts
+set_case_analysis 0 [get_ports {core_clk ring_clk}]
+
 source [file join [file dirname [info script]] wagga_rif_common.sdc]
 
 # ----------------------------------------------------------------------------

@@ -34,11 +34,15 @@ proc release_regions {} {
 # ----------------------------------------------------------------------------
 buffer_ports -buffer_cell $::port_buffer
 
-# The case analysis of functional mode keeps the port buffer off these
-foreach port {test_mode scan_en} {
-  set net [[$block findBTerm $port] getNet]
+# The case analysis of functional mode keeps the port buffer off these,
+# though they switch in shift mode
+foreach port [get_ports {test_mode scan_en scan_in[*]}] {
+  set name [get_name $port]
+  set net  [[$block findBTerm $name] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+  set base [string map {[ _ ] {}} $name]
   insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
+    -buffer_name ${base}_buffer -net_name ${base}_buffered
 }
 
 # A buffer of a port beside the strip joins the region next to its pin, so
@@ -124,6 +128,16 @@ foreach inst [$block getInsts] {
   set cell_area($side) [expr {$cell_area($side) + [area_um2 [$master getWidth] [$master getHeight]]}]
   incr cells($side)
 }
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::tap_master} {
+    incr taps
+  }
+}
+set die [$block getDieArea]
+puts [format "figure: die_um %.3f x %.3f" [microns [$die dx]] [microns [$die dy]]]
+puts [format "figure: placed_cells %d" [expr {$cells(band) + $cells(strip) - $taps}]]
+puts [format "figure: taps %d" $taps]
 foreach side {band strip} {
   puts [format "figure: %s_cells %d" $side $cells($side)]
   puts [format "figure: %s_utilization_pct %.1f" $side [expr {100 * $cell_area($side) / $row_area($side)}]]
