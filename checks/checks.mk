@@ -98,7 +98,7 @@ check-scan-negative: $(CHECK_CELLS)/models.f
 	tclsh tests/cases/scan_skip_flop.tcl $(CHECK_PORT_NET) $(CHECK_PORT_CHAINS) \
 	  $(CHECKS_DIR)/negative/scan_skip_flop.v
 	! $(call scan_shift,rif_port,$(CHECKS_DIR)/negative/scan_skip_flop.v,$(CHECK_PORT_CHAINS),$(CHECKS_DIR)/negative/scan_rif_port)
-	$(call expect_failure,$(CHECKS_DIR)/negative/scan_rif_port/sim.log,tests/cases/scan_skip_flop.expect)
+	$(call expect_failure,$(CHECKS_DIR)/negative/scan_rif_port/sim.log,$(CHECKS_DIR)/negative/scan_skip_flop.v.expect)
 
 # ----------------------------------------------------------------------------
 # Four-state reset check

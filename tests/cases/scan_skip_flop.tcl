@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Flop 500 of chain 1 takes its scan input from the net that feeds flop 499,
-# so the chain loses one stage and flips polarity.
+# so the chain loses one stage and flips polarity. The expected messages
+# are written beside the copy, since they follow the chain's length.
 
 lassign $argv netlist chain_file out
 
@@ -15,7 +16,10 @@ set names {}
 set text [open $chain_file]
 set chain -1
 while {[gets $text line] >= 0} {
-  if {[regexp {^chain (\d+) } $line -> chain]} {
+  if {[regexp {^chain (\d+) \S+ \S+ (\d+)$} $line -> chain length]} {
+    if {$chain == 1} {
+      set chain_length $length
+    }
     continue
   }
   if {$chain == 1 && [regexp {^(499|500) (\S+) SI QN$} $line -> index name]} {
@@ -51,4 +55,14 @@ set body [string replace $body $first $last $feed]
 set copy [open $out w]
 puts -nonewline $copy $body
 close $copy
+
+# The messages that the scan shift check must print for this copy
+set shorter [expr {$chain_length - 1}]
+set polarity [expr {$shorter % 2 ? "inverting" : "not inverting"}]
+set expect [open $out.expect w]
+puts $expect "^PASS chain 0 "
+puts $expect "^FAIL chain 1 +length $chain_length, .*fits a chain of $shorter, $polarity\$"
+puts $expect "^PASS chain 2 "
+puts $expect "^scan shift: 4 chains, 1 failed"
+close $expect
 puts "scan_skip_flop: [string trim [dict get $names 500]] now shifts from $feed"
