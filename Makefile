@@ -107,6 +107,7 @@ endef
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 include $(sort $(wildcard flow/*/block.mk))
+include $(wildcard checks/checks.mk)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

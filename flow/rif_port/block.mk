@@ -102,3 +102,19 @@ $(PORT_DIR)/%.png: $(PORT_DIR)/%.odb flow/lib/picture.tcl
 
 .PHONY: rif_port-picture
 rif_port-picture: $(PORT_DIR)/3_place.png $(PORT_DIR)/2_pdn.png
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The abstract and one timing view a corner, each from a session of its own.
+# They come from the latest stage built, which is the clock tree for now.
+PORT_VIEW_SOURCE ?= 4_cts
+PORT_VIEWS       := $(PORT_DIR)/views
+
+$(PORT_VIEWS)/rif_port_%.lib: $(PORT_DIR)/$(PORT_VIEW_SOURCE).odb flow/rif_port/views.tcl $(PORT_SETUP)
+	$(call layout,flow/rif_port/views.tcl,$(PORT_VIEWS)/views_$*.log,$(PORT_ENV) FLOW_CORNER=$* FLOW_SOURCE=$(PORT_VIEW_SOURCE))
+
+$(PORT_VIEWS)/rif_port.lef: $(PORT_VIEWS)/rif_port_SS.lib
+
+.PHONY: rif_port-views
+rif_port-views: $(PORT_VIEWS)/rif_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/rif_port_$(corner).lib)
