@@ -62,7 +62,9 @@ set strip_out [get_ports {ev_valid ev_data[*] init_done}]
 set_output_delay {*}$outside -max 450 $strip_out
 set_output_delay {*}$outside -min 0   $strip_out
 
-set_input_delay {*}$outside -max 450 [get_ports rst_n]
+# rst_n comes from a register in the slice right above the partition, and
+# it gates the ready and valid outputs, so its budget is kept short
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
