@@ -3,3 +3,7 @@ port-synth-01,rif_port,synth,-53,-106,,,,1809,10225,30eb700,first synthesis at S
 port-fp-01,rif_port,floorplan,,,,,,2091,10212,before 4e7b90d,channel rows of 13.99 um dropped by the 14 um row limit; 82 rows left
 port-place-01,rif_port,place,-37.9,-75.6,-9.5,0.099,,2183,11126,before 4e7b90d,repair moved 3600 flops off LVT; rst_n paths miss
 port-place-02,rif_port,place,-55.9,-97.0,-7.8,0.099,,2176,11112,e6cd02d,flops kept on LVT; only rst_n paths miss; checks and equivalence pass
+port-cts-01,rif_port,cts,-115.8,-316.0,-35.2,,,2451,14067,before 605e6ae,chains cross clock gates; 2587 hold buffers at the limit; SRAM advance 11 to 30 ps
+port-cts-02,rif_port,cts,-116.8,-390.4,-41.9,,,2418,13599,before 605e6ae,chains grouped by clock gate; 2171 hold buffers; SRAM advance 8 to 32 ps
+port-place-03,rif_port,place,-52.8,-90.8,-7.8,0.099,,2167,11024,605e6ae,chains grouped by clock gate; checks and equivalence pass
+port-cts-03,rif_port,cts,-117.5,-392.9,-42.3,,,2386,13080,605e6ae,SRAM advance 51 to 61 ps; 1663 hold buffers at port registers; only rst_n port paths miss
