@@ -12,6 +12,7 @@ proc cell_figures {} {
   set dbu   [$block getDbUnitsPerMicron]
   set counts [dict create cells 0 taps 0 macros 0 L 0 R 0 SL 0]
   set cell_area  0.0
+  set tap_area   0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -23,6 +24,7 @@ proc cell_figures {} {
     }
     if {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
       dict incr counts taps
+      set tap_area [expr {$tap_area + $area}]
       continue
     }
     dict incr counts cells
@@ -45,7 +47,7 @@ proc cell_figures {} {
     core_height_um [format %.3f $core_h] \
     cell_area_um2  [format %.1f $cell_area] \
     macro_area_um2 [format %.1f $macro_area] \
-    utilization    [format %.2f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]] \
+    utilization    [format %.2f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
     lvt_pct        [format %.1f [expr {100.0 * [dict get $counts L] / max($cells, 1)}]] \
     rvt_pct        [format %.1f [expr {100.0 * [dict get $counts R] / max($cells, 1)}]] \
     slvt_pct       [format %.1f [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]]

@@ -55,21 +55,24 @@ foreach lib [$db getLibs] {
 set site_w [expr {double([$site_master getWidth]) / $dbu}]
 set row_h  [expr {double([$site_master getHeight]) / $dbu}]
 
-# The two SRAM columns and the narrowest channel set the width. The height
-# then gives the free area that holds the cells at the target utilization.
-set core_w [expr {ceil((2 * $sram_w + $::channel_min) / $site_w) * $site_w}]
-set core_a [expr {$macro_area + $cell_area / $::utilization}]
-set core_h [expr {ceil($core_a / $core_w / $row_h) * $row_h}]
-set least_h [expr {2 * $sram_h + 8 * $row_h}]
-if {$core_h < $least_h} {
-  set core_h [expr {ceil($least_h / $row_h) * $row_h}]
+# Utilization counts the SRAMs with the cells, as the sign-off placement
+# figure does, and is met by the cells expected after the clock tree and
+# repair. The two SRAM columns and the bands above and below them set the
+# height, and the width follows from the area.
+set core_h [expr {ceil((2 * $sram_h + $::band_height) / $row_h) * $row_h}]
+set core_a [expr {($macro_area + $cell_area * $::cell_growth) / $::utilization}]
+set core_w [expr {ceil($core_a / $core_h / $site_w) * $site_w}]
+set least_w [expr {2 * $sram_w + $::channel_min}]
+if {$core_w < $least_w} {
+  set core_w [expr {ceil($least_w / $site_w) * $site_w}]
 }
 set core_w [format %.3f $core_w]
 set core_h [format %.3f $core_h]
 
-set free_area [expr {$core_w * $core_h - $macro_area}]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %s x %s um, utilization %.1f%%" \
-  $cell_area $macro_area $core_w $core_h [expr {100.0 * $cell_area / $free_area}]]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %s x %s um, utilization %.1f%% now, %.1f%% expected" \
+  $cell_area $macro_area $core_w $core_h \
+  [expr {100.0 * ($macro_area + $cell_area) / ($core_w * $core_h)}] \
+  [expr {100.0 * ($macro_area + $cell_area * $::cell_growth) / ($core_w * $core_h)}]]
 
 initialize_floorplan -site $::site -die_area "0 0 $core_w $core_h" -core_area "0 0 $core_w $core_h"
 source $::kit/make_tracks.tcl

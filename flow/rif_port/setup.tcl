@@ -28,6 +28,14 @@ set ::sram_master    fakeram_256x128
 set ::site           asap7sc7p5t
 set ::utilization    0.54
 
+# Up to the clock tree, placement repair and the tree added 14% to the cell
+# area; hold repair at the fast corner and routing repair add more.
+set ::cell_growth    1.25
+
+# Rows above and below the SRAM columns: input and hash stages south, the
+# outcome queue and output registers north
+set ::band_height    22.0
+
 # A row piece beside a macro needs 14 um to hold a tap, so the channel
 # between the SRAM columns is kept to that plus the halo on each side and
 # two sites on each side that the row ends lose to the site grid.
@@ -106,3 +114,11 @@ set ::cts_hold_margin    5
 # the general rule bars with the other xp cells, take a quarter of the
 # buffers that plain buffers need for that.
 set ::hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set ::route_adjustment   0.25
+set ::route_setup_margin 5
+set ::fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                          DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
