@@ -546,27 +546,25 @@ proc check_partition {} {
   set block $::block
   set core  $::core
 
-  # Utilization, as the partition flow sizes it
-  set cell_area  0.0
+  # Utilization, cells, taps and SRAMs over the core, as the partition
+  # flow sizes it and as the sign-off placement figure counts it
+  set used_area  0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used_area [expr {$used_area + $area}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
-      set cell_area [expr {$cell_area + $area}]
     }
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set free_area [expr {$core_area - $macro_area}]
   set target    [expr {100.0 * $::utilization}]
   set tolerance $::target(utilization_tolerance)
-  set measured  [expr {100.0 * $cell_area / $free_area}]
+  set measured  [expr {100.0 * $used_area / $core_area}]
   result [expr {abs($measured - $target) <= $tolerance}] utilization [format \
-    "%.1f%% (cells %.1f um2 over core less SRAMs %.1f um2, target %.0f%% +- %.0f, with SRAMs %.1f%%)" \
-    $measured $cell_area $free_area $target $tolerance \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    "%.1f%% (cells, taps and SRAMs %.1f um2 over core %.1f um2, target %.0f%% +- %.0f, SRAMs %.1f um2)" \
+    $measured $used_area $core_area $target $tolerance $macro_area]
 
   # SRAM columns, orientation and pins
   set srams [macros]

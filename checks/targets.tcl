@@ -5,10 +5,10 @@
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
-# The floorplan sizes the core to exactly the target utilization of the scan
-# netlist, rounded up to a whole row (under 0.1 point). Placement repair then
-# adds buffers, and 5% more cell area moves the figure by 2.7 points, so the
-# placed figure may lie 3 points either side of the target.
+# The floorplan sizes the core for the cells expected after the clock tree
+# and repair, SRAMs included. The placed figure lies below the target until
+# the tree and hold buffers are in, and each 5% of cell area moves it by
+# under a point, so 3 points either side is allowed.
 set ::target(utilization_tolerance) 3.0
 
 # Rows beside a macro narrower than this hold no tap
