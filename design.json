@@ -102,7 +102,8 @@
  "spec": "doc/specification.rst",
  "model": "tb/rif_model.sv",
  "macros": [
-  "fakeram_256x128"
+  "fakeram_256x128",
+  "rif_port"
  ],
  "platform": "asap7",
  "flow": {
