@@ -7,3 +7,5 @@ port-cts-01,rif_port,cts,-115.8,-316.0,-35.2,,,2451,14067,before 605e6ae,chains 
 port-cts-02,rif_port,cts,-116.8,-390.4,-41.9,,,2418,13599,before 605e6ae,chains grouped by clock gate; 2171 hold buffers; SRAM advance 8 to 32 ps
 port-place-03,rif_port,place,-52.8,-90.8,-7.8,0.099,,2167,11024,605e6ae,chains grouped by clock gate; checks and equivalence pass
 port-cts-03,rif_port,cts,-117.5,-392.9,-42.3,,,2386,13080,605e6ae,SRAM advance 51 to 61 ps; 1663 hold buffers at port registers; only rst_n port paths miss
+top-synth-01,wagga_rif,synth,-164,,,,,5441,35325,f1aa976,partitions by a provisional Liberty view; 10433 registers; ideal clocks and fan-out wires
+top-place-01,wagga_rif,place,84.2,0,,0.105,,5813,39714,f1aa976,provisional partition abstract from port-place-02; strip 63.1% and band 4.3% full; die 457.65 x 220.05 um
