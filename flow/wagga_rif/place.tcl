@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/wagga_rif/setup.tcl
+source flow/lib/report.tcl
 
 load_stage 2_pdn
 read_liberty $::partition_lib
@@ -10,8 +11,6 @@ read_mode_sdc $::func_sdc
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
 set block [ord::get_db_block]
-set reports [file join $::work reports]
-file mkdir $reports
 
 # The regions hold each unit to its part of the strip in global placement.
 # They are then released, since repair buffers join no group and the
@@ -102,60 +101,43 @@ check_placement
 # ----------------------------------------------------------------------------
 # Utilization of the rows south of the partitions (band) and north of them
 # (strip), taps included
-set part_top 0
-set part_bottom [[$block getCoreArea] yMax]
-foreach inst [partitions] {
-  set part_bottom [expr {min($part_bottom, [[$inst getBBox] yMin])}]
-  set part_top    [expr {max($part_top,    [[$inst getBBox] yMax])}]
-}
-
 proc area_um2 {width height} {
   return [expr {[microns $width] * [microns $height]}]
 }
 
-array set row_area  {band 0.0 strip 0.0}
-array set cell_area {band 0.0 strip 0.0}
-array set cells     {band 0 strip 0}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set side [expr {[$box yMin] < $part_bottom ? "band" : "strip"}]
-  set row_area($side) [expr {$row_area($side) + [area_um2 [$box dx] [$box dy]]}]
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set side [expr {[[$inst getBBox] yMin] < $part_bottom ? "band" : "strip"}]
-  set cell_area($side) [expr {$cell_area($side) + [area_um2 [$master getWidth] [$master getHeight]]}]
-  incr cells($side)
-}
-set taps 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::tap_master} {
-    incr taps
+proc row_figures {} {
+  set block [ord::get_db_block]
+  set part_bottom [[$block getCoreArea] yMax]
+  foreach inst [partitions] {
+    set part_bottom [expr {min($part_bottom, [[$inst getBBox] yMin])}]
   }
-}
-set die [$block getDieArea]
-puts [format "figure: die_um %.3f x %.3f" [microns [$die dx]] [microns [$die dy]]]
-puts [format "figure: placed_cells %d" [expr {$cells(band) + $cells(strip) - $taps}]]
-puts [format "figure: taps %d" $taps]
-foreach side {band strip} {
-  puts [format "figure: %s_cells %d" $side $cells($side)]
-  puts [format "figure: %s_utilization_pct %.1f" $side [expr {100 * $cell_area($side) / $row_area($side)}]]
+  array set row_area  {band 0.0 strip 0.0}
+  array set cell_area {band 0.0 strip 0.0}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set side [expr {[$box yMin] < $part_bottom ? "band" : "strip"}]
+    set row_area($side) [expr {$row_area($side) + [area_um2 [$box dx] [$box dy]]}]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set side [expr {[[$inst getBBox] yMin] < $part_bottom ? "band" : "strip"}]
+    set cell_area($side) [expr {$cell_area($side) + [area_um2 [$master getWidth] [$master getHeight]]}]
+  }
+  set die [$block getDieArea]
+  dict create \
+    die_width_um  [format %.3f [microns [$die dx]]] \
+    die_height_um [format %.3f [microns [$die dy]]] \
+    band_pct      [format %.1f [expr {100 * $cell_area(band) / $row_area(band)}]] \
+    strip_pct     [format %.1f [expr {100 * $cell_area(strip) / $row_area(strip)}]]
 }
 
-report_design_area
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} \
-  > $reports/3_place_setup.rpt
-report_checks -path_delay max -from [all_inputs] -group_path_count 5 \
-  > $reports/3_place_inputs.rpt
-report_checks -path_delay max -to [all_outputs] -group_path_count 5 \
-  > $reports/3_place_outputs.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $reports/3_place_electrical.rpt
-puts [format "figure: setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts [format "figure: setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_stage_timing 3_place
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 1 \
+  > [stage_path 3_place inputs.rpt]
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -digits 1 \
+  > [stage_path 3_place outputs.rpt]
+write_figures 3_place [dict merge [cell_figures] [timing_figures] [row_figures]]
 
 flow_hook place_end
 save_stage 3_place

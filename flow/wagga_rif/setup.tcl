@@ -15,6 +15,7 @@ set ::func_sdc        constraints/wagga_rif_func.sdc
 set ::shift_sdc       constraints/wagga_rif_shift.sdc
 set ::partition_lef   $::env(PARTITION_LEF)
 set ::partition_lib   $::env(PARTITION_LIB)
+set ::partition_fast  [expr {[info exists ::env(PARTITION_LIB_FAST)] ? $::env(PARTITION_LIB_FAST) : ""}]
 set ::partition_cell  rif_port
 
 # Clock wires are estimated on M5, where the tree is routed
@@ -90,6 +91,16 @@ set ::signal_layers   M2-M7
 set ::clock_layers    M4-M7
 set ::place_density   0.60
 set ::port_buffer     BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set ::clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set ::clock_root_buffer  BUFx12f_ASAP7_75t_R
+set ::clock_max_skew     30
+set ::cts_setup_margin   10
+set ::cts_hold_margin    5
+set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Helpers
