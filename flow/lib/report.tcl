@@ -5,12 +5,12 @@
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-# Utilization is the area of standard cells (taps left out) over the core
-# less the SRAMs, as the floorplan is sized.
+# Utilization counts cells, taps and SRAMs over the core, as the floorplan
+# is sized. Fill and decap cells are counted apart.
 proc cell_figures {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set counts [dict create cells 0 taps 0 macros 0 L 0 R 0 SL 0]
+  set counts [dict create cells 0 taps 0 fill 0 macros 0 L 0 R 0 SL 0]
   set cell_area  0.0
   set tap_area   0.0
   set macro_area 0.0
@@ -20,6 +20,10 @@ proc cell_figures {} {
     if {[$master isBlock]} {
       dict incr counts macros
       set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict incr counts fill
       continue
     }
     if {[$master getType] eq "CORE_WELLTAP" || [$master getType] eq "ENDCAP"} {
@@ -42,6 +46,7 @@ proc cell_figures {} {
   dict create \
     cells          $cells \
     taps           [dict get $counts taps] \
+    fill           [dict get $counts fill] \
     macros         [dict get $counts macros] \
     core_width_um  [format %.3f $core_w] \
     core_height_um [format %.3f $core_h] \

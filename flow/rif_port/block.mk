@@ -61,11 +61,17 @@ $(PORT_DIR)/4_cts.sum: $(PORT_DIR)/3_place.odb FORCE
 $(PORT_DIR)/4_cts.odb: $(PORT_DIR)/4_cts.sum
 	$(call layout,flow/rif_port/clock.tcl,$(PORT_DIR)/4_cts.log,$(PORT_ENV))
 
-.PHONY: rif_port-floorplan rif_port-pdn rif_port-place rif_port-cts
+$(PORT_DIR)/5_route.sum: $(PORT_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(PORT_DIR)/4_cts.odb flow/rif_port/route.tcl $(PORT_SETUP))
+$(PORT_DIR)/5_route.odb: $(PORT_DIR)/5_route.sum
+	$(call layout,flow/rif_port/route.tcl,$(PORT_DIR)/5_route.log,$(PORT_ENV))
+
+.PHONY: rif_port-floorplan rif_port-pdn rif_port-place rif_port-cts rif_port-route
 rif_port-floorplan: $(PORT_DIR)/1_floorplan.odb
 rif_port-pdn:       $(PORT_DIR)/2_pdn.odb
 rif_port-place:     $(PORT_DIR)/3_place.odb
 rif_port-cts:       $(PORT_DIR)/4_cts.odb
+rif_port-route:     $(PORT_DIR)/5_route.odb
 
 # ----------------------------------------------------------------------------
 # Checks

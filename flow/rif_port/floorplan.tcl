@@ -59,7 +59,7 @@ set row_h  [expr {double([$site_master getHeight]) / $dbu}]
 # figure does, and is met by the cells expected after the clock tree and
 # repair. The two SRAM columns and the bands above and below them set the
 # height, and the width follows from the area.
-set core_h [expr {ceil((2 * $sram_h + $::band_height) / $row_h) * $row_h}]
+set core_h [expr {ceil((2 * $sram_h + $::sram_gap + $::band_height) / $row_h) * $row_h}]
 set core_a [expr {($macro_area + $cell_area * $::cell_growth) / $::utilization}]
 set core_w [expr {ceil($core_a / $core_h / $site_w) * $site_w}]
 set least_w [expr {2 * $sram_w + $::channel_min}]
@@ -84,7 +84,7 @@ source $::kit/make_tracks.tcl
 # flush with the partition edge and with their pins facing the channel.
 # Each is flipped so that address and clock pins lie at its south end and
 # read data at its north end: MX in the east column, R180 in the west.
-set band_h  [expr {$core_h - 2 * $sram_h}]
+set band_h  [expr {$core_h - 2 * $sram_h - $::sram_gap}]
 set south_h [expr {$band_h * $::south_share}]
 
 # A flipped SRAM's pins sit on M4 tracks when its bottom edge lies 24 nm
@@ -103,7 +103,7 @@ proc sram_y {target row_h} {
 }
 
 set lower_y [sram_y $south_h $row_h]
-set upper_y [format %.3f [expr {$lower_y + $sram_h}]]
+set upper_y [format %.3f [expr {$lower_y + $sram_h + $::sram_gap}]]
 set east_x  [format %.3f [expr {$core_w - $sram_w}]]
 
 foreach inst $srams {x y orient} [list \

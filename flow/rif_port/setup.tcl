@@ -43,6 +43,11 @@ set ::macro_halo_x   1.08
 set ::macro_halo_y   0.54
 set ::channel_min    [expr {14.0 + 2 * $::macro_halo_x + 4 * 0.054}]
 
+# The stacked SRAMs stand apart by ten M4 pitches. Abutted, the read data
+# pin at the top of the lower SRAM lay against the upper SRAM's obstruction
+# and kept an M4 spacing fault after routing.
+set ::sram_gap       0.48
+
 # Share of the rows above and below the SRAM columns that lies south
 set ::south_share    0.33
 
@@ -120,5 +125,6 @@ set ::hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 # ----------------------------------------------------------------------------
 set ::route_adjustment   0.25
 set ::route_setup_margin 5
-set ::fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                          DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill of every threshold, since a gap takes the implant of its neighbours
+set ::fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                          DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
