@@ -9,3 +9,7 @@ port-place-03,rif_port,place,-52.8,-90.8,-7.8,0.099,,2167,11024,605e6ae,chains g
 port-cts-03,rif_port,cts,-117.5,-392.9,-42.3,,,2386,13080,605e6ae,SRAM advance 51 to 61 ps; 1663 hold buffers at port registers; only rst_n port paths miss
 top-synth-01,wagga_rif,synth,-164,,,,,5441,35325,f1aa976,partitions by a provisional Liberty view; 10433 registers; ideal clocks and fan-out wires
 top-place-01,wagga_rif,place,84.2,0,,0.105,,5813,39714,f1aa976,provisional partition abstract from port-place-02; strip 63.1% and band 4.3% full; die 457.65 x 220.05 um
+port-route-01,rif_port,route,,,,,2,2323,12588,before f2ce29f,two M4 spacing faults at the abutted SRAMs; fill stopped on RVT rows
+port-place-04,rif_port,place,118.1,0.0,-0.2,,,2154,10883,f2ce29f,79.97 x 190.62 um sized with SRAMs counted; rst_n budget 200 ps; checks and equivalence pass
+port-cts-04,rif_port,cts,16.1,0.0,11.1,,,2309,12270,f2ce29f,1241 hold buffers; SRAM advance 41 to 77 ps
+port-route-02,rif_port,route,71.2,0.0,8.9,,0,2334,12542,f2ce29f,routed and extracted at SS and FF; no router fault; 141714 um of wire
