@@ -112,7 +112,7 @@ include $(wildcard checks/checks.mk)
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci-flow: rif_port-ci eqcheck-rif_port
+ci-flow: rif_port-ci rif_port-equiv
 
 .PHONY: clean-rif_port
 clean-rif_port:

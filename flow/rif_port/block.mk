@@ -96,8 +96,8 @@ rif_port-ci: $(PORT_CHECKED)
 # the scan outputs taken off both sides
 PORT_PLACED_NETLIST := $(PORT_DIR)/3_place.v
 
-.PHONY: eqcheck-rif_port
-eqcheck-rif_port: $(PORT_DIR)/3_place.odb
+.PHONY: rif_port-equiv
+rif_port-equiv: $(PORT_DIR)/3_place.odb
 	$(call equivalence,rif_port,$(PORT_RTL),$(PORT_PLACED_NETLIST),$(PORT_DIR)/synth/stages,$(PORT_DIR)/equiv,core_clk scan_clk,scan_en=0,scan_out)
 
 # ----------------------------------------------------------------------------
