@@ -56,3 +56,6 @@ define equivalence
 	cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -15 equiv.log; test $$status -eq 0
 endef
+
+# The proof of each block also answers to the checker's name
+eqcheck-%: %-equiv ;
