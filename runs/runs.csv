@@ -13,3 +13,6 @@ port-route-01,rif_port,route,,,,,2,2323,12588,before f2ce29f,two M4 spacing faul
 port-place-04,rif_port,place,118.1,0.0,-0.2,,,2154,10883,f2ce29f,79.97 x 190.62 um sized with SRAMs counted; rst_n budget 200 ps; checks and equivalence pass
 port-cts-04,rif_port,cts,16.1,0.0,11.1,,,2309,12270,f2ce29f,1241 hold buffers; SRAM advance 41 to 77 ps
 port-route-02,rif_port,route,71.2,0.0,8.9,,0,2334,12542,f2ce29f,routed and extracted at SS and FF; no router fault; 141714 um of wire
+top-synth-02,wagga_rif,synth,-561,,,,,5370,33888,1ab398c,partition's own SS view; cpl_data arcs set the worst path
+top-place-02,wagga_rif,place,-121.1,-31116,,0.114,,5817,39105,1ab398c,partition's own views; only cpl<p>_data miss; strip 63.2% band 4.3% full; die 457.65 x 220.05 um
+top-cts-01,wagga_rif,cts,-201.0,-77292,5.9,,,6192,42656,1ab398c,only cpl<p>_data miss (partition arc 939 ps); top's own paths and partition inputs meet
