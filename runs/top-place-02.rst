@@ -58,9 +58,9 @@ output arc of 821 to 1,229 ps, where the first arc and both arcs of
 ``vrd_data[71]``, which is the same register (``rtl/rif_port.sv``, line
 402), lie between 405 and 740 ps. The partition's clock pins are reached
 at 140 to 230 ps and its registers about 360 ps behind them, so its
-registers are clocked with the top's own, and about 450 ps of the 939 ps
-arc is data path against the 450 ps that the partition's own constraint
-(520 ps output delay) allows. The cause is in the partition's layout of
+registers are clocked with the top's own, and about 570 ps of the 939 ps
+arc is data path behind the register, against the 450 ps that the
+partition's own constraint (520 ps output delay) allows. The cause is in the partition's layout of
 the completion outputs, not in the top.
 
 Without the completion outputs the figures at the clock stage are given in
