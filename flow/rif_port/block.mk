@@ -112,9 +112,9 @@ rif_port-picture: $(PORT_DIR)/3_place.png $(PORT_DIR)/2_pdn.png
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The abstract and one timing view a corner, each from a session of its own.
-# They come from the latest stage built, which is the clock tree for now.
-PORT_VIEW_SOURCE ?= 4_cts
+# The abstract and one timing view a corner, each from a session of its own,
+# from the routed partition on extracted wires
+PORT_VIEW_SOURCE ?= 5_route
 PORT_VIEWS       := $(PORT_DIR)/views
 
 $(PORT_VIEWS)/rif_port_%.lib: $(PORT_DIR)/$(PORT_VIEW_SOURCE).odb flow/rif_port/views.tcl $(PORT_SETUP)

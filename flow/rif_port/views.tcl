@@ -19,7 +19,12 @@ set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[string match *route* $source]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${::block}_$corner -cell_name $::block \
   [file join $views ${::block}_$corner.lib]
