@@ -37,28 +37,47 @@ name      = "hdr_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.42]
 output_ns = [0.0, 0.36]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
 
 [[timing.port]]
 name      = "vrd_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.52]
 output_ns = [0.0, 0.52]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
 
 [[timing.port]]
 name      = "cpl_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.52]
 output_ns = [0.0, 0.52]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
 
 [[timing.port]]
-name      = "bc_*"
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
 
 [[timing.port]]
-name      = "ev_*"
-modes     = ["func"]
-output_ns = [0.0, 0.45]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
 
 # ----------------------------------------------------------------------------
 # Scan
