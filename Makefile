@@ -108,6 +108,8 @@ endef
 include tools/tools.mk
 include $(sort $(wildcard flow/*/block.mk))
 include $(wildcard checks/checks.mk)
+include $(wildcard checks/ir.mk)
+include ci.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

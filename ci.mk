@@ -1,0 +1,38 @@
+# ============================================================================
+# ci.mk : checks run on every landing
+# ============================================================================
+
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-steps ci-function ci-early ci-checks
+
+# CI builds in a tree of its own, so that views written from the placed
+# partition never replace the routed partition's views of a local build
+ci:
+	$(MAKE) BUILD=$(BUILD)/ci-tree ci-steps
+
+ci-steps: ci-function ci-flow ci-early ci-checks
+
+# ----------------------------------------------------------------------------
+# Testbench, mutants and lock
+# ----------------------------------------------------------------------------
+ci-function:
+	signoff run signoff/wagga_rif.toml --only lock,design,bench,mutants --out $(CI_DIR)/wagga_rif
+	signoff run signoff/rif_port.toml --only lock,design,bench --out $(CI_DIR)/rif_port
+
+# ----------------------------------------------------------------------------
+# Constraints and taps before routing
+# ----------------------------------------------------------------------------
+# CI places only the partition, so the top is judged on its synthesized
+# netlist, read against partition views written from the placed partition.
+ci-early: $(PORT_DIR)/3_place.odb
+	signoff run signoff/rif_port.toml --early $(PORT_DIR)/3_place.def --out $(CI_DIR)/rif_port.early
+	$(MAKE) rif_port-views PORT_VIEW_SOURCE=$(or $(CI_VIEW_SOURCE),3_place)
+	$(MAKE) wagga_rif-synth
+	signoff run signoff/wagga_rif.toml --early $(TOP_NETLIST) --out $(CI_DIR)/wagga_rif.early
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+ci-checks: $(PORT_DIR)/3_place.odb
+	$(MAKE) check-floorplan-rif_port check-floorplan-negative
