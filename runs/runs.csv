@@ -16,3 +16,5 @@ port-route-02,rif_port,route,71.2,0.0,8.9,,0,2334,12542,f2ce29f,routed and extra
 top-synth-02,wagga_rif,synth,-561,,,,,5370,33888,1ab398c,partition's own SS view; cpl_data arcs set the worst path
 top-place-02,wagga_rif,place,-121.1,-31116,,0.114,,5817,39105,1ab398c,partition's own views; only cpl<p>_data miss; strip 63.2% band 4.3% full; die 457.65 x 220.05 um
 top-cts-01,wagga_rif,cts,-201.0,-77292,5.9,,,6192,42656,1ab398c,only cpl<p>_data miss (partition arc 939 ps); top's own paths and partition inputs meet
+top-place-03,wagga_rif,place,-39.2,-26985,,0.117,,5981,40824,1ab398c,resized partition's routed views (79.97 x 190.62 um); only cpl<p>_data miss; strip 42.5% band 2.9%; die 699.46 x 220.05 um
+top-cts-02,wagga_rif,cts,-117.0,-81997,6.2,,,6317,44152,1ab398c,cpl<p>_data (partition arc) and 74 slice counter ends (920 ps clear and increment) miss
