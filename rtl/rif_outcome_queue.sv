@@ -14,6 +14,7 @@ module rif_outcome_queue import rif_pkg::*; (
   output logic             vrd_valid,
   output logic             cpl_valid,
   output logic [VRD_W-1:0] out_data,
+  output logic [CPL_W-1:0] cpl_data,
   output logic [3:0]       held
 );
 
@@ -127,8 +128,11 @@ module rif_outcome_queue import rif_pkg::*; (
     .gclk    (out_clk)
   );
 
+  // The completion has its own copy of the low bits, so that each port group
+  // on the north edge is driven by registers placed beside it
   always_ff @(posedge out_clk) begin
     out_data <= next[VRD_W-1:0];
+    cpl_data <= next[CPL_W-1:0];
   end
 
   assign held = 4'(count) + 4'(out_busy);

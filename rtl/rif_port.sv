@@ -396,10 +396,9 @@ module rif_port import rif_pkg::*; #(
     .vrd_valid  (vrd_valid_q),
     .cpl_valid  (cpl_valid_q),
     .out_data   (vrd_data),
+    .cpl_data   (cpl_data),
     .held       (queue_held)
   );
-
-  assign cpl_data = vrd_data[CPL_W-1:0];
 
   // ---------------------------------------------------------------------------
   // Stage valid bits

@@ -138,19 +138,25 @@ module rif_slice import rif_pkg::*; #(
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        increment;
-    logic [31:0] base;
-    logic [32:0] sum;
+    logic        hold;
+    logic [31:0] subtrahend;
+    logic [1:0]  carry;
+    logic [31:0] sum;
 
-    assign increment = event_valid & events[k];
-    assign base      = counter_clear[k] ? count[k] - last_read[k] : count[k];
-    assign sum       = {1'b0, base} + 33'(increment);
+    // A clear adds the complement of the last-read value and a carry, so the
+    // subtraction and the increment share one adder in the cycle
+    assign increment  = event_valid & events[k];
+    assign subtrahend = counter_clear[k] ? ~last_read[k] : 32'd0;
+    assign carry      = 2'(counter_clear[k]) + 2'(increment);
+    assign sum        = count[k] + subtrahend + 32'(carry);
+    assign hold       = (&count[k]) & increment & (~counter_clear[k] | ~(|last_read[k]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[k]     <= '0;
         last_read[k] <= '0;
       end else begin
-        count[k] <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+        count[k] <= hold ? count[k] : sum;
         if (counter_clear[k]) begin
           last_read[k] <= '0;
         end else if (counter_read[k]) begin

@@ -377,72 +377,375 @@ module wagga_rif import rif_pkg::*; #(
   logic [EV_W-1:0] ev_data  [PORTS];
   logic [3:0]      chain_in  [PORTS];
   logic [3:0]      chain_out [PORTS];
-  logic [3:0]      scan_clocks;
+  logic [PORTS-1:0] port_rst_n;
 
-  assign scan_clocks = {scan_clk3, scan_clk2, scan_clk1, scan_clk0};
+  rif_slice #(
+    .INDEX (0)
+  ) u_slice0 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[0]),
+    .ev_data          (ev_data[0]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (1'b0),
+    .return_in_data   (32'd0),
+    .return_out_valid (return_valid[0]),
+    .return_out_data  (return_data[0]),
+    .port_rst_n       (port_rst_n[0])
+  );
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_port
-    localparam int OUTER = p < PORTS / 2 ? p - 1 : p + 1;
-    localparam bit END   = p == 0 || p == PORTS - 1;
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port0 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk0),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[0]),
+    .scan_out  (chain_out[0]),
+    .rst_n     (port_rst_n[0]),
+    .hdr_valid (hdr_valid[0]),
+    .hdr_data  (hdr_data[0]),
+    .hdr_ready (hdr_ready[0]),
+    .vrd_valid (vrd_valid[0]),
+    .vrd_data  (vrd_data[0]),
+    .vrd_ready (vrd_ready[0]),
+    .cpl_valid (cpl_valid[0]),
+    .cpl_data  (cpl_data[0]),
+    .cpl_ready (cpl_ready[0]),
+    .bc_valid  (bc_valid[0]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[0]),
+    .ev_data   (ev_data[0]),
+    .init_done (init_done[0])
+  );
 
-    logic        return_in_valid;
-    logic [31:0] return_in_data;
-    logic        port_rst_n;
+  rif_slice #(
+    .INDEX (1)
+  ) u_slice1 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[1]),
+    .ev_data          (ev_data[1]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (return_valid[0]),
+    .return_in_data   (return_data[0]),
+    .return_out_valid (return_valid[1]),
+    .return_out_data  (return_data[1]),
+    .port_rst_n       (port_rst_n[1])
+  );
 
-    if (END) begin : g_end
-      assign return_in_valid = 1'b0;
-      assign return_in_data  = 32'd0;
-    end else begin : g_inner
-      assign return_in_valid = return_valid[OUTER];
-      assign return_in_data  = return_data[OUTER];
-    end
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port1 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk0),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[1]),
+    .scan_out  (chain_out[1]),
+    .rst_n     (port_rst_n[1]),
+    .hdr_valid (hdr_valid[1]),
+    .hdr_data  (hdr_data[1]),
+    .hdr_ready (hdr_ready[1]),
+    .vrd_valid (vrd_valid[1]),
+    .vrd_data  (vrd_data[1]),
+    .vrd_ready (vrd_ready[1]),
+    .cpl_valid (cpl_valid[1]),
+    .cpl_data  (cpl_data[1]),
+    .cpl_ready (cpl_ready[1]),
+    .bc_valid  (bc_valid[1]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[1]),
+    .ev_data   (ev_data[1]),
+    .init_done (init_done[1])
+  );
 
-    rif_slice #(
-      .INDEX (p)
-    ) u_slice (
-      .clk              (top_core_clk),
-      .rst_n            (core_rst_n),
-      .scan_en          (scan_en),
-      .ev_valid         (ev_valid[p]),
-      .ev_data          (ev_data[p]),
-      .access_valid     (access_valid),
-      .access_port      (access_port),
-      .access_offset    (access_offset),
-      .access_write     (access_write),
-      .access_data      (access_data),
-      .return_in_valid  (return_in_valid),
-      .return_in_data   (return_in_data),
-      .return_out_valid (return_valid[p]),
-      .return_out_data  (return_data[p]),
-      .port_rst_n       (port_rst_n)
-    );
+  rif_slice #(
+    .INDEX (2)
+  ) u_slice2 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[2]),
+    .ev_data          (ev_data[2]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (return_valid[1]),
+    .return_in_data   (return_data[1]),
+    .return_out_valid (return_valid[2]),
+    .return_out_data  (return_data[2]),
+    .port_rst_n       (port_rst_n[2])
+  );
 
-    rif_port #(
-      .WAYS (WAYS)
-    ) u_port (
-      .core_clk  (core_clk),
-      .scan_clk  (scan_clocks[p / 2]),
-      .test_mode (test_mode),
-      .scan_en   (scan_en),
-      .scan_in   (chain_in[p]),
-      .scan_out  (chain_out[p]),
-      .rst_n     (port_rst_n),
-      .hdr_valid (hdr_valid[p]),
-      .hdr_data  (hdr_data[p]),
-      .hdr_ready (hdr_ready[p]),
-      .vrd_valid (vrd_valid[p]),
-      .vrd_data  (vrd_data[p]),
-      .vrd_ready (vrd_ready[p]),
-      .cpl_valid (cpl_valid[p]),
-      .cpl_data  (cpl_data[p]),
-      .cpl_ready (cpl_ready[p]),
-      .bc_valid  (bc_valid[p]),
-      .bc_data   (bc_data),
-      .ev_valid  (ev_valid[p]),
-      .ev_data   (ev_data[p]),
-      .init_done (init_done[p])
-    );
-  end
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port2 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk1),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[2]),
+    .scan_out  (chain_out[2]),
+    .rst_n     (port_rst_n[2]),
+    .hdr_valid (hdr_valid[2]),
+    .hdr_data  (hdr_data[2]),
+    .hdr_ready (hdr_ready[2]),
+    .vrd_valid (vrd_valid[2]),
+    .vrd_data  (vrd_data[2]),
+    .vrd_ready (vrd_ready[2]),
+    .cpl_valid (cpl_valid[2]),
+    .cpl_data  (cpl_data[2]),
+    .cpl_ready (cpl_ready[2]),
+    .bc_valid  (bc_valid[2]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[2]),
+    .ev_data   (ev_data[2]),
+    .init_done (init_done[2])
+  );
+
+  rif_slice #(
+    .INDEX (3)
+  ) u_slice3 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[3]),
+    .ev_data          (ev_data[3]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (return_valid[2]),
+    .return_in_data   (return_data[2]),
+    .return_out_valid (return_valid[3]),
+    .return_out_data  (return_data[3]),
+    .port_rst_n       (port_rst_n[3])
+  );
+
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port3 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk1),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[3]),
+    .scan_out  (chain_out[3]),
+    .rst_n     (port_rst_n[3]),
+    .hdr_valid (hdr_valid[3]),
+    .hdr_data  (hdr_data[3]),
+    .hdr_ready (hdr_ready[3]),
+    .vrd_valid (vrd_valid[3]),
+    .vrd_data  (vrd_data[3]),
+    .vrd_ready (vrd_ready[3]),
+    .cpl_valid (cpl_valid[3]),
+    .cpl_data  (cpl_data[3]),
+    .cpl_ready (cpl_ready[3]),
+    .bc_valid  (bc_valid[3]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[3]),
+    .ev_data   (ev_data[3]),
+    .init_done (init_done[3])
+  );
+
+  rif_slice #(
+    .INDEX (4)
+  ) u_slice4 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[4]),
+    .ev_data          (ev_data[4]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (return_valid[5]),
+    .return_in_data   (return_data[5]),
+    .return_out_valid (return_valid[4]),
+    .return_out_data  (return_data[4]),
+    .port_rst_n       (port_rst_n[4])
+  );
+
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port4 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk2),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[4]),
+    .scan_out  (chain_out[4]),
+    .rst_n     (port_rst_n[4]),
+    .hdr_valid (hdr_valid[4]),
+    .hdr_data  (hdr_data[4]),
+    .hdr_ready (hdr_ready[4]),
+    .vrd_valid (vrd_valid[4]),
+    .vrd_data  (vrd_data[4]),
+    .vrd_ready (vrd_ready[4]),
+    .cpl_valid (cpl_valid[4]),
+    .cpl_data  (cpl_data[4]),
+    .cpl_ready (cpl_ready[4]),
+    .bc_valid  (bc_valid[4]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[4]),
+    .ev_data   (ev_data[4]),
+    .init_done (init_done[4])
+  );
+
+  rif_slice #(
+    .INDEX (5)
+  ) u_slice5 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[5]),
+    .ev_data          (ev_data[5]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (return_valid[6]),
+    .return_in_data   (return_data[6]),
+    .return_out_valid (return_valid[5]),
+    .return_out_data  (return_data[5]),
+    .port_rst_n       (port_rst_n[5])
+  );
+
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port5 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk2),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[5]),
+    .scan_out  (chain_out[5]),
+    .rst_n     (port_rst_n[5]),
+    .hdr_valid (hdr_valid[5]),
+    .hdr_data  (hdr_data[5]),
+    .hdr_ready (hdr_ready[5]),
+    .vrd_valid (vrd_valid[5]),
+    .vrd_data  (vrd_data[5]),
+    .vrd_ready (vrd_ready[5]),
+    .cpl_valid (cpl_valid[5]),
+    .cpl_data  (cpl_data[5]),
+    .cpl_ready (cpl_ready[5]),
+    .bc_valid  (bc_valid[5]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[5]),
+    .ev_data   (ev_data[5]),
+    .init_done (init_done[5])
+  );
+
+  rif_slice #(
+    .INDEX (6)
+  ) u_slice6 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[6]),
+    .ev_data          (ev_data[6]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (return_valid[7]),
+    .return_in_data   (return_data[7]),
+    .return_out_valid (return_valid[6]),
+    .return_out_data  (return_data[6]),
+    .port_rst_n       (port_rst_n[6])
+  );
+
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port6 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk3),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[6]),
+    .scan_out  (chain_out[6]),
+    .rst_n     (port_rst_n[6]),
+    .hdr_valid (hdr_valid[6]),
+    .hdr_data  (hdr_data[6]),
+    .hdr_ready (hdr_ready[6]),
+    .vrd_valid (vrd_valid[6]),
+    .vrd_data  (vrd_data[6]),
+    .vrd_ready (vrd_ready[6]),
+    .cpl_valid (cpl_valid[6]),
+    .cpl_data  (cpl_data[6]),
+    .cpl_ready (cpl_ready[6]),
+    .bc_valid  (bc_valid[6]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[6]),
+    .ev_data   (ev_data[6]),
+    .init_done (init_done[6])
+  );
+
+  rif_slice #(
+    .INDEX (7)
+  ) u_slice7 (
+    .clk              (top_core_clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .ev_valid         (ev_valid[7]),
+    .ev_data          (ev_data[7]),
+    .access_valid     (access_valid),
+    .access_port      (access_port),
+    .access_offset    (access_offset),
+    .access_write     (access_write),
+    .access_data      (access_data),
+    .return_in_valid  (1'b0),
+    .return_in_data   (32'd0),
+    .return_out_valid (return_valid[7]),
+    .return_out_data  (return_data[7]),
+    .port_rst_n       (port_rst_n[7])
+  );
+
+  rif_port #(
+    .WAYS (WAYS)
+  ) u_port7 (
+    .core_clk  (core_clk),
+    .scan_clk  (scan_clk3),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (chain_in[7]),
+    .scan_out  (chain_out[7]),
+    .rst_n     (port_rst_n[7]),
+    .hdr_valid (hdr_valid[7]),
+    .hdr_data  (hdr_data[7]),
+    .hdr_ready (hdr_ready[7]),
+    .vrd_valid (vrd_valid[7]),
+    .vrd_data  (vrd_data[7]),
+    .vrd_ready (vrd_ready[7]),
+    .cpl_valid (cpl_valid[7]),
+    .cpl_data  (cpl_data[7]),
+    .cpl_ready (cpl_ready[7]),
+    .bc_valid  (bc_valid[7]),
+    .bc_data   (bc_data),
+    .ev_valid  (ev_valid[7]),
+    .ev_data   (ev_data[7]),
+    .init_done (init_done[7])
+  );
 
   // ---------------------------------------------------------------------------
   // Scan chains

@@ -84,10 +84,9 @@ tapcell -distance $::tap_distance \
 # each unit in proportion to its cell area, so that the regions of one side
 # are equally full and the slices stand over their partitions.
 
-# Cells are found by the start of their flat names. The database keeps the
-# brackets of generate blocks escaped.
+# Cells are found by the start of their flat names
 proc slice_prefix {port} {
-  return "g_port\\\[$port\\\].$::slice_unit."
+  return "$::slice_unit$port."
 }
 
 proc unit_cells {prefixes} {
