@@ -38,6 +38,23 @@ lib    = { slow = "build/rif_port/views/rif_port_SS.lib", typical = "build/rif_p
 report = "build/signoff/rif_port/report.json"
 
 # ----------------------------------------------------------------------------
+# Port drivers, loads and shift budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
