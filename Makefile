@@ -107,8 +107,7 @@ endef
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 include $(sort $(wildcard flow/*/block.mk))
-include $(wildcard checks/checks.mk)
-include $(wildcard checks/ir.mk)
+include $(sort $(wildcard checks/*.mk))
 include ci.mk
 
 # ----------------------------------------------------------------------------
