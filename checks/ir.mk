@@ -1,0 +1,121 @@
+# ============================================================================
+# ir.mk : static IR drop at 1.25 times load and in shift
+# ============================================================================
+
+BUILD       ?= build
+IR_DIR      := $(BUILD)/checks/ir
+IR_EXE      ?= openroad
+IR_THREADS  ?= 2
+IR_TIMEOUT  ?= 1800
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The newest layout of each level from placement on, which is the routed one
+# once the flow is through. The partition abstract must be the one that the
+# top was placed with.
+ir_newest = $(or $(firstword $(shell ls -t $(wildcard $(BUILD)/$(1)/final/$(1).def \
+              $(BUILD)/$(1)/[3-9]_*.def) 2>/dev/null)),$(BUILD)/$(1)/3_place.def)
+IR_PORT_DEF ?= $(call ir_newest,rif_port)
+IR_TOP_DEF  ?= $(call ir_newest,wagga_rif)
+IR_TOP_LEF  ?= $(PARTITION_LEF)
+IR_TOP_LIB  ?= $(PARTITION_LIB)
+IR_SOURCES  ?= $(BUILD)/wagga_rif/power_sources.toml
+IR_INPUTS   := $(IR_DIR)/inputs
+
+IR_CASES    := func shift
+IR_RESULTS  := $(foreach level,rif_port wagga_rif,$(foreach case,$(IR_CASES),$(IR_DIR)/$(level)_$(case)/result.txt))
+IR_SCRIPTS  := checks/ir/ir.tcl checks/ir/settings.tcl checks/ir/activity.tcl
+
+.PHONY: check-ir check-ir-negative
+
+# Copies, so that a flow run that rewrites a layout cannot change it in the
+# middle of the check. The manifest names the originals and their sums.
+$(IR_INPUTS)/manifest.txt: FORCE | kit
+	@rm -rf $(IR_INPUTS) && mkdir -p $(IR_INPUTS)
+	cp $(IR_PORT_DEF) $(IR_INPUTS)/rif_port.def
+	cp $(IR_TOP_DEF) $(IR_INPUTS)/wagga_rif.def
+	cp $(IR_TOP_LEF) $(IR_INPUTS)/rif_port.lef
+	cp $(IR_TOP_LIB) $(IR_INPUTS)/rif_port.lib
+	cp $(IR_SOURCES) $(IR_INPUTS)/power_sources.toml
+	@{ for pair in rif_port.def:$(IR_PORT_DEF) wagga_rif.def:$(IR_TOP_DEF) rif_port.lef:$(IR_TOP_LEF) \
+	    rif_port.lib:$(IR_TOP_LIB) power_sources.toml:$(IR_SOURCES); do \
+	    copy=$${pair%%:*}; source=$${pair#*:}; \
+	    printf '%-20s %s %s\n' $$copy $$(sha256sum $(IR_INPUTS)/$$copy | cut -c1-16) $$source; \
+	  done; } > $@
+
+# ----------------------------------------------------------------------------
+# Workload activity
+# ----------------------------------------------------------------------------
+# The testbench's workload run, built with the RTL and traced in the
+# simulator up to each edge of its measured window. IR_ACTIVITY=stated takes
+# the settings' toggle rates instead.
+IR_ACTIVITY   ?= workload
+IR_BUILD_JOBS ?= 4
+IR_WORKLOAD   := $(IR_DIR)/workload
+IR_WINDOW     := $(IR_WORKLOAD)/window.txt
+IR_BENCH      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+IR_SIM_FILES  := $(shell python3 flow/lib/rtl_files.py wagga_rif rtl) sim/fakeram_256x128.sv \
+                 sim/ICGx2_ASAP7_75t_R.sv $(IR_BENCH) checks/ir/ir_workload.sv
+
+$(IR_WORKLOAD)/obj/ir_workload: $(IR_SIM_FILES) design.json
+	@rm -rf $(IR_WORKLOAD) && mkdir -p $(IR_WORKLOAD)
+	verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module ir_workload -j $(IR_BUILD_JOBS) --Mdir $(IR_WORKLOAD)/obj -o ir_workload \
+	  $(IR_SIM_FILES) > $(IR_WORKLOAD)/build.log 2>&1 || { grep -A3 '%Error' $(IR_WORKLOAD)/build.log | head -20; exit 1; }
+
+$(IR_WINDOW): $(IR_WORKLOAD)/obj/ir_workload checks/ir/window.tcl checks/ir/activity.tcl
+	for edge in start end; do \
+	  timeout $(IR_TIMEOUT) $< +test=workload +period_ns=1 +stop=$$edge +trace=$(IR_WORKLOAD)/$$edge.saif \
+	    > $(IR_WORKLOAD)/$$edge.log 2>&1 || { tail -5 $(IR_WORKLOAD)/$$edge.log; exit 1; }; \
+	  grep -q "^ir workload: stopped at the window $$edge" $(IR_WORKLOAD)/$$edge.log \
+	    || { echo "ir: the workload never reached the window $$edge"; exit 1; }; \
+	done
+	tclsh checks/ir/window.tcl $(IR_WORKLOAD)/start.saif $(IR_WORKLOAD)/end.saif $@
+
+ifeq ($(IR_ACTIVITY),workload)
+$(IR_DIR)/rif_port_func/result.txt $(IR_DIR)/wagga_rif_func/result.txt: $(IR_WINDOW)
+endif
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+# $(call ir_session,LEVEL,CASE,ENV), one level and case in a session of its
+# own, since the power engine keeps activities between reports
+define ir_session
+	@rm -rf $(IR_DIR)/$(1)_$(2) && mkdir -p $(IR_DIR)/$(1)_$(2)
+	IR_LEVEL=$(1) IR_CASE=$(2) IR_DEF=$(IR_INPUTS)/$(1).def IR_KIT=$(KIT) IR_OUT=$(IR_DIR)/$(1)_$(2) \
+	IR_THREADS=$(IR_THREADS) IR_ACTIVITY=$(IR_ACTIVITY) IR_WINDOW=$(IR_WINDOW) $(3) timeout $(IR_TIMEOUT) \
+	  $(IR_EXE) -no_splash -threads $(IR_THREADS) -exit checks/ir/ir.tcl > $(IR_DIR)/$(1)_$(2)/ir.log 2>&1 \
+	  || { grep -E '^(ir:|Error)' $(IR_DIR)/$(1)_$(2)/ir.log || tail -20 $(IR_DIR)/$(1)_$(2)/ir.log; exit 1; }
+	@grep -E '^ir:' $(IR_DIR)/$(1)_$(2)/ir.log
+	@grep -q '^ir: done' $(IR_DIR)/$(1)_$(2)/ir.log && test -s $@
+endef
+
+IR_TOP_ENV = IR_SOURCES=$(IR_INPUTS)/power_sources.toml IR_PARTITION_LEF=$(IR_INPUTS)/rif_port.lef \
+             IR_PARTITION_LIB=$(IR_INPUTS)/rif_port.lib
+
+$(IR_DIR)/rif_port_%/result.txt: $(IR_INPUTS)/manifest.txt $(IR_SCRIPTS)
+	$(call ir_session,rif_port,$*,)
+
+$(IR_DIR)/wagga_rif_%/result.txt: $(IR_DIR)/rif_port_%/result.txt $(IR_INPUTS)/manifest.txt $(IR_SCRIPTS)
+	$(call ir_session,wagga_rif,$*,$(IR_TOP_ENV) IR_PARTITION_RESULT=$(IR_DIR)/rif_port_$*/result.txt)
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+check-ir: $(IR_RESULTS)
+	tclsh checks/ir/report.tcl $(IR_DIR) $(IR_DIR)/report.txt
+
+# ----------------------------------------------------------------------------
+# Negative case
+# ----------------------------------------------------------------------------
+# A feed point file without VDD points must stop the top's session
+IR_BAD := $(IR_DIR)/negative
+
+check-ir-negative: $(IR_INPUTS)/manifest.txt
+	@rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)
+	! IR_LEVEL=wagga_rif IR_CASE=func IR_DEF=$(IR_INPUTS)/wagga_rif.def IR_KIT=$(KIT) IR_OUT=$(IR_BAD) \
+	  IR_THREADS=1 IR_SOURCES=tests/cases/ir_no_sources.toml IR_PARTITION_RESULT=$(IR_BAD)/none.txt \
+	  timeout $(IR_TIMEOUT) $(IR_EXE) -no_splash -threads 1 -exit checks/ir/ir.tcl > $(IR_BAD)/ir.log 2>&1
+	$(call expect_failure,$(IR_BAD)/ir.log,tests/cases/ir_no_sources.expect)

@@ -1,0 +1,131 @@
+# ============================================================================
+# report.tcl : IR drop of both levels against the limit
+# ============================================================================
+
+lassign $argv dir report_path
+source checks/ir/settings.tcl
+set problems {}
+
+proc read_result {path} {
+  set values [dict create]
+  if {![file readable $path]} {
+    return $values
+  }
+  set text [open $path]
+  while {[gets $text line] >= 0} {
+    if {[regexp {^(\S+)\s+(.*\S)\s*$} $line -> key value]} {
+      dict set values $key $value
+    }
+  }
+  close $text
+  return $values
+}
+
+# A missing or unparsed figure counts as a failure, never as a zero
+proc figure {name values key} {
+  if {![dict exists $values $key] || ![string is double -strict [dict get $values $key]]} {
+    lappend ::problems "$name has no figure $key"
+    return ""
+  }
+  return [dict get $values $key]
+}
+
+proc text_field {values key} {
+  return [expr {[dict exists $values $key] ? [dict get $values $key] : "missing"}]
+}
+
+foreach level {rif_port wagga_rif} {
+  foreach case {func shift} {
+    set name ${level}_$case
+    set result($name) [read_result [file join $dir $name result.txt]]
+    if {[dict size $result($name)] == 0} {
+      lappend problems "$name has no result"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Drop table
+# ----------------------------------------------------------------------------
+set lines {}
+lappend lines "Static IR drop of Wagga-RIF, top and partition added, in % of $ir(supply_volts) V"
+lappend lines ""
+lappend lines [format "%-6s %-6s %-5s %8s %10s %8s %8s  %s" case scale rail top partition sum limit result]
+set failed 0
+foreach case {func shift} {
+  foreach rail {VDD VSS} {
+    set top  [figure wagga_rif_$case $result(wagga_rif_$case) ${rail}_drop_pct]
+    set port [figure rif_port_$case $result(rif_port_$case) ${rail}_drop_pct]
+    if {$top eq "" || $port eq ""} {
+      lappend lines [format "%-6s %-6s %-5s %8s %10s %8s %8.1f  %s" $case $ir($case,scale) $rail - - - $ir(limit_pct) FAIL]
+      set failed 1
+      continue
+    }
+    set sum [expr {$top + $port}]
+    set verdict [expr {$sum <= $ir(limit_pct) ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    lappend lines [format "%-6s %-6s %-5s %8.3f %10.3f %8.3f %8.1f  %s" \
+      $case $ir($case,scale) $rail $top $port $sum $ir(limit_pct) $verdict]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Runs behind the figures
+# ----------------------------------------------------------------------------
+lappend lines ""
+lappend lines "Inputs, copied at the start of the run (copy, sha256 prefix, source)"
+set manifest [file join $dir inputs manifest.txt]
+if {[file readable $manifest]} {
+  set text [open $manifest]
+  foreach line [split [string trim [read $text]] \n] {
+    lappend lines "  $line"
+  }
+  close $text
+} else {
+  lappend problems "no input manifest"
+}
+
+foreach level {rif_port wagga_rif} {
+  foreach case {func shift} {
+    set values $result(${level}_$case)
+    lappend lines ""
+    lappend lines "${level} $case"
+    lappend lines [format "  %-12s %s" routed [text_field $values routed]]
+    lappend lines [format "  %-12s %s" parasitics [text_field $values parasitics]]
+    lappend lines [format "  %-12s %s" activity [text_field $values activity]]
+    lappend lines [format "  %-12s %s mW, %s mW after scaling by %s" power \
+      [text_field $values power_mw] [text_field $values scaled_mw] [text_field $values scale]]
+    foreach rail {VDD VSS} {
+      set line [format "  %-12s %s mV, worst at %s" $rail [text_field $values ${rail}_drop_mv] [text_field $values ${rail}_worst]]
+      if {[dict exists $values ${rail}_pins_pct]} {
+        append line [format ", %s %% at the partitions' pins" [dict get $values ${rail}_pins_pct]]
+      }
+      lappend lines $line
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Basis
+# ----------------------------------------------------------------------------
+lappend lines ""
+lappend lines "Each SRAM draws $ir(func,sram_mw) mW in func and $ir(shift,sram_mw) mW in shift, where every SRAM is disabled."
+lappend lines "The kit's SRAM model is typical-only, so the figures are estimates; they are also estimates wherever 'routed' is no."
+lappend lines "Each partition copy draws its own level's power, scaled, at its supply pins. The sum adds the worst drop of each level."
+lappend lines "In shift the five groups' edges are 2 ns apart, so at most one group's flops switch on one edge. Static IR takes the"
+lappend lines "average power over the 10 ns shift period, which counts every group's switching."
+
+foreach problem $problems {
+  lappend lines "ERROR $problem"
+  set failed 1
+}
+lappend lines ""
+lappend lines [expr {$failed ? "IR FAIL" : "IR PASS"}]
+
+set file [open $report_path w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+exit $failed

@@ -1,0 +1,55 @@
+# ============================================================================
+# settings.tcl : static IR check cases and limits
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply and limit
+# ----------------------------------------------------------------------------
+# The slow corner of the kit's Liberty, as sign-off reads power
+set ir(corner)        SS
+set ir(supply_volts)  0.63
+set ir(limit_pct)     3.0
+
+# ----------------------------------------------------------------------------
+# Resistance of the top metals
+# ----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance. Both are set to 0.01 kohm/um,
+# 0.4 ohm a square at their 40 nm width, which is what sign-off reads; the
+# extraction rules give slightly less (8.4e-3 and 8.9e-3).
+set ir(m8_res)        0.01
+set ir(m9_res)        0.01
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+# Power scale over the case's own power, and the power of one SRAM in mW
+set ir(func,scale)    1.25
+set ir(func,sram_mw)  2.5
+set ir(shift,scale)   1.0
+set ir(shift,sram_mw) 0.1
+
+# The functional case takes the testbench workload's window, traced in the
+# simulator. Its registers must name nearly all of the layout's registers.
+set ir(saif_scope)      ir_workload.tb.dut
+set ir(saif_partitions) u_port*
+set ir(min_match_pct)   95.0
+
+# Stated functional toggle rate of every signal net, in transitions per
+# core_clk cycle, for a run without the workload. Clock nets run at the full
+# clock rate. A partition takes a random header every cycle, so its nets take
+# the rate of random data. The top's counters, log and ring logic change
+# only on events and rule writes.
+set ir(func,toggle,rif_port)  0.5
+set ir(func,toggle,wagga_rif) 0.1
+
+# Random fill in shift: every scan flop and lockup latch output toggles with
+# probability 0.5 on each shift edge, and the logic behind them follows.
+# scan_en and scan_in take the same rate. Functional inputs are held.
+set ir(shift,toggle)  0.5
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Side of the square around each feed point in which the solver looks for
+# M9 nodes, in um
+set ir(source_size)   0.5
