@@ -8,6 +8,11 @@ package rif_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
   localparam int PORTS      = 8;
+
+  // Ways per port, 3 to 6. The partition is hardened with this value, so
+  // it is set here and no instance overrides it.
+  localparam int DEFAULT_WAYS = 4;
+
   localparam int ROW_BITS   = 8;
   localparam int HDR_W      = 160;
   localparam int VRD_W      = 168;

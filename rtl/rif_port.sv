@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rif_port import rif_pkg::*; #(
-  parameter int WAYS = 4
+  parameter int WAYS = DEFAULT_WAYS
 ) (
   input  logic             core_clk,
   input  logic             scan_clk,

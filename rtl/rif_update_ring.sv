@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rif_update_ring import rif_pkg::*; #(
-  parameter int WAYS = 4
+  parameter int WAYS = DEFAULT_WAYS
 ) (
   input  logic              clk,
   input  logic              rst_n,

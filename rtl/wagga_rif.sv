@@ -2,9 +2,7 @@
 // wagga_rif.sv : requester ID filter, eight ports and top strip
 // ============================================================================
 
-module wagga_rif import rif_pkg::*; #(
-  parameter int WAYS = 4
-) (
+module wagga_rif import rif_pkg::*; (
   input  logic              core_clk,
   input  logic              rst_core_n,
   input  logic              ring_clk,
@@ -297,9 +295,7 @@ module wagga_rif import rif_pkg::*; #(
     .answer_data         (answer_data)
   );
 
-  rif_update_ring #(
-    .WAYS (WAYS)
-  ) u_update_ring (
+  rif_update_ring u_update_ring (
     .clk                (top_ring_clk),
     .rst_n              (ring_rst_n),
     .scan_en            (scan_en),
@@ -399,9 +395,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[0])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port0 (
+  rif_port u_port0 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk0),
     .test_mode (test_mode),
@@ -445,9 +439,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[1])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port1 (
+  rif_port u_port1 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk0),
     .test_mode (test_mode),
@@ -491,9 +483,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[2])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port2 (
+  rif_port u_port2 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk1),
     .test_mode (test_mode),
@@ -537,9 +527,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[3])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port3 (
+  rif_port u_port3 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk1),
     .test_mode (test_mode),
@@ -583,9 +571,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[4])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port4 (
+  rif_port u_port4 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk2),
     .test_mode (test_mode),
@@ -629,9 +615,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[5])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port5 (
+  rif_port u_port5 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk2),
     .test_mode (test_mode),
@@ -675,9 +659,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[6])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port6 (
+  rif_port u_port6 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk3),
     .test_mode (test_mode),
@@ -721,9 +703,7 @@ module wagga_rif import rif_pkg::*; #(
     .port_rst_n       (port_rst_n[7])
   );
 
-  rif_port #(
-    .WAYS (WAYS)
-  ) u_port7 (
+  rif_port u_port7 (
     .core_clk  (core_clk),
     .scan_clk  (scan_clk3),
     .test_mode (test_mode),
