@@ -64,8 +64,9 @@
    "+test=multihit",
    "+test=epoch",
    "+test=log",
-   "+test=reset",
-   "+test=shift"
+   "+test=reset_core",
+   "+test=reset_ring",
+   "+test=scan"
   ]
  },
  "spec": "doc/specification.rst",
