@@ -53,16 +53,24 @@ proc read_kit_libs {corner} {
 }
 
 # Every corner gets the SRAM's one typical view
+proc kit_corner_libs {corner} {
+  set libs {}
+  foreach vt $::vts {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs $::kit/lib/${group}_${vt}_${corner}.lib
+    }
+  }
+  foreach macro $::macro_views {
+    lappend libs $::kit/lib/$macro.lib
+  }
+  return $libs
+}
+
 proc read_kit_corners {corners} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach vt $::vts {
-      foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty -corner $corner $::kit/lib/${group}_${vt}_${corner}.lib
-      }
-    }
-    foreach macro $::macro_views {
-      read_liberty -corner $corner $::kit/lib/$macro.lib
+    foreach lib [kit_corner_libs $corner] {
+      read_liberty -corner $corner $lib
     }
   }
 }
@@ -103,6 +111,16 @@ proc save_stage {stage} {
   puts "flow: saved $stage"
 }
 
+# The timer keeps its estimates until the extraction comes back through a
+# SPEF file, so every extraction is written and read again
+proc extract_wires {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $spef.tmp
+  file rename -force $spef.tmp $spef
+  read_spef $spef
+}
+
 proc save_netlist {stage} {
   write_verilog [stage_path $stage v]
 }
@@ -110,4 +128,27 @@ proc save_netlist {stage} {
 proc read_mode_sdc {sdc} {
   read_sdc $sdc
   set_dont_use $::dont_use
+}
+
+# ----------------------------------------------------------------------------
+# Both modes
+# ----------------------------------------------------------------------------
+# Shift and functional constraints timed together behind a built tree, so
+# that repair sees both modes at every corner read. The first set_mode drops
+# whatever the session had read and hands the corners' scenes to the shift
+# mode. The functional mode then gets scenes of its own, named func_CORNER,
+# which must exist before its constraints are read, because the port delays
+# are taken from the mean clock arrival of a scene.
+proc read_both_modes {corners} {
+  set ::clock_tree_built 1
+  set_mode shift
+  read_sdc $::shift_sdc
+  set_propagated_clock [all_clocks]
+
+  set_mode func
+  foreach corner $corners {
+    define_scene func_$corner -mode func -liberty [kit_corner_libs $corner]
+  }
+  read_sdc $::func_sdc
+  set_propagated_clock [all_clocks]
 }

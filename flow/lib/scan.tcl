@@ -178,25 +178,50 @@ proc port_net {name} {
   return $net
 }
 
+# Removes a net that nothing reads, with the tie cells and buffers that
+# drove it, walking back as long as their inputs are left unread too
+proc sweep_unread_net {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} {
+        return
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # The scan output port takes a net of its own, driven by the lockup latch.
-# Whatever tied it low before is removed once it drives nothing.
+# Synthesis tied the port low through a buffer, and those cells are removed
+# once they drive nothing.
 proc free_output_port {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old   [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
+    sweep_unread_net $old
   }
   set net [odb::dbNet_create $block [string map {[ _ ] {}} $name]_lockup]
   $bterm connect $net
@@ -261,4 +286,113 @@ proc scan_stitch {chain_file} {
   }
   close $out
   puts "scan: stitched $::scan_chains chains into $chain_file"
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# The chains are traced afresh in the database, from each scan input port
+# through the buffers and inverter pairs that repair put on them, so that
+# the order file describes the layout as it stands and a broken chain stops
+# the stage. A scan input reached through an odd number of inverters is not
+# the one that was stitched.
+proc scan_next_load {net} {
+  set pending [list [list $net 0]]
+  set seen {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {$parity == 0 && [string match SDFH* $master] && $pin eq "SI"} {
+        return [list $inst SI]
+      }
+      if {$parity == 0 && [string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
+        return [list $inst D]
+      }
+      if {[regexp {^(BUF|HB|INV)} $master kind]} {
+        set next [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $next]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc scan_reaches_port {net port} {
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {$parity == 0 && [$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] kind]} {
+        set next [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $next]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc write_scan_chains {chain_file} {
+  set block [ord::get_db_block]
+  set out [open $chain_file.tmp w]
+  puts $out "# chain port_in port_out length; then index instance pin_in pin_out"
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set in_port  "$::scan_in\[$chain\]"
+    set out_port "$::scan_out\[$chain\]"
+    set flops {}
+    set net [[$block findBTerm $in_port] getNet]
+    while 1 {
+      set next [scan_next_load $net]
+      if {![llength $next]} {
+        close $out
+        error "scan: chain $chain breaks after [llength $flops] flops"
+      }
+      lassign $next inst pin
+      if {$pin eq "D"} {
+        break
+      }
+      lappend flops [$inst getName]
+      set net [[$inst findITerm QN] getNet]
+    }
+    set lockup $inst
+    if {![scan_reaches_port [[$lockup findITerm Q] getNet] $out_port]} {
+      close $out
+      error "scan: chain $chain does not reach $out_port"
+    }
+    puts $out "chain $chain $in_port $out_port [llength $flops]"
+    set index 0
+    foreach flop $flops {
+      puts $out "$index $flop SI QN"
+      incr index
+    }
+    puts $out "lockup [$lockup getName] D Q"
+    puts "scan: chain $chain holds [llength $flops] flops"
+  }
+  close $out
+  file rename -force $chain_file.tmp $chain_file
 }

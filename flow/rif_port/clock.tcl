@@ -41,8 +41,12 @@ estimate_parasitics -placement
 report_macro_clock_advance $srams clk
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair in both modes
 # ----------------------------------------------------------------------------
+# Shift paths get their hold repair here, on the same tree as the functional
+# ones: scan_clk enters at the clock entry and shares every buffer below it.
+read_both_modes [list $::setup_corner $::hold_corner]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::cts_setup_margin
 unset_dont_use $::hold_cells
 repair_timing -hold  -hold_margin  $::cts_hold_margin
@@ -55,8 +59,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_macro_clock_advance $srams clk
-report_clock_skew -scenes $::setup_corner
-report_clock_skew -hold -scenes $::hold_corner
+report_clock_skew -scenes func_$::setup_corner
+report_clock_skew -hold -scenes func_$::hold_corner
 report_stage_timing 4_cts
 save_stage 4_cts
 save_netlist 4_cts

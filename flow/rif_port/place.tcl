@@ -33,6 +33,17 @@ global_placement -incremental -timing_driven -routability_driven -density $::pla
   -pad_left $::place_pad -pad_right $::place_pad
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own. The functional constraints
+# hold scan_en low, so buffer_ports passes over it and it is buffered by
+# hand, ahead of the tree that repair builds on it.
+buffer_ports -inputs -outputs -buffer_cell $::port_buffer
+set scan_enable_net [[[ord::get_db_block] findBTerm $::scan_enable] getNet]
+insert_buffer -net [$scan_enable_net getName] -buffer_cell $::port_buffer \
+  -buffer_name scan_enable_port -net_name scan_enable_port
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -8,9 +8,7 @@ source flow/lib/report.tcl
 
 load_stage 4_cts [list $::setup_corner $::hold_corner]
 set_dont_use $::dont_use
-set ::clock_tree_built 1
-read_sdc $::func_sdc
-set_propagated_clock [all_clocks]
+read_both_modes [list $::setup_corner $::hold_corner]
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 flow_hook before_route
 
@@ -29,10 +27,11 @@ global_connect
 global_route -congestion_report_file [stage_path 5_route congestion.rpt]
 
 # ----------------------------------------------------------------------------
-# Detailed route and fill
+# Detailed route
 # ----------------------------------------------------------------------------
+# Fill waits for the final stage, so that an ECO on this database can place
+# and route without taking fill out first
 detailed_route -output_drc [stage_path 5_route drc.rpt] -verbose 0
-filler_placement $::fill_cells
 global_connect
 check_placement -verbose
 
@@ -42,6 +41,5 @@ check_placement -verbose
 save_stage 5_route
 save_netlist 5_route
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+extract_wires [stage_path 5_route spef]
 report_stage_timing 5_route

@@ -94,6 +94,7 @@ set ::clock_layers   M2-M6
 set ::place_density  0.62
 set ::place_pad      1
 set ::place_setup_margin 10
+set ::port_buffer    BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
