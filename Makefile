@@ -92,14 +92,36 @@ $(KIT_RCX):
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# $(call picture,DEF,PNG,POWER): OpenROAD draws the layout without a window
+# $(call picture,DEF,PNG,POWER[,UM_PER_PIXEL]): OpenROAD draws the layout
+# without a window
 PICTURE_EXE ?= openroad
 
 define picture
 	FLOW_KIT=$(KIT) PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) PICTURE_POWER=$(3) \
+	PICTURE_RESOLUTION=$(or $(4),0.1) \
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-picture \
 	  $(PICTURE_EXE) -no_splash -exit flow/lib/picture.tcl > $(2:.png=.picture.log) 2>&1
 	@test -s $(2)
+endef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# $(call stream,DEF,GDS,MACRO_LEFS,EMPTY_CELLS): KLayout streams the DEF with
+# the kit's layer map and merges the kit's cell layouts
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LYT       := $(KIT_HOME)/KLayout/asap7.lyt
+KIT_CELL_GDS  := $(foreach vt,$(VTS),$(KIT_HOME)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit's layer map puts pin shapes on datatype 251 and drawn metal on 0
+KIT_PIN_DATATYPES := 251:0
+
+define stream
+	$(STREAM_PYTHON) flow/lib/stream.py --def $(1) --tech $(KIT_LYT) --pins $(KIT_PIN_DATATYPES) \
+	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(3),--lef $(lef)) \
+	  $(foreach gds,$(KIT_CELL_GDS),--gds $(gds)) $(foreach cell,$(4),--empty '$(cell)') \
+	  --out $(2) > $(2:.gds=.stream.log) 2>&1 || { tail -20 $(2:.gds=.stream.log); exit 1; }
+	@tail -2 $(2:.gds=.stream.log)
 endef
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,12 @@ synth = "build/rif_port/synth/rif_port.v"
 def   = "build/rif_port/final/rif_port.def"
 gds   = "build/rif_port/final/rif_port.gds"
 
+# The ECO stage only adds cells to the routed database
+[frozen]
+start  = "build/rif_port/5_route.def"
+keep   = ["logic", "placement", "pins", "outline"]
+reason = "the last changes are made on the routed database, whose cells stay in place"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -82,6 +88,11 @@ load_ff   = 10
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain leaves the partition through a lockup latch on the shift clock, which holds the last bit for half a period"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -18,4 +18,8 @@ gui::set_display_controls "Layers/*" visible false
 foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

@@ -66,12 +66,20 @@ $(PORT_DIR)/5_route.sum: $(PORT_DIR)/4_cts.odb FORCE
 $(PORT_DIR)/5_route.odb: $(PORT_DIR)/5_route.sum
 	$(call layout,flow/rif_port/route.tcl,$(PORT_DIR)/5_route.log,$(PORT_ENV))
 
-.PHONY: rif_port-floorplan rif_port-pdn rif_port-place rif_port-cts rif_port-route
+# The ECO stage makes the last small changes on the routed database, with
+# every routed cell locked and only the touched nets routed again
+$(PORT_DIR)/6_eco.sum: $(PORT_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(PORT_DIR)/5_route.odb flow/rif_port/eco.tcl $(PORT_SETUP))
+$(PORT_DIR)/6_eco.odb: $(PORT_DIR)/6_eco.sum
+	$(call layout,flow/rif_port/eco.tcl,$(PORT_DIR)/6_eco.log,$(PORT_ENV))
+
+.PHONY: rif_port-floorplan rif_port-pdn rif_port-place rif_port-cts rif_port-route rif_port-eco
 rif_port-floorplan: $(PORT_DIR)/1_floorplan.odb
 rif_port-pdn:       $(PORT_DIR)/2_pdn.odb
 rif_port-place:     $(PORT_DIR)/3_place.odb
 rif_port-cts:       $(PORT_DIR)/4_cts.odb
 rif_port-route:     $(PORT_DIR)/5_route.odb
+rif_port-eco:       $(PORT_DIR)/6_eco.odb
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -110,17 +118,75 @@ $(PORT_DIR)/%.png: $(PORT_DIR)/%.odb flow/lib/picture.tcl
 rif_port-picture: $(PORT_DIR)/3_place.png $(PORT_DIR)/2_pdn.png
 
 # ----------------------------------------------------------------------------
+# Final stage
+# ----------------------------------------------------------------------------
+# Fill, the final database and DEF, the GDS merged with the kit's cells and
+# a picture. The kit ships no layout of the SRAM, so its cell stays empty.
+PORT_FINAL        := $(PORT_DIR)/final
+PORT_FINAL_SOURCE ?= 6_eco
+PORT_FINAL_ODB    := $(PORT_FINAL)/rif_port.odb
+PORT_GDS          := $(PORT_FINAL)/rif_port.gds
+
+$(PORT_FINAL)/rif_port.sum: $(PORT_DIR)/$(PORT_FINAL_SOURCE).odb FORCE
+	$(call content_stamp,$(PORT_DIR)/$(PORT_FINAL_SOURCE).odb flow/rif_port/final.tcl $(PORT_SETUP),$(PORT_FINAL_SOURCE))
+$(PORT_FINAL_ODB): $(PORT_FINAL)/rif_port.sum
+	$(call layout,flow/rif_port/final.tcl,$(PORT_FINAL)/final.log,$(PORT_ENV) FLOW_SOURCE=$(PORT_FINAL_SOURCE))
+$(PORT_FINAL)/rif_port.def: $(PORT_FINAL_ODB)
+
+$(PORT_GDS): $(PORT_FINAL)/rif_port.def flow/lib/stream.py
+	$(call stream,$<,$@,$(KIT_SRAM_LEF),fakeram_*)
+
+# The final picture is drawn coarse enough to stand in the documents
+$(PORT_FINAL)/rif_port.png: $(PORT_FINAL)/rif_port.def flow/lib/picture.tcl
+	$(call picture,$<,$@,false,0.3)
+
+.PHONY: rif_port-final
+rif_port-final: $(PORT_FINAL_ODB) $(PORT_GDS) $(PORT_FINAL)/rif_port.png
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# Utilization, thresholds, clock tree and port registers at SS and FF, with
+# the worst slack of both modes
+$(PORT_FINAL)/figures.txt: $(PORT_FINAL_ODB) flow/rif_port/figures.tcl $(PORT_SETUP)
+	$(call layout,flow/rif_port/figures.tcl,$(PORT_FINAL)/figures_SS.log,\
+	  $(PORT_ENV) FLOW_CORNER=SS FLOW_SOURCE=final/rif_port FIGURES_OUT=$(PORT_FINAL)/figures_SS.txt)
+	$(call layout,flow/rif_port/figures.tcl,$(PORT_FINAL)/figures_FF.log,\
+	  $(PORT_ENV) FLOW_CORNER=FF FLOW_SOURCE=final/rif_port FIGURES_OUT=$(PORT_FINAL)/figures_FF.txt)
+	cat $(PORT_FINAL)/figures_SS.txt $(PORT_FINAL)/figures_FF.txt > $@.tmp && mv -f $@.tmp $@
+	@cat $@
+
+.PHONY: rif_port-figures
+rif_port-figures: $(PORT_FINAL)/figures.txt
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The abstract and one timing view a corner, each from a session of its own,
-# from the routed partition on extracted wires
-PORT_VIEW_SOURCE ?= 5_route
+# Liberty of each mode and corner, each from a session of its own with one
+# corner loaded. The functional SS session also writes the abstract, the
+# netlist and its chain order, and every functional session the SPEF of its
+# corner when the source is routed.
+PORT_VIEW_SOURCE ?= final/rif_port
 PORT_VIEWS       := $(PORT_DIR)/views
+PORT_VIEW_ODB    := $(PORT_DIR)/$(PORT_VIEW_SOURCE).odb
+PORT_VIEW_ROUTED := $(if $(filter 3_place 4_cts,$(PORT_VIEW_SOURCE)),,yes)
 
-$(PORT_VIEWS)/rif_port_%.lib: $(PORT_DIR)/$(PORT_VIEW_SOURCE).odb flow/rif_port/views.tcl $(PORT_SETUP)
-	$(call layout,flow/rif_port/views.tcl,$(PORT_VIEWS)/views_$*.log,$(PORT_ENV) FLOW_CORNER=$* FLOW_SOURCE=$(PORT_VIEW_SOURCE))
+define port_view_rule
+$(PORT_VIEWS)/rif_port_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(PORT_VIEW_ODB) flow/rif_port/views.tcl $(PORT_SETUP)
+	$$(call layout,flow/rif_port/views.tcl,$(PORT_VIEWS)/views_$(1)_$(2).log,\
+	  $(PORT_ENV) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_SOURCE=$(PORT_VIEW_SOURCE))
+endef
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call port_view_rule,$(mode),$(corner)))))
 
-$(PORT_VIEWS)/rif_port.lef: $(PORT_VIEWS)/rif_port_SS.lib
+$(PORT_VIEWS)/rif_port.lef $(PORT_VIEWS)/rif_port.v $(PORT_VIEWS)/rif_port.scan_chains \
+  $(PORT_VIEWS)/rif_port_func.sdc: $(PORT_VIEWS)/rif_port_SS.lib
+$(PORT_VIEWS)/rif_port_shift.sdc: $(PORT_VIEWS)/rif_port_shift_SS.lib
+$(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib
+
+PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,rif_port.lef rif_port.v rif_port.scan_chains \
+                     rif_port_func.sdc rif_port_shift.sdc \
+                     $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_shift_$(corner).lib \
+                       $(if $(PORT_VIEW_ROUTED),rif_port_$(corner).spef)))
 
 .PHONY: rif_port-views
-rif_port-views: $(PORT_VIEWS)/rif_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/rif_port_$(corner).lib)
+rif_port-views: $(PORT_VIEW_FILES)

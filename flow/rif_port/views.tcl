@@ -1,35 +1,87 @@
 # ============================================================================
-# views.tcl : port partition abstract and timing view of one corner
+# views.tcl : port partition views of one mode and corner
 # ============================================================================
 
 source flow/rif_port/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 
 set corner $::env(FLOW_CORNER)
+set mode   $::env(FLOW_MODE)
 set source $::env(FLOW_SOURCE)
 set views  [file join $::work views]
 file mkdir $views
 
-# One corner a session, so that each view holds its own corner's delays
-load_stage $source [list $corner]
+# Every file goes to a temporary name first, because the top level reads
+# this folder while it is rebuilt
+proc move_into_place {path} {
+  file rename -force $path.tmp $path
+  puts "flow: wrote $path"
+}
 
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+# One corner a session, so that each view holds its own corner's delays.
 # The driver of the partition's ports belongs to the top, so the constraints
-# are read without it
+# are read without it.
+load_stage $source [list $corner]
 set ::timing_views 1
 set ::clock_tree_built 1
-read_sdc $::func_sdc
+read_sdc [set ::${mode}_sdc]
 set_propagated_clock [all_clocks]
-if {[string match *route* $source]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+
+set routed [expr {$source ni {3_place 4_cts}}]
+if {$routed} {
+  if {$mode eq "func"} {
+    set spef [file join $views ${::block}_$corner.spef]
+  } else {
+    set spef [file join $::work views_${mode}_$corner.spef]
+  }
+  extract_wires $spef
+  puts "flow: wrote $spef"
 } else {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${::block}_$corner -cell_name $::block \
-  [file join $views ${::block}_$corner.lib]
-
-if {$corner eq $::setup_corner} {
-  write_abstract_lef -bloat_occupied_layers [file join $views $::block.lef]
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+if {$mode eq "func"} {
+  set library ${::block}_$corner
+} else {
+  set library ${::block}_${mode}_$corner
 }
-puts "flow: views of $source at $corner"
+write_timing_model -library_name $library -cell_name $::block [file join $views $library.lib.tmp]
+move_into_place [file join $views $library.lib]
+
+# ----------------------------------------------------------------------------
+# Constraints, abstract and netlist
+# ----------------------------------------------------------------------------
+if {$corner eq $::setup_corner} {
+  set sdc [file join $views ${::block}_$mode.sdc]
+  write_sdc $sdc.tmp
+  move_into_place $sdc
+}
+
+if {$corner eq $::setup_corner && $mode eq "func"} {
+  set lef [file join $views $::block.lef]
+  write_abstract_lef -bloat_occupied_layers $lef.tmp
+  move_into_place $lef
+
+  # Fill, decap and tap cells have no logic and stay out of the netlist
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  set netlist [file join $views $::block.v]
+  write_verilog -remove_cells $physical $netlist.tmp
+  move_into_place $netlist
+
+  write_scan_chains [file join $views $::block.scan_chains]
+}
+puts "flow: views of $source in $mode at $corner"
