@@ -412,8 +412,13 @@ Each reset is asynchronous at its pin and leaves its domain on a synchronized
 edge. Every register but the reset synchronizers has a synchronous reset.
 
 A core reset alone clears every rule table, the epochs, the completer IDs,
-the counters, the logs and the timestamp. While it is asserted, every
-``hdr<p>_ready``, ``vrd<p>_valid`` and ``cpl<p>_valid`` is low. After it, each
+the counters, the logs and the timestamp. Each port's logic takes its reset
+from a register in the top strip, so it is in reset from the second rising
+``core_clk`` edge after ``rst_core_n`` falls. Every ``hdr<p>_ready``,
+``vrd<p>_valid`` and ``cpl<p>_valid`` is low from the first rising edge after
+``rst_core_n`` falls, so no transfer happens at an edge at which the port's
+logic is in reset. A transfer at that first edge is accepted and then lost
+with the rest of the port's state. After it, each
 port writes the all-zero row into every row of every way (256 cycles) with
 ``hdr<p>_ready`` low, and STATUS[0] rises once all eight ports have finished.
 The ring domain keeps its staged rule and registers.
