@@ -2,7 +2,7 @@
 # wagga_rif.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/wagga_rif.limits.toml"
+include = ["signoff/wagga_rif.limits.toml", "signoff/wagga_rif_power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -57,8 +57,22 @@ load_ff   = 10
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each of chains 16 to 19 leaves the top through a lockup latch on its last flop's clock, which holds the last bit for half a period"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Power sources
+# ----------------------------------------------------------------------------
+# The bump feed points come from the power grid stage, and the committed
+# copy must equal the one that the layout was built with
+[[rebuilt]]
+committed = "signoff/wagga_rif_power.toml"
+built     = "build/wagga_rif/power_sources.toml"

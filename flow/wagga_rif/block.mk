@@ -12,10 +12,22 @@ TOP_SDC   := $(TOP_FUNC) constraints/wagga_rif_shift.sdc constraints/wagga_rif_c
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# The abstract and the slow-corner timing view of the hardened partition
-PARTITION_LEF      ?= $(BUILD)/rif_port/views/rif_port.lef
-PARTITION_LIB      ?= $(BUILD)/rif_port/views/rif_port_SS.lib
-PARTITION_LIB_FAST ?= $(BUILD)/rif_port/views/rif_port_FF.lib
+# The abstract, timing views and GDS of the hardened partition. A run is
+# started from a copy of them (PARTITION_VIEWS), so that a new partition
+# build cannot change it midway.
+PARTITION_VIEWS    ?= $(BUILD)/rif_port/views
+PARTITION_LEF      ?= $(PARTITION_VIEWS)/rif_port.lef
+PARTITION_LIB      ?= $(PARTITION_VIEWS)/rif_port_SS.lib
+PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/rif_port_FF.lib
+PARTITION_SHIFT    := $(wildcard $(PARTITION_VIEWS)/rif_port_shift_*.lib)
+PARTITION_GDS      ?= $(firstword $(wildcard $(PARTITION_VIEWS)/rif_port.gds) $(BUILD)/rif_port/final/rif_port.gds)
+
+# The layout reads the abstract with its obstructions clipped to the outline
+TOP_LEF := $(BUILD)/wagga_rif/rif_port.lef
+
+$(TOP_LEF): $(PARTITION_LEF) flow/wagga_rif/abstract.tcl FORCE
+	@mkdir -p $(@D)
+	tclsh flow/wagga_rif/abstract.tcl $< $@
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -31,11 +43,11 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 # ----------------------------------------------------------------------------
 TOP_NETLIST := $(TOP_DIR)/synth/wagga_rif.v
 
-$(TOP_DIR)/synth.sum: $(PARTITION_LEF) $(PARTITION_LIB) FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_TOOLS_FILES) $(PARTITION_LIB) $(PARTITION_LEF) flow/wagga_rif/block.mk)
+$(TOP_DIR)/synth.sum: $(TOP_LEF) $(PARTITION_LIB) FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_TOOLS_FILES) $(PARTITION_LIB) $(TOP_LEF) flow/wagga_rif/block.mk)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.sum | $(TOP_LIBS_SS) $(TOP_LEFS)
-	$(call synthesize_top,$(TOP_DIR)/synth,$(TOP_RTL),$(TOP_FUNC),$(TOP_LIBS_SS) $(PARTITION_LIB),$(TOP_LEFS) $(PARTITION_LEF),$(TOP_DONT_USE))
+	$(call synthesize_top,$(TOP_DIR)/synth,$(TOP_RTL),$(TOP_FUNC),$(TOP_LIBS_SS) $(PARTITION_LIB),$(TOP_LEFS) $(TOP_LEF),$(TOP_DONT_USE))
 
 .PHONY: wagga_rif-synth
 wagga_rif-synth: $(TOP_NETLIST)
@@ -45,10 +57,11 @@ wagga_rif-synth: $(TOP_NETLIST)
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves its own as
 # .odb and .def. Its stamp holds the sums of the scripts and of that input.
-TOP_SETUP := flow/wagga_rif/setup.tcl flow/lib/flow.tcl flow/lib/report.tcl $(TOP_SDC) $(TOP_TOOLS_FILES) \
-             $(PARTITION_LEF) $(PARTITION_LIB)
+TOP_SETUP := flow/wagga_rif/setup.tcl flow/wagga_rif/scan.tcl flow/lib/flow.tcl flow/lib/report.tcl \
+             flow/lib/scan.tcl $(TOP_SDC) $(TOP_TOOLS_FILES) $(TOP_LEF) $(PARTITION_LIB)
+TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_SHIFT)
 TOP_ENV   := FLOW_BLOCK=wagga_rif FLOW_KIT=$(KIT) FLOW_WORK=$(TOP_DIR) THREADS=$(THREADS) \
-             PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) \
+             PARTITION_LEF=$(TOP_LEF) PARTITION_LIB=$(PARTITION_LIB) \
              PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
 
 $(TOP_DIR)/1_floorplan.sum: $(TOP_NETLIST) FORCE
@@ -66,22 +79,77 @@ $(TOP_DIR)/3_place.sum: $(TOP_DIR)/2_pdn.odb FORCE
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sum
 	$(call layout,flow/wagga_rif/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_ENV))
 
-$(TOP_DIR)/4_cts.sum: $(TOP_DIR)/3_place.odb $(PARTITION_LIB_FAST) FORCE
-	$(call content_stamp,$(TOP_DIR)/3_place.odb $(PARTITION_LIB_FAST) flow/wagga_rif/clock.tcl flow/lib/clock.tcl $(TOP_SETUP))
+$(TOP_DIR)/4_cts.sum: $(TOP_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(TOP_DIR)/3_place.odb flow/wagga_rif/clock.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.sum
 	$(call layout,flow/wagga_rif/clock.tcl,$(TOP_DIR)/4_cts.log,$(TOP_ENV))
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/wagga_rif/image.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_KIT=$(KIT) FLOW_WORK=$(TOP_DIR) PARTITION_LEF=$(PARTITION_LEF) \
-	  openroad -no_splash -exit flow/wagga_rif/image.tcl > $(TOP_DIR)/image.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/image.log; exit 1; }
+$(TOP_DIR)/5_route.sum: $(TOP_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(TOP_DIR)/4_cts.odb flow/wagga_rif/route.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sum
+	$(call layout,flow/wagga_rif/route.tcl,$(TOP_DIR)/5_route.log,$(TOP_ENV))
 
-.PHONY: wagga_rif-floorplan wagga_rif-pdn wagga_rif-place wagga_rif-clock wagga_rif-image clean-wagga_rif
+# The ECO repairs what the routed database still misses on its extracted
+# wires, and routes again only the nets that it touched
+$(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(TOP_DIR)/5_route.odb flow/wagga_rif/eco.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
+	$(call layout,flow/wagga_rif/eco.tcl,$(TOP_DIR)/6_eco.log,$(TOP_ENV))
+
+.PHONY: wagga_rif-floorplan wagga_rif-pdn wagga_rif-place wagga_rif-clock wagga_rif-route wagga_rif-eco
 wagga_rif-floorplan: $(TOP_DIR)/1_floorplan.odb
 wagga_rif-pdn:       $(TOP_DIR)/2_pdn.odb
 wagga_rif-place:     $(TOP_DIR)/3_place.odb
 wagga_rif-clock:     $(TOP_DIR)/4_cts.odb
-wagga_rif-image:     $(TOP_DIR)/3_place.png
+wagga_rif-route:     $(TOP_DIR)/5_route.odb
+wagga_rif-eco:       $(TOP_DIR)/6_eco.odb
+
+# ----------------------------------------------------------------------------
+# Final stage
+# ----------------------------------------------------------------------------
+# Fill, the final database, DEF, netlist and chain order, then the GDS with
+# the partitions' and the kit's cell layouts merged, and a picture
+TOP_FINAL        := $(TOP_DIR)/final
+TOP_FINAL_SOURCE ?= 6_eco
+TOP_FINAL_ODB    := $(TOP_FINAL)/wagga_rif.odb
+TOP_GDS          := $(TOP_FINAL)/wagga_rif.gds
+
+$(TOP_FINAL)/wagga_rif.sum: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
+	$(call content_stamp,$(TOP_DIR)/$(TOP_FINAL_SOURCE).odb flow/wagga_rif/final.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS),$(TOP_FINAL_SOURCE))
+$(TOP_FINAL_ODB): $(TOP_FINAL)/wagga_rif.sum
+	$(call layout,flow/wagga_rif/final.tcl,$(TOP_FINAL)/final.log,$(TOP_ENV) FLOW_SOURCE=$(TOP_FINAL_SOURCE))
+$(TOP_FINAL)/wagga_rif.def: $(TOP_FINAL_ODB)
+
+$(TOP_FINAL)/wagga_rif.streamed.gds: $(TOP_FINAL)/wagga_rif.def $(PARTITION_GDS) flow/lib/stream.py
+	$(STREAM_PYTHON) flow/lib/stream.py --def $< --tech $(KIT_LYT) --pins $(KIT_PIN_DATATYPES) \
+	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_LEF),--lef $(lef)) \
+	  $(foreach gds,$(KIT_CELL_GDS) $(PARTITION_GDS),--gds $(gds)) --empty 'fakeram_*' \
+	  --out $@ > $(TOP_FINAL)/stream.log 2>&1 || { tail -20 $(TOP_FINAL)/stream.log; exit 1; }
+	@tail -2 $(TOP_FINAL)/stream.log
+
+$(TOP_GDS): $(TOP_FINAL)/wagga_rif.streamed.gds flow/wagga_rif/fold_cells.py
+	$(STREAM_PYTHON) flow/wagga_rif/fold_cells.py $< $@
+
+$(TOP_FINAL)/wagga_rif.png: $(TOP_FINAL)/wagga_rif.def flow/wagga_rif/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-picture FLOW_KIT=$(KIT) PARTITION_LEF=$(TOP_LEF) \
+	  PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  $(PICTURE_EXE) -no_splash -exit flow/wagga_rif/image.tcl > $(TOP_FINAL)/image.log 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/image.log; exit 1; }
+	@test -s $@
+
+.PHONY: wagga_rif-final wagga_rif-gds wagga_rif-image
+wagga_rif-final: $(TOP_FINAL_ODB) $(TOP_GDS) $(TOP_FINAL)/wagga_rif.png
+wagga_rif-gds:   $(TOP_GDS)
+wagga_rif-image: $(TOP_FINAL)/wagga_rif.png
+
+# ----------------------------------------------------------------------------
+# Committed copies
+# ----------------------------------------------------------------------------
+# The bump feed points that the power grid stage writes are kept in the
+# sign-off configuration, which checks them against the built file
+.PHONY: wagga_rif-power-sources
+wagga_rif-power-sources: $(TOP_DIR)/2_pdn.odb
+	cp $(TOP_DIR)/power_sources.toml signoff/wagga_rif_power.toml
 
 clean-wagga_rif:
-	rm -rf $(TOP_DIR)/synth $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.log
+	rm -rf $(TOP_DIR)/synth $(TOP_DIR)/final $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.log

@@ -1,24 +1,21 @@
 # ============================================================================
-# clock.tcl : top clock trees and repair after them
+# clock.tcl : top clock trees in both modes and repair after them
 # ============================================================================
 
 source flow/wagga_rif/setup.tcl
 source flow/lib/report.tcl
 
-load_stage 3_place [list $::setup_corner $::hold_corner]
-read_liberty -corner $::setup_corner $::partition_lib
-read_liberty -corner $::hold_corner  $::partition_fast
-set_dont_use $::dont_use
-read_sdc $::func_sdc
+load_scenes 3_place {func} $::corners
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 flow_hook before_clock
 
 # ----------------------------------------------------------------------------
-# Trees
+# Functional trees
 # ----------------------------------------------------------------------------
 # The partitions' clock pins are sinks of the core tree. The builder counts
 # the latency that their timing views give behind each pin, so the strip's
-# registers are clocked with the partitions' own.
+# registers are clocked with the partitions' own. The ring tree drives only
+# the ring node and the ring side of the update engine.
 clock_tree_synthesis \
   -buf_list $::clock_buffers \
   -root_buf $::clock_root_buffer \
@@ -28,10 +25,23 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Shift trees
+# ----------------------------------------------------------------------------
+# scan_clk0 to scan_clk3 each reach the scan clock pins of one pair of
+# partitions. scan_clk4 reaches the clock muxes of the core and ring trees,
+# and its tree is balanced through them, so that the ring registers shift
+# with the strip's although their functional tree is far shorter.
+add_mode shift $::corners
+clock_tree_synthesis \
+  -buf_list $::clock_buffers \
+  -root_buf $::clock_root_buffer \
+  -clk_nets $::shift_clock_ports
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair in both modes
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::cts_setup_margin
 unset_dont_use $::hold_cells
@@ -44,10 +54,14 @@ check_placement -verbose
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-report_clock_skew -scenes $::setup_corner
-report_clock_skew -hold -scenes $::hold_corner
-report_clock_latency -scenes $::setup_corner > [stage_path 4_cts latency.rpt]
-report_stage_timing 4_cts
+foreach mode $::modes {
+  set_mode $mode
+  report_clock_skew -scenes ${mode}_$::setup_corner
+  report_clock_skew -hold -scenes ${mode}_$::hold_corner
+  report_clock_latency -scenes ${mode}_$::setup_corner > [stage_path 4_cts $mode.latency.rpt]
+}
+report_top_timing 4_cts
 
 flow_hook clock_end
 save_stage 4_cts
+save_netlist 4_cts

@@ -1,8 +1,9 @@
 # ============================================================================
-# floorplan.tcl : top die, partition row, strip regions and pins
+# floorplan.tcl : top die, partitions, strip regions, pins, scan swap
 # ============================================================================
 
 source flow/wagga_rif/setup.tcl
+source flow/wagga_rif/scan.tcl
 
 load_views
 load_libs
@@ -75,6 +76,13 @@ tapcell -distance $::tap_distance \
   -tapcell_master $::tap_master -endcap_master $::tap_master \
   -halo_width_x 0 -halo_width_y [expr {$::halo_rows * $row_height}] \
   -row_min_width $::row_min_width
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+# Before the regions are sized, so that each flop counts at the area of its
+# scan twin
+scan_swap
 
 # ----------------------------------------------------------------------------
 # Strip regions

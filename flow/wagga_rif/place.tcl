@@ -1,8 +1,9 @@
 # ============================================================================
-# place.tcl : port buffers, placement and repair of the top's own cells
+# place.tcl : port buffers, placement, scan stitching and repair
 # ============================================================================
 
 source flow/wagga_rif/setup.tcl
+source flow/wagga_rif/scan.tcl
 source flow/lib/report.tcl
 
 load_stage 2_pdn
@@ -85,10 +86,21 @@ global_placement -timing_driven -density $::place_density
 release_regions
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+top_scan_stitch [stage_path scan_chains txt]
+global_connect
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
+# Case analysis holds scan_en and test_mode in both modes, which would keep
+# repair off their nets. It is lifted for repair_design, so that scan_en
+# gets a buffer tree to its 10,000 loads.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 estimate_parasitics -placement
@@ -141,3 +153,4 @@ write_figures 3_place [dict merge [cell_figures] [timing_figures] [row_figures]]
 
 flow_hook place_end
 save_stage 3_place
+save_netlist 3_place

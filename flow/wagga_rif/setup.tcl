@@ -85,6 +85,19 @@ set ::pad_size        16.0
 set ::pad_points      5
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's own registers form chains 16 to 19, shifted by scan_clk4. The
+# port names are kept apart from the names that the constraints set.
+set ::scan_enable      scan_en
+set ::chain_input      scan_in
+set ::chain_output     scan_out
+set ::scan_first_chain 16
+set ::scan_chains      4
+set ::lockup_master    DLLx1_ASAP7_75t_R
+set ::sync_first_stage *sync.meta*
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set ::signal_layers   M2-M7
@@ -98,9 +111,22 @@ set ::port_buffer     BUFx2_ASAP7_75t_R
 set ::clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set ::clock_root_buffer  BUFx12f_ASAP7_75t_R
 set ::clock_max_skew     30
+set ::shift_clock_ports  {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
 set ::cts_setup_margin   10
 set ::cts_hold_margin    5
 set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set ::route_adjustment   0.25
+set ::route_setup_margin 5
+set ::eco_setup_margin   2
+set ::eco_hold_margin    2
+
+# Fill of both thresholds, since a gap takes the implant of its neighbours
+set ::fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                          DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -137,4 +163,104 @@ proc load_views {} {
 proc load_libs {} {
   read_kit_libs $::setup_corner
   read_liberty $::partition_lib
+}
+
+# ----------------------------------------------------------------------------
+# Modes and corners
+# ----------------------------------------------------------------------------
+# Each mode and corner is a scene of its own, named MODE_CORNER, because the
+# partition has a timing view for each mode.
+set ::partition_views [file dirname $::partition_lib]
+set ::modes           {func shift}
+set ::corners         [list $::setup_corner $::hold_corner]
+
+proc top_kit_libs {corner} {
+  set libs {}
+  foreach vt $::vts {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs $::kit/lib/${group}_${vt}_${corner}.lib
+    }
+  }
+  return $libs
+}
+
+proc partition_view {mode corner} {
+  if {$mode eq "func"} {
+    return [file join $::partition_views rif_port_$corner.lib]
+  }
+  set path [file join $::partition_views rif_port_${mode}_$corner.lib]
+  if {![file exists $path]} {
+    puts "flow: no $mode view of the partition at $corner, its functional view stands in"
+    set path [file join $::partition_views rif_port_$corner.lib]
+  }
+  return $path
+}
+
+proc add_mode {mode corners} {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode \
+      -liberty [concat [top_kit_libs $corner] [list [partition_view $mode $corner]]]
+  }
+  read_sdc [set ::${mode}_sdc]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_dont_use $::dont_use
+}
+
+# The views of every mode are read at once, and the scenes of the modes named
+proc load_scenes {stage modes corners} {
+  set read {}
+  foreach corner $corners {
+    foreach lib [top_kit_libs $corner] {
+      read_liberty $lib
+    }
+  }
+  foreach mode $::modes {
+    foreach corner $corners {
+      set lib [partition_view $mode $corner]
+      if {$lib ni $read} {
+        read_liberty $lib
+        lappend read $lib
+      }
+    }
+  }
+  read_db [stage_path $stage odb]
+  set_kit_rc
+  foreach mode $modes {
+    add_mode $mode $corners
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Worst setup and hold slack and setup TNS of every scene, in ps
+proc scene_figures {} {
+  set figures {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set found [sta::find_scene $name]
+    dict set figures ${name}_wns_ps  [format %.1f [expr {1e12 * [sta::worst_slack_scene $found max]}]]
+    dict set figures ${name}_tns_ps  [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd $found max]}]]
+    dict set figures ${name}_hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $found min]}]]
+  }
+  return $figures
+}
+
+proc report_top_timing {stage} {
+  set base [file join $::work $stage]
+  foreach mode $::modes {
+    set_mode $mode
+    set scenes [lmap scene $::corners { string cat ${mode}_$scene }]
+    report_checks -path_delay max -scenes $scenes -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout input} -digits 1 > $base.$mode.setup.rpt
+    report_checks -path_delay min -scenes $scenes -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout input} -digits 1 > $base.$mode.hold.rpt
+    report_checks -path_delay max -scenes $scenes -format end -group_path_count 200 -digits 1 > $base.$mode.ends.rpt
+    report_checks -path_delay min -scenes $scenes -format end -group_path_count 200 -digits 1 > $base.$mode.hold_ends.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.drv.rpt
+  write_figures $stage [dict merge [cell_figures] [timing_figures] [scene_figures]]
 }
