@@ -1,0 +1,167 @@
+# ============================================================================
+# flat.mk : flat timing across the hierarchy and level figures
+# ============================================================================
+
+include tools/flat.mk
+
+BUILD          ?= build
+FLAT_DIR       := $(BUILD)/checks/flat
+FLAT_INPUTS    := $(FLAT_DIR)/inputs
+FIGURES_DIR    := $(BUILD)/checks/figures
+FLAT_LAYOUT_EXE ?= openroad
+FLAT_JOBS      ?= 4
+FLAT_TIMEOUT   ?= 3600
+
+FLAT_MODES     := func shift
+FLAT_CORNERS   := SS FF
+FLAT_SESSIONS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_SCRIPTS   := checks/flat/flat.tcl checks/flat/parasitics.tcl checks/flat/report.tcl \
+                  constraints/wagga_rif_func.sdc constraints/wagga_rif_shift.sdc constraints/wagga_rif_common.sdc
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The latest layout of each level. Where the flow has written a level's
+# final netlist and one SPEF for each corner, those are timed as they are.
+# Otherwise the netlist is written from the layout, and its parasitics are
+# extracted from a routed layout or estimated from a placed one.
+FLAT_PORT_DEF  ?= $(firstword $(wildcard $(BUILD)/rif_port/final/rif_port.def $(BUILD)/rif_port/5_route.def \
+                    $(BUILD)/rif_port/4_cts.def) $(BUILD)/rif_port/3_place.def)
+FLAT_TOP_DEF   ?= $(firstword $(wildcard $(BUILD)/wagga_rif/final/wagga_rif.def $(BUILD)/wagga_rif/5_route.def \
+                    $(BUILD)/wagga_rif/4_cts.def) $(BUILD)/wagga_rif/3_place.def)
+FLAT_PARTITION_LEF ?= $(PARTITION_LEF)
+FLAT_PARTITION_LIB ?= $(PARTITION_LIB)
+
+# $(call flat_final,LEVEL): the final netlist and each corner's SPEF, or
+# nothing unless all of them exist. One SPEF may serve both corners, since
+# the kit has one set of extraction rules.
+flat_final_spef = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1)_$(2).spef $(BUILD)/$(1)/final/$(1).$(2).spef \
+                    $(BUILD)/$(1)/final/$(1).spef))
+flat_final = $(if $(and $(wildcard $(BUILD)/$(1)/final/$(1).v),$(call flat_final_spef,$(1),SS),$(call flat_final_spef,$(1),FF)),\
+  $(BUILD)/$(1)/final/$(1).v $(call flat_final_spef,$(1),SS) $(call flat_final_spef,$(1),FF))
+
+# $(call flat_level,LEVEL,DEF,ENV), one shell command: a copy of the
+# level's layout, its netlist and a SPEF for each corner, and its line of
+# the manifest
+define flat_level
+( set -e; mkdir -p $(FLAT_INPUTS)/$(1); \
+  cp $(2) $(FLAT_INPUTS)/$(1)/layout.def; \
+  echo $(2) > $(FLAT_INPUTS)/$(1)/layout.txt; \
+  final='$(call flat_final,$(1))'; \
+  if [ -n "$$final" ]; then \
+    set -- $$final; \
+    cp $$1 $(FLAT_INPUTS)/$(1)/$(1).v; cp $$2 $(FLAT_INPUTS)/$(1)/$(1)_SS.spef; cp $$3 $(FLAT_INPUTS)/$(1)/$(1)_FF.spef; \
+    echo "$(1): final netlist and SPEF $$*" > $(FLAT_INPUTS)/$(1)/source.txt; \
+  else \
+    FLAT_LEVEL=$(1) FLAT_DEF=$(FLAT_INPUTS)/$(1)/layout.def FLAT_KIT=$(KIT) FLAT_OUT=$(FLAT_INPUTS)/$(1) $(3) \
+      timeout $(FLAT_TIMEOUT) $(FLAT_LAYOUT_EXE) -no_splash -threads $(FLAT_JOBS) -exit checks/flat/parasitics.tcl \
+      > $(FLAT_INPUTS)/$(1)/parasitics.log 2>&1 || { tail -20 $(FLAT_INPUTS)/$(1)/parasitics.log; exit 1; }; \
+    for corner in SS FF; do cp $(FLAT_INPUTS)/$(1)/$(1).spef $(FLAT_INPUTS)/$(1)/$(1)_$$corner.spef; done; \
+    rm $(FLAT_INPUTS)/$(1)/$(1).spef; \
+    line=$$(grep '^flat: ' $(FLAT_INPUTS)/$(1)/parasitics.log | tail -1); \
+    echo "$(1): netlist written and $${line#flat: $(1) parasitics }" > $(FLAT_INPUTS)/$(1)/source.txt; \
+  fi; \
+  echo "$(1): layout $(2), sha256 $$(sha256sum $(2) | cut -c1-16)" >> $(FLAT_INPUTS)/$(1)/source.txt )
+endef
+
+# The inputs are copied and prepared again only when a source changes, so
+# that a flow run that rewrites a layout cannot change it under a session
+FLAT_SOURCES = $(FLAT_PORT_DEF) $(FLAT_TOP_DEF) $(FLAT_PARTITION_LEF) $(FLAT_PARTITION_LIB) \
+               $(call flat_final,rif_port) $(call flat_final,wagga_rif)
+
+$(FLAT_DIR)/sources.sum: FORCE
+	$(call content_stamp,$(FLAT_SOURCES) checks/flat/parasitics.tcl,$(FLAT_SOURCES))
+
+$(FLAT_INPUTS)/manifest.txt: $(FLAT_DIR)/sources.sum | kit
+	@rm -rf $(FLAT_INPUTS) && mkdir -p $(FLAT_INPUTS)
+	cp $(FLAT_PARTITION_LEF) $(FLAT_INPUTS)/rif_port.lef
+	cp $(FLAT_PARTITION_LIB) $(FLAT_INPUTS)/rif_port.lib
+	$(call flat_level,rif_port,$(FLAT_PORT_DEF),)
+	$(call flat_level,wagga_rif,$(FLAT_TOP_DEF),FLAT_PARTITION_LEF=$(FLAT_INPUTS)/rif_port.lef FLAT_PARTITION_LIB=$(FLAT_INPUTS)/rif_port.lib)
+	@{ cat $(FLAT_INPUTS)/*/source.txt; echo "partition views: $(FLAT_PARTITION_LEF) $(FLAT_PARTITION_LIB)"; } > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+# One mode and corner a session. A session that stops leaves its status and
+# log for the report, which fails it.
+FLAT_ENV = FLAT_KIT=$(KIT) FLAT_TOP=wagga_rif FLAT_PARTITION_CELL=rif_port FLAT_PARTITION_COUNT=8 \
+  FLAT_UNANNOTATED_LIMIT=0 \
+  FLAT_TOP_NETLIST=$(FLAT_INPUTS)/wagga_rif/wagga_rif.v FLAT_PARTITION_NETLIST=$(FLAT_INPUTS)/rif_port/rif_port.v
+
+# $(call flat_session,MODE,CORNER,OUT,ENV), one shell command
+define flat_session
+( rm -rf $(3) && mkdir -p $(3); status=0; \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) $(FLAT_ENV) \
+  FLAT_TOP_SPEF=$(FLAT_INPUTS)/wagga_rif/wagga_rif_$(2).spef FLAT_PARTITION_SPEF=$(FLAT_INPUTS)/rif_port/rif_port_$(2).spef \
+  $(4) timeout $(FLAT_TIMEOUT) $(call flat_timer,checks/flat/flat.tcl,$(3)/flat.log) || status=$$?; \
+  echo $$status > $(3)/status; \
+  grep -E '^(Error|flat: .*(done|SPEF|cannot|copies|drivers))' $(3)/flat.log || true )
+endef
+
+$(FLAT_DIR)/%/summary.txt: $(FLAT_INPUTS)/manifest.txt $(FLAT_SCRIPTS)
+	@$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_DIR)/$*,)
+
+.PHONY: check-flat check-flat-negative flat-sessions
+flat-sessions: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+
+check-flat: $(FLAT_INPUTS)/manifest.txt
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-sessions
+	tclsh checks/flat/report.tcl $(FLAT_DIR) $(FLAT_DIR)/report.txt $(FLAT_SESSIONS)
+
+# ----------------------------------------------------------------------------
+# Negative case
+# ----------------------------------------------------------------------------
+# A SPEF path that names no copy of the partition must stop the session
+FLAT_BAD := $(FLAT_DIR)/negative
+
+check-flat-negative: $(FLAT_INPUTS)/manifest.txt
+	@$(call flat_session,func,SS,$(FLAT_BAD)/spef_path,FLAT_SPEF_PATHS="$$(cat tests/cases/flat_spef_path.txt)")
+	test "$$(cat $(FLAT_BAD)/spef_path/status)" != 0
+	$(call expect_failure,$(FLAT_BAD)/spef_path/flat.log,tests/cases/flat_spef_path.expect)
+
+# ----------------------------------------------------------------------------
+# Level figures
+# ----------------------------------------------------------------------------
+# $(call figures_layout,LEVEL,DEF,OUT,ENV), one shell command
+define figures_layout
+( mkdir -p $(dir $(3)); \
+  FIGURES_LEVEL=$(1) FIGURES_DEF=$(2) FIGURES_KIT=$(KIT) FIGURES_OUT=$(3) FIGURES_PARTITION_CELL=rif_port $(4) \
+    timeout $(FLAT_TIMEOUT) $(FLAT_LAYOUT_EXE) -no_splash -threads 2 -exit checks/figures/layout.tcl \
+    > $(3:.txt=.log) 2>&1 || { grep -E '^(figures|Error)' $(3:.txt=.log) || tail -20 $(3:.txt=.log); rm -f $(3); } )
+endef
+
+FIGURES_TOP_ENV      = FIGURES_PARTITION_LEF=$(FLAT_INPUTS)/rif_port.lef
+FIGURES_PORT_NETLIST = $(FLAT_INPUTS)/rif_port/rif_port.v
+FIGURES_TOP_NETLIST  = $(FLAT_INPUTS)/wagga_rif/wagga_rif.v
+
+# $(call figures_report,REPORT,PORT_NETLIST,TOP_NETLIST,PORT_FIGURES,TOP_FIGURES,PORT_DEF,TOP_DEF)
+define figures_report
+tclsh checks/figures/report.tcl $(1) $(FLAT_DIR) \
+  netlist:rif_port=$(2) netlist:wagga_rif=$(3) layout:rif_port=$(4) layout:wagga_rif=$(5) def:rif_port=$(6) def:wagga_rif=$(7)
+endef
+
+FIGURES_PORT_DEF = $$(cat $(FLAT_INPUTS)/rif_port/layout.txt)
+FIGURES_TOP_DEF  = $$(cat $(FLAT_INPUTS)/wagga_rif/layout.txt)
+
+.PHONY: check-figures check-figures-negative
+check-figures: $(FLAT_INPUTS)/manifest.txt
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-sessions
+	@rm -rf $(FIGURES_DIR)/layout && mkdir -p $(FIGURES_DIR)/layout
+	@$(call figures_layout,rif_port,$(FLAT_INPUTS)/rif_port/layout.def,$(FIGURES_DIR)/layout/rif_port.txt,)
+	@$(call figures_layout,wagga_rif,$(FLAT_INPUTS)/wagga_rif/layout.def,$(FIGURES_DIR)/layout/wagga_rif.txt,$(FIGURES_TOP_ENV))
+	$(call figures_report,$(FIGURES_DIR)/report.txt,$(FIGURES_PORT_NETLIST),$(FIGURES_TOP_NETLIST),$(FIGURES_DIR)/layout/rif_port.txt,$(FIGURES_DIR)/layout/wagga_rif.txt,$(FIGURES_PORT_DEF),$(FIGURES_TOP_DEF))
+
+# A partition netlist with 40% of its cells moved to SLVT, and a top layout
+# with one 14 um channel, must each fail their figure
+FIGURES_BAD := $(FIGURES_DIR)/negative
+
+check-figures-negative: $(FLAT_INPUTS)/manifest.txt
+	@rm -rf $(FIGURES_BAD) && mkdir -p $(FIGURES_BAD)
+	tclsh tests/cases/figures_slvt_netlist.tcl $(FLAT_INPUTS)/rif_port/rif_port.v $(FIGURES_BAD)/rif_port.v 40
+	tclsh tests/cases/figures_wide_channel.tcl $(FLAT_INPUTS)/wagga_rif/layout.def $(FLAT_INPUTS)/rif_port.lef $(FIGURES_BAD)/wagga_rif.def 14
+	@$(call figures_layout,wagga_rif,$(FIGURES_BAD)/wagga_rif.def,$(FIGURES_BAD)/wagga_rif.txt,$(FIGURES_TOP_ENV))
+	! $(call figures_report,$(FIGURES_BAD)/report.txt,$(FIGURES_BAD)/rif_port.v,$(FIGURES_TOP_NETLIST),$(FIGURES_BAD)/none.txt,$(FIGURES_BAD)/wagga_rif.txt,none,$(FIGURES_BAD)/wagga_rif.def) > $(FIGURES_BAD)/report.log
+	$(call expect_failure,$(FIGURES_BAD)/report.txt,tests/cases/figures_bad_layout.expect)
