@@ -32,7 +32,7 @@ IR_SCRIPTS  := checks/ir/ir.tcl checks/ir/settings.tcl checks/ir/activity.tcl
 # Copies, so that a flow run that rewrites a layout cannot change it in the
 # middle of the check. The manifest names the originals and their sums.
 $(IR_INPUTS)/manifest.txt: FORCE | kit
-	@rm -rf $(IR_INPUTS) && mkdir -p $(IR_INPUTS)
+	@rm -rf $(IR_INPUTS) $(IR_DIR)/report.txt && mkdir -p $(IR_INPUTS)
 	cp $(IR_PORT_DEF) $(IR_INPUTS)/rif_port.def
 	cp $(IR_TOP_DEF) $(IR_INPUTS)/wagga_rif.def
 	cp $(IR_TOP_LEF) $(IR_INPUTS)/rif_port.lef
@@ -73,8 +73,11 @@ $(IR_WINDOW): $(IR_WORKLOAD)/obj/ir_workload checks/ir/window.tcl checks/ir/acti
 	done
 	tclsh checks/ir/window.tcl $(IR_WORKLOAD)/start.saif $(IR_WORKLOAD)/end.saif $@
 
+# The build runs alone, ahead of every session, to keep within the thread
+# budget
 ifeq ($(IR_ACTIVITY),workload)
 $(IR_DIR)/rif_port_func/result.txt $(IR_DIR)/wagga_rif_func/result.txt: $(IR_WINDOW)
+$(IR_INPUTS)/manifest.txt: | $(IR_WINDOW)
 endif
 
 # ----------------------------------------------------------------------------
@@ -110,12 +113,13 @@ check-ir: $(IR_RESULTS)
 # ----------------------------------------------------------------------------
 # Negative case
 # ----------------------------------------------------------------------------
-# A feed point file without VDD points must stop the top's session
+# A feed point file without VDD points must stop the top's session. It
+# stops before the layout is read, so the layout is not copied.
 IR_BAD := $(IR_DIR)/negative
 
-check-ir-negative: $(IR_INPUTS)/manifest.txt
+check-ir-negative:
 	@rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)
-	! IR_LEVEL=wagga_rif IR_CASE=func IR_DEF=$(IR_INPUTS)/wagga_rif.def IR_KIT=$(KIT) IR_OUT=$(IR_BAD) \
+	! IR_LEVEL=wagga_rif IR_CASE=func IR_DEF=$(IR_TOP_DEF) IR_KIT=$(KIT) IR_OUT=$(IR_BAD) \
 	  IR_THREADS=1 IR_SOURCES=tests/cases/ir_no_sources.toml IR_PARTITION_RESULT=$(IR_BAD)/none.txt \
 	  timeout $(IR_TIMEOUT) $(IR_EXE) -no_splash -threads 1 -exit checks/ir/ir.tcl > $(IR_BAD)/ir.log 2>&1
 	$(call expect_failure,$(IR_BAD)/ir.log,tests/cases/ir_no_sources.expect)

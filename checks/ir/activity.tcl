@@ -169,3 +169,29 @@ proc annotate_workload {bits duration clock skip_masters} {
   }
   return [list $registers $matched $ports $ports_matched [lrange $unmatched 0 4] $cycles]
 }
+
+# ----------------------------------------------------------------------------
+# Glitch-free bound
+# ----------------------------------------------------------------------------
+# Propagated densities add up along adder and XOR chains, to 19 transitions
+# a cycle at the end of one carry chain, which counts every glitch that the
+# inputs could cause. A net of zero-delay logic changes at most once a cycle,
+# so every propagated output above that is set to it. All rates are read
+# before any is set, since each setting starts the propagation again. Clock
+# periods are in ps, the kit's time unit.
+proc cap_activity {clock per_cycle} {
+  set period_s [expr {[get_property [get_clocks $clock] period] * 1e-12}]
+  set limit    [expr {$per_cycle / $period_s}]
+  set over {}
+  foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    lassign [get_property $pin activity] density duty origin
+    if {$origin eq "propagated" && $density > $limit} {
+      lappend over [list $pin $duty]
+    }
+  }
+  foreach entry $over {
+    lassign $entry pin duty
+    set_power_activity -pins $pin -activity $per_cycle -duty $duty -clock [get_clocks $clock]
+  }
+  return [llength $over]
+}

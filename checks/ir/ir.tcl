@@ -7,7 +7,6 @@ set case   $::env(IR_CASE)
 set def    $::env(IR_DEF)
 set kit    $::env(IR_KIT)
 set out    $::env(IR_OUT)
-set scene  ""
 
 source checks/ir/settings.tcl
 
@@ -168,8 +167,9 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 # Activity
 # ----------------------------------------------------------------------------
+source checks/ir/activity.tcl
+set case_clock core_clk
 if {$case eq "func" && $::env(IR_ACTIVITY) eq "workload"} {
-  source checks/ir/activity.tcl
   require_file $::env(IR_WINDOW)
   if {[catch {read_window $::env(IR_WINDOW)} found]} {
     fail $found
@@ -220,6 +220,7 @@ if {$case eq "func" && $::env(IR_ACTIVITY) eq "workload"} {
   # scan_en is counted as switching, so the top's hold on it is lifted
   catch {unset_case_analysis [get_ports scan_en]}
   set shift_clock [lindex [get_clocks scan_clk*] end]
+  set case_clock  [get_property $shift_clock name]
   set rate  $ir(shift,toggle)
   set_power_activity -input -activity 0
   set_power_activity -input_ports [get_ports {scan_en scan_in*}] -activity $rate -clock $shift_clock
@@ -236,6 +237,10 @@ if {$case eq "func" && $::env(IR_ACTIVITY) eq "workload"} {
   set activity [format "%d register outputs, scan_en and scan_in %s per shift cycle at 100 MHz, logic propagated, clocks at full rate" \
     [llength $flops] $rate]
 }
+
+set capped [cap_activity $case_clock $ir(max_toggle)]
+puts "ir: $capped outputs held to $ir(max_toggle) transition a cycle"
+append activity ", $capped outputs held to $ir(max_toggle) a cycle"
 
 # ----------------------------------------------------------------------------
 # Instance power
@@ -336,7 +341,7 @@ foreach net {VDD VSS} {
     lassign $worst(pins) drop name
     lappend lines [format "%-16s %.3f" ${net}_pins_pct [expr {100.0 * $drop / $ir(supply_volts)}]]
   }
-  puts [format "ir: %s worst drop %.2f mV (%.3f%%) at %s" $net [expr {[lindex $worst(all) 0] * 1e3}] $percent $name]
+  puts [format "ir: %s worst drop %.2f mV (%.3f%%) at %s" $net [expr {[lindex $worst(all) 0] * 1e3}] $percent [lindex $worst(all) 1]]
 }
 
 # ----------------------------------------------------------------------------

@@ -50,14 +50,17 @@ foreach level {rif_port wagga_rif} {
 set lines {}
 lappend lines "Static IR drop of Wagga-RIF, top and partition added, in % of $ir(supply_volts) V"
 lappend lines ""
-lappend lines [format "%-6s %-6s %-5s %8s %10s %8s %8s  %s" case scale rail top partition sum limit result]
+lappend lines "The sum adds the worst drop of each level. The top's drop at the partitions' pins is shown beside it."
+lappend lines ""
+lappend lines [format "%-6s %-6s %-5s %8s %8s %10s %8s %8s  %s" case scale rail top "at pins" partition sum limit result]
 set failed 0
 foreach case {func shift} {
   foreach rail {VDD VSS} {
     set top  [figure wagga_rif_$case $result(wagga_rif_$case) ${rail}_drop_pct]
     set port [figure rif_port_$case $result(rif_port_$case) ${rail}_drop_pct]
-    if {$top eq "" || $port eq ""} {
-      lappend lines [format "%-6s %-6s %-5s %8s %10s %8s %8.1f  %s" $case $ir($case,scale) $rail - - - $ir(limit_pct) FAIL]
+    set pins [figure wagga_rif_$case $result(wagga_rif_$case) ${rail}_pins_pct]
+    if {$top eq "" || $port eq "" || $pins eq ""} {
+      lappend lines [format "%-6s %-6s %-5s %8s %8s %10s %8s %8.1f  %s" $case $ir($case,scale) $rail - - - - $ir(limit_pct) FAIL]
       set failed 1
       continue
     }
@@ -66,8 +69,8 @@ foreach case {func shift} {
     if {$verdict eq "FAIL"} {
       set failed 1
     }
-    lappend lines [format "%-6s %-6s %-5s %8.3f %10.3f %8.3f %8.1f  %s" \
-      $case $ir($case,scale) $rail $top $port $sum $ir(limit_pct) $verdict]
+    lappend lines [format "%-6s %-6s %-5s %8.3f %8.3f %10.3f %8.3f %8.1f  %s" \
+      $case $ir($case,scale) $rail $top $pins $port $sum $ir(limit_pct) $verdict]
   }
 }
 
@@ -75,7 +78,7 @@ foreach case {func shift} {
 # Runs behind the figures
 # ----------------------------------------------------------------------------
 lappend lines ""
-lappend lines "Inputs, copied at the start of the run (copy, sha256 prefix, source)"
+lappend lines "Run of [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC on these inputs, copied at its start (copy, sha256 prefix, source)"
 set manifest [file join $dir inputs manifest.txt]
 if {[file readable $manifest]} {
   set text [open $manifest]
@@ -113,7 +116,9 @@ foreach level {rif_port wagga_rif} {
 lappend lines ""
 lappend lines "Each SRAM draws $ir(func,sram_mw) mW in func and $ir(shift,sram_mw) mW in shift, where every SRAM is disabled."
 lappend lines "The kit's SRAM model is typical-only, so the figures are estimates; they are also estimates wherever 'routed' is no."
-lappend lines "Each partition copy draws its own level's power, scaled, at its supply pins. The sum adds the worst drop of each level."
+lappend lines "Each partition copy draws its own level's power, scaled, at its supply pins."
+lappend lines "Rates propagated through the logic are held to one transition a cycle, the most that zero-delay logic makes."
+lappend lines "A layout before its clock tree drives each clock from one cell, so its worst cell can be that driver."
 lappend lines "In shift the five groups' edges are 2 ns apart, so at most one group's flops switch on one edge. Static IR takes the"
 lappend lines "average power over the 10 ns shift period, which counts every group's switching."
 

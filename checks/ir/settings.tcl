@@ -42,6 +42,9 @@ set ir(min_match_pct)   95.0
 set ir(func,toggle,rif_port)  0.5
 set ir(func,toggle,wagga_rif) 0.1
 
+# Propagated rates are held to one transition a cycle of the case's clock
+set ir(max_toggle)    1.0
+
 # Random fill in shift: every scan flop and lockup latch output toggles with
 # probability 0.5 on each shift edge, and the logic behind them follows.
 # scan_en and scan_in take the same rate. Functional inputs are held.
