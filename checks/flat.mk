@@ -93,7 +93,7 @@ FLAT_ENV = FLAT_KIT=$(KIT) FLAT_TOP=wagga_rif FLAT_PARTITION_CELL=rif_port FLAT_
 
 # $(call flat_session,MODE,CORNER,OUT,ENV), one shell command
 define flat_session
-( rm -rf $(3) && mkdir -p $(3); status=0; \
+( rm -rf $(3) && mkdir -p $(3); status=0; cp $(FLAT_INPUTS)/manifest.txt $(3)/manifest.txt; \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) $(FLAT_ENV) \
   FLAT_TOP_SPEF=$(FLAT_INPUTS)/wagga_rif/wagga_rif_$(2).spef FLAT_PARTITION_SPEF=$(FLAT_INPUTS)/rif_port/rif_port_$(2).spef \
   $(4) timeout $(FLAT_TIMEOUT) $(call flat_timer,checks/flat/flat.tcl,$(3)/flat.log) || status=$$?; \

@@ -62,6 +62,18 @@ proc setting {level name} {
 
 emit "Level figures of wagga_rif"
 emit ""
+emit "Clock figures come from the flat timing runs in $flat_folder, which read:"
+set manifest $flat_folder/inputs/manifest.txt
+if {[file readable $manifest]} {
+  set text [open $manifest]
+  while {[gets $text line] >= 0} {
+    emit "  $line"
+  }
+  close $text
+} else {
+  emit "  no manifest"
+}
+emit ""
 emit [format "%-4s  %-40s %-28s %-20s %s" "" figure value limit input]
 
 # ----------------------------------------------------------------------------

@@ -240,11 +240,15 @@ proc level_of {name} {
   return top
 }
 
-# Port registers take or give data straight at a port of the top
+# Port registers take or give data straight at a port of the top. A reset
+# synchronizer, which the reset reaches at its asynchronous pin, is none.
 step "port registers"
 set port_registers {}
 foreach end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_registers [file dirname [get_full_name [get_property $end endpoint]]] 1
+  set pin [get_full_name [get_property $end endpoint]]
+  if {![regexp {/(RESETN|SETN)$} $pin]} {
+    dict set port_registers [file dirname $pin] 1
+  }
 }
 foreach end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
   dict set port_registers [file dirname [get_full_name [get_property $end startpoint]]] 1

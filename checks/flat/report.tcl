@@ -79,6 +79,10 @@ foreach session $sessions {
   if {![dict exists $summary done]} {
     lappend problems "summary incomplete"
   }
+  if {![file readable $base/manifest.txt] || ![file readable $manifest] ||
+      [read [open $base/manifest.txt]] ne [read [open $manifest]]} {
+    lappend problems "ran on other inputs than the manifest"
+  }
 
   set wns  [field $summary setup 0]
   set tns  [field $summary setup 1]
@@ -106,6 +110,18 @@ foreach session $sessions {
   emit [format "  %-24s %s" "unannotated drivers" [expr {[dict exists $summary unannotated] ? [field $summary unannotated 0] : "missing"}]]
   foreach problem $problems {
     emit "  fail: $problem"
+  }
+
+  # Constraints written for the partition views can miss in the flat
+  # netlist, where a partition's pins are no endpoints
+  if {[file readable $base/flat.log]} {
+    set log [open $base/flat.log]
+    foreach line [split [read $log] \n] {
+      if {[regexp -nocase {warning} $line] && [string match "*constraints/*.sdc*" $line]} {
+        emit "  note: $line"
+      }
+    }
+    close $log
   }
   if {$status ne "0" || ![dict exists $summary done]} {
     set log [open $base/flat.log]
