@@ -4,19 +4,19 @@
 
 include tools/flat.mk
 
-BUILD          ?= build
-FLAT_DIR       := $(BUILD)/checks/flat
-FLAT_INPUTS    := $(FLAT_DIR)/inputs
-FIGURES_DIR    := $(BUILD)/checks/figures
+BUILD           ?= build
+FLAT_DIR        := $(BUILD)/checks/flat
+FLAT_INPUTS     := $(FLAT_DIR)/inputs
+FIGURES_DIR     := $(BUILD)/checks/figures
 FLAT_LAYOUT_EXE ?= openroad
-FLAT_JOBS      ?= 4
-FLAT_TIMEOUT   ?= 3600
+FLAT_JOBS       ?= 4
+FLAT_TIMEOUT    ?= 3600
 
-FLAT_MODES     := func shift
-FLAT_CORNERS   := SS FF
-FLAT_SESSIONS  := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-FLAT_SCRIPTS   := checks/flat/flat.tcl checks/flat/parasitics.tcl checks/flat/report.tcl \
-                  constraints/wagga_rif_func.sdc constraints/wagga_rif_shift.sdc constraints/wagga_rif_common.sdc
+FLAT_MODES      := func shift
+FLAT_CORNERS    := SS FF
+FLAT_SESSIONS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_SCRIPTS    := checks/flat/flat.tcl checks/flat/parasitics.tcl checks/flat/report.tcl \
+                   constraints/wagga_rif_func.sdc constraints/wagga_rif_shift.sdc constraints/wagga_rif_common.sdc
 
 # ----------------------------------------------------------------------------
 # Inputs
