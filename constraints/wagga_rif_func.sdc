@@ -65,7 +65,9 @@ set_output_delay {*}$ring -min 0    $ring_out
 # Chain k of each even port runs straight on into chain k of the next port.
 # The hop carries data only while scan_en is 1, which this mode holds at 0,
 # and the partitions' views know nothing of scan_en.
-set_false_path -through [get_pins u_port*/scan_out*] -to [get_pins u_port*/scan_in*]
+# Flat, the partitions' scan pins are hierarchical pins and no endpoint, so
+# the path is named through both ends of the hop.
+set_false_path -through [get_pins u_port*/scan_out*] -through [get_pins u_port*/scan_in*]
 
 # ----------------------------------------------------------------------------
 # Resets
