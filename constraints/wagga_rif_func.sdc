@@ -64,7 +64,9 @@ set_output_delay {*}$ring -min 0    $ring_out
 # ----------------------------------------------------------------------------
 # Chain k of each even port runs straight on into chain k of the next port.
 # The hop carries data only while scan_en is 1, which this mode holds at 0,
-# and the partitions' views know nothing of scan_en.
+# and the partitions' views know nothing of scan_en. The equivalence proof
+# of each level, run with scan_en at 0, shows that the hop reaches no
+# register's next state.
 # Flat, the partitions' scan pins are hierarchical pins and no endpoint, so
 # the path is named through both ends of the hop.
 set_false_path -through [get_pins u_port*/scan_out*] -through [get_pins u_port*/scan_in*]
