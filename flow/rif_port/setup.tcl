@@ -70,6 +70,8 @@ set ::m5_width       0.12
 set ::m5_spacing     0.072
 set ::m5_pitch       5.4
 set ::m5_offset      0.9
+set ::m5_track       0.048
+set ::m5_channel_inset 0.5
 set ::m6_width       0.288
 set ::m6_spacing     0.096
 set ::m6_pitch       5.4
