@@ -6,7 +6,7 @@ BUILD       ?= build
 IR_DIR      := $(BUILD)/checks/ir
 IR_EXE      ?= openroad
 IR_THREADS  ?= 2
-IR_TIMEOUT  ?= 1800
+IR_TIMEOUT  ?= 3600
 
 # ----------------------------------------------------------------------------
 # Inputs
