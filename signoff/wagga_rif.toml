@@ -55,6 +55,41 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous at the pins and enter only their own domain's reset synchronizer, which asserts at once and releases on its clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.rst_n", "u_ring_reset_sync.rst_n"]
+modes  = ["func"]
+reason = "each domain's synchronized reset reaches the other domain only through the two-flop synchronizer of that domain's reset view (u_core_reset_cross, u_ring_reset_cross)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_update_ring.commit_toggle", "u_ring_node.request_toggle", "u_update_core.ack_toggle", "u_core_access.answer_toggle", "u_update_core.tables_ready"]
+reason = "the commit, request, acknowledge and answer toggles and the tables-ready level are registers, each sampled by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_update_ring.commit_data", "u_update_ring.commit_ports"]
+reason = "the encoded row and port mask are held from the commit toggle until the acknowledge returns, and are captured by the clock gate and select that the synchronized commit toggle opens"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "a core access is held from its request toggle until the answer returns, and is taken by the enable that the synchronized request toggle raises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_access.answer_data"]
+reason = "the answer is held until the next request, which waits for the answer toggle, and is loaded into the read response by the enable that the synchronized answer toggle raises"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[allow]]

@@ -28,6 +28,8 @@ proc cell_places {} {
 set before [cell_places]
 global_route -start_incremental
 
+set_mode func
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin $::eco_setup_margin
 unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin $::eco_hold_margin

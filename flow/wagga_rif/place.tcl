@@ -94,13 +94,9 @@ global_connect
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-# Case analysis holds scan_en and test_mode in both modes, which would keep
-# repair off their nets. It is lifted for repair_design, so that scan_en
-# gets a buffer tree to its 10,000 loads.
+# scan_en gets its buffer tree to 10,000 loads here
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_with_test_inputs
 detailed_placement
 
 estimate_parasitics -placement

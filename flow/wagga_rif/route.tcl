@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
 global_route -congestion_report_file [stage_path 5_route congestion.rpt]
 
 estimate_parasitics -global_routing
+set_mode func
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin $::route_setup_margin
 unset_dont_use $::hold_cells
 repair_timing -hold  -hold_margin  $::cts_hold_margin

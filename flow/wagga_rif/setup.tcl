@@ -234,6 +234,21 @@ proc load_scenes {stage modes corners} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair of the test inputs
+# ----------------------------------------------------------------------------
+# Case analysis holds the test inputs in the functional mode, and test_mode
+# and scan_en in both, which keeps repair_design off their nets although
+# they cross the whole die. It is lifted for repair_design alone, in the
+# functional mode, which must be the mode of commands.
+set ::test_inputs {test_mode scan_en scan_in[*]}
+
+proc repair_design_with_test_inputs {} {
+  unset_case_analysis [get_ports $::test_inputs]
+  repair_design
+  set_case_analysis 0 [get_ports $::test_inputs]
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # Worst setup and hold slack and setup TNS of every scene, in ps
