@@ -71,14 +71,23 @@ set_output_delay {*}$ring -min 0    $ring_out
 # the path is named through both ends of the hop.
 set_false_path -through [get_pins u_port*/scan_out*] -through [get_pins u_port*/scan_in*]
 
+# Every chain ends at scan_out through a lockup latch, which this mode clocks
+# too. scan_en is held low, so the tester takes nothing from these outputs.
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
+set reset_sync [get_cells {u_core_reset_sync.* u_ring_reset_sync.*}]
+
 # Both resets are asynchronous at the pins and enter only their reset
 # synchronizers, which clear at once and release on their own clock. The
-# bound keeps the release wires short; hold has no meaning without a clock.
-set reset_sync [get_cells {u_core_reset_sync.* u_ring_reset_sync.*}]
+# bound keeps the release wires short.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] -to $reset_sync
+
+# Hold has no meaning for a pin that no clock launches
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}] -to $reset_sync
 
 # ----------------------------------------------------------------------------

@@ -55,6 +55,14 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ring_in_data[48]", "ring_in_data[49]", "ring_in_data[50]", "ring_in_data[51]", "ring_in_data[52]", "ring_in_data[53]", "ring_in_data[54]", "ring_in_data[55]", "ring_in_data[56]", "ring_in_data[57]", "ring_in_data[58]", "ring_in_data[59]", "ring_in_data[60]", "ring_in_data[61]", "ring_in_data[62]"]
+reason = "bits 62 to 48 of a ring transfer are zero by the ring's format, and the ring node does not decode them"
+
+# ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]

@@ -113,6 +113,10 @@ set ::sram_clock_buffer  BUFx6f_ASAP7_75t_L
 set ::sram_buffer_delay  25
 set ::clock_wire_delay   0.3
 
+# Slew at an SRAM clock buffer's input above which the ECO stage gives the
+# feed a repeater, 20 ps inside the kit's 320 ps limit
+set ::sram_feed_slew     300
+
 set ::cts_setup_margin   10
 set ::cts_hold_margin    5
 
