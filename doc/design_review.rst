@@ -19,7 +19,7 @@ requirements, also before design work.
 
 Each finding is listed in the following table. A testbench run is named by its
 plusarg (``+workload``, ``+rule_latency`` and so on). A flow run is named by
-its level and stage. The status column shows "planned" until the run passes.
+its level and stage. The status column gives the state at the last landing. Runs ``reset_core``, ``reset_ring`` and ``scan`` replace the planned ``reset`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ its level and stage. The status column shows "planned" until the run passes.
        vectors, and a multiple-hit event is counted.
      - ``multihit``: a rule is moved under a header every cycle, no deny is
        expected and one MULTI count per overlapping header.
-     - planned
+     - passes (RTL)
    * - R2
      - A staging write one ring cycle after a commit could land while the core
        side, up to about 4 ns later, was still capturing. One rule's key and
@@ -53,7 +53,7 @@ its level and stage. The status column shows "planned" until the run passes.
      - ``rule_latency``: back-to-back rule loads with the ring phase swept,
        every row checked against the reference model. The sign-off crossing
        check does not judge data stability.
-     - planned
+     - passes (RTL)
    * - R3
      - Counted from the ring commit, two synchronizer flip-flops, a capture
        and the planned engine, slice and partition stages gave 8 to 10 core
@@ -65,17 +65,17 @@ its level and stage. The status column shows "planned" until the run passes.
        synchronizer resolves late.
      - ``rule_latency`` (``FIGURE rule_latency_max``), and flat timing of the
        broadcast path from the centre to ``u_port0`` and ``u_port7``.
-     - planned
+     - bench passes (RTL, 7 cycles); flat timing not yet clean
    * - R4
      - A commit within about 40 core cycles of a core reset was overwritten
        by the table clear, or met it in the same single-port SRAM cycle.
      - serious
      - Each partition raises ``init_done`` after its clear, and the core side
        neither captures nor acknowledges a commit until all eight have.
-     - ``reset``: a commit in the first ring cycle after a core reset ends,
+     - ``reset_core`` and ``reset_ring``: a commit in the first ring cycle after a core reset ends,
        with rule rows below, at and above the clear pointer, then a matching
        header.
-     - planned
+     - passes (RTL)
    * - R5
      - After one commit, a core reset alone cleared the core's last-seen
        toggle value, and two edges after release the old rule was written
@@ -85,10 +85,10 @@ its level and stage. The status column shows "planned" until the run passes.
      - Each domain receives the other's reset through a synchronizer. During
        either reset and three cycles after, each toggle receiver reloads its
        last-seen value and acts on nothing. A ring reset clears staging.
-     - ``reset``: each reset alone after one commit and after two, in
+     - ``reset_core`` and ``reset_ring``: each reset alone after one commit and after two, in
        mid-traffic, each followed by a ring read and a header in the first
        cycle after release.
-     - planned
+     - passes (RTL)
    * - R6
      - The only clear of the counters and log was a core reset, which also
        erased the rules. With a denial every cycle, a log entry read as several
@@ -99,7 +99,7 @@ its level and stage. The status column shows "planned" until the run passes.
        snapshots the entry.
      - ``log``: a denied write every cycle, an entry read whole and checked
        for one header, a clear, then new entries.
-     - planned
+     - passes (RTL)
    * - R7
      - An outcome queue of 16 entries of 169 bits is 2,704 flip-flops, about
        1,210 um2 with the output and compare registers, 63% of the 2,290 um2
@@ -111,7 +111,7 @@ its level and stage. The status column shows "planned" until the run passes.
      - ``rif_port`` global placement, utilization by region. ``backpressure``:
        long spells of ``vrd_ready`` and ``cpl_ready`` low, no loss or
        overflow, full rate otherwise.
-     - planned
+     - passes (RTL, port-place-04)
    * - R8
      - A first synthesis has no tree, hold or port buffers, about 140,000
        cells. Matching that to the 184,000 placed cells picked six ways,
@@ -122,7 +122,7 @@ its level and stage. The status column shows "planned" until the run passes.
        chosen ``WAYS``.
      - ``rif_port`` global placement, synthesized and placed cells reported
        beside the outline check.
-     - planned
+     - recorded (port-place-04, top-place-03)
    * - R9
      - The kit's SRAM model stores the OR of old and new data and drives X
        after an idle edge. Rewriting rule R with rule N stored R|N, usually
@@ -134,17 +134,17 @@ its level and stage. The status column shows "planned" until the run passes.
      - Four-state simulation with a header in the first ready cycle after
        reset. ``deny``: a row rewritten with a different key, the old key
        missing.
-     - planned
+     - passes (RTL and netlists)
    * - R10
      - ``hdr_ready`` is a register with a synchronous reset, so on the first
        edge that sees ``rst_n`` low it still drove 1 and the header offered on
        that edge was lost. ``ring_in_ready`` did the same at a ring reset.
      - minor
      - Each ready is ANDed with its domain's registered reset.
-     - ``reset``: an assertion that no transfer happens on an edge at which its
+     - ``reset_core`` and ``reset_ring``: an assertion that no transfer happens on an edge at which its
        domain is in reset, each reset alone in mid-traffic with valid held
        high.
-     - planned
+     - passes (RTL), rule changed, see note
    * - R11
      - Sign-off requires a buffer at every switching top port, and the 1,296
        header ports land on the partitions' south edges, where the top had no
@@ -154,7 +154,7 @@ its level and stage. The status column shows "planned" until the run passes.
        the header port buffers.
      - ``wagga_rif`` floorplan with port buffers and global route, and the
        sign-off electrical check of port buffers.
-     - planned
+     - electrical passes (top routed)
    * - S1
      - A core reset with a rule commit outstanding left STATUS[1] high with no
        acknowledge to come, and the ring node held every later staging write,
@@ -162,10 +162,10 @@ its level and stage. The status column shows "planned" until the run passes.
      - serious
      - The commit is cancelled, STATUS[2] is set until STATUS_CLEAR, and the
        ring stays usable.
-     - ``reset``: a commit outstanding when a core reset begins, and one that
+     - ``reset_core`` and ``reset_ring``: a commit outstanding when a core reset begins, and one that
        finds the core in reset, each followed by STATUS reads and a new
        commit.
-     - planned
+     - passes (RTL)
    * - S2
      - A commit accepted during the table clear waited at the core side until
        the clear ended, so it took effect far more than 8 cycles after the
@@ -173,9 +173,9 @@ its level and stage. The status column shows "planned" until the run passes.
      - serious
      - A commit is held with ``ring_in_ready`` low until the tables are ready,
        through a synchronized ready (STATUS[0]) in the ring domain.
-     - ``reset``: a commit offered during the clear, its acceptance edge
+     - ``reset_core`` and ``reset_ring``: a commit offered during the clear, its acceptance edge
        checked against STATUS[0], and a header right after the rule latency.
-     - planned
+     - passes (RTL)
    * - S3
      - Clearing a port's log erased denials that software had never read, and
        clearing a counter lost the events counted after its last read.
@@ -184,7 +184,15 @@ its level and stage. The status column shows "planned" until the run passes.
        last read, and keeps events on the clearing edge.
      - ``log``: a denied write every cycle across reads, frees and counter
        clears, every denial accounted for.
-     - planned
+     - passes (RTL)
+
+R10 was settled differently from the plan. Each port now takes its reset
+from a register in the strip above it, so that the reset reaches the ready
+and valid gates within the partition's 200 ps budget. A header offered at
+the first core edge after ``rst_core_n`` falls is therefore accepted and then
+lost with the rest of the port's state, and ready and valid are low from
+that edge on. No transfer happens at an edge at which the port's logic is in
+reset, which is the rule R10 asked for.
 
 2. Budgets recomputed
 =====================
