@@ -17,8 +17,8 @@ ci-steps: ci-function ci-flow ci-early ci-checks
 # Testbench, mutants and lock
 # ----------------------------------------------------------------------------
 ci-function:
-	signoff run signoff/wagga_rif.toml --only lock,design,bench,mutants --out $(CI_DIR)/wagga_rif
-	signoff run signoff/rif_port.toml --only lock,design,bench --out $(CI_DIR)/rif_port
+	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(CI_DIR)/wagga_rif
+	signoff run signoff/rif_port.toml -D build=$(BUILD) --only lock,design,bench --out $(CI_DIR)/rif_port
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -26,10 +26,10 @@ ci-function:
 # CI places only the partition, so the top is judged on its synthesized
 # netlist, read against partition views written from the placed partition.
 ci-early: $(PORT_DIR)/3_place.odb
-	signoff run signoff/rif_port.toml --early $(PORT_DIR)/3_place.def --out $(CI_DIR)/rif_port.early
+	signoff run signoff/rif_port.toml -D build=$(BUILD) --early $(PORT_DIR)/3_place.def --out $(CI_DIR)/rif_port.early
 	$(MAKE) rif_port-views PORT_VIEW_SOURCE=$(or $(CI_VIEW_SOURCE),3_place)
 	$(MAKE) wagga_rif-synth
-	signoff run signoff/wagga_rif.toml --early $(TOP_NETLIST) --out $(CI_DIR)/wagga_rif.early
+	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --early $(TOP_NETLIST) --out $(CI_DIR)/wagga_rif.early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -47,37 +47,27 @@ for {set group 0} {$group < 5} {incr group} {
 }
 
 # ----------------------------------------------------------------------------
-# Header, verdict and completion streams
+# Header, verdict, completion and ring streams
 # ----------------------------------------------------------------------------
-# In shift mode each port's streams are timed against the shift clock of its
-# partition, with the external delays of functional mode.
+# In shift mode the tester drives and strobes every functional pin with the
+# budget of the scan pins, 2 ns of the 10 ns shift period, against the shift
+# clock of the group that owns the pin: each port's streams on its partition
+# pair's clock, the ring on the top's clock.
+proc shift_port_budget {clock ports_in ports_out} {
+    set_input_delay  {*}$clock -max 2000 $ports_in
+    set_input_delay  {*}$clock -min 0    $ports_in
+    set_output_delay {*}$clock -max 2000 $ports_out
+    set_output_delay {*}$clock -min 0    $ports_out
+}
 for {set port 0} {$port < 8} {incr port} {
     set group [expr {$port / 2}]
-    set hdr_in     [get_ports [list hdr${port}_valid hdr${port}_data\[*\]]]
-    set hdr_out    [get_ports hdr${port}_ready]
-    set result_out [get_ports [list vrd${port}_valid vrd${port}_data\[*\] cpl${port}_valid cpl${port}_data\[*\]]]
-    set result_in  [get_ports [list vrd${port}_ready cpl${port}_ready]]
-
-    set_input_delay  {*}$clock($group) -max 350 $hdr_in
-    set_input_delay  {*}$clock($group) -min 0   $hdr_in
-    set_output_delay {*}$clock($group) -max 300 $hdr_out
-    set_output_delay {*}$clock($group) -min 0   $hdr_out
-    set_output_delay {*}$clock($group) -max 450 $result_out
-    set_output_delay {*}$clock($group) -min 0   $result_out
-    set_input_delay  {*}$clock($group) -max 450 $result_in
-    set_input_delay  {*}$clock($group) -min 0   $result_in
+    shift_port_budget $clock($group) \
+        [get_ports [list hdr${port}_valid hdr${port}_data\[*\] vrd${port}_ready cpl${port}_ready]] \
+        [get_ports [list hdr${port}_ready vrd${port}_valid vrd${port}_data\[*\] cpl${port}_valid cpl${port}_data\[*\]]]
 }
-
-# ----------------------------------------------------------------------------
-# Register ring
-# ----------------------------------------------------------------------------
-set ring_in  [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
-set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
-
-set_input_delay  {*}$clock(4) -max 2200 $ring_in
-set_input_delay  {*}$clock(4) -min 0    $ring_in
-set_output_delay {*}$clock(4) -max 2200 $ring_out
-set_output_delay {*}$clock(4) -min 0    $ring_out
+shift_port_budget $clock(4) \
+    [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}] \
+    [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -5,14 +5,18 @@
 include = "signoff/rif_port.limits.toml"
 design  = "designs/rif_port.json"
 
+# The build folder; CI builds in a tree of its own and passes it with -D
+[vars]
+build = "build"
+
 [files]
-synth = "build/rif_port/synth/rif_port.v"
-def   = "build/rif_port/final/rif_port.def"
-gds   = "build/rif_port/final/rif_port.gds"
+synth = "$build/rif_port/synth/rif_port.v"
+def   = "$build/rif_port/final/rif_port.def"
+gds   = "$build/rif_port/final/rif_port.gds"
 
 # The ECO stage only adds cells to the routed database
 [frozen]
-start  = "build/rif_port/5_route.def"
+start  = "$build/rif_port/5_route.def"
 keep   = ["logic", "placement", "pins", "outline"]
 reason = "the last changes are made on the routed database, whose cells stay in place"
 

@@ -6,10 +6,14 @@ include = ["signoff/wagga_rif.limits.toml", "signoff/wagga_rif_power.toml"]
 design  = "design.json"
 patience = 3
 
+# The build folder; CI builds in a tree of its own and passes it with -D
+[vars]
+build = "build"
+
 [files]
-synth = "build/wagga_rif/synth/wagga_rif.v"
-def   = "build/wagga_rif/final/wagga_rif.def"
-gds   = "build/wagga_rif/final/wagga_rif.gds"
+synth = "$build/wagga_rif/synth/wagga_rif.v"
+def   = "$build/wagga_rif/final/wagga_rif.def"
+gds   = "$build/wagga_rif/final/wagga_rif.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -32,10 +36,10 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name   = "rif_port"
-lef    = "build/rif_port/views/rif_port.lef"
-gds    = "build/rif_port/final/rif_port.gds"
-lib    = { slow = "build/rif_port/views/rif_port_SS.lib", typical = "build/rif_port/views/rif_port_TT.lib", fast = "build/rif_port/views/rif_port_FF.lib" }
-report = "build/signoff/rif_port/report.json"
+lef    = "$build/rif_port/views/rif_port.lef"
+gds    = "$build/rif_port/final/rif_port.gds"
+lib    = { slow = "$build/rif_port/views/rif_port_SS.lib", typical = "$build/rif_port/views/rif_port_TT.lib", fast = "$build/rif_port/views/rif_port_FF.lib" }
+report = "$build/signoff/rif_port/report.json"
 
 # ----------------------------------------------------------------------------
 # Port drivers, loads and shift budgets
@@ -118,4 +122,4 @@ reason = "scan chains are stitched after the first global placement"
 # copy must equal the one that the layout was built with
 [[rebuilt]]
 committed = "signoff/wagga_rif_power.toml"
-built     = "build/wagga_rif/power_sources.toml"
+built     = "$build/wagga_rif/power_sources.toml"
