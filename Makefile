@@ -131,6 +131,7 @@ include tools/tools.mk
 include $(sort $(wildcard flow/*/block.mk))
 include $(sort $(wildcard checks/*.mk))
 include ci.mk
+include signoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

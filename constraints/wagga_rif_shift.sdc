@@ -69,6 +69,16 @@ shift_port_budget $clock(4) \
     [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}] \
     [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 
+# Each slice's port reset register sits on scan_clk4 and, in shift, holds
+# shift data. It reaches its port's ready and valid pins only through the
+# partition's reset gate (hdr_ready = ready_q & rst_n, and likewise vrd_valid
+# and cpl_valid), so those pins change 8 ns into the cycle, where the 2 ns
+# strobe of pair 0 lies. The tester masks every functional output while it
+# shifts and compares only scan_out, so no path from scan_clk4 to these pins
+# is timed in this mode. Paths from the pair's own registers stay timed.
+set gated_outputs [get_ports {hdr*_ready vrd*_valid cpl*_valid}]
+set_false_path -from [get_clocks scan_clk4] -to $gated_outputs
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

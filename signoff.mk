@@ -1,0 +1,51 @@
+# ============================================================================
+# signoff.mk : both levels to GDS, the sign-off command and the own checks
+# ============================================================================
+# 'make signoff' rebuilds every level from the committed files as far as
+# their content asks, runs the sign-off command on the partition and then on
+# the top (which reads the partition's report), and then the project's own
+# checks on the final layouts and netlists, each with its bad-input case.
+# The sign-off command exits 0 on PASS and on OPEN, where every failure is
+# in signoff/pending, and 1 on FAIL, which stops the target.
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative
+
+signoff: signoff-wagga_rif own-checks own-checks-negative
+
+signoff-rif_port: rif_port-final rif_port-views
+	signoff run signoff/rif_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/rif_port
+
+signoff-wagga_rif: signoff-rif_port wagga_rif-final
+	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif
+
+# The final netlists with their chain orders: the partition's as its views
+# hold it, the top's as its final stage wrote it
+FINAL_CHECK_ENV := CHECK_PORT_NET=$(PORT_VIEWS)/rif_port.v \
+                   CHECK_PORT_CHAINS=$(PORT_VIEWS)/rif_port.scan_chains \
+                   CHECK_PORT_DEF=$(PORT_FINAL)/rif_port.def \
+                   CHECK_TOP_DEF=$(TOP_FINAL)/wagga_rif.def \
+                   CHECK_TOP_PLACED=$(TOP_FINAL)/wagga_rif.v \
+                   CHECK_TOP_NET=$(TOP_FINAL)/wagga_rif.v \
+                   CHECK_TOP_CHAINS=$(TOP_FINAL)/wagga_rif.scan_chains
+
+# One after another, since each check sizes its own threads
+own-checks: rif_port-final rif_port-views wagga_rif-final
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-floorplan-rif_port
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-floorplan-wagga_rif
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-scan-rif_port
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-scan-wagga_rif
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-xreset
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-xreset-netlist
+	$(MAKE) --no-print-directory check-flat
+	$(MAKE) --no-print-directory check-figures
+	$(MAKE) --no-print-directory check-ir
+
+own-checks-negative: own-checks
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-floorplan-negative
+	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-scan-negative
+	$(MAKE) --no-print-directory check-xreset-negative
+	$(MAKE) --no-print-directory check-flat-negative
+	$(MAKE) --no-print-directory check-figures-negative
+	$(MAKE) --no-print-directory check-ir-negative
