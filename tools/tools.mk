@@ -9,6 +9,13 @@ EQUIV_EXE ?= eqcheck
 
 TOOLS_FILES := tools/tools.mk tools/synth.tcl $(wildcard tools/hooks/*.tcl) $(wildcard tools/*.py)
 
+# Every command above must be on PATH; CI calls this before its steps
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
