@@ -34,9 +34,12 @@ sdc  = ["constraints/wagga_rif_shift.sdc"]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The top is routed against the partition's abstract with its obstructions
+# clipped to the outline and every shape that the partition draws past the
+# outline (rail and strap ends) added as it is
 [[macro]]
 name   = "rif_port"
-lef    = "$build/rif_port/views/rif_port.lef"
+lef    = "$build/wagga_rif/rif_port.lef"
 gds    = "$build/rif_port/final/rif_port.gds"
 lib    = { slow = "$build/rif_port/views/rif_port_SS.lib", typical = "$build/rif_port/views/rif_port_TT.lib", fast = "$build/rif_port/views/rif_port_FF.lib" }
 report = "$build/signoff/rif_port/report.json"

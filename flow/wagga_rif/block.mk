@@ -22,12 +22,13 @@ PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/rif_port_FF.lib
 PARTITION_SHIFT    := $(wildcard $(PARTITION_VIEWS)/rif_port_shift_*.lib)
 PARTITION_GDS      ?= $(firstword $(wildcard $(PARTITION_VIEWS)/rif_port.gds) $(BUILD)/rif_port/final/rif_port.gds)
 
-# The layout reads the abstract with its obstructions clipped to the outline
+# The layout reads the abstract with its obstructions clipped to the
+# outline and the shapes that the partition draws past it added one by one
 TOP_LEF := $(BUILD)/wagga_rif/rif_port.lef
 
-$(TOP_LEF): $(PARTITION_LEF) flow/wagga_rif/abstract.tcl FORCE
+$(TOP_LEF): $(PARTITION_LEF) $(PARTITION_GDS) flow/wagga_rif/abstract.py FORCE
 	@mkdir -p $(@D)
-	tclsh flow/wagga_rif/abstract.tcl $< $@
+	$(STREAM_PYTHON) flow/wagga_rif/abstract.py $(PARTITION_LEF) $(PARTITION_GDS) $@ rif_port
 
 # ----------------------------------------------------------------------------
 # Cells
