@@ -36,12 +36,13 @@ model = ["sim/fakeram_256x128.sv"]
 
 # The top is routed against the partition's abstract with its obstructions
 # clipped to the outline and every shape that the partition draws past the
-# outline (rail and strap ends) added as it is
+# outline (rail and strap ends) added as it is. Each corner's view holds the
+# arcs of both modes, since one view serves the functional and shift runs.
 [[macro]]
 name   = "rif_port"
 lef    = "$build/wagga_rif/rif_port.lef"
 gds    = "$build/rif_port/final/rif_port.gds"
-lib    = { slow = "$build/rif_port/views/rif_port_SS.lib", typical = "$build/rif_port/views/rif_port_TT.lib", fast = "$build/rif_port/views/rif_port_FF.lib" }
+lib    = { slow = "$build/rif_port/views/rif_port_both_SS.lib", typical = "$build/rif_port/views/rif_port_both_TT.lib", fast = "$build/rif_port/views/rif_port_both_FF.lib" }
 report = "$build/signoff/rif_port/report.json"
 
 # ----------------------------------------------------------------------------

@@ -165,7 +165,9 @@ rif_port-figures: $(PORT_FINAL)/figures.txt
 # Liberty of each mode and corner, each from a session of its own with one
 # corner loaded. The functional SS session also writes the abstract, the
 # netlist and its chain order, and every functional session the SPEF of its
-# corner when the source is routed.
+# corner when the source is routed. The view of both modes holds the arcs of
+# core_clk and of scan_clk together, for a top that is timed in both modes
+# by one view of each corner.
 PORT_VIEW_SOURCE ?= final/rif_port
 PORT_VIEWS       := $(PORT_DIR)/views
 PORT_VIEW_ODB    := $(PORT_DIR)/$(PORT_VIEW_SOURCE).odb
@@ -176,7 +178,7 @@ $(PORT_VIEWS)/rif_port_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(PORT_VIEW_ODB
 	$$(call layout,flow/rif_port/views.tcl,$(PORT_VIEWS)/views_$(1)_$(2).log,\
 	  $(PORT_ENV) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_SOURCE=$(PORT_VIEW_SOURCE))
 endef
-$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call port_view_rule,$(mode),$(corner)))))
+$(foreach mode,func shift both,$(foreach corner,SS TT FF,$(eval $(call port_view_rule,$(mode),$(corner)))))
 
 $(PORT_VIEWS)/rif_port.lef $(PORT_VIEWS)/rif_port.v $(PORT_VIEWS)/rif_port.scan_chains \
   $(PORT_VIEWS)/rif_port_func.sdc: $(PORT_VIEWS)/rif_port_SS.lib
@@ -185,7 +187,7 @@ $(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib
 
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,rif_port.lef rif_port.v rif_port.scan_chains \
                      rif_port_func.sdc rif_port_shift.sdc \
-                     $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_shift_$(corner).lib \
+                     $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_shift_$(corner).lib rif_port_both_$(corner).lib \
                        $(if $(PORT_VIEW_ROUTED),rif_port_$(corner).spef)))
 
 .PHONY: rif_port-views

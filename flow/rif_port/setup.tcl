@@ -11,6 +11,7 @@ set ::setup_corner SS
 set ::hold_corner  FF
 set ::func_sdc     constraints/rif_port_func.sdc
 set ::shift_sdc    constraints/rif_port_shift.sdc
+set ::both_sdc     constraints/rif_port_both.sdc
 
 # Clock wires are estimated on M5, where the tree is routed
 set ::clock_rc_layer M5
