@@ -10,9 +10,13 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative
+.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative views
 
-signoff: signoff-wagga_rif own-checks own-checks-negative
+signoff: signoff-wagga_rif own-checks own-checks-negative views
+
+# Hand-off views of both levels: GDS, abstract, Liberty of both modes at SS,
+# TT and FF, netlist with its chain order, SPEF and SDC of each mode
+views: rif_port-final rif_port-views wagga_rif-final wagga_rif-views
 
 signoff-rif_port: rif_port-final rif_port-views
 	signoff run signoff/rif_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/rif_port

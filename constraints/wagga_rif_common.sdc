@@ -13,5 +13,9 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, whose delay a view would
+# otherwise count into every arc
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]

@@ -154,3 +154,32 @@ wagga_rif-power-sources: $(TOP_DIR)/2_pdn.odb
 
 clean-wagga_rif:
 	rm -rf $(TOP_DIR)/synth $(TOP_DIR)/final $(TOP_DIR)/*.sum $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.log
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Liberty of each mode and corner, each from a session of its own with one
+# corner of the top and of the partition loaded. The functional SS session
+# also writes the abstract, the netlist and its chain order, and every
+# functional session the SPEF of its corner.
+TOP_VIEWS := $(TOP_DIR)/views
+
+define top_view_rule
+$(TOP_VIEWS)/wagga_rif_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(TOP_FINAL_ODB) flow/wagga_rif/views.tcl $(TOP_SETUP) \
+    $(PARTITION_VIEWS)/rif_port_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+	$$(call layout,flow/wagga_rif/views.tcl,$(TOP_VIEWS)/views_$(1)_$(2).log,\
+	  $(TOP_ENV) FLOW_MODE=$(1) FLOW_CORNER=$(2))
+endef
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call top_view_rule,$(mode),$(corner)))))
+
+$(TOP_VIEWS)/wagga_rif.lef $(TOP_VIEWS)/wagga_rif.v $(TOP_VIEWS)/wagga_rif.scan_chains \
+  $(TOP_VIEWS)/wagga_rif_func.sdc: $(TOP_VIEWS)/wagga_rif_SS.lib
+$(TOP_VIEWS)/wagga_rif_shift.sdc: $(TOP_VIEWS)/wagga_rif_shift_SS.lib
+$(TOP_VIEWS)/wagga_rif_%.spef: $(TOP_VIEWS)/wagga_rif_%.lib
+
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,wagga_rif.lef wagga_rif.v wagga_rif.scan_chains \
+                    wagga_rif_func.sdc wagga_rif_shift.sdc \
+                    $(foreach corner,SS TT FF,wagga_rif_$(corner).lib wagga_rif_shift_$(corner).lib wagga_rif_$(corner).spef))
+
+.PHONY: wagga_rif-views
+wagga_rif-views: $(TOP_VIEW_FILES)
