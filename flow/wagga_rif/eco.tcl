@@ -22,6 +22,10 @@ proc cell_places {} {
   return $places
 }
 
+# Balance that the route stage set, on extracted wires
+set_mode func
+strip_tree_gap
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

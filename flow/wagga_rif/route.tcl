@@ -18,7 +18,44 @@ global_route -congestion_report_file [stage_path 5_route congestion.rpt]
 
 estimate_parasitics -global_routing
 set_mode func
-repair_design_with_test_inputs
+
+# ----------------------------------------------------------------------------
+# Strip tree against the partitions
+# ----------------------------------------------------------------------------
+# The tree builder balances the strip's registers with the partitions' own
+# on placement estimates, and routed wires leave the strip's registers some
+# 80 ps ahead, which costs hold buffers on every port into a partition. On
+# global routes, the strip's mean late arrival is held to that of the
+# partitions' registers (clock pin plus the latency that the view gives)
+# by buffers after the core clock mux, one at a time.
+
+# The mux output is found from a strip register, up through the tree's
+# buffers and clock gates
+set register [get_property [lindex [all_registers -clock core_clk -edge_triggered -clock_pins] 0] instance]
+set root_net [[[ord::get_db_block] findInst [get_full_name $register]] findITerm CLK]
+set root_net [$root_net getNet]
+while {[regexp {^(BUF|ICG)} [[[[$root_net getFirstOutput] getInst] getMaster] getName] -> kind]} {
+  set upstream [[$root_net getFirstOutput] getInst]
+  set root_net [[$upstream findITerm [expr {$kind eq "BUF" ? "A" : "CLK"}]] getNet]
+}
+puts "clock: strip tree root [$root_net getName], driven by [[[$root_net getFirstOutput] getInst] getName]"
+set gap [strip_tree_gap]
+set added 0
+while {$gap > $::strip_balance_step / 2 && $added < $::strip_balance_limit} {
+  set driver [$root_net getFirstOutput]
+  set place  [[$driver getInst] getLocation]
+  insert_buffer -net [$root_net getName] -buffer_cell $::strip_balance_buffer \
+    -location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]] \
+    -buffer_name strip_balance -net_name strip_balance
+  incr added
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set gap [strip_tree_gap]
+}
+puts [format "clock: %d balance buffers after the core clock mux, %.1f ps left" $added $gap]
+
 repair_timing -setup -setup_margin $::route_setup_margin
 unset_dont_use $::hold_cells
 repair_timing -hold  -hold_margin  $::cts_hold_margin

@@ -116,6 +116,12 @@ set ::cts_setup_margin   10
 set ::cts_hold_margin    5
 set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# After global routing the strip's registers are held to the partitions'
+# registers by buffers of about 20 ps after the core clock mux
+set ::strip_balance_buffer BUFx6f_ASAP7_75t_R
+set ::strip_balance_step   20
+set ::strip_balance_limit  8
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -163,6 +169,61 @@ proc load_views {} {
 proc load_libs {} {
   read_kit_libs $::setup_corner
   read_liberty $::partition_lib
+}
+
+# ----------------------------------------------------------------------------
+# Strip tree against the partitions
+# ----------------------------------------------------------------------------
+# The partitions' registers are taken at the late arrival at their clock pin
+# plus the latency behind it that their view gives at the pin's slew
+proc view_clock_latency {lib slew} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pin [string first {pin("core_clk")} $text]
+  set arc [string first max_clock_tree_path $text $pin]
+  regexp {cell_rise\(([a-z_0-9]+)\)\s*\{\s*values\("([^"]+)"\)} [string range $text $arc end] -> template values
+  set index [string first "lu_table_template($template)" $text]
+  regexp {index_1\("([^"]+)"\)} [string range $text $index end] -> slews
+  set slews  [split $slews ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+  set s0 [lindex $slews [expr {$i - 1}]]
+  set s1 [lindex $slews $i]
+  set v0 [lindex $values [expr {$i - 1}]]
+  set v1 [lindex $values $i]
+  return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+proc late_core_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene func_$::setup_corner -digits 3 $pin }
+  if {![regexp {\(core_clk \^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
+    error "clock: no rising core_clk arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+proc strip_tree_gap {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set total [expr {$total + [late_core_arrival $pin]}]
+    incr count
+  }
+  set strip [expr {$total / $count}]
+  set total 0.0
+  set partitions [partitions]
+  foreach inst $partitions {
+    set pin [get_pins [$inst getName]/core_clk]
+    set slew [get_property $pin slew_max_rise]
+    set total [expr {$total + [late_core_arrival $pin] + [view_clock_latency $::partition_lib $slew]}]
+  }
+  set inside [expr {$total / [llength $partitions]}]
+  puts [format "clock: strip registers %.1f ps, partition registers %.1f ps, %d strip registers" $strip $inside $count]
+  return [expr {$inside - $strip}]
 }
 
 # ----------------------------------------------------------------------------
