@@ -547,11 +547,17 @@ proc check_partition {} {
   set core  $::core
 
   # Utilization, cells, taps and SRAMs over the core, as the partition
-  # flow sizes it and as the sign-off placement figure counts it
+  # flow sizes it and as the sign-off placement figure counts it. Fill and
+  # decap cells of a final layout fill what is left, and are not counted.
   set used_area  0.0
   set macro_area 0.0
+  set fill_area  0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      set fill_area [expr {$fill_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set used_area [expr {$used_area + $area}]
     if {[$master isBlock]} {
@@ -563,8 +569,8 @@ proc check_partition {} {
   set tolerance $::target(utilization_tolerance)
   set measured  [expr {100.0 * $used_area / $core_area}]
   result [expr {abs($measured - $target) <= $tolerance}] utilization [format \
-    "%.1f%% (cells, taps and SRAMs %.1f um2 over core %.1f um2, target %.0f%% +- %.0f, SRAMs %.1f um2)" \
-    $measured $used_area $core_area $target $tolerance $macro_area]
+    "%.1f%% (cells, taps and SRAMs %.1f um2 over core %.1f um2, target %.0f%% +- %.0f, SRAMs %.1f um2, fill left out %.1f um2)" \
+    $measured $used_area $core_area $target $tolerance $macro_area $fill_area]
 
   # SRAM columns, orientation and pins
   set srams [macros]
