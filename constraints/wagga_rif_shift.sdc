@@ -34,6 +34,10 @@ source [file join [file dirname [info script]] wagga_rif_common.sdc]
 # 16 to 19 through the top's own registers on scan_clk4.
 source /opt/signoff/sdc.tcl
 
+# The tester changes every input 2 ns after the rising edge of its group's
+# shift clock and strobes every output in the last 2 ns before the next one.
+# A pair's registers see their clock about 0.7 ns after the edge at the pin,
+# so an input that changed with the edge would miss hold by that much.
 for {set group 0} {$group < 5} {incr group} {
     set clock($group) [at_mean_arrival scan_clk$group]
     set chains {}
@@ -41,7 +45,7 @@ for {set group 0} {$group < 5} {incr group} {
     set scan_in  [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
     set scan_out [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
     set_input_delay  {*}$clock($group) -max 2000 $scan_in
-    set_input_delay  {*}$clock($group) -min 0    $scan_in
+    set_input_delay  {*}$clock($group) -min 2000 $scan_in
     set_output_delay {*}$clock($group) -max 2000 $scan_out
     set_output_delay {*}$clock($group) -min 0    $scan_out
 }
@@ -49,13 +53,12 @@ for {set group 0} {$group < 5} {incr group} {
 # ----------------------------------------------------------------------------
 # Header, verdict, completion and ring streams
 # ----------------------------------------------------------------------------
-# In shift mode the tester drives and strobes every functional pin with the
-# budget of the scan pins, 2 ns of the 10 ns shift period, against the shift
-# clock of the group that owns the pin: each port's streams on its partition
-# pair's clock, the ring on the top's clock.
+# In shift mode the tester drives and strobes every functional pin as it does
+# the scan pins, against the shift clock of the group that owns the pin: each
+# port's streams on its partition pair's clock, the ring on the top's clock.
 proc shift_port_budget {clock ports_in ports_out} {
     set_input_delay  {*}$clock -max 2000 $ports_in
-    set_input_delay  {*}$clock -min 0    $ports_in
+    set_input_delay  {*}$clock -min 2000 $ports_in
     set_output_delay {*}$clock -max 2000 $ports_out
     set_output_delay {*}$clock -min 0    $ports_out
 }

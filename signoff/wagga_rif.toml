@@ -54,10 +54,12 @@ modes     = ["func"]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# In shift the tester changes every input 2 ns after its group's shift edge
+# and strobes every output in the 2 ns before the next edge
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [2.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10

@@ -19,7 +19,7 @@ PARTITION_VIEWS    ?= $(BUILD)/rif_port/views
 PARTITION_LEF      ?= $(PARTITION_VIEWS)/rif_port.lef
 PARTITION_LIB      ?= $(PARTITION_VIEWS)/rif_port_SS.lib
 PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/rif_port_FF.lib
-PARTITION_SHIFT    := $(wildcard $(PARTITION_VIEWS)/rif_port_shift_*.lib)
+PARTITION_BOTH     := $(PARTITION_VIEWS)/rif_port_both_SS.lib $(PARTITION_VIEWS)/rif_port_both_FF.lib
 PARTITION_GDS      ?= $(firstword $(wildcard $(PARTITION_VIEWS)/rif_port.gds) $(BUILD)/rif_port/final/rif_port.gds)
 
 # The layout reads the abstract with its obstructions clipped to the
@@ -60,7 +60,7 @@ wagga_rif-synth: $(TOP_NETLIST)
 # .odb and .def. Its stamp holds the sums of the scripts and of that input.
 TOP_SETUP := flow/wagga_rif/setup.tcl flow/wagga_rif/scan.tcl flow/lib/flow.tcl flow/lib/report.tcl \
              flow/lib/scan.tcl $(TOP_SDC) $(TOP_TOOLS_FILES) $(TOP_LEF) $(PARTITION_LIB)
-TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_SHIFT)
+TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_BOTH)
 TOP_ENV   := FLOW_BLOCK=wagga_rif FLOW_KIT=$(KIT) FLOW_WORK=$(TOP_DIR) THREADS=$(THREADS) \
              PARTITION_LEF=$(TOP_LEF) PARTITION_LIB=$(PARTITION_LIB) \
              PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)

@@ -126,9 +126,14 @@ set ::strip_balance_limit  8
 # Routing
 # ----------------------------------------------------------------------------
 set ::route_adjustment   0.25
-set ::route_setup_margin 5
-set ::eco_setup_margin   2
+set ::route_setup_margin 20
+set ::eco_setup_margin   15
 set ::eco_hold_margin    2
+
+# The flow's extraction read slews up to 50 ps and port paths up to 9 ps
+# better than sign-off's, so repair keeps a margin on both
+set ::repair_slew_margin 20
+set ::repair_cap_margin  10
 
 # Fill of both thresholds, since a gap takes the implant of its neighbours
 set ::fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
@@ -245,16 +250,11 @@ proc top_kit_libs {corner} {
   return $libs
 }
 
+# The partition's view of both modes serves every scene, because a scene
+# takes the first view of a cell that was read for its corner, whatever its
+# own list names
 proc partition_view {mode corner} {
-  if {$mode eq "func"} {
-    return [file join $::partition_views rif_port_$corner.lib]
-  }
-  set path [file join $::partition_views rif_port_${mode}_$corner.lib]
-  if {![file exists $path]} {
-    puts "flow: no $mode view of the partition at $corner, its functional view stands in"
-    set path [file join $::partition_views rif_port_$corner.lib]
-  }
-  return $path
+  return [file join $::partition_views rif_port_both_$corner.lib]
 }
 
 proc add_mode {mode corners} {
@@ -305,7 +305,7 @@ set ::test_inputs {test_mode scan_en scan_in[*]}
 
 proc repair_design_with_test_inputs {} {
   unset_case_analysis [get_ports $::test_inputs]
-  repair_design
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
   set_case_analysis 0 [get_ports $::test_inputs]
 }
 
