@@ -72,7 +72,10 @@ add_pdn_stripe -grid top -layer M8 -width $::mesh_width -spacing $mesh_spacing \
 add_pdn_stripe -grid top -layer M9 -width $::mesh_width -spacing $mesh_spacing \
   -pitch $::mesh_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+
+# The stacks from the rails up to M7 get default V6 arrays, whose cuts stand
+# 34 nm apart where the deck asks for 45
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default via arrays between M8 and M9 break the deck's cut spacing
