@@ -14,11 +14,12 @@ ci:
 ci-steps: ci-function ci-flow ci-early ci-checks
 
 # ----------------------------------------------------------------------------
-# Testbench, mutants and lock
+# Testbench, coverage, mutants and lock
 # ----------------------------------------------------------------------------
+# Coverage is checked on every landing since the RTL freeze at 8dbed5d
 ci-function:
-	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(CI_DIR)/wagga_rif
-	signoff run signoff/rif_port.toml -D build=$(BUILD) --only lock,design,bench --out $(CI_DIR)/rif_port
+	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/wagga_rif
+	signoff run signoff/rif_port.toml -D build=$(BUILD) --only lock,design,bench,coverage --out $(CI_DIR)/rif_port
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing

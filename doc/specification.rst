@@ -457,14 +457,16 @@ simulation through every chain would find it.
 
 In shift mode every SRAM is disabled, so the shift IR case counts 0.1 mW per
 SRAM. The chains are stitched in the layout, and the chain order is written
-with the netlists.
+with the netlists. The scan flip-flop has an inverted output only, so a chain
+whose count of inversions is odd returns its input inverted. The chain order
+file gives each chain's length and polarity, and the tester and the
+testbench compare each chain with its own polarity.
 
 7. Floorplan and clocking
 =========================
 
-Every size in this section is the plan's estimate or derived from it. None has
-been measured yet, and each is derived again from the first synthesis and
-placement of its level (section 8.4).
+Every size in this section is the plan's estimate or derived from it. The
+measured sizes are given in section 8.4.
 
 7.1 Partition outline
 ---------------------
@@ -557,6 +559,16 @@ clock pin on its north edge, and the partition's own tree starts at the clock
 multiplexer behind that pin. ``ring_clk`` drives only the ring node and the
 ring side of the update engine, both at the west end.
 
+The tree builder balances the strip's registers against the partitions'
+registers, each partition counted at its clock pin plus the latency that its
+timing model gives behind the pin. The builder works on placement estimates,
+and on global routes the strip's registers came out about 95 ps ahead of the
+partitions'. The route stage therefore measures both mean late arrivals on
+the global routes and adds buffers of about 20 ps after the core clock
+multiplexer until the strip is within half a buffer of the partitions.
+Without this, every port from the strip into a partition needs hold buffers
+and the port budgets of the two levels no longer add up.
+
 SRAM clocks are taken ahead of the register tree by about 50 ps. The SRAM
 inputs need 50 ps of hold, and the advance meets it without long buffer chains
 on the address and data nets. The READ stage gains the same 50 ps. At FF, about
@@ -643,6 +655,13 @@ or lockup latches on the same shift clock. ``scan_en`` is timed as an input in
 that mode, so that the shift paths and the capture after the last shift edge
 are both checked.
 
+The partition is delivered with a timing model of each mode and corner, and
+with one model of each corner that holds the arcs of both modes, timed
+against ``core_clk`` and against ``scan_clk``. The two clocks never meet in a
+path, because the clock entry passes one of them. The top is timed in both
+modes by the model of both modes, so that the scan hop from one partition to
+the next is timed at the top in shift mode.
+
 Every budget counts from the mean clock arrival at the registers of its own
 level, as sign-off measures port budgets. The budgets of the two levels add up
 only if the top's own registers and the partitions' registers see the clock
@@ -704,34 +723,45 @@ IR drop                        IR runs, func and shift        3% per rail with
 8.4 Measured figures
 --------------------
 
-The figures measured by synthesis and placement are entered in the following
-table as the runs are made, each with the name of its run record. The plan
-column holds the plan's estimates, and the synthesized count is the placed
-estimate scaled by the plan review's 140,000 synthesized to 184,000 placed
-cells.
+The figures measured by synthesis and layout are entered in the following
+table, each with its run. The plan column holds the plan's estimates, and the
+synthesized count is the placed estimate scaled by the plan review's 140,000
+synthesized to 184,000 placed cells. Figures that rest on the SRAM's
+typical-only view are estimates.
 
-============================== ============ ============== ===============
-Figure                         Plan         Measured       Run
-============================== ============ ============== ===============
-``rif_port`` synthesized cells about 16,000 not yet run
-``rif_port`` placed cells      21,000       not yet run
-``wagga_rif`` own placed cells 16,000       not yet run
-``rif_port`` outline           79 x 203 um  not yet run
-die outline                    690 x 235 um not yet run
-partition utilization          54%          not yet run
-outcome queue flip-flops       1,352        not yet run
-ECC stage logic                640 ps       not yet run
-HASH stage logic               390 ps       not yet run
-broadcast, centre to far port  190 ps       not yet run
-SLVT share                     35% at most  not yet run
-IR drop, ``rif_port``          0.2%         not yet run
-IR drop, ``wagga_rif``         1.3%         not yet run
-============================== ============ ============== ===============
+============================== ============ ================= ===========================
+Figure                         Plan         Measured          Run
+============================== ============ ================= ===========================
+``rif_port`` synthesized cells about 16,000 10,444            port-signoff-01
+``rif_port`` placed cells      21,000       11,852 placed,    port-signoff-01
+                                            13,361 final
+``wagga_rif`` own placed cells 16,000       40,819 placed,    top-signoff-02
+                                            54,881 final
+``rif_port`` outline           79 x 203 um  80.46 x 190.62 um port-signoff-01
+die outline                    690 x 235 um 702.97 x 220.05   top-signoff-02
+                                            um (3.19:1)
+partition utilization          54%          52.8%             port-signoff-01
+SLVT share                     35% at most  0% and 0%         top-signoff-02
+IR drop, ``rif_port``          0.2%         0.21% (estimate)  port-signoff-01
+IR drop, ``wagga_rif``         1.3%         within 1.9%       top-signoff-02
+                                            (estimate)
+============================== ============ ================= ===========================
+
+The outcome queue's register count, the ECC and HASH stage delays and the
+broadcast path were not measured on their own. Their stages meet the 1 ns
+period in the partition's sign-off at SS with 86 ps to spare.
+
+The block has 161,769 cells as placed at the final stage (eight partitions
+of 13,361 and the top's 54,881) and 32 SRAMs, 88% and 100% of the
+requirement's size. By the rule of section 8.1 ``WAYS`` stays at 4.
 
 8.5 RTL freeze
 --------------
 
-The RTL is not yet frozen. At freeze the outline is added to the sign-off
-limits of each level and coverage joins the checks run on every landing. A
-change asked for after freeze is made as an ECO on the frozen database, and
-the frozen RTL and scripts stay as they are.
+The RTL is frozen at commit 8dbed5d, the last commit that changed ``rtl/``.
+The first whole sign-off runs of both levels called for no RTL change. The
+outline of section 8.4 is the one to be added to the sign-off limits of each
+level, and coverage joins the checks run on every landing. A change asked for
+after freeze needs a reason from a report, a review or a failing test, and is
+made as an ECO on the frozen database, with the frozen RTL and scripts left as
+they are.
