@@ -34,22 +34,25 @@ FINAL_CHECK_ENV := CHECK_PORT_NET=$(PORT_VIEWS)/rif_port.v \
                    CHECK_TOP_NET=$(TOP_FINAL)/wagga_rif.v \
                    CHECK_TOP_CHAINS=$(TOP_FINAL)/wagga_rif.scan_chains
 
-# One after another, since each check sizes its own threads
+# One after another, since each check sizes its own threads. Every check
+# runs, and the target fails if any of them failed.
+OWN_CHECKS          := check-floorplan-rif_port check-floorplan-wagga_rif check-scan-rif_port \
+                       check-scan-wagga_rif check-xreset check-xreset-netlist check-flat \
+                       check-figures check-ir
+OWN_CHECKS_NEGATIVE := check-floorplan-negative check-scan-negative check-xreset-negative \
+                       check-flat-negative check-figures-negative check-ir-negative
+
+define run_checks
+	@failed=""; \
+	for check in $(1); do \
+	  $(MAKE) --no-print-directory $(FINAL_CHECK_ENV) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(strip $(1))"
+endef
+
 own-checks: rif_port-final rif_port-views wagga_rif-final
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-floorplan-rif_port
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-floorplan-wagga_rif
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-scan-rif_port
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-scan-wagga_rif
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-xreset
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-xreset-netlist
-	$(MAKE) --no-print-directory check-flat
-	$(MAKE) --no-print-directory check-figures
-	$(MAKE) --no-print-directory check-ir
+	$(call run_checks,$(OWN_CHECKS))
 
 own-checks-negative: own-checks
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-floorplan-negative
-	$(MAKE) --no-print-directory $(FINAL_CHECK_ENV) check-scan-negative
-	$(MAKE) --no-print-directory check-xreset-negative
-	$(MAKE) --no-print-directory check-flat-negative
-	$(MAKE) --no-print-directory check-figures-negative
-	$(MAKE) --no-print-directory check-ir-negative
+	$(call run_checks,$(OWN_CHECKS_NEGATIVE))

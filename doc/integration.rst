@@ -9,10 +9,10 @@ Wagga-RIF integration notes
 1. Outline and pins
 ===================
 
-Wagga-RIF is a hard block of about 690 x 235 um (0.162 mm2) in ASAP7, a
-rectangle of about 3:1 holding one row of eight port partitions. The outline
-is the plan's estimate and is derived again from the first placement. It is
-delivered in the LEF, which is not yet built. The pins of each edge are given
+Wagga-RIF is a hard block of 702.97 x 220.05 um (0.1547 mm2) in ASAP7, a
+rectangle of 3.19:1 holding one row of eight port partitions of 80.46 x
+190.62 um. The core is 700.81 x 217.89 um, 1.08 um inside the die on every
+side. The outline is delivered in the LEF. The pins of each edge are given
 in the following table. The port list and formats are defined in *Wagga-RIF
 interface*, section 2.
 
@@ -137,12 +137,19 @@ against its own group's shift clock. Chains 0 to 15 leave each partition
 through a lockup latch, so their ``scan_out`` changes after the falling edge
 of the group's shift clock.
 
-The chains are stitched in the layout. The chain order and length of every
-chain are written by the layout flow and delivered with the netlists (not yet
-built). In the current RTL the chain ports are present and ``scan_out`` is
-tied low. The external delays of the scan ports at the top are set in the
-top's shift constraints, which are not yet written. After a scan test, both
-resets are applied before functional use.
+The chains are stitched in the layout. The chain order, length and
+polarity of every chain are written by the layout flow and delivered with the
+netlists. The scan flip-flop has an inverted output only, so a chain with an
+odd count of inversions returns its input inverted (chain 18 in the current
+layout). In the RTL the chain ports are present and ``scan_out`` is tied low.
+
+The tester changes every input 2 ns after the rising edge of its group's
+shift clock and strobes every output in the last 2 ns before the next rising
+edge. The registers of a partition pair see their clock about 0.7 ns after
+the edge at the pin, so an input that changes with the edge misses hold.
+Functional outputs are not compared while shifting, because the slices'
+reset registers shift too and reach the valid and ready outputs. After a scan
+test, both resets are applied before functional use.
 
 6. Boundary timing
 ==================
@@ -183,26 +190,32 @@ inside the block for that path after uncertainty.
 7. Hand-off views
 =================
 
-The views of the following table will be built by the Makefile from a clean
-checkout. None is built yet.
+The views of the following table are built by ``make views`` from a clean
+checkout, under ``build/``, and the IR results by ``make check-ir``. Each Liberty view is written in a session of its
+own with one corner loaded, from constraints without the port driver.
 
-======================== ============================================ ============
-View                     Contents                                     Status
-======================== ============================================ ============
-GDS                      merged layout of ``wagga_rif`` with the      planned
+======================== ============================================ ==============================
+View                     Contents                                     File
+======================== ============================================ ==============================
+GDS                      merged layout of ``wagga_rif`` with the      ``wagga_rif/final/wagga_rif.gds``
                          eight partitions
-LEF                      outline, pins, blockages, M9 supply straps   planned
-Liberty, mode func       SS, TT and FF                                planned
-Liberty, mode shift      SS, TT and FF                                planned
-netlists                 ``wagga_rif`` and ``rif_port``, with the     planned
+LEF                      outline, pins, blockages                     ``wagga_rif/views/wagga_rif.lef``
+Liberty, mode func       SS, TT and FF                                ``wagga_rif/views/wagga_rif_SS.lib``
+Liberty, mode shift      SS, TT and FF                                ``wagga_rif/views/wagga_rif_shift_SS.lib``
+netlists                 ``wagga_rif`` and ``rif_port``, with the     ``*/views/*.v``, ``*.scan_chains``
                          scan chain order of every chain
-SPEF                     extracted parasitics of each level           planned
-SDC                      ``func`` and ``shift`` for each level        planned
-IR results               func at the workload's power, shift at       planned
-                         random-fill activity
-======================== ============================================ ============
+SPEF                     extracted parasitics of each level           ``*/views/*_SS.spef``
+SDC                      ``func`` and ``shift`` for each level        ``*/views/*_func.sdc``
+IR results               func at 1.25 times the workload's power,     ``checks/ir/report.txt``
+                         shift at random-fill activity
+======================== ============================================ ==============================
+
+The partition's views hold the same set, and one Liberty view of each corner
+with the arcs of both modes (``rif_port_both_SS.lib``), by which the top is
+timed.
 
 The kit's SRAM has a typical view only, which the timing runs use at every
 corner with a 10% derate. Every SRAM arc at SS and FF, and every model or
-result that rests on one, is therefore an estimate. The block is not signed off until every level
-passes sign-off, and these notes will say so when it is.
+result that rests on one, is therefore an estimate. The block is not signed
+off until every level passes sign-off. The open items are listed in
+``signoff/pending``.
