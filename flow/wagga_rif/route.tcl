@@ -29,32 +29,48 @@ set_mode func
 # partitions' registers (clock pin plus the latency that the view gives)
 # by buffers after the core clock mux, one at a time.
 
-# The mux output is found from a strip register, up through the tree's
-# buffers and clock gates
-set register [get_property [lindex [all_registers -clock core_clk -edge_triggered -clock_pins] 0] instance]
-set root_net [[[ord::get_db_block] findInst [get_full_name $register]] findITerm CLK]
-set root_net [$root_net getNet]
-while {[regexp {^(BUF|ICG)} [[[[$root_net getFirstOutput] getInst] getMaster] getName] -> kind]} {
-  set upstream [[$root_net getFirstOutput] getInst]
-  set root_net [[$upstream findITerm [expr {$kind eq "BUF" ? "A" : "CLK"}]] getNet]
+# A clock mux's output is found from one of its registers, up through the
+# tree's buffers and clock gates
+proc clock_mux_net {clock} {
+  set register [get_property [lindex [all_registers -clock $clock -edge_triggered -clock_pins] 0] instance]
+  set net [[[[ord::get_db_block] findInst [get_full_name $register]] findITerm CLK] getNet]
+  while {[regexp {^(BUF|ICG)} [[[[$net getFirstOutput] getInst] getMaster] getName] -> kind]} {
+    set upstream [[$net getFirstOutput] getInst]
+    set net [[$upstream findITerm [expr {$kind eq "BUF" ? "A" : "CLK"}]] getNet]
+  }
+  puts "clock: $clock tree root [$net getName], driven by [[[$net getFirstOutput] getInst] getName]"
+  return $net
 }
-puts "clock: strip tree root [$root_net getName], driven by [[[$root_net getFirstOutput] getInst] getName]"
-set gap [strip_tree_gap]
-set added 0
-while {$gap > $::strip_balance_step / 2 && $added < $::strip_balance_limit} {
-  set driver [$root_net getFirstOutput]
-  set place  [[$driver getInst] getLocation]
-  insert_buffer -net [$root_net getName] -buffer_cell $::strip_balance_buffer \
+
+proc add_balance_buffer {net name} {
+  set place [[[$net getFirstOutput] getInst] getLocation]
+  insert_buffer -net [$net getName] -buffer_cell $::strip_balance_buffer \
     -location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]] \
-    -buffer_name strip_balance -net_name strip_balance
-  incr added
+    -buffer_name $name -net_name $name
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
   estimate_parasitics -global_routing
+}
+
+set core_root [clock_mux_net core_clk]
+set gap [strip_tree_gap]
+set added 0
+while {$gap > $::strip_balance_step / 2 && $added < $::strip_balance_limit} {
+  add_balance_buffer $core_root strip_balance
+  incr added
   set gap [strip_tree_gap]
 }
 puts [format "clock: %d balance buffers after the core clock mux, %.1f ps left" $added $gap]
+
+# In shift, scan_clk4 reaches the core and the ring registers through both
+# muxes, which the tree builder balanced. The ring mux gets as many buffers,
+# so that they stay balanced; ring_clk itself meets no other clock.
+set ring_root [clock_mux_net ring_clk]
+for {set ring_added 0} {$ring_added < $added} {incr ring_added} {
+  add_balance_buffer $ring_root ring_balance
+}
+puts "clock: $ring_added balance buffers after the ring clock mux"
 
 repair_timing -setup -setup_margin $::route_setup_margin
 unset_dont_use $::hold_cells
