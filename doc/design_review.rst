@@ -65,7 +65,8 @@ its level and stage. The status column gives the state at the last landing. Runs
        synchronizer resolves late.
      - ``rule_latency`` (``FIGURE rule_latency_max``), and flat timing of the
        broadcast path from the centre to ``u_port0`` and ``u_port7``.
-     - bench passes (RTL, 7 cycles); flat timing not yet clean
+     - bench passes (RTL, 7 cycles); flat timing passes at SS and FF in
+       both modes (top-signoff-03)
    * - R4
      - A commit within about 40 core cycles of a core reset was overwritten
        by the table clear, or met it in the same single-port SRAM cycle.

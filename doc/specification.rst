@@ -735,24 +735,23 @@ Figure                         Plan         Measured          Run
 ``rif_port`` synthesized cells about 16,000 10,444            port-signoff-01
 ``rif_port`` placed cells      21,000       11,852 placed,    port-signoff-01
                                             13,361 final
-``wagga_rif`` own placed cells 16,000       40,819 placed,    top-signoff-02
-                                            54,881 final
+``wagga_rif`` own placed cells 16,000       40,819 placed,    top-signoff-03
+                                            57,602 final
 ``rif_port`` outline           79 x 203 um  80.46 x 190.62 um port-signoff-01
-die outline                    690 x 235 um 702.97 x 220.05   top-signoff-02
+die outline                    690 x 235 um 702.97 x 220.05   top-signoff-03
                                             um (3.19:1)
 partition utilization          54%          52.8%             port-signoff-01
-SLVT share                     35% at most  0% and 0%         top-signoff-02
-IR drop, ``rif_port``          0.2%         0.21% (estimate)  port-signoff-01
-IR drop, ``wagga_rif``         1.3%         within 1.9%       top-signoff-02
-                                            (estimate)
+SLVT share                     35% at most  0% and 0%         top-signoff-03
+IR drop, ``rif_port``          0.2%         0.19% (estimate)  port-signoff-01
+IR drop, ``wagga_rif``         1.3%         0.39% (estimate)  top-signoff-03
 ============================== ============ ================= ===========================
 
 The outcome queue's register count, the ECC and HASH stage delays and the
 broadcast path were not measured on their own. Their stages meet the 1 ns
 period in the partition's sign-off at SS with 86 ps to spare.
 
-The block has 161,769 cells as placed at the final stage (eight partitions
-of 13,361 and the top's 54,881) and 32 SRAMs, 88% and 100% of the
+The block has 164,490 cells as placed at the final stage (eight partitions
+of 13,361 and the top's 57,602) and 32 SRAMs, 89% and 100% of the
 requirement's size. By the rule of section 8.1 ``WAYS`` stays at 4.
 
 8.5 RTL freeze

@@ -27,9 +27,9 @@ Utilization, SRAMs counted     54%                    52.8%
 Router violations              0                      0
 DRC, LVS                       clean                  clean
 Lines and branches covered     90%                    100%, 100%
-Mutants caught, all / control  85% / 70%              passed
+Mutants caught, all / control  85% / 70%              100% / 100% (b3)
 Power at the workload                                 16.43 mW (estimate)
-IR drop                        0.5%                   0.21% (estimate)
+IR drop                        0.5%                   0.19% (estimate, b3)
 ============================== ====================== =====================
 
 Power and IR rest on the SRAM's typical-only view and are estimates.

@@ -18,3 +18,7 @@ top-place-02,wagga_rif,place,-121.1,-31116,,0.114,,5817,39105,1ab398c,partition'
 top-cts-01,wagga_rif,cts,-201.0,-77292,5.9,,,6192,42656,1ab398c,only cpl<p>_data miss (partition arc 939 ps); top's own paths and partition inputs meet
 top-place-03,wagga_rif,place,-39.2,-26985,,0.117,,5981,40824,1ab398c,resized partition's routed views (79.97 x 190.62 um); only cpl<p>_data miss; strip 42.5% band 2.9%; die 699.46 x 220.05 um
 top-cts-02,wagga_rif,cts,-117.0,-81997,6.2,,,6317,44152,1ab398c,cpl<p>_data (partition arc) and 74 slice counter ends (920 ps clear and increment) miss
+top-signoff-01,wagga_rif,final,11.6,0,16.4,,6785,7687,58993,fa731ba,sign-off run without drc; routing markers at partition edges; lvs cell mismatch from the GDS fold; scan_out untimed in shift
+port-signoff-01,rif_port,final,86.3,0,7.9,,0,2420,13361,162dc01,SIGNOFF PASS (b2 at e86c4c5 and b3 at 162dc01); power 16.43 mW estimate; IR 0.19%
+top-signoff-02,wagga_rif,final,-8.3,-15.5,-545.2,,67438,7939,54469,e86c4c5,routing clean; shift hold from the bare scan edge; V6 spacing in rail stacks; lvs wells inside partitions; 2 slews 350 ps
+top-signoff-03,wagga_rif,final,19.6,0,16.4,,0,8071,57602,3cf5931,SIGNOFF OPEN (lvs wells inside partitions only, tool row); b3 at 162dc01 also OPEN with +16.8/+13.2 ps; flat timing met in both modes; power 141.1 mW; IR 0.39%
