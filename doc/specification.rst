@@ -567,7 +567,9 @@ partitions'. The route stage therefore measures both mean late arrivals on
 the global routes and adds buffers of about 20 ps after the core clock
 multiplexer until the strip is within half a buffer of the partitions.
 Without this, every port from the strip into a partition needs hold buffers
-and the port budgets of the two levels no longer add up.
+and the port budgets of the two levels no longer add up. The ring clock
+multiplexer gets as many buffers, because in shift mode ``scan_clk4``
+reaches the core and the ring registers through both multiplexers.
 
 SRAM clocks are taken ahead of the register tree by about 50 ps. The SRAM
 inputs need 50 ps of hold, and the advance meets it without long buffer chains
