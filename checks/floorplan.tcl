@@ -568,9 +568,19 @@ proc check_partition {} {
   set target    [expr {100.0 * $::utilization}]
   set tolerance $::target(utilization_tolerance)
   set measured  [expr {100.0 * $used_area / $core_area}]
-  result [expr {abs($measured - $target) <= $tolerance}] utilization [format \
-    "%.1f%% (cells, taps and SRAMs %.1f um2 over core %.1f um2, target %.0f%% +- %.0f, SRAMs %.1f um2, fill left out %.1f um2)" \
-    $measured $used_area $core_area $target $tolerance $macro_area $fill_area]
+
+  # Fill marks a final layout
+  if {$fill_area > 0} {
+    set low  [expr {$target - $tolerance}]
+    set kind final
+  } else {
+    set low  [expr {$target - $::target(placed_utilization_shortfall)}]
+    set kind placed
+  }
+  set high [expr {$target + $tolerance}]
+  result [expr {$measured >= $low && $measured <= $high}] utilization [format \
+    "%.2f%% %s (cells, taps and SRAMs %.1f um2 over core %.1f um2, %.1f%% to %.1f%%, SRAMs %.1f um2, fill left out %.1f um2)" \
+    $measured $kind $used_area $core_area $low $high $macro_area $fill_area]
 
   # SRAM columns, orientation and pins
   set srams [macros]

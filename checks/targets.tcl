@@ -6,10 +6,12 @@
 # Partition
 # ----------------------------------------------------------------------------
 # The floorplan sizes the core for the cells expected after the clock tree
-# and repair, SRAMs included. The placed figure lies below the target until
-# the tree and hold buffers are in, and each 5% of cell area moves it by
-# under a point, so 3 points either side is allowed.
-set ::target(utilization_tolerance) 3.0
+# and repair, SRAMs included, so the final layout must land within half a
+# point of the target. A placed layout still lacks the tree and the hold
+# and routing repair (about 16% of cell area, under 3 points), so it may
+# lie up to 3 points below.
+set ::target(utilization_tolerance) 0.5
+set ::target(placed_utilization_shortfall) 3.0
 
 # Rows beside a macro narrower than this hold no tap
 set ::target(row_min_width)         14.0

@@ -135,14 +135,14 @@ proc utilization {} {
   set source  [expr {[dict exists $::inputs def:rif_port] ? [input def:rif_port] : $path}]
   set target  $::limit(utilization_pct)
   set spread  $::target(utilization_tolerance)
-  set limit   [format "%.0f%% +- %.0f" $target $spread]
+  set limit   [format "%.1f%% +- %.1f" $target $spread]
   if {![dict exists $figures done] || ![dict exists $figures utilization]} {
     judge 0 "partition utilization" "not measured" $limit $source
     return
   }
   lassign [lindex [dict get $figures utilization] 0] share used core macros
   judge [expr {abs($share - $target) <= $spread}] "partition utilization" \
-    [format "%.1f%% (%.0f of %.0f um2)" $share $used $core] $limit $source
+    [format "%.2f%% (%.0f of %.0f um2)" $share $used $core] $limit $source
 }
 
 proc channels {} {

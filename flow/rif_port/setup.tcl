@@ -29,9 +29,10 @@ set ::sram_master    fakeram_256x128
 set ::site           asap7sc7p5t
 set ::utilization    0.54
 
-# Up to the clock tree, placement repair and the tree added 14% to the cell
-# area; hold repair at the fast corner and routing repair add more.
-set ::cell_growth    1.25
+# Final cells and taps over the scan netlist's cell area, as measured on the
+# signed-off layout (2,474 over 2,131 um2). The tree, hold repair at the fast
+# corner and routing repair make up the growth.
+set ::cell_growth    1.16
 
 # Rows above and below the SRAM columns: input and hash stages south, the
 # outcome queue and output registers north
@@ -52,7 +53,9 @@ set ::sram_gap       0.48
 # Share of the rows above and below the SRAM columns that lies south
 set ::south_share    0.33
 
-set ::tap_master     TAPCELL_ASAP7_75t_L
+# Both levels use one tap master, the regular-Vt one, since about two thirds
+# of the partition's cells and nine tenths of the top's are regular Vt
+set ::tap_master     TAPCELL_ASAP7_75t_R
 set ::tap_distance   25
 
 # ----------------------------------------------------------------------------

@@ -47,6 +47,7 @@ set ::strip_rows      74
 # buffers and the clock tree.
 set ::strip_free_rows 4
 
+# The partition uses the same tap master
 set ::tap_master      TAPCELL_ASAP7_75t_R
 set ::tap_distance    25
 set ::row_min_width   14.0
