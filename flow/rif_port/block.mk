@@ -185,7 +185,11 @@ $(PORT_VIEWS)/rif_port.lef $(PORT_VIEWS)/rif_port.v $(PORT_VIEWS)/rif_port.scan_
 $(PORT_VIEWS)/rif_port_shift.sdc: $(PORT_VIEWS)/rif_port_shift_SS.lib
 $(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib
 
-PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,rif_port.lef rif_port.v rif_port.scan_chains \
+# Chain order with group, shift clock and lockup latches, traced afresh
+$(PORT_VIEWS)/rif_port.chain_order: $(PORT_VIEW_ODB) flow/lib/chain_order.tcl
+	$(call layout,flow/lib/chain_order.tcl,$(PORT_VIEWS)/chain_order.log,CHAIN_SOURCE=$(PORT_VIEW_ODB) CHAIN_ORDER=$@)
+
+PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,rif_port.lef rif_port.v rif_port.scan_chains rif_port.chain_order \
                      rif_port_func.sdc rif_port_shift.sdc \
                      $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_shift_$(corner).lib rif_port_both_$(corner).lib \
                        $(if $(PORT_VIEW_ROUTED),rif_port_$(corner).spef)))

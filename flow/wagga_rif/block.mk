@@ -177,7 +177,12 @@ $(TOP_VIEWS)/wagga_rif.lef $(TOP_VIEWS)/wagga_rif.v $(TOP_VIEWS)/wagga_rif.scan_
 $(TOP_VIEWS)/wagga_rif_shift.sdc: $(TOP_VIEWS)/wagga_rif_shift_SS.lib
 $(TOP_VIEWS)/wagga_rif_%.spef: $(TOP_VIEWS)/wagga_rif_%.lib
 
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,wagga_rif.lef wagga_rif.v wagga_rif.scan_chains \
+# Chain order of all 20 chains, through the partitions' own order
+$(TOP_VIEWS)/wagga_rif.chain_order: $(TOP_FINAL_ODB) $(PARTITION_VIEWS)/rif_port.chain_order flow/lib/chain_order.tcl
+	$(call layout,flow/lib/chain_order.tcl,$(TOP_VIEWS)/chain_order.log,\
+	  CHAIN_SOURCE=$(TOP_FINAL_ODB) CHAIN_PARTITION=$(PARTITION_VIEWS)/rif_port.chain_order CHAIN_ORDER=$@)
+
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,wagga_rif.lef wagga_rif.v wagga_rif.scan_chains wagga_rif.chain_order \
                     wagga_rif_func.sdc wagga_rif_shift.sdc \
                     $(foreach corner,SS TT FF,wagga_rif_$(corner).lib wagga_rif_shift_$(corner).lib wagga_rif_$(corner).spef))
 
