@@ -148,27 +148,27 @@ proc registers {direction ports} {
   return [dict keys $found]
 }
 
+# Figures are kept apart by kind (register or clock gate) and by level, since
+# a partition's port registers and the strip's reset registers sit on
+# different branches of the tree
 proc measure {name clock direction ports} {
-  set times(register) {}
-  set times(gate) {}
+  set times [dict create]
   foreach inst [registers $direction $ports] {
     set clock_pins [get_pins -quiet $inst/CLK]
     if {[llength $clock_pins] == 0} {
       error "latency: $inst at $name has no clock pin"
     }
-    set kind [expr {[string match ICG* [get_property [get_cells $inst] ref_name]] ? "gate" : "register"}]
-    lappend times($kind) [arrival $clock_pins $clock]
+    set kind  [expr {[string match ICG* [get_property [get_cells $inst] ref_name]] ? "gate" : "register"}]
+    set level [expr {[lsearch -exact $::copies [lindex [split $inst /] 0]] >= 0 ? "partition" : "top"}]
+    dict lappend times [list $kind $level] [arrival $clock_pins $clock]
   }
-  if {[llength $times(register)] == 0} {
+  if {![dict exists $times {register partition}] && ![dict exists $times {register top}]} {
     error "latency: no register found for $name"
   }
-  foreach kind {register gate} {
-    set values $times($kind)
-    if {[llength $values] == 0} {
-      continue
-    }
+  foreach key [lsort [dict keys $times]] {
+    set values [dict get $times $key]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    record latency $name $kind [llength $values] [format %.1f [tcl::mathfunc::min {*}$values]] \
+    record latency $name {*}$key [llength $values] [format %.1f [tcl::mathfunc::min {*}$values]] \
       [format %.1f $mean] [format %.1f [tcl::mathfunc::max {*}$values]]
   }
 }
