@@ -6,158 +6,172 @@
 Wagga-RIF integration notes
 =============================
 
-1. Outline and pins
-===================
-
-Wagga-RIF is a hard block of 702.97 x 220.05 um (0.1547 mm2) in ASAP7, a
-rectangle of 3.19:1 holding one row of eight port partitions of 80.46 x
-190.62 um. The core is 700.81 x 217.89 um, 1.08 um inside the die on every
-side. The outline is delivered in the LEF. The pins of each edge are given
-in the following table. The port list and formats are defined in *Wagga-RIF
-interface*, section 2.
-
-====== ====================================================== =======================================
-Edge   Ports                                                  Order
-====== ====================================================== =======================================
-south  ``hdr<p>_valid``, ``hdr<p>_data``, ``hdr<p>_ready``,   port 0 at the west end, each port's
-       1,296 pins                                             pins under its own partition
-north  ``vrd<p>_``, ``cpl<p>_``, ``core_clk``, ``rst_core_n`` ports in order from the west,
-                                                              ``core_clk`` and ``rst_core_n`` at the
-                                                              centre
-west   ``ring_in_``, ``ring_out_``, ``ring_clk``,             grouped by function
-       ``rst_ring_n``, ``scan_clk0`` to ``scan_clk4``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-east   none
-====== ====================================================== =======================================
-
-The block routes its signals on M1 to M7 and its supply mesh on M8 and M9, so
-no chip-level wiring may cross the outline. The block expects the transaction
-layers of the eight ports south of it in port order and the crossbar north of
-it, so that no header or verdict net has to run along the block.
-
-2. Supply and bumps
-===================
-
-The block has one supply, VDD and VSS, and no power domains. The IR-drop
-results assume VDD and VSS bumps on a 50 um pitch for each rail over the whole
-outline, about 65 per rail, connected to the block's M9 straps. Each bump is
-modelled as source points along the M9 straps under its pad. The chip's bump
-map must match this grid over the block. With fewer or offset bumps, the
-results do not hold and the IR runs must be repeated.
-
-The static IR limit is 3% per rail, taken at 1.25 times the power of all eight
-ports taking a header every cycle with rule writes streaming, and in shift at
-random-fill activity. The block's own drop is held to 2.4% at the workload's
-power, 1.9% in the top level and 0.5% in a partition. The drop in the package
-and bumps is not part of it. Each SRAM counts 2.5 mW when active and 0.1 mW
-when disabled, and every SRAM is disabled in shift mode. The block's power has
-not been measured yet.
-
-3. Clocks
+1. Design
 =========
+
+Wagga-RIF is the requester ID filter of an eight-port PCIe Gen5 switch, in
+ASAP7 at a core clock of 1 GHz. It is delivered as one hard block,
+``wagga_rif``, which holds eight copies of the hardened port partition
+``rif_port`` (``u_port0`` to ``u_port7``) in one row, the top strip above
+them with the register ring node, the update engine, the counters and the
+logs, and a band of rows below them for the header port buffers. The ports,
+formats and register map are defined in *Wagga-RIF interface*, and the
+architecture in *Wagga-RIF specification*.
+
+Every figure in these notes comes from build ``b4`` (top, commit 3cf5931,
+run top-signoff-03) on the partition of build ``b3`` (commit 162dc01, run
+port-signoff-01), unless another run is named. The release carries the
+figures of its own build, as given in *Wagga-RIF release 1.0*, section 3.
+Figures that rest on the SRAM's typical-only view are estimates
+(section 8).
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The block is a rectangle with the sizes given in the following table. The
+LEF view holds the outline, the pins and the blockages.
+
+============================ ======================== ==========================
+Item                         Value                    Source
+============================ ======================== ==========================
+die                          702.972 x 220.05 um      LEF view, build b4
+area                         0.1547 mm2, ratio 3.19:1 LEF view, build b4
+core                         700.81 x 217.89 um,      final figures, build b4
+                             1.08 um inside the die
+partition                    80.46 x 190.62 um        LEF view, build b3
+channel between partitions   6.37 um                  own ``check-figures``, b4
+routing layers               M1 to M7                 sign-off limits
+supply layers                M7 straps, M8 and M9     power grid stage
+                             mesh, pins on M9
+============================ ======================== ==========================
+
+The block routes signals on M1 to M7 and its supply on M7 to M9 over the
+whole outline, so no chip wire may cross it. The eight transaction layers
+are expected south of the block in port order and the crossbar north of it,
+so that no header or verdict net runs along the block.
+
+2.2 Pin sides and order
+-----------------------
+
+The pins of each edge are counted in the following table. Neighbouring
+signal pins stand at least two tracks apart.
+
+====== ===== ======== ===============================================================
+Edge   Pins  Layers   Ports and order
+====== ===== ======== ===============================================================
+south  1,296 M5       ``hdr<p>_valid``, ``hdr<p>_data``, ``hdr<p>_ready``, 162 a
+                      port, port 0 at the west end, each port under its partition
+north  2,146 M5       ``vrd<p>_`` and ``cpl<p>_``, 268 a port, in port order from the
+                      west above each partition, and ``core_clk``, ``rst_core_n``
+                      at the centre (x = 348.5 to 348.7 um)
+west   181   M4, M6   ring, ``ring_clk`` and ``rst_ring_n`` beside the strip
+                      (y = 199 to 219 um), then ``scan_clk0`` to ``scan_clk4``,
+                      ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+                      (y = 7 to 199 um)
+east   0
+====== ===== ======== ===============================================================
+
+The pins of one port stand within the width of its partition, which repeats
+every 86.83 um. In build b4 the header pins of port ``p`` span about 18.5 um
+starting at x = 33.95 + 86.83 p um, and its verdict and completion pins about
+40 um starting at x = 27.61 + 86.83 p um. The pin placer orders the bits
+inside a port by the routes inside the block, not by bit number, so the
+chip's wiring takes each bit's position from the LEF view.
+
+3. Clocks and latency
+=====================
+
+3.1 Clocks
+----------
 
 The block has the clocks of the following table. Each enters at its own pin,
-and no clock is divided inside the block, so every port is timed against the
-clock at the pin that *Wagga-RIF interface*, section 2, gives for it.
+and no clock is divided or forwarded inside the block.
 
-================ ========= ========================================= ============ ==========
-Clock            Frequency Source in the chip                        Setup unc.   Hold unc.
-================ ========= ========================================= ============ ==========
-``core_clk``     1 GHz     clock of the PCIe datapath, shared with   30 ps        8 ps
-                           the transaction layers and the crossbar
-``ring_clk``     200 MHz   register ring clock, asynchronous         150 ps       8 ps
-``scan_clk0``    100 MHz   test pins, one per scan group, staggered  300 ps       8 ps
-to ``scan_clk4``           (section 5)
-================ ========= ========================================= ============ ==========
+================ ========= ============================================ ============ ==========
+Clock            Frequency Source in the chip                           Setup unc.   Hold unc.
+================ ========= ============================================ ============ ==========
+``core_clk``     1 GHz     clock of the PCIe datapath, shared with the  30 ps        8 ps
+                           transaction layers and the crossbar
+``ring_clk``     200 MHz   register ring clock, asynchronous to         150 ps       8 ps
+                           ``core_clk``
+``scan_clk0``    100 MHz   tester, one pin per scan group, staggered    300 ps       8 ps
+to ``scan_clk4``           by 2 ns (section 7)
+================ ========= ============================================ ============ ==========
 
 The chip's jitter and skew at the clock pins must stay within these
-uncertainties. ``core_clk`` and ``ring_clk`` need no phase relation, and the
-block synchronizes everything that crosses between them.
+uncertainties. ``core_clk`` and ``ring_clk`` need no phase relation, because
+every signal between them crosses through a synchronizer inside the block.
 
-4. Resets
-=========
+3.2 Latency at the port registers
+---------------------------------
 
-``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and
-released inside the block through a synchronizer on their own clock. Every
-other register has a synchronous reset, so each reset must be held low for at
-least four cycles of its own clock while that clock runs. At power-up both
-resets are asserted together with both clocks running, and they can be
-released in either order.
+The clock latency from the ``core_clk`` pin to the registers that take or
+drive a port is given per port in the following table. Each figure is the
+rising-edge arrival midway between early and late, through the built trees of
+both levels with extracted wires, in ps. The ready and result columns cover
+the registers behind ``vrd<p>_ready``, ``cpl<p>_ready``, ``hdr<p>_ready``,
+``vrd<p>_`` and ``cpl<p>_``. The clock gate column covers the gate at the
+partition's input register and the gate of its outcome queue, whose enables
+come from ``hdr<p>_valid`` and the ready inputs.
 
-Each reset can also be applied alone while the other domain runs. The effect
-of each is given in the following table, and in full in *Wagga-RIF
-specification*, section 5.
+===== ============= ============= ============= ============= ============ ============
+Port  Header inputs Header inputs Ready and     Ready and     Clock gates  Clock gates
+      SS            FF            results SS    results FF    SS           FF
+===== ============= ============= ============= ============= ============ ============
+0     565 to 575    330 to 332    563 to 573    326 to 331    481 to 488   280 to 285
+1     565 to 574    327 to 330    563 to 572    323 to 329    481 to 488   277 to 283
+2     554 to 564    317 to 320    552 to 562    313 to 319    470 to 477   267 to 273
+3     521 to 530    279 to 281    519 to 529    275 to 281    437 to 444   229 to 235
+4     542 to 551    303 to 306    540 to 549    299 to 305    458 to 465   253 to 259
+5     516 to 525    284 to 286    513 to 523    280 to 285    431 to 438   234 to 239
+6     515 to 524    284 to 286    513 to 523    280 to 286    431 to 438   234 to 240
+7     526 to 536    295 to 297    524 to 534    291 to 296    442 to 449   245 to 250
+===== ============= ============= ============= ============= ============ ============
 
-=================================== ==================================== ==================================
-Item                                ``rst_core_n`` alone                 ``rst_ring_n`` alone
-=================================== ==================================== ==================================
-rule tables, epochs, completer IDs  cleared                              kept, traffic goes on
-counters, log, timestamp            cleared                              kept
-staged rule and STATUS              kept, STATUS[3] set                  cleared
-header ports                        ``hdr<p>_ready`` low during the      unaffected
-                                    reset and the 256-cycle table clear
-ring port                           commits held until STATUS[0] rises,  ``ring_in_ready`` low during the
-                                    reads of core registers answered     reset, then for three ring
-                                    with the error bit                   cycles for core-register accesses
-outstanding commit                  cancelled, STATUS[2] set             lost unless already taken
-=================================== ==================================== ==================================
+The valid and ready outputs of port ``p`` are also gated with the port's reset
+register in the strip (``u_slice<p>.port_rst_n``), which sees the clock
+earlier, at 498 to 535 ps at SS and 284 to 315 ps at FF. The ring ports are
+served by registers at 246 to 267 ps at SS and 136 to 148 ps at FF from the
+``ring_clk`` pin, with one clock gate at 198 ps and 109 ps.
 
-After a core reset, software waits for STATUS[0] before it counts on its
-rules. A commit offered earlier is held, not lost. After a ring reset,
-software stages its rule again, because the staging registers are cleared.
+The mean latency over every register on the clock is 534.6 ps at SS and
+300.6 ps at FF for ``core_clk``, and 252.7 ps and 139.8 ps for ``ring_clk``
+(own ``check-flat``, b4). The chip's clock tree balances the block as one sink
+with that insertion delay. The ports of one partition lie within 10 ps of one
+another, and the eight partitions spread over 50 ps at SS, because the strip's
+trunk reaches them at different lengths. Port 0 sees the clock latest. The
+Liberty views carry these latencies in their arcs.
 
-5. Test mode
-============
+The figures were measured with ``checks/figures/port_latency.tcl`` on the
+netlists and SPEF that the flat timing check copied from the final layouts
+(``build/b4/checks/flat/inputs``), one session at SS and one at FF, each in
+about 30 s. The sessions ran in the layout tool that runs the flat timing
+check (``FLAT_EXE`` in the tools' make include), as given in the following
+example.
 
-For a scan test, ``test_mode`` is set to 1 before any clock starts and left
-there. It selects the shift clocks at every clock entry and is changed only
-with every clock stopped, because the clock multiplexers are not glitch-free.
-``scan_en`` at 1 shifts the chains, and at 0 the next shift clock edge
-captures. It is timed as an input against the shift clocks.
+.. code-block:: sh
 
-The five shift clocks run at 100 MHz with their rising edges staggered by
-2 ns in the order of the following table, so that each edge switches one scan
-group only.
+   LATENCY_INPUTS=build/b4/checks/flat/inputs LATENCY_KIT=build/b4/kit \
+   LATENCY_CORNER=SS LATENCY_OUT=build/hdoc/latency/func_SS.txt \
+   $FLAT_EXE -no_splash -threads 2 -exit checks/figures/port_latency.tcl
 
-========== ================ ================================ ================
-Clock      Rising edge      Scan group                       Chains
-========== ================ ================================ ================
-scan_clk0  0 ns             ``u_port0`` and ``u_port1``      0 to 3
-scan_clk1  2 ns             ``u_port2`` and ``u_port3``      4 to 7
-scan_clk2  4 ns             ``u_port4`` and ``u_port5``      8 to 11
-scan_clk3  6 ns             ``u_port6`` and ``u_port7``      12 to 15
-scan_clk4  8 ns             top registers, core and ring     16 to 19
-========== ================ ================================ ================
+The script stops when a loaded net has no parasitics, because a latency over
+ideal wires reads short. It was seen to stop with the partition's SPEF read
+into ``u_port0`` alone (``LATENCY_SPEF_COPIES=u_port0``, 94,446 nets without
+parasitics). It stopped the same way in ``openroad`` 26Q2, whose
+hierarchical link left 4,948 of the top's nets without their parasitics from
+the same SPEF, so no figure was taken there.
 
-There are 20 chains. Chain ``4g + k`` runs from ``scan_in[4g+k]`` through
-chain ``k`` of ``u_port(2g)`` and then of ``u_port(2g+1)`` to
-``scan_out[4g+k]``, and chains 16 to 19 hold the top's own registers. No chain
-crosses between scan groups, so the tester drives and strobes each chain
-against its own group's shift clock. Chains 0 to 15 leave each partition
-through a lockup latch, so their ``scan_out`` changes after the falling edge
-of the group's shift clock.
+4. Port budgets
+===============
 
-The chains are stitched in the layout. The chain order, length and
-polarity of every chain are written by the layout flow and delivered with the
-netlists. The scan flip-flop has an inverted output only, so a chain with an
-odd count of inversions returns its input inverted (chain 18 in the current
-layout). In the RTL the chain ports are present and ``scan_out`` is tied low.
-
-The tester changes every input 2 ns after the rising edge of its group's
-shift clock and strobes every output in the last 2 ns before the next rising
-edge. The registers of a partition pair see their clock about 0.7 ns after
-the edge at the pin, so an input that changes with the edge misses hold.
-Functional outputs are not compared while shifting, because the slices'
-reset registers shift too and reach the valid and ready outputs. After a scan
-test, both resets are applied before functional use.
-
-6. Boundary timing
-==================
-
-The block is timed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The
-delays that the chip must meet at the block's ports are given in the following
-table. Each delay counts from the mean clock arrival at the block's registers,
-which the Liberty models turn into arcs at the clock pin.
+The delays that the chip must meet at the block's ports are given in the
+following table. They are maximum delays at SS, 0.63 V, 100 C with 5% OCV.
+Each counts from the mean clock arrival at the block's registers on that
+clock (section 3.2), which the Liberty views turn into arcs at the clock pin.
 
 =============================================== ========== ============ ============
 Ports                                           Clock      Input delay  Output delay
@@ -173,49 +187,296 @@ Ports                                           Clock      Input delay  Output d
 ``ring_out_data``
 =============================================== ========== ============ ============
 
-These are maximum delays. The minimum delay is 0 on every port, so the chip
-holds each input until the clock edge at the block, and each output holds
-until that edge. The header inputs leave 65% of the cycle to the block,
-because the transaction layer decodes at the PHY end of the die and samples
-``hdr<p>_ready`` early.
+The minimum delay is 0 on every port, so the chip holds each input until the
+clock edge at the block, and each output holds until that edge. The header
+inputs leave 65% of the cycle to the block, because the transaction layer
+decodes at the PHY end of the die and samples ``hdr<p>_ready`` early.
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
 loaded with 10 fF. Each switching port has its own buffer inside the block.
-Every header, verdict and completion output comes straight from a register,
-with valid and ready ANDed with the registered reset. ``ring_in_ready``
-depends on ``ring_in_data`` within the cycle, because the address decides
-whether an access must wait, so the ring's 2.2 ns each way leave about 0.45 ns
-inside the block for that path after uncertainty.
+Every header, verdict and completion output comes from a register, with valid
+and ready ANDed with the port's registered reset. ``ring_in_ready`` depends
+on ``ring_in_data`` within the cycle, because the address decides whether an
+access must wait.
 
-7. Hand-off views
+In build b4 the worst setup path of the whole block is a port path, from
+``cpl0_ready`` into the outcome queue of ``u_port0``, with 5.05 ps of slack at
+SS. Hold is met at FF with 8.83 ps on the worst path of the block, inside a
+partition (own ``check-flat``, flat across both levels).
+
+5. Resets
+=========
+
+5.1 Order
+---------
+
+``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted
+asynchronously and released inside the block through a two-flop synchronizer
+on its own clock. Every other register has a synchronous reset, so each reset
+must be held low for at least four ``ring_clk`` cycles (20 ns) with both
+clocks running, which also lets the other domain see it.
+
+At power-up both resets are asserted together with both clocks running. They
+can be released in either order, and no port accepts a transfer while the
+logic behind it is in reset. Software reads STATUS[0] before it counts on its
+rules. A commit offered earlier is held with ``ring_in_ready`` low, not lost.
+After a scan test both resets are applied before functional use.
+
+Each reset can also be applied alone while the other domain runs. Its effect
+is given in *Wagga-RIF specification*, section 5, and *Wagga-RIF interface*,
+section 8. A core reset clears the rule tables, epochs, completer IDs,
+counters and logs. A ring reset clears the staged rule, the injection mask,
+STATUS and the ring node, and traffic goes on.
+
+5.2 Cycles after release
+------------------------
+
+The steps from the release of ``rst_core_n`` to the first header are given
+in the following table. Each counts rising ``core_clk`` edges, starting at
+the first edge that samples the pin high.
+
+======================================== ====== ===========================
+Step                                     Edges  Register
+======================================== ====== ===========================
+reset synchronizer                       2      ``u_core_reset_sync``
+port reset register in the strip slice   1      ``u_slice<p>.port_rst_n``
+table clear start                        1      ``u_table_clear``
+all-zero row written into rows 0 to 255  256    every way of the partition
+``init_done``, then ``hdr<p>_ready``     1      ``ready_q``
+======================================== ====== ===========================
+
+``hdr<p>_ready`` of every port therefore rises 261 core cycles after the
+release, or 262 when the first synchronizer flop resolves late, and the first
+header is taken on the edge after. The testbench measures this in every run
+of the top's sign-off and reported 261 cycles in top-signoff-03. The valid
+outputs stay low until the first header's outcome. One edge after the last
+``init_done`` the centre registers ``tables_ready``, which reaches STATUS[0]
+through a two-flop synchronizer in the ring domain. The core side neither
+captures nor acknowledges a commit before then.
+
+After ``rst_ring_n`` is released, ``ring_in_ready`` rises for ring-domain
+registers after the two edges of ``u_ring_reset_sync``. Accesses to
+core-domain registers and writes to COMMIT are held for three more ring
+cycles, and the core side ignores the ring's toggles for three core cycles
+after it has seen the ring reset end. These ring counts follow from the RTL.
+The testbench covers each reset alone with an access in the first cycle
+after release, but does not print them as figures.
+
+6. Supply and bumps
+===================
+
+The block has one supply, VDD and VSS, and no power domains. The supply pins
+are the vertical M9 straps of the mesh, 1.6 um wide on a 10 um pitch for each
+rail, 70 for VDD and 69 for VSS in build b4, running from y = 1.07 to
+218.98 um. The M8 mesh runs across them at the same width and pitch, and M7
+straps of 0.544 um on a 5.4 um pitch carry the supply down to the partitions'
+M6 straps and the rails of the strip and band.
+
+The IR results assume VDD and VSS bumps on a 50 um pitch for each rail over
+the whole outline. The two rails lie on one lattice of 25 um, VDD on the
+even sites and VSS on the odd ones in both directions, which gives 70 VDD and
+56 VSS bumps in build b4 (28 x 9 sites from x = 13.99 um, y = 10.03 um). Each
+bump is a 16 um pad that feeds every M9 strap of its rail under it at five
+points. The feed points are kept in ``signoff/wagga_rif_power.toml``. The
+chip's bump map must match this grid over the block, and with fewer or offset
+bumps the IR runs must be repeated.
+
+The static IR limit is 3% per rail, at 1.25 times the power of all eight
+ports taking a header every cycle with rule writes streaming, and in shift at
+random-fill activity. It is shared out as 1.9% for the top level and 0.5% for
+a partition at the workload's power. The results of the own ``check-ir`` on
+build b4 are given in the following table, as percentages of 0.63 V with both
+levels added. They are estimates, because the SRAMs are counted at fixed
+figures (2.5 mW active, 0.1 mW disabled) from a typical-only view.
+
+===== ===== ========= ========== ============= ============ =====
+Case  Scale Power     Rail       Top at its    Partition    Sum
+                                 worst         own
+===== ===== ========= ========== ============= ============ =====
+func  1.25  170.6 mW  VDD        0.375%        0.392%       0.77%
+func  1.25  170.6 mW  VSS        0.449%        0.419%       0.87%
+shift 1.0   15.0 mW   VDD        0.065%        0.059%       0.12%
+shift 1.0   15.0 mW   VSS        0.155%        0.067%       0.22%
+===== ===== ========= ========== ============= ============ =====
+
+The block draws 136.5 mW at the workload at SS, of which the 32 SRAMs are
+80 mW. The drop in the package and the bumps is not part of these figures.
+
+7. Test mode and scan
+=====================
+
+7.1 Shift groups
+----------------
+
+For a scan test, ``test_mode`` is set to 1 before any clock starts and left
+there. It selects the shift clocks at every clock entry and is changed only
+with every clock stopped, because the clock multiplexers are not
+glitch-free. ``scan_en`` at 1 shifts the chains. The functional clocks are
+held low while the tester shifts.
+
+The chains shift in five groups, one per tester clock pin, as given in the
+following table. Each shift clock has a 10 ns period with its falling edge
+5 ns after its rising edge. The chain lengths come from the own
+``check-scan-wagga_rif`` on build b4, and the latencies, the mean arrival at
+the group's registers, from the own ``check-flat`` on b4.
+
+========== ====== ========================= ======= ======================== =========== ==========
+Clock pin  Rising Scan group                Chains  Length                   Latency SS  Latency FF
+========== ====== ========================= ======= ======================== =========== ==========
+scan_clk0  0 ns   ``u_port0``, ``u_port1``  0 to 3  1,976 1,924 2,072 2,012  380 ps      206 ps
+scan_clk1  2 ns   ``u_port2``, ``u_port3``  4 to 7  as chains 0 to 3         468 ps      271 ps
+scan_clk2  4 ns   ``u_port4``, ``u_port5``  8 to 11 as chains 0 to 3         533 ps      313 ps
+scan_clk3  6 ns   ``u_port6``, ``u_port7``  12 to   as chains 0 to 3         653 ps      400 ps
+                                            15
+scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  622 ps      377 ps
+                  registers                 19
+========== ====== ========================= ======= ======================== =========== ==========
+
+Chain ``4g + k`` runs from ``scan_in[4g+k]`` through chain ``k`` of
+``u_port(2g)`` and then of ``u_port(2g+1)`` to ``scan_out[4g+k]``. No chain
+crosses between groups, so each edge switches the flops of at most two
+partitions. A full load takes 2,610 shift cycles (26.1 us at 100 MHz). The
+scan flop has an inverted output only, so a chain with an odd count of
+inversions returns its input inverted. In build b4 that is chain 18. The
+chain order files give the length, polarity, group and lockup latches of
+every chain.
+
+7.2 Tester edges
+----------------
+
+The tester changes every input 2 ns after the rising edge of its group's
+shift clock and strobes every output in the last 2 ns before the next rising
+edge of that clock. Both times count from the mean arrival at the group's
+registers, so at SS an input of group 0 changes about 2.38 ns after the edge
+at the pin. The times within the tester's 10 ns period, with ``scan_clk0``
+rising at 0, are given in the following table.
+
+========== =========== ============== ============================================
+Clock pin  Rising edge Inputs change  Outputs strobed
+========== =========== ============== ============================================
+scan_clk0  0 ns        2 ns           8 to 10 ns
+scan_clk1  2 ns        4 ns           0 to 2 ns of the next period
+scan_clk2  4 ns        6 ns           2 to 4 ns of the next period
+scan_clk3  6 ns        8 ns           4 to 6 ns of the next period
+scan_clk4  8 ns        0 ns of the    6 to 8 ns of the next period
+                       next period
+========== =========== ============== ============================================
+
+The same budgets apply to every functional pin in shift mode, against the
+clock of the group that owns it: each port's streams against its partition
+pair's clock and the ring against ``scan_clk4``. The tester compares only
+``scan_out`` while it shifts and masks every functional output, because the
+strip's port reset registers shift too and reach the valid and ready outputs.
+An input that changed with the edge would miss hold by about the group's
+latency. Chains 0 to 15 leave each partition through a lockup latch, so
+their ``scan_out`` changes after the falling edge of the group's clock.
+
+Shift mode holds ``scan_en`` at 1. A capture cycle (``scan_en`` at 0 with the
+shift clocks running) is not one of the two signed-off modes, so its timing
+was not checked.
+
+8. SRAM view
+============
+
+The kit ships ``fakeram_256x128`` with one Liberty view at the typical corner
+and no layout. The flow reads that view at SS, TT and FF alike. To cover the
+missing corners, the partition's constraints derate the SRAM's cell delays by
+10% (``set_timing_derate -early 0.90`` and ``-late 1.10`` on its library
+cell) in place of the 5% given to every other cell, and the flat timing check
+applies the same derate. The setup and hold checks at the SRAM's pins are
+taken from the typical view unchanged.
+
+Every figure that involves an SRAM arc at SS or FF is therefore an estimate:
+the partition's READ and HASH stages, the hold at the SRAM inputs, the power
+and the IR drop. The block's port arcs do not pass through an SRAM, because
+every port is registered, so the Liberty views' boundary arcs do not rest on
+the SRAM view. The GDS holds an empty cell for each SRAM, to be replaced by
+the memory's own layout in the chip.
+
+9. Hand-off files
 =================
 
-The views of the following table are built by ``make views`` from a clean
-checkout, under ``build/``, and the IR results by ``make check-ir``. Each Liberty view is written in a session of its
-own with one corner loaded, from constraints without the port driver.
+The files delivered to the chip are listed in the following table, with the
+make target that builds each under ``build/`` and the run that checked it.
+``make views`` builds them all from a clean checkout, and ``make check-ir``
+the IR results. Each Liberty view is written in a session of its own with one
+corner loaded, from constraints without the port driver. Each SDC view is the
+mode's constraints written from the layout with its reference pins resolved,
+for timing the block's netlist with its SPEF. The chip times the block by its
+Liberty views.
 
-======================== ============================================ ==============================
-View                     Contents                                     File
-======================== ============================================ ==============================
-GDS                      merged layout of ``wagga_rif`` with the      ``wagga_rif/final/wagga_rif.gds``
-                         eight partitions
-LEF                      outline, pins, blockages                     ``wagga_rif/views/wagga_rif.lef``
-Liberty, mode func       SS, TT and FF                                ``wagga_rif/views/wagga_rif_SS.lib``
-Liberty, mode shift      SS, TT and FF                                ``wagga_rif/views/wagga_rif_shift_SS.lib``
-netlists                 ``wagga_rif`` and ``rif_port``, with the     ``*/views/*.v``, ``*.scan_chains``
-                         scan chain order of every chain
-SPEF                     extracted parasitics of each level           ``*/views/*_SS.spef``
-SDC                      ``func`` and ``shift`` for each level        ``*/views/*_func.sdc``
-IR results               func at 1.25 times the workload's power,     ``checks/ir/report.txt``
-                         shift at random-fill activity
-======================== ============================================ ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 18 30
 
-The partition's views hold the same set, and one Liberty view of each corner
-with the arcs of both modes (``rif_port_both_SS.lib``), by which the top is
-timed.
+   * - File
+     - Corners, modes
+     - Make target
+     - Checked by
+   * - ``wagga_rif/final/wagga_rif.gds``, merged with the eight partitions
+     - one
+     - ``wagga_rif-final``
+     - sign-off DRC and LVS (top-signoff-03, b4, LVS open on wells)
+   * - ``rif_port/final/rif_port.gds``
+     - one
+     - ``rif_port-final``
+     - sign-off DRC and LVS (port-signoff-01, b3)
+   * - ``wagga_rif/views/wagga_rif.lef``
+     - one
+     - ``wagga_rif-views``
+     - views-check (build of the release)
+   * - ``rif_port/views/rif_port.lef``
+     - one
+     - ``rif_port-views``
+     - read by the top's layout and sign-off (top-signoff-03), views-check
+       (build of the release)
+   * - ``wagga_rif/views/wagga_rif_SS.lib``, ``_TT``, ``_FF``
+     - func at SS, TT, FF
+     - ``wagga_rif-views``
+     - views-check (build of the release)
+   * - ``wagga_rif/views/wagga_rif_shift_SS.lib``, ``_TT``, ``_FF``
+     - shift at SS, TT, FF
+     - ``wagga_rif-views``
+     - views-check (build of the release)
+   * - ``rif_port/views/rif_port_SS.lib``, ``rif_port_shift_SS.lib``,
+       ``rif_port_both_SS.lib``, and each at TT and FF
+     - func, shift and both modes at SS, TT, FF
+     - ``rif_port-views``
+     - the views of both modes time the top in its sign-off (top-signoff-03),
+       views-check (build of the release)
+   * - ``wagga_rif/views/wagga_rif.v``, ``rif_port/views/rif_port.v``
+     - one
+     - ``wagga_rif-views``, ``rif_port-views``
+     - own scan shift and four-state reset simulations on the final netlists
+       of the same layouts (b4), views-check (build of the release)
+   * - ``wagga_rif/views/wagga_rif.scan_chains``,
+       ``rif_port/views/rif_port.scan_chains``
+     - one
+     - ``wagga_rif-views``, ``rif_port-views``
+     - own ``check-scan-wagga_rif``, all 20 chains, on the final chain file
+       of the same layout (b4)
+   * - ``wagga_rif/views/wagga_rif.chain_order``,
+       ``rif_port/views/rif_port.chain_order``
+     - one
+     - ``wagga_rif-views``, ``rif_port-views``
+     - views-check (build of the release)
+   * - ``wagga_rif/views/wagga_rif_SS.spef``, ``_TT``, ``_FF``, and
+       ``rif_port/views/rif_port_SS.spef``, ``_TT``, ``_FF``
+     - SS, TT, FF
+     - ``wagga_rif-views``, ``rif_port-views``
+     - own ``check-flat`` on the final SPEF of the same layouts (b4),
+       views-check (build of the release)
+   * - ``wagga_rif/views/wagga_rif_func.sdc``, ``_shift.sdc``, and
+       ``rif_port/views/rif_port_func.sdc``, ``_shift.sdc``
+     - func, shift
+     - ``wagga_rif-views``, ``rif_port-views``
+     - sign-off constraint checks on the source constraints
+       (top-signoff-03, port-signoff-01), views-check (build of the release)
+   * - ``checks/ir/report.txt``
+     - func at 1.25 times load, shift
+     - ``check-ir``
+     - own ``check-ir`` (b4)
 
-The kit's SRAM has a typical view only, which the timing runs use at every
-corner with a 10% derate. Every SRAM arc at SS and FF, and every model or
-result that rests on one, is therefore an estimate. The block is not signed
-off until every level passes sign-off. The open items are listed in
-``signoff/pending``.
+The block is not signed off. The top passes every sign-off check but the
+n-well check of LVS, and the open items are listed in ``signoff/pending`` and
+in *Wagga-RIF release 1.0*, section 4.
