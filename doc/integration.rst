@@ -93,8 +93,8 @@ and no clock is divided or forwarded inside the block.
 ================ ========= ============================================ ============ ==========
 Clock            Frequency Source in the chip                           Setup unc.   Hold unc.
 ================ ========= ============================================ ============ ==========
-``core_clk``     1 GHz     clock of the PCIe datapath, shared with the  30 ps        8 ps
-                           transaction layers and the crossbar
+``core_clk``     1 GHz     clock of the PCIe datapath, which also       30 ps        8 ps
+                           clocks the transaction layers and crossbar
 ``ring_clk``     200 MHz   register ring clock, asynchronous to         150 ps       8 ps
                            ``core_clk``
 ``scan_clk0``    100 MHz   tester, one pin per scan group, staggered    300 ps       8 ps
@@ -155,7 +155,7 @@ example.
 .. code-block:: sh
 
    LATENCY_INPUTS=build/b4/checks/flat/inputs LATENCY_KIT=build/b4/kit \
-   LATENCY_CORNER=SS LATENCY_OUT=build/hdoc/latency/func_SS.txt \
+   LATENCY_CORNER=SS LATENCY_OUT=build/checks/latency/func_SS.txt \
    $FLAT_EXE -no_splash -threads 2 -exit checks/figures/port_latency.tcl
 
 The script stops when a loaded net has no parasitics, because a latency over
@@ -283,8 +283,8 @@ bumps the IR runs must be repeated.
 
 The static IR limit is 3% per rail, at 1.25 times the power of all eight
 ports taking a header every cycle with rule writes streaming, and in shift at
-random-fill activity. It is shared out as 1.9% for the top level and 0.5% for
-a partition at the workload's power. The results of the own ``check-ir`` on
+random-fill activity. At the workload's own power this is 2.4%, divided
+into 1.9% for the top level and 0.5% for a partition. The results of the own ``check-ir`` on
 build b4 are given in the following table, as percentages of 0.63 V with both
 levels added. They are estimates, because the SRAMs are counted at fixed
 figures (2.5 mW active, 0.1 mW disabled) from a typical-only view.
