@@ -140,7 +140,7 @@ served by registers at 246 to 267 ps at SS and 136 to 148 ps at FF from the
 The mean latency over every register on the clock is 534.6 ps at SS and
 300.6 ps at FF for ``core_clk``, and 252.7 ps and 139.8 ps for ``ring_clk``
 (own ``check-flat``, b4). The chip's clock tree balances the block as one sink
-with that insertion delay. The ports of one partition lie within 10 ps of one
+with that insertion delay. The ports of one partition lie within 12 ps of one
 another, and the eight partitions spread over 50 ps at SS, because the strip's
 trunk reaches them at different lengths. Port 0 sees the clock latest. The
 Liberty views carry these latencies in their arcs.
