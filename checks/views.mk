@@ -168,11 +168,12 @@ views-check-negative: | kit
 	@$(MAKE) --no-print-directory VIEWS_LOAD=$(VIEWS_BAD) views-bad-sessions
 	! python3 checks/views/report.py $(VIEWS_BAD)/report.txt $(addprefix $(VIEWS_BAD)/rif_port_,lef.txt SS.txt sdc.txt spef.txt netlist.txt) \
 	  $(VIEWS_BAD)/gds.txt $(VIEWS_BAD)/chains.txt > $(VIEWS_BAD)/report.log
-	$(call views_expect,$(VIEWS_BAD)/rif_port_lef.txt,FAIL rif_port lef: 1 pins off their side: hdr_valid)
+	$(call views_expect,$(VIEWS_BAD)/rif_port_lef.txt,FAIL rif_port lef: 1 pins off their side: .hdr_valid .north.)
 	$(call views_expect,$(VIEWS_BAD)/rif_port_SS.txt,FAIL rif_port liberty: rif_port_SS.lib: 1 ports missing hdr_valid)
-	$(call views_expect,$(VIEWS_BAD)/report.txt,FAIL .*rif_port_sdc.txt: while reading rif_port_func.sdc: .*no_such_port)
+	$(call views_expect,$(VIEWS_BAD)/report.txt,FAIL .*rif_port_sdc.txt: while reading rif_port_func.sdc: .*no_such_port. not found)
 	$(call views_expect,$(VIEWS_BAD)/rif_port_spef.txt,FAIL rif_port spef: rif_port_SS.spef: 1 loaded nets without parasitics: hdr_valid)
-	$(call views_expect,$(VIEWS_BAD)/report.txt,FAIL .*rif_port_netlist.txt: .*(NO_SUCH_CELL|no result))
+	$(call views_expect,$(VIEWS_BAD)/report.txt,FAIL .*rif_port_netlist.txt: no result)
+	$(call views_expect,$(VIEWS_BAD)/rif_port_netlist.log,NO_SUCH_CELL)
 	$(call views_expect,$(VIEWS_BAD)/gds.txt,FAIL rif_port gds: no empty cell referenced.*SDFHx1_)
 	$(call views_expect,$(VIEWS_BAD)/chains.txt,FAIL rif_port chains: chain 1 lists)
 	! python3 checks/views/arcs.py compare --derate $(VIEWS_DERATE) --report $(VIEWS_BAD)/arcs.txt \

@@ -297,8 +297,12 @@ def run_compare(args):
     lines.append(f'{len(all_notes)} model arcs without a flat path')
     for note in all_notes[:20]:
         lines.append(f'  {note}')
-    lines.append(f'{len(all_faults)} faults')
-    for fault in all_faults[:200]:
+    lines.append(f'{len(all_faults)} faults, the largest optimism first')
+
+    def optimism(fault):
+        match = re.search(r'optimistic by (\S+) ps', fault)
+        return -float(match.group(1)) if match else -1e9
+    for fault in sorted(all_faults, key=optimism)[:200]:
         lines.append(f'  FAIL {fault}')
     lines.append('FAIL model arcs' if all_faults else 'PASS model arcs')
     text = '\n'.join(lines) + '\n'

@@ -389,9 +389,12 @@ if {$what eq "lef"} {
   }
 
   # A driver counts only where its net has loads
-  set drivers [concat [get_pins -quiet $names] [get_ports -quiet $names]]
+  set nets [get_nets -quiet -of_objects [get_pins -quiet $names]]
+  foreach port [get_ports -quiet $names] {
+    lappend nets {*}[get_nets -quiet [get_full_name $port]]
+  }
   set missing {}
-  foreach net [get_nets -quiet -of_objects $drivers] {
+  foreach net $nets {
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
       lappend missing [get_full_name $net]
