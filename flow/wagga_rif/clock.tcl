@@ -43,9 +43,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair in both modes
 # ----------------------------------------------------------------------------
+# Hold waits for the ECO stage's extracted wires and balanced trees
 repair_timing -setup -setup_margin $::cts_setup_margin
-unset_dont_use $::hold_cells
-repair_timing -hold  -hold_margin  $::cts_hold_margin
 detailed_placement
 global_connect
 check_placement -verbose

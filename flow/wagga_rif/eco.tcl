@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed top, routed again in place
+# eco.tcl : clock balance and timing repair on the routed top
 # ============================================================================
 
 source flow/wagga_rif/setup.tcl
@@ -9,11 +9,15 @@ set ::clock_tree_built 1
 load_scenes 5_route $::modes $::corners
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 extract_wires [stage_path 6_eco start.spef]
+set ::hold_repair_options {}
 flow_hook before_eco
 
 set block [ord::get_db_block]
 
-# Where each cell stood before the repair
+# ----------------------------------------------------------------------------
+# Rounds of changes
+# ----------------------------------------------------------------------------
+# Where each cell stood before a round
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -22,60 +26,126 @@ proc cell_places {} {
   return $places
 }
 
-# Balance that the route stage set, on extracted wires
+proc begin_changes {} {
+  set ::places_before [cell_places]
+  global_route -start_incremental
+}
+
+# Only new and resized cells move in legalization, and the nets of every
+# new, resized or moved cell are routed afresh, then extracted
+proc route_changes {round} {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::places_before $name] && \
+        [dict get $::places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $round, [llength $changed] cells new or changed, [dict size $touched] nets rerouted"
+
+  global_route -end_incremental
+  detailed_route -output_drc [stage_path 6_eco $round.drc.rpt] -verbose 0
+  global_connect
+  extract_wires [stage_path 6_eco $round.spef]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees on extracted wires
+# ----------------------------------------------------------------------------
+# The tree builder balances on placement estimates, and global routes read
+# the strip's clock some 90 ps later than extraction does, so the trees are
+# balanced here. Each tree behind a clock mux is balanced once to its latest
+# register. A second round brought no gain (44.4 to 42.4 ps at SS with 100
+# more buffers), because each round leaves the latest register some 12 ps
+# later. The strip's registers are then held to the partitions' registers
+# and, in shift, the ring registers to the strip's.
 set_mode func
-strip_tree_gap
+set core_root [clock_mux_net core_clk]
+set ring_root [clock_mux_net ring_clk]
+
+begin_changes
+balance_branches $core_root core_clk func_$::setup_corner core_balance
+balance_branches $ring_root ring_clk func_$::setup_corner ring_balance
+route_changes balance
+
+begin_changes
+
+set strip {}
+dict for {pin time} [sink_arrivals core_clk func_$::setup_corner] {
+  if {![get_property [get_property [get_pins $pin] instance] is_macro]} {
+    lappend strip $time
+  }
+}
+set inside {}
+foreach inst [partitions] {
+  set pin [get_pins [$inst getName]/core_clk]
+  lappend inside [expr {[late_core_arrival $pin] + [view_clock_latency $::partition_lib [get_property $pin slew_max_rise]]}]
+}
+set count [expr {int(([mean $inside] - [mean $strip]) / $::balance_step + 0.5)}]
+puts [format "clock: strip registers %.1f ps, partition registers %.1f ps (%.1f to %.1f), %d buffers after the core clock mux" \
+  [mean $strip] [mean $inside] [tcl::mathfunc::min {*}$inside] [tcl::mathfunc::max {*}$inside] [expr {max(0, $count)}]]
+add_balance_buffers $core_root $count strip_balance
+
+# In shift, scan_clk4 reaches the core and the ring registers through both
+# muxes; ring_clk itself meets no other clock
+set ring_pins [sink_arrivals ring_clk func_$::setup_corner]
+set_mode shift
+set ring  {}
+set strip {}
+dict for {pin time} [sink_arrivals scan_clk4 shift_$::setup_corner] {
+  if {[dict exists $ring_pins $pin]} {
+    lappend ring $time
+  } else {
+    lappend strip $time
+  }
+}
+set count [expr {int(([mean $strip] - [mean $ring]) / $::balance_step + 0.5)}]
+puts [format "clock: scan_clk4 at strip registers %.1f ps, at ring registers %.1f ps, %d buffers after the ring clock mux" \
+  [mean $strip] [mean $ring] [expr {max(0, $count)}]]
+add_balance_buffers $ring_root $count ring_balance
+set_mode func
+route_changes settle
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set before [cell_places]
-global_route -start_incremental
-
+# Hold is repaired here alone, on extracted wires and balanced trees
+begin_changes
 set_mode func
 repair_design_with_test_inputs
 repair_timing -setup -setup_margin $::eco_setup_margin
 unset_dont_use $::hold_cells
-repair_timing -hold -hold_margin $::eco_hold_margin
-
-# Only new and resized cells move in legalization
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# The nets of every new, resized or moved cell are routed afresh
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets rerouted"
-
-global_route -end_incremental
-detailed_route -output_drc [stage_path 6_eco drc.rpt] -verbose 0
-global_connect
+repair_timing -hold -hold_margin $::eco_hold_margin {*}$::hold_repair_options
+route_changes repair
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -114,14 +114,16 @@ set ::clock_root_buffer  BUFx12f_ASAP7_75t_R
 set ::clock_max_skew     30
 set ::shift_clock_ports  {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
 set ::cts_setup_margin   10
-set ::cts_hold_margin    5
 set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# After global routing the strip's registers are held to the partitions'
-# registers by buffers of about 20 ps after the core clock mux
-set ::strip_balance_buffer BUFx6f_ASAP7_75t_R
-set ::strip_balance_step   20
-set ::strip_balance_limit  8
+# On the routed top the trees are balanced by buffers at the inputs of early
+# branches, up to four a branch. One buffer driving one clock cell adds 27 ps
+# at SS on extracted wires (21 to 32 ps). A branch gets one when it has 16 ps
+# of room, so that a buffer overshoots the tree's latest by 11 ps at most.
+set ::balance_buffer       BUFx6f_ASAP7_75t_R
+set ::balance_step         27
+set ::balance_least        0.6
+set ::balance_limit        4
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -129,7 +131,9 @@ set ::strip_balance_limit  8
 set ::route_adjustment   0.25
 set ::route_setup_margin 20
 set ::eco_setup_margin   15
-set ::eco_hold_margin    2
+# Hold is repaired once, in the ECO stage, and only at ends under this
+# margin, which covers the flow's extraction against sign-off's
+set ::eco_hold_margin    8
 
 # The flow's extraction read slews up to 50 ps and port paths up to 9 ps
 # better than sign-off's, so repair keeps a margin on both
@@ -230,6 +234,157 @@ proc strip_tree_gap {} {
   set inside [expr {$total / [llength $partitions]}]
   puts [format "clock: strip registers %.1f ps, partition registers %.1f ps, %d strip registers" $strip $inside $count]
   return [expr {$inside - $strip}]
+}
+
+# ----------------------------------------------------------------------------
+# Branch balance on the routed top
+# ----------------------------------------------------------------------------
+# The tree builder balances on placement estimates, and routed wires left the
+# west half of the strip 25 ps behind the east half and gated branches 10 ps
+# behind free ones. On the routed top each tree is read from the database
+# and balanced: every branch whose registers all lie a step or more ahead
+# of the tree's latest is delayed by buffers at its input.
+proc clock_cell_output {inst} {
+  if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Reads the tree below a net into ::branch, in order from the root down
+proc read_branches {net} {
+  array unset ::branch
+  set ::branch(order) {}
+  set queue [list [list "" $net]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry node net
+    set ::branch($node,children) {}
+    set ::branch($node,sinks) {}
+    lappend ::branch(order) $node
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      # The timer names pins without the database's escapes
+      set pin  [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+      set output [clock_cell_output $inst]
+      if {$output eq "NULL"} {
+        lappend ::branch($node,sinks) $pin
+      } else {
+        lappend ::branch($node,children) $pin
+        set ::branch($pin,inst) $inst
+        lappend queue [list $pin $output]
+      }
+    }
+  }
+}
+
+# Late arrival of every register clock pin of a clock in one scene
+proc sink_arrivals {clock scene} {
+  set arrivals [dict create]
+  set pattern "\\($clock \\^\\) r \[0-9.-\]+:(\[0-9.-\]+)"
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp $pattern $text -> late]} {
+      dict set arrivals [get_full_name $pin] $late
+    }
+  }
+  return $arrivals
+}
+
+# Buffers that balance the tree below a net, as a list of {pin count
+# instance}. Each branch is delayed, as near its root as it can be, by whole
+# steps that keep its latest register at or before the tree's latest, so
+# that the tree never comes later as a whole.
+proc plan_branch_buffers {net clock scene} {
+  read_branches $net
+  set arrivals [sink_arrivals $clock $scene]
+  set times {}
+  foreach node [lreverse $::branch(order)] {
+    set late {}
+    foreach pin $::branch($node,sinks) {
+      if {[dict exists $arrivals $pin]} {
+        lappend late [dict get $arrivals $pin]
+      }
+    }
+    lappend times {*}$late
+    foreach child $::branch($node,children) {
+      if {$::branch($child,late) ne ""} {
+        lappend late $::branch($child,late)
+      }
+    }
+    set ::branch($node,late) [expr {[llength $late] ? [tcl::mathfunc::max {*}$late] : ""}]
+  }
+  set latest $::branch(,late)
+  set plan {}
+  set ::branch(,added) 0
+  foreach node $::branch(order) {
+    foreach child $::branch($node,children) {
+      set added $::branch($node,added)
+      if {$::branch($child,late) ne ""} {
+        set room  [expr {$latest - $::branch($child,late) - $added * $::balance_step}]
+        set count [expr {min($::balance_limit, int($room / $::balance_step + 1.0 - $::balance_least))}]
+        if {$count > 0} {
+          lappend plan [list $child $count $::branch($child,inst)]
+          incr added $count
+        }
+      }
+      set ::branch($child,added) $added
+    }
+  }
+  puts [format "clock: %s tree %.1f to %.1f ps at %d registers, %d branches to delay" $clock \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times] [llength $plan]]
+  return $plan
+}
+
+proc insert_branch_buffers {plan name} {
+  set added 0
+  foreach entry $plan {
+    lassign $entry pin count inst
+    set place [$inst getLocation]
+    set location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $pin] \
+        -location $location -buffer_name $name -net_name $name
+      incr added
+    }
+  }
+  return $added
+}
+
+proc balance_branches {net clock scene name} {
+  set added [insert_branch_buffers [plan_branch_buffers $net $clock $scene] $name]
+  puts "clock: $clock tree, $added balance buffers"
+  return $added
+}
+
+# A clock mux's output is found from one of its registers, up through the
+# tree's buffers and clock gates
+proc clock_mux_net {clock} {
+  set register [get_property [lindex [all_registers -clock $clock -edge_triggered -clock_pins] 0] instance]
+  set net [[[[ord::get_db_block] findInst [get_full_name $register]] findITerm CLK] getNet]
+  while {[regexp {^(BUF|ICG)} [[[[$net getFirstOutput] getInst] getMaster] getName] -> kind]} {
+    set upstream [[$net getFirstOutput] getInst]
+    set net [[$upstream findITerm [expr {$kind eq "BUF" ? "A" : "CLK"}]] getNet]
+  }
+  puts "clock: $clock tree root [$net getName], driven by [[[$net getFirstOutput] getInst] getName]"
+  return $net
+}
+
+proc add_balance_buffers {net count name} {
+  set place [[[$net getFirstOutput] getInst] getLocation]
+  set location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -net [$net getName] -buffer_cell $::balance_buffer \
+      -location $location -buffer_name $name -net_name $name
+  }
 }
 
 # ----------------------------------------------------------------------------
