@@ -7,6 +7,7 @@ IR_DIR      := $(BUILD)/checks/ir
 IR_EXE      ?= openroad
 IR_THREADS  ?= 2
 IR_TIMEOUT  ?= 3600
+IR_MAPS     ?= 1
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -25,12 +26,13 @@ IR_INPUTS   := $(IR_DIR)/inputs
 
 IR_CASES    := func shift
 IR_RESULTS  := $(foreach level,rif_port wagga_rif,$(foreach case,$(IR_CASES),$(IR_DIR)/$(level)_$(case)/result.txt))
-IR_SCRIPTS  := checks/ir/ir.tcl checks/ir/settings.tcl checks/ir/activity.tcl
+IR_SCRIPTS  := checks/ir/ir.tcl checks/ir/settings.tcl checks/ir/activity.tcl checks/ir/picture.tcl
 
 .PHONY: check-ir check-ir-negative
 
 # Copies, so that a flow run that rewrites a layout cannot change it in the
-# middle of the check. The manifest names the originals and their sums.
+# middle of the check. The manifest names the originals and their sums, and
+# commit.txt the checkout's commit and its changed files.
 $(IR_INPUTS)/manifest.txt: FORCE | kit
 	@rm -rf $(IR_INPUTS) $(IR_DIR)/report.txt && mkdir -p $(IR_INPUTS)
 	cp $(IR_PORT_DEF) $(IR_INPUTS)/rif_port.def
@@ -43,6 +45,8 @@ $(IR_INPUTS)/manifest.txt: FORCE | kit
 	    copy=$${pair%%:*}; source=$${pair#*:}; \
 	    printf '%-20s %s %s\n' $$copy $$(sha256sum $(IR_INPUTS)/$$copy | cut -c1-16) $$source; \
 	  done; } > $@
+	@{ git rev-parse --short HEAD; git status --porcelain -- checks/ir checks/ir.mk flow constraints | cut -c4-; } \
+	  > $(IR_INPUTS)/commit.txt
 
 # ----------------------------------------------------------------------------
 # Workload activity
@@ -88,7 +92,8 @@ endif
 define ir_session
 	@rm -rf $(IR_DIR)/$(1)_$(2) && mkdir -p $(IR_DIR)/$(1)_$(2)
 	IR_LEVEL=$(1) IR_CASE=$(2) IR_DEF=$(IR_INPUTS)/$(1).def IR_KIT=$(KIT) IR_OUT=$(IR_DIR)/$(1)_$(2) \
-	IR_THREADS=$(IR_THREADS) IR_ACTIVITY=$(IR_ACTIVITY) IR_WINDOW=$(IR_WINDOW) $(3) timeout $(IR_TIMEOUT) \
+	IR_THREADS=$(IR_THREADS) IR_ACTIVITY=$(IR_ACTIVITY) IR_WINDOW=$(IR_WINDOW) IR_MAPS=$(IR_MAPS) \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-picture $(3) timeout $(IR_TIMEOUT) \
 	  $(IR_EXE) -no_splash -threads $(IR_THREADS) -exit checks/ir/ir.tcl > $(IR_DIR)/$(1)_$(2)/ir.log 2>&1 \
 	  || { grep -E '^(ir:|Error)' $(IR_DIR)/$(1)_$(2)/ir.log || tail -20 $(IR_DIR)/$(1)_$(2)/ir.log; exit 1; }
 	@grep -E '^ir:' $(IR_DIR)/$(1)_$(2)/ir.log
@@ -123,3 +128,38 @@ check-ir-negative:
 	  IR_THREADS=1 IR_SOURCES=tests/cases/ir_no_sources.toml IR_PARTITION_RESULT=$(IR_BAD)/none.txt \
 	  timeout $(IR_TIMEOUT) $(IR_EXE) -no_splash -threads 1 -exit checks/ir/ir.tcl > $(IR_BAD)/ir.log 2>&1
 	$(call expect_failure,$(IR_BAD)/ir.log,tests/cases/ir_no_sources.expect)
+
+# ----------------------------------------------------------------------------
+# Hand-off document
+# ----------------------------------------------------------------------------
+# ir-report runs every case and writes the document and the drop maps, also
+# when a rail misses the limit, and then fails as the check does. ir-doc
+# writes them from the results already in IR_DIR.
+IR_DOC     ?= doc/ir_results.rst
+IR_IMAGES  ?= doc/images
+IR_PDN_LOG ?= $(BUILD)/wagga_rif/2_pdn.log
+IR_DOC_RUN  = python3 checks/ir/results.py --dir $(1) --build $(BUILD) --pdn-log $(IR_PDN_LOG) \
+              --out $(2) --images $(3)
+
+.PHONY: ir-report ir-doc ir-report-negative
+
+ir-report: $(IR_RESULTS)
+	tclsh checks/ir/report.tcl $(IR_DIR) $(IR_DIR)/report.txt > /dev/null || true
+	$(call IR_DOC_RUN,$(IR_DIR),$(IR_DOC),$(IR_IMAGES))
+	@tail -1 $(IR_DIR)/report.txt | grep -qx 'IR PASS' || { echo "ir: FAIL, see $(IR_DIR)/report.txt"; exit 1; }
+
+ir-doc:
+	$(call IR_DOC_RUN,$(IR_DIR),$(IR_DOC),$(IR_IMAGES))
+
+# A result without one of its figures must stop the document
+IR_DOC_BAD := $(IR_DIR)/doc_negative
+
+ir-report-negative:
+	@rm -rf $(IR_DOC_BAD) && mkdir -p $(IR_DOC_BAD)
+	for run in $(notdir $(patsubst %/result.txt,%,$(IR_RESULTS))); do \
+	  mkdir -p $(IR_DOC_BAD)/$$run && cp $(IR_DIR)/$$run/result.txt $(IR_DOC_BAD)/$$run/; \
+	done
+	sed -i '/^VSS_drop_pct/d' $(IR_DOC_BAD)/wagga_rif_shift/result.txt
+	! $(call IR_DOC_RUN,$(IR_DOC_BAD),$(IR_DOC_BAD)/ir_results.rst,$(IR_DOC_BAD)/images) > $(IR_DOC_BAD)/results.log 2>&1
+	grep -qx 'ir report: FAIL wagga_rif_shift has no figure VSS_drop_pct' $(IR_DOC_BAD)/results.log
+	@echo "negative: $(IR_DOC_BAD)/results.log failed as expected"

@@ -271,6 +271,27 @@ foreach inst [get_cells *] {
 set total_w [expr {$cells_w + $srams * $sram_w + $copies * $partition_mw / 1000.0}]
 report_power > [file join $out power.rpt]
 
+# Cell power by group, from the timer's own split into sequential,
+# combinational and clock network cells. The macro group is left out, since
+# SRAMs and partitions take the fixed figures above.
+set groups [sta::design_power $scene]
+if {[llength $groups] != 24} {
+  fail "the timer's power split has [llength $groups] values, not 24"
+}
+proc group_power {groups index} {
+  return [lrange $groups [expr {4 * $index}] [expr {4 * $index + 3}]]
+}
+set leakage_w 0.0
+foreach {name index} {register 1 logic 2 clock 3 pad 5} {
+  lassign [group_power $groups $index] internal switching leakage
+  set dynamic_w($name) [expr {$internal + $switching}]
+  set leakage_w [expr {$leakage_w + $leakage}]
+}
+set split_w [expr {$dynamic_w(register) + $dynamic_w(logic) + $dynamic_w(clock) + $dynamic_w(pad) + $leakage_w}]
+if {abs($split_w - $cells_w) > 0.001 * $total_w + 1e-9} {
+  fail [format "the power split adds to %.4f mW, the cells to %.4f mW" [expr {$split_w * 1e3}] [expr {$cells_w * 1e3}]]
+}
+
 puts [format "ir: cells %.3f mW, %d SRAMs, %d partitions, total %.3f mW, scaled %.3f mW" \
   [expr {$cells_w * 1e3}] $srams $copies [expr {$total_w * 1e3}] [expr {$total_w * $scale * 1e3}]]
 if {$level eq "rif_port" && $srams == 0} {
@@ -345,6 +366,32 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------------
+# IR_MAPS=0 leaves them out. A missing picture stops the session, so that a
+# report never shows an older one.
+if {![info exists ::env(IR_MAPS)] || $::env(IR_MAPS)} {
+  source checks/ir/picture.tcl
+  set layers $ir(map,$level,layers)
+  foreach net {VDD VSS} {
+    foreach layer $layers {
+      file delete [file join $out ${net}_$layer.png]
+    }
+  }
+  if {[catch {gui::show [list draw_drop_maps $out {VDD VSS} $layers $ir(map,$level,bin) $ir(map,$level,width)] false} message]} {
+    fail "drop maps: $message"
+  }
+  foreach net {VDD VSS} {
+    foreach layer $layers {
+      if {![file exists [file join $out ${net}_$layer.png]] || [file size [file join $out ${net}_$layer.png]] == 0} {
+        fail "no drop map ${net}_$layer.png"
+      }
+    }
+  }
+  puts "ir: drop maps of VDD and VSS on [join $layers {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 set result [open [file join $out result.txt] w]
@@ -357,6 +404,13 @@ puts $result [format "%-16s %s" activity $activity]
 puts $result [format "%-16s %.3f" power_mw [expr {$total_w * 1e3}]]
 puts $result [format "%-16s %.3f" scaled_mw [expr {$total_w * $scale * 1e3}]]
 puts $result [format "%-16s %s" scale $scale]
+puts $result [format "%-16s %.3f" clock_mw [expr {$dynamic_w(clock) * 1e3}]]
+puts $result [format "%-16s %.3f" register_mw [expr {$dynamic_w(register) * 1e3}]]
+puts $result [format "%-16s %.3f" logic_mw [expr {($dynamic_w(logic) + $dynamic_w(pad)) * 1e3}]]
+puts $result [format "%-16s %.3f" leakage_mw [expr {$leakage_w * 1e3}]]
+puts $result [format "%-16s %.3f" sram_mw [expr {$srams * $sram_w * 1e3}]]
+puts $result [format "%-16s %.3f" copies_mw [expr {$copies * $partition_mw}]]
+puts $result [format "%-16s %.3f" budget_pct [expr {$ir(budget,$level) * $scale}]]
 puts $result [format "%-16s %d" srams $srams]
 puts $result [format "%-16s %d" partitions $copies]
 puts $result [join $lines \n]

@@ -10,6 +10,11 @@ set ir(corner)        SS
 set ir(supply_volts)  0.63
 set ir(limit_pct)     3.0
 
+# Share of each level at the case's own power, before scaling. The func
+# case scales it with its power, so the shares add to 3% at 1.25 times load.
+set ir(budget,wagga_rif) 1.9
+set ir(budget,rif_port)  0.5
+
 # ----------------------------------------------------------------------------
 # Resistance of the top metals
 # ----------------------------------------------------------------------------
@@ -56,3 +61,15 @@ set ir(shift,toggle)  0.5
 # Side of the square around each feed point in which the solver looks for
 # M9 nodes, in um
 set ir(source_size)   0.5
+
+# ----------------------------------------------------------------------------
+# Drop maps
+# ----------------------------------------------------------------------------
+# Heat map bins in um and picture widths in pixels. The top is drawn on M1,
+# where its cells sit, and on M7, which crosses the partitions.
+set ir(map,rif_port,layers)   {M1}
+set ir(map,rif_port,bin)      2.0
+set ir(map,rif_port,width)    300
+set ir(map,wagga_rif,layers)  {M1 M7}
+set ir(map,wagga_rif,bin)     10.0
+set ir(map,wagga_rif,width)   1000
