@@ -360,7 +360,8 @@ def main():
     lines += heading("2. Worst drop", "=")
     lines += paragraph(
         f"The worst drop of each rail is given in the following table in percent of {supply:g} V, for the",
-        "top, the partition and the two added. Each level's share of the limit is the plan's split at the",
+        "top, the partition and the two added. Each level's share of the limit is the split of the",
+        "specification (section 7.8) at the",
         f"case's own power ({float(settings['budget,wagga_rif']):g}% for the top and",
         f"{float(settings['budget,rif_port']):g}% for the partition), scaled with the case's power, so",
         "the shares add to the limit at 1.25 times load. All figures are estimates.",
