@@ -10,19 +10,27 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# A release run passes --release, which holds both levels to the release
+# bars, where nothing may stand open
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative views
 
-signoff: signoff-wagga_rif own-checks own-checks-negative views
+signoff: signoff-wagga_rif own-checks own-checks-negative views views-check views-check-negative
+
+# The view checks read the views and never build them
+views-check: views
+views-check-negative: views-check
 
 # Hand-off views of both levels: GDS, abstract, Liberty of both modes at SS,
 # TT and FF, netlist with its chain order, SPEF and SDC of each mode
 views: rif_port-final rif_port-views wagga_rif-final wagga_rif-views
 
 signoff-rif_port: rif_port-final rif_port-views
-	signoff run signoff/rif_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/rif_port
+	signoff run signoff/rif_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/rif_port $(SIGNOFF_FLAGS)
 
 signoff-wagga_rif: signoff-rif_port wagga_rif-final
-	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif
+	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif $(SIGNOFF_FLAGS)
 
 # The final netlists with their chain orders: the partition's as its views
 # hold it, the top's as its final stage wrote it

@@ -62,7 +62,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # The rails of the band and the strip rise straight to the M7 straps. M7
 # crosses the whole die, so it also lands on the partitions' M6 straps.
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width $::rail_width -pitch [expr {2 * 0.27}] -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $::rail_width -pitch [expr {2 * 0.27}] -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $::m7_width -spacing $m7_spacing \
