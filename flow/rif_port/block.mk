@@ -183,7 +183,9 @@ $(foreach mode,func shift both,$(foreach corner,SS TT FF,$(eval $(call port_view
 $(PORT_VIEWS)/rif_port.lef $(PORT_VIEWS)/rif_port.v $(PORT_VIEWS)/rif_port.scan_chains \
   $(PORT_VIEWS)/rif_port_func.sdc: $(PORT_VIEWS)/rif_port_SS.lib
 $(PORT_VIEWS)/rif_port_shift.sdc: $(PORT_VIEWS)/rif_port_shift_SS.lib
-$(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib
+# Each SPEF comes with its corner's functional view. A pattern rule without
+# a recipe would cancel the rule, so the targets are listed.
+$(foreach corner,SS TT FF,$(PORT_VIEWS)/rif_port_$(corner).spef): $(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib ;
 
 # Chain order with group, shift clock and lockup latches, traced afresh
 $(PORT_VIEWS)/rif_port.chain_order: $(PORT_VIEW_ODB) flow/lib/chain_order.tcl

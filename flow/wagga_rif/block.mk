@@ -175,7 +175,9 @@ $(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call top_view_rule,
 $(TOP_VIEWS)/wagga_rif.lef $(TOP_VIEWS)/wagga_rif.v $(TOP_VIEWS)/wagga_rif.scan_chains \
   $(TOP_VIEWS)/wagga_rif_func.sdc: $(TOP_VIEWS)/wagga_rif_SS.lib
 $(TOP_VIEWS)/wagga_rif_shift.sdc: $(TOP_VIEWS)/wagga_rif_shift_SS.lib
-$(TOP_VIEWS)/wagga_rif_%.spef: $(TOP_VIEWS)/wagga_rif_%.lib
+# Each SPEF comes with its corner's functional view. A pattern rule without
+# a recipe would cancel the rule, so the targets are listed.
+$(foreach corner,SS TT FF,$(TOP_VIEWS)/wagga_rif_$(corner).spef): $(TOP_VIEWS)/wagga_rif_%.spef: $(TOP_VIEWS)/wagga_rif_%.lib ;
 
 # Chain order of all 20 chains, through the partitions' own order
 $(TOP_VIEWS)/wagga_rif.chain_order: $(TOP_FINAL_ODB) $(PARTITION_VIEWS)/rif_port.chain_order flow/lib/chain_order.tcl
