@@ -24,6 +24,10 @@ IR_TOP_LIB  ?= $(PARTITION_LIB)
 IR_SOURCES  ?= $(BUILD)/wagga_rif/power_sources.toml
 IR_INPUTS   := $(IR_DIR)/inputs
 
+# Files of the checkout that a run reads besides its inputs
+IR_READS    := checks/ir checks/ir.mk flow/lib/flow.tcl flow/rif_port/setup.tcl flow/wagga_rif/setup.tcl \
+               constraints rtl sim tb design.json
+
 IR_CASES    := func shift
 IR_RESULTS  := $(foreach level,rif_port wagga_rif,$(foreach case,$(IR_CASES),$(IR_DIR)/$(level)_$(case)/result.txt))
 IR_SCRIPTS  := checks/ir/ir.tcl checks/ir/settings.tcl checks/ir/activity.tcl checks/ir/picture.tcl
@@ -45,8 +49,7 @@ $(IR_INPUTS)/manifest.txt: FORCE | kit
 	    copy=$${pair%%:*}; source=$${pair#*:}; \
 	    printf '%-20s %s %s\n' $$copy $$(sha256sum $(IR_INPUTS)/$$copy | cut -c1-16) $$source; \
 	  done; } > $@
-	@{ git rev-parse --short HEAD; git status --porcelain -- checks/ir checks/ir.mk flow constraints | cut -c4-; } \
-	  > $(IR_INPUTS)/commit.txt
+	@{ git rev-parse --short HEAD; git status --porcelain -- $(IR_READS) | cut -c4-; } > $(IR_INPUTS)/commit.txt
 
 # ----------------------------------------------------------------------------
 # Workload activity
