@@ -19,7 +19,7 @@ flow_hook before_clock
 clock_tree_synthesis \
   -buf_list $::clock_buffers \
   -root_buf $::clock_root_buffer \
-  -max_skew $::clock_max_skew
+  -max_skew $::clock_builder_skew
 
 # Port budgets count from the built tree from here on
 set ::clock_tree_built 1

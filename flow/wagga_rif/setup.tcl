@@ -112,6 +112,14 @@ set ::port_buffer     BUFx2_ASAP7_75t_R
 set ::clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set ::clock_root_buffer  BUFx12f_ASAP7_75t_R
 set ::clock_max_skew     30
+
+# The builder's limit includes its own reserve for what legalizing and
+# routing add, which it puts at 84 ps on this tree. Given 30 ps, the reserve
+# took up the whole limit and the tree itself was left at 21.5 ps. Given
+# 95 ps, the tree keeps about 11 ps and came out 3 ps tighter after routing,
+# 60 ps shorter and with half the balance buffers. The final tree is still
+# held to the 30 ps above.
+set ::clock_builder_skew 95
 set ::shift_clock_ports  {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
 set ::cts_setup_margin   10
 set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
