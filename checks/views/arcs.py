@@ -31,6 +31,13 @@ CLOCK_SLEW = 40.0
 DATA_SLEW  = 40.0
 LOAD       = 10.0
 
+# The timer adds a model output pin's own capacitance, which holds the
+# wire inside the level, to the load of the net outside. A table is read
+# at the outside load plus that capacitance, so the flat run is loaded
+# with the index value less the pin's capacitance. Loads are kept to
+# 1e-5 fF.
+LOAD_PLACES = 5
+
 # The model's values are written to 0.01 ps, so a difference within half
 # of that is rounding and no optimism
 TOLERANCE = 0.005
@@ -53,18 +60,23 @@ def class_of(port):
 
 
 def model_arcs(path, cell_name):
-    """{port: {check: {rf: Table}}} for the classed ports of the model.
-    Checks are setup, hold, late and early; the early clock-to-output group
-    is the one with an sdf_cond."""
+    """{port: {check: {rf: Table}}} for the classed ports of the model, and
+    {port: {rf: capacitance}} for its outputs. Checks are setup, hold, late
+    and early; the early clock-to-output group is the one with an
+    sdf_cond."""
     library = liberty.parse(path)
     templates = liberty.templates(library)
     cell = liberty.cell(library, cell_name)
     arcs = {}
+    capacitances = {}
     for port, pin in liberty.pins(cell).items():
         found = class_of(port)
         if not found:
             continue
         _, direction, clock = found
+        if direction == 'output':
+            capacitances[port] = {rf: float(pin.get(f'{rf}_capacitance', pin.get('capacitance', 0.0)))
+                                  for rf in ('rise', 'fall')}
         checks = {}
         late_groups = []
         early_groups = []
@@ -93,7 +105,7 @@ def model_arcs(path, cell_name):
                     if groups:
                         checks.setdefault(check, {})[rf] = liberty.Table(groups[0], templates)
         arcs[port] = checks
-    return arcs
+    return arcs, capacitances
 
 
 def common_index(tables, axis_names, target, what):
@@ -122,14 +134,20 @@ def nearest(index, target):
     return min((round(value, 6) for value in index), key=lambda value: (abs(value - target), value))
 
 
-def table_load(table):
+def table_load(table, own):
     """Each clock-to-output table is read at its own index value nearest
-    the constraints' load, so that no value is interpolated"""
-    return nearest(table.axis(LOAD_AXIS) or [LOAD], LOAD)
+    the constraints' load plus the pin's own capacitance, so that no value
+    is interpolated. Returns the index value and the outside load of the
+    flat run."""
+    index = [value for value in (table.axis(LOAD_AXIS) or [LOAD + own]) if value >= own - 1e-6]
+    if not index:
+        raise ValueError(f'no load index at or above the pin capacitance {own:g} fF')
+    point = nearest(index, LOAD + own)
+    return point, round(max(point - own, 0.0), LOAD_PLACES)
 
 
 def write_conditions(args):
-    arcs = model_arcs(args.model, args.cell)
+    arcs, capacitances = model_arcs(args.model, args.cell)
     by_clock = {}
     data_slews = {}
     loads = {}
@@ -140,13 +158,14 @@ def write_conditions(args):
         if direction == 'input':
             data_slews[port] = common_index(tables, (DATA_AXIS,), DATA_SLEW, port)
         else:
-            loads[port] = sorted({table_load(table) for table in tables})
+            loads[port] = sorted({table_load(table, capacitances[port][rf])[1]
+                                  for rfs in checks.values() for rf, table in rfs.items()})
     clock_slews = {clock: common_index(tables, CLOCK_AXIS, CLOCK_SLEW, clock)
                    for clock, tables in by_clock.items()}
 
     def tcl_dict(values):
         def text(value):
-            return f'{{{" ".join(f"{entry:g}" for entry in value)}}}' if isinstance(value, list) else f'{value:g}'
+            return f'{{{" ".join(f"{entry:.10g}" for entry in value)}}}' if isinstance(value, list) else f'{value:.10g}'
         return ' '.join(f'{{{key}}} {text(value)}' for key, value in sorted(values.items()))
 
     with open(args.out, 'w') as out:
@@ -207,7 +226,7 @@ def margin(check, model, flat):
 
 
 def compare(level, corner, model_path, flat_path, cell):
-    arcs = model_arcs(model_path, cell)
+    arcs, capacitances = model_arcs(model_path, cell)
     rows, slews = read_flat(flat_path)
     results = []
     faults = []
@@ -231,8 +250,7 @@ def compare(level, corner, model_path, flat_path, cell):
                     condition = next(iter(conditions))
                     point[DATA_AXIS] = condition
                 else:
-                    condition = table_load(table)
-                    point[LOAD_AXIS] = condition
+                    point[LOAD_AXIS], condition = table_load(table, capacitances[port][rf])
                 if condition not in conditions:
                     faults.append(f'{level} {corner} {port}: flat timing has no run at {condition:g}')
                     continue
@@ -285,6 +303,8 @@ def run_compare(args):
     lines.append('Functional timing models against flat timing of the same build')
     lines.append(f'Model read at its own grid points nearest {CLOCK_SLEW:g} ps clock and data slew '
                  f'and {LOAD:g} fF load, tolerance {TOLERANCE} ps.')
+    lines.append('An output table is read at the outside load plus the pin\'s own capacitance, '
+                 'as the level above reads it.')
     lines.append(f'Clock-to-output arcs derated by {DERATES["early"]:g} early and {DERATES["late"]:g} late '
                  'as the level above derates them. Margin is positive where the model is pessimistic.')
     lines.append('')
