@@ -14,6 +14,37 @@ file mkdir $views
 
 # Every file goes to a temporary name first, because the top level reads
 # this folder while it is rebuilt
+# The model's early clock-to-output tables take the output wire as a
+# lumped load and are up to 0.03 ps late, so each is moved earlier by the
+# margin
+proc early_margin {path margin} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set early 0
+  set delay 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set early 0
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+      set early 1
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line]} {
+      set delay 1
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line] || [regexp {^\s*\}} $line]} {
+      set delay 0
+    }
+    if {$early && $delay && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head body tail]} {
+      set body [join [lmap value [split $body ,] {format %.2f [expr {$value - $margin}]}] ,]
+      set line $head$body$tail
+    }
+    lappend out $line
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+}
+
 proc move_into_place {path} {
   file rename -force $path.tmp $path
   puts "flow: wrote $path"
@@ -52,18 +83,27 @@ if {$mode eq "func"} {
 } else {
   set library ${::block}_${mode}_$corner
 }
-write_timing_model -library_name $library -cell_name $::block [file join $views $library.lib.tmp]
-move_into_place [file join $views $library.lib]
-
-# ----------------------------------------------------------------------------
-# Constraints, abstract and netlist
-# ----------------------------------------------------------------------------
+# Constraints as read, without the model's own derates
 if {$corner eq $::setup_corner} {
   set sdc [file join $views ${::block}_$mode.sdc]
   write_sdc $sdc.tmp
   move_into_place $sdc
 }
 
+# The model leaves out part of the wire between a data input pin and its
+# first cell, about a third of its delay, so those nets get a wider derate
+# while the model is written. This costs about half the wire's delay.
+set input_nets [get_nets -of_objects [all_inputs -no_clocks]]
+set_timing_derate -late  2.0 -net_delay $input_nets
+set_timing_derate -early 0.5 -net_delay $input_nets
+
+write_timing_model -library_name $library -cell_name $::block [file join $views $library.lib.tmp]
+early_margin [file join $views $library.lib.tmp] 0.05
+move_into_place [file join $views $library.lib]
+
+# ----------------------------------------------------------------------------
+# Constraints, abstract and netlist
+# ----------------------------------------------------------------------------
 if {$corner eq $::setup_corner && $mode eq "func"} {
   set lef [file join $views $::block.lef]
   write_abstract_lef -bloat_occupied_layers $lef.tmp
