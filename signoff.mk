@@ -16,11 +16,15 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative views
 
-signoff: signoff-wagga_rif own-checks own-checks-negative views views-check views-check-negative
+signoff: signoff-wagga_rif own-checks own-checks-negative views views-check views-check-negative \
+         ir-report ir-report-negative
 
-# The view checks read the views and never build them
+# The view checks read the views and never build them. The IR document is
+# written from the results of the own IR check, after it.
 views-check: views
 views-check-negative: views-check
+ir-report: own-checks
+ir-report-negative: ir-report
 
 # Hand-off views of both levels: GDS, abstract, Liberty of both modes at SS,
 # TT and FF, netlist with its chain order, SPEF and SDC of each mode
