@@ -562,14 +562,18 @@ ring side of the update engine, both at the west end.
 The tree builder balances the strip's registers against the partitions'
 registers, each partition counted at its clock pin plus the latency that its
 timing model gives behind the pin. The builder works on placement estimates,
-and on global routes the strip's registers came out about 95 ps ahead of the
-partitions'. The route stage therefore measures both mean late arrivals on
-the global routes and adds buffers of about 20 ps after the core clock
-multiplexer until the strip is within half a buffer of the partitions.
-Without this, every port from the strip into a partition needs hold buffers
-and the port budgets of the two levels no longer add up. The ring clock
-multiplexer gets as many buffers, because in shift mode ``scan_clk4``
-reaches the core and the ring registers through both multiplexers.
+and global routes read the strip's clock about 90 ps later than extraction
+does, so the trees are balanced on the routed and extracted top, in the ECO
+stage. Each tree behind a clock multiplexer is balanced to its latest
+register by buffers of about 27 ps at the inputs of branches that lie a
+buffer or more ahead of it. Buffers after the core clock multiplexer then
+bring the strip's mean arrival to the partitions' mean, and buffers after
+the ring clock multiplexer bring the ring registers to the strip's in shift
+mode, where ``scan_clk4`` reaches both through the multiplexers. Hold is
+repaired once, after this balance. The tree builder is given a skew limit of
+95 ps, because its limit includes a reserve of about 84 ps for legalizing
+and routing, while the routed tree is judged against 30 ps by the project's own
+figures check.
 
 SRAM clocks are taken ahead of the register tree by about 50 ps. The SRAM
 inputs need 50 ps of hold, and the advance meets it without long buffer chains
