@@ -1,0 +1,83 @@
+.. ===========================================================================
+.. top-eco-01.rst : clock balance and hold repair moved to the ECO stage
+.. ===========================================================================
+
+=====================================================================
+top-eco-01: clock balance and hold repair on extracted wires, b5
+=====================================================================
+
+1. Cause
+========
+
+The record top-growth-01 found that 15,647 of the 16,797 cells added to the
+top after placement in build ``b4`` were hold buffers, and that most of them
+sit on paths that meet hold without them. Three settings caused it. The
+clock stage repaired hold on placement estimates. The route stage added the
+strip's balance buffers on global routes, which read the strip's clock about
+90 ps later than extraction does, and then repaired hold against that late
+clock. The ECO stage repaired hold once more and padded every end that met
+the margin narrowly, which is the layout tool's default.
+
+The same global routes hid the cause of the top's clock skew. The tree
+builder balances on placement estimates, and on the routed top of build
+``b5`` (before any balance) the ``core_clk`` registers spread from 490.6 to
+555.7 ps at SS. The west half of the strip was 25 ps behind the east half,
+because the first branches of the tree run further west than east, and the
+registers behind clock gates were about 10 ps behind the free ones.
+
+2. Attempts on the clock skew
+=============================
+
+Four runs were made on build ``b5`` (the last in a scratch copy of it), each
+a balance by buffers of one kind (``BUFx6f``) at the inputs of early branches.
+Their results, as the spread of the late arrivals of the 9,913 ``core_clk``
+registers at SS, are given in the following table.
+
+=== =========================================== ================ ============ ===========
+No. Method                                      Skew at SS       Buffers      Kept
+=== =========================================== ================ ============ ===========
+1   siblings equalized from the leaves up, on   65.3 to 49.6 ps  152 in four  no, the tree
+    global routes                               (estimate)       passes       came 100 ps
+                                                                              later
+2   every branch delayed toward the tree's      65.3 to 42.7 ps  449 in three no, global
+    latest register, on global routes           (estimate)       passes       routes read
+                                                                              the clock
+                                                                              90 ps late
+3   as 2, on the routed and extracted top in    65.1 to 44.5 ps  70           yes
+    the ECO stage, one round
+4   as 3, with the tree builder's limit at      62.1 to 41.4 ps  43           yes
+    95 ps in place of 30 ps
+=== =========================================== ================ ============ ===========
+
+The fourth run followed the tree builder's own message, which put its
+reserve for legalizing and routing at 84 ps and said that this reserve took
+up the whole 30 ps limit. At 95 ps the builder keeps about 11 ps for the
+tree itself. The routed tree was 3 ps tighter before the balance and 60 ps
+shorter, and needed 38 balance buffers on ``core_clk`` in place of 66. The
+final tree is still judged against 30 ps.
+
+A second round of attempt 3 took the spread from 44.4 to 42.4 ps with 100
+more buffers, and a third round brought nothing, so one round is kept. In
+attempt 2, buffers ahead of the partitions' clock pins raised the pins'
+slew, and the latency that the partition's view gives behind the pin rose
+by more than the buffers were meant to add, so the partitions are no longer
+balanced one by one.
+
+What limits the skew is the step. One buffer driving one clock cell adds
+21 to 32 ps at SS (27 ps on average, measured on 30 of them), which is close
+to the 30 ps bound itself, and each round leaves the latest register about
+12 ps later as the balanced branches are routed again. After one round, 98%
+of the registers lie within 34 ps, and the extremes are single gated
+branches (violation log entries and event registers behind their clock
+gates). The skew therefore stays in ``signoff/pending`` as
+``figures-clock-skew`` with the figure of the whole run.
+
+3. Fix
+======
+
+The ECO stage now reads the routed top with extracted wires, balances each
+tree behind a clock mux to its latest register, routes the new buffers, and
+then holds the strip's mean arrival to the partitions' and, in shift, the
+ring registers to the strip's. Hold is repaired once, after that, at an 8 ps
+margin, and only at ends that miss the margin (a tool hook). The clock and
+route stages repair setup alone.
