@@ -26,13 +26,27 @@ endef
 
 growth_list_args = $(foreach stage,$(GROWTH_STAGES) final,$(stage)=$(GROWTH_DIR)/$(1)_$(stage).cells)
 
+# $(call growth_paths,LEVEL_DIR,PREFIX,ENV), hold paths of the ECO database,
+# one corner a session
+define growth_paths
+for corner in $(GROWTH_CORNERS); do \
+  $(call growth_session,$(3) GROWTH_STEP=paths GROWTH_DB=$(1)/6_eco.odb \
+    GROWTH_SPEF=$(1)/6_eco.spef GROWTH_CORNER=$$corner GROWTH_OUT=$(GROWTH_DIR)/$(2)_$$corner.paths,\
+    $(GROWTH_DIR)/$(2)_$$corner.log); \
+done
+endef
+
+growth_path_args = $(foreach corner,$(GROWTH_CORNERS),$(GROWTH_DIR)/$(1)_$(corner).paths)
+
 # ----------------------------------------------------------------------------
 # Top and partition
 # ----------------------------------------------------------------------------
-# The top's hold buffers are timed on the ECO database and its SPEF, with
-# the flow's scenes and the partition views that the top was built on
+# Hold buffers of both levels are timed on the ECO database and its SPEF,
+# with the flow's scenes, and the top with the partition views it was
+# built on
 GROWTH_TIMING_ENV = FLOW_BLOCK=wagga_rif FLOW_KIT=$(KIT) PARTITION_LEF=$(GROWTH_TOP)/rif_port.lef \
   PARTITION_LIB=$(GROWTH_VIEWS)/rif_port_SS.lib PARTITION_LIB_FAST=$(GROWTH_VIEWS)/rif_port_FF.lib
+GROWTH_PORT_ENV   = FLOW_BLOCK=rif_port FLOW_KIT=$(KIT)
 
 .PHONY: report-growth report-growth-negative
 report-growth: | kit
@@ -40,16 +54,14 @@ report-growth: | kit
 	@$(call growth_lists,$(GROWTH_TOP),wagga_rif,top)
 	@$(call growth_session,GROWTH_STEP=cells GROWTH_DB=$(GROWTH_TOP)/2_pdn.odb GROWTH_OUT=$(GROWTH_DIR)/top_floorplan.cells,\
 	  $(GROWTH_DIR)/top_floorplan.log)
-	@for corner in $(GROWTH_CORNERS); do \
-	  $(call growth_session,$(GROWTH_TIMING_ENV) GROWTH_STEP=paths GROWTH_DB=$(GROWTH_TOP)/6_eco.odb \
-	    GROWTH_SPEF=$(GROWTH_TOP)/6_eco.spef GROWTH_CORNER=$$corner GROWTH_OUT=$(GROWTH_DIR)/top_$$corner.paths,\
-	    $(GROWTH_DIR)/top_$$corner.log); \
-	done
+	@$(call growth_paths,$(GROWTH_TOP),top,$(GROWTH_TIMING_ENV))
 	GROWTH_STEP=table GROWTH_LISTS='$(call growth_list_args,top)' GROWTH_FLOORPLAN=$(GROWTH_DIR)/top_floorplan.cells \
-	  GROWTH_PATHS='$(foreach corner,$(GROWTH_CORNERS),$(GROWTH_DIR)/top_$(corner).paths)' \
+	  GROWTH_PATHS='$(call growth_path_args,top)' \
 	  GROWTH_OUT=$(GROWTH_DIR)/wagga_rif.txt tclsh checks/figures/growth.tcl
 	@$(call growth_lists,$(GROWTH_PORT),rif_port,port)
+	@$(call growth_paths,$(GROWTH_PORT),port,$(GROWTH_PORT_ENV))
 	GROWTH_STEP=table GROWTH_LISTS='$(call growth_list_args,port)' \
+	  GROWTH_PATHS='$(call growth_path_args,port)' \
 	  GROWTH_OUT=$(GROWTH_DIR)/rif_port.txt tclsh checks/figures/growth.tcl
 
 # ----------------------------------------------------------------------------

@@ -170,7 +170,7 @@ proc launch_arrival {scene pin arrival} {
     return [dict get $::launch_cache $scene $inst]
   }
   set found {}
-  foreach clock_pin [list $inst/CLK $inst/core_clk $inst/scan_clk] {
+  foreach clock_pin [list $inst/CLK $inst/clk $inst/core_clk $inst/scan_clk] {
     if {[llength [get_pins -quiet $clock_pin]] == 0} continue
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $clock_pin }
     foreach {match early} [regexp -all -inline {[rf] (-?[0-9]+\.[0-9]+):} $text] {
@@ -194,9 +194,22 @@ proc write_paths {db spef corner out} {
   need_file $db
   need_file $spef
   set ::env(FLOW_WORK) [file dirname $db]
-  source flow/wagga_rif/setup.tcl
-  set ::clock_tree_built 1
-  load_scenes [file rootname [file tail $db]] $::modes [list $corner]
+  set stage [file rootname [file tail $db]]
+  set scenes {}
+  if {$::env(FLOW_BLOCK) eq "rif_port"} {
+    source flow/rif_port/setup.tcl
+    source flow/lib/flow.tcl
+    load_stage $stage [list $corner]
+    read_both_modes [list $corner]
+    set ::modes {func shift}
+
+    # The partition's shift mode keeps the scene named after the corner
+    dict set scenes shift $corner
+  } else {
+    source flow/wagga_rif/setup.tcl
+    set ::clock_tree_built 1
+    load_scenes $stage $::modes [list $corner]
+  }
   read_spef $spef
 
   set buffers [get_cells hold*]
@@ -208,7 +221,8 @@ proc write_paths {db spef corner out} {
   set ::launch_cache {}
   foreach mode $::modes {
     set_mode $mode
-    set scene ${mode}_$corner
+    set label ${mode}_$corner
+    set scene [expr {[dict exists $scenes $mode] ? [dict get $scenes $mode] : $label}]
     foreach cell $buffers {
       set name [get_full_name $cell]
       set ends [find_timing_paths -path_delay min -scenes $scene -through [get_pins $name/Y]]
@@ -241,7 +255,7 @@ proc write_paths {db spef corner out} {
       set start_clock [get_property $end startpoint_clock]
       set end_clock [get_property $end endpoint_clock]
       puts $file [format "path %s %s %.1f %s %s %s %s %.1f %.1f %.1f %.1f %.1f %.1f %d" \
-        $name $scene [get_property $end slack] \
+        $name $label [get_property $end slack] \
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
         [expr {$start_clock eq "NULL" ? "none" : [get_name $start_clock]}] \
         [expr {$end_clock eq "NULL" ? "none" : [get_name $end_clock]}] \
@@ -528,13 +542,19 @@ proc write_tables {stages floorplan paths_files out_path} {
   file rename -force $out_path.tmp $out_path
 }
 
-# Unit of a pin: a port group, a partition or a strip unit
+# Unit of a pin: a port group, a partition, a strip unit, or a register
+# group or SRAM pin of the partition. Scan inputs are kept apart.
 proc pin_unit {name} {
   if {[regexp {^(u_port)\d+/(\w+)} $name -> unit pin]} {
     return "partition $pin"
   }
   if {[regexp {^(u_[a-z_]+)} $name -> unit]} {
-    return $unit
+    return [expr {[string match */SI $name] ? "$unit/SI" : $unit}]
+  }
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst pin]} {
+    regsub -all {\[\d+\]|\$_\w+} $inst {} inst
+    regsub -all {\[\d+\]} $pin {} pin
+    return [expr {$pin in {D Q QN} ? $inst : "$inst/$pin"}]
   }
   regsub -all {\d+} [lindex [split $name {[}] 0] # port
   return "port $port"
