@@ -37,7 +37,7 @@ rif_port-synth: $(PORT_NETLIST)
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves its own as
 # .odb and .def. Its stamp holds the sums of the scripts and of that input.
-PORT_FLOW_LIB := flow/lib/flow.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/clock.tcl
+PORT_FLOW_LIB := flow/lib/flow.tcl flow/lib/report.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/eco.tcl
 PORT_SETUP    := flow/rif_port/setup.tcl $(PORT_SDC) $(PORT_FLOW_LIB) $(TOOLS_FILES)
 PORT_ENV      := FLOW_BLOCK=rif_port FLOW_KIT=$(KIT) FLOW_WORK=$(PORT_DIR) THREADS=$(THREADS)
 

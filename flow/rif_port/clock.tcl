@@ -49,7 +49,7 @@ read_both_modes [list $::setup_corner $::hold_corner]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::cts_setup_margin
 unset_dont_use $::hold_cells
-repair_timing -hold  -hold_margin  $::cts_hold_margin
+repair_timing -hold  -hold_margin  $::cts_hold_margin {*}$::hold_repair_options
 detailed_placement
 global_connect
 check_placement -verbose

@@ -6,6 +6,7 @@ source flow/rif_port/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/report.tcl
 source flow/lib/clock.tcl
+source flow/lib/eco.tcl
 
 load_stage 5_route [list $::setup_corner $::hold_corner]
 set_dont_use $::dont_use
@@ -102,6 +103,19 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 detailed_route -output_drc [stage_path 6_eco drc.rpt] -verbose 0
 global_connect
+
+# ----------------------------------------------------------------------------
+# Hold repair on extracted wires
+# ----------------------------------------------------------------------------
+# The clock and route stages repair hold on estimates, only where an end
+# misses their margin. Ends that the extracted wires leave under this
+# stage's margin get their buffers here.
+extract_wires [stage_path 6_eco feeds.spef]
+begin_changes
+unset_dont_use $::hold_cells
+repair_timing -hold -hold_margin $::eco_hold_margin {*}$::hold_repair_options
+route_changes repair
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reports

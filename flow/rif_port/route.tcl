@@ -21,7 +21,7 @@ global_route -congestion_report_file [stage_path 5_route congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::route_setup_margin
 unset_dont_use $::hold_cells
-repair_timing -hold  -hold_margin  $::cts_hold_margin
+repair_timing -hold  -hold_margin  $::cts_hold_margin {*}$::hold_repair_options
 detailed_placement
 global_connect
 global_route -congestion_report_file [stage_path 5_route congestion.rpt]

@@ -124,6 +124,12 @@ set ::sram_feed_slew     300
 set ::cts_setup_margin   10
 set ::cts_hold_margin    5
 
+# Hold is repaired once more on extracted wires, 8 ps above zero, because
+# flat timing at the top reads hold inside the partition 4 to 6 ps worse
+# than the partition's own run
+set ::eco_hold_margin    8
+set ::hold_repair_options {}
+
 # Port registers need up to 75 ps of hold at SS, because their input budgets
 # start at 0 ps from the mean clock arrival and the 5% derates part the
 # early and late trees by 10% of the insertion delay. The delay cells, which

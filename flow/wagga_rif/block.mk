@@ -58,7 +58,7 @@ wagga_rif-synth: $(TOP_NETLIST)
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves its own as
 # .odb and .def. Its stamp holds the sums of the scripts and of that input.
-TOP_SETUP := flow/wagga_rif/setup.tcl flow/wagga_rif/scan.tcl flow/lib/flow.tcl flow/lib/report.tcl \
+TOP_SETUP := flow/wagga_rif/setup.tcl flow/wagga_rif/scan.tcl flow/lib/flow.tcl flow/lib/report.tcl flow/lib/eco.tcl \
              flow/lib/scan.tcl $(TOP_SDC) $(TOP_TOOLS_FILES) $(TOP_LEF) $(PARTITION_LIB)
 TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_BOTH)
 TOP_ENV   := FLOW_BLOCK=wagga_rif FLOW_KIT=$(KIT) FLOW_WORK=$(TOP_DIR) THREADS=$(THREADS) \
