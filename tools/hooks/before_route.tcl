@@ -1,0 +1,7 @@
+# ============================================================================
+# before_route.tcl : layout tool options of the route stage
+# ============================================================================
+
+# Hold repair buffers only ends under the margin, and leaves alone the ends
+# that meet it narrowly, which the tool would otherwise pad
+set ::hold_repair_options {-hold_missed_only}
