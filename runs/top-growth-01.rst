@@ -136,3 +136,52 @@ and no database was rebuilt without them, so each cell count above is an
 estimate until a run confirms it. Three mode and buffer pairs had no path.
 Setup after the removal of buffers was not timed. The partition's hold
 buffers were counted but not timed.
+
+6. After the fixes
+==================
+
+The fixes of top-eco-01 and port-hold-01 took the first, second and third
+rows of section 4 (the header inputs now get their delay from the
+partition's clock stage and the top's ECO alone). Build ``b7`` (commit
+cad891e) was read by the same report. The top grows from 40,796 placed
+cells to 42,646 final cells, 1,850 more, as given in the following table.
+
+======================== ====== ===== ====== ===== ======== =======
+Kind                     Band   Ring  Centre Free  Slices   Total
+                                             rows  0 to 7
+======================== ====== ===== ====== ===== ======== =======
+Hold buffers, clock tree 8      0     0      0     1        9
+Hold buffers, route      2      3     0      0     10       15
+Hold buffers, ECO        0      78    1      10    1,091    1,180
+Clock tree buffers       0      35    10     0     468      513
+Clock balance buffers    0      2     0      0     3        5
+Data cells, clock, ECO   0      9     1      2     144      156
+Slew repeaters           2      3     1      8     43       57
+Total                    12     130   13     20    1,760    1,935
+======================== ====== ===== ====== ===== ======== =======
+
+The ECO's 1,180 hold buffers sit on the following paths (means in ps at
+FF over every buffer of the report's rows, worst scene). Both stands for
+rows of either cause.
+
+==================================== ===== ====== ===== ====== ===========
+Path                                 Count Slack  Bare  Skew   Cause
+==================================== ===== ====== ===== ====== ===========
+partition ``ev_data`` to slice       775   +19.5  -11.2 +202.7 clock skew
+partition ``ev_data`` to slice       100   +17.5  +2.4  +195.7 met without
+partition ``vrd_data`` to output     111   +15.2  +1.6  +215.7 both
+partition ``cpl_data`` to output     96    +15.2  +1.4  +215.7 both
+ring ports and ring registers        75    +11.0  -6.7  +47.0  both
+scan inputs of strip units           23    +20.3  -3.5  +28.6  both
+==================================== ===== ====== ===== ====== ===========
+
+Every ECO buffer now serves an end that missed the ECO's 8 ps margin on
+extracted wires. The paths named "met without" meet zero with at most
++4.0 ps bare, under that margin, which covers the difference between the
+flow's timing and sign-off's. The event paths need their buffers: each
+event register of the partition drives a slice register with almost no
+logic between, and the 5% derates on clock trees of about 300 ps at FF part
+launch and capture by more than the path's own delay. The remaining cells
+are the clock tree (513), logic that the repairs rebuilt or resized (156)
+and 57 repeaters on the ``scan_en``, ``scan_in`` and broadcast nets across
+the die.
