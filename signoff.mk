@@ -14,17 +14,13 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # bars, where nothing may stand open
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative views
+.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative own-checks-all views
 
-signoff: signoff-wagga_rif own-checks own-checks-negative views views-check views-check-negative \
-         ir-report ir-report-negative
+signoff: signoff-wagga_rif own-checks-all views views-check views-check-negative
 
-# The view checks read the views and never build them. The IR document is
-# written from the results of the own IR check, after it.
+# The view checks read the views and never build them
 views-check: views
 views-check-negative: views-check
-ir-report: own-checks
-ir-report-negative: ir-report
 
 # Hand-off views of both levels: GDS, abstract, Liberty of both modes at SS,
 # TT and FF, netlist with its chain order, SPEF and SDC of each mode
@@ -68,3 +64,9 @@ own-checks: rif_port-final rif_port-views wagga_rif-final
 
 own-checks-negative: own-checks
 	$(call run_checks,$(OWN_CHECKS_NEGATIVE))
+
+# make signoff runs the checks, the IR document from the IR check's results
+# and the bad-input cases in one pass, so that a check under an open item
+# does not keep the rest from running
+own-checks-all: rif_port-final rif_port-views wagga_rif-final
+	$(call run_checks,$(OWN_CHECKS) ir-report $(OWN_CHECKS_NEGATIVE) ir-report-negative)

@@ -14,9 +14,11 @@ IR_MAPS     ?= 1
 # ----------------------------------------------------------------------------
 # The newest layout of each level from placement on, which is the routed one
 # once the flow is through. The partition abstract must be the one that the
-# top was placed with.
-ir_newest = $(or $(firstword $(shell ls -t $(wildcard $(BUILD)/$(1)/final/$(1).def \
-              $(BUILD)/$(1)/[3-9]_*.def) 2>/dev/null)),$(BUILD)/$(1)/3_place.def)
+# top was placed with. The shell lists the folders when the recipe runs,
+# because make's own listing of a folder is taken once and misses layouts
+# written after it.
+ir_newest = $(or $(firstword $(shell ls -t $(BUILD)/$(1)/final/$(1).def \
+              $(BUILD)/$(1)/[3-9]_*.def 2>/dev/null)),$(BUILD)/$(1)/3_place.def)
 IR_PORT_DEF ?= $(call ir_newest,rif_port)
 IR_TOP_DEF  ?= $(call ir_newest,wagga_rif)
 IR_TOP_LEF  ?= $(PARTITION_LEF)
@@ -135,9 +137,9 @@ check-ir-negative:
 # ----------------------------------------------------------------------------
 # Hand-off document
 # ----------------------------------------------------------------------------
-# ir-report runs every case and writes the document and the drop maps, also
-# when a rail misses the limit, and then fails as the check does. ir-doc
-# writes them from the results already in IR_DIR.
+# ir-report reads the results of check-ir and writes the document and the
+# drop maps, also when a rail misses the limit, and then fails as the check
+# does. ir-doc writes them without the verdict.
 IR_DOC     ?= doc/ir_results.rst
 IR_IMAGES  ?= doc/images
 IR_PDN_LOG ?= $(BUILD)/wagga_rif/2_pdn.log
@@ -146,7 +148,10 @@ IR_DOC_RUN  = python3 checks/ir/results.py --dir $(1) --build $(BUILD) --pdn-log
 
 .PHONY: ir-report ir-doc ir-report-negative
 
-ir-report: $(IR_RESULTS)
+ir-report:
+	@for result in $(IR_RESULTS); do \
+	  test -s $$result || { echo "ir: $$result is missing, run make check-ir first"; exit 1; }; \
+	done
 	tclsh checks/ir/report.tcl $(IR_DIR) $(IR_DIR)/report.txt > /dev/null || true
 	$(call IR_DOC_RUN,$(IR_DIR),$(IR_DOC),$(IR_IMAGES))
 	@tail -1 $(IR_DIR)/report.txt | grep -qx 'IR PASS' || { echo "ir: FAIL, see $(IR_DIR)/report.txt"; exit 1; }

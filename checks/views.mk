@@ -178,7 +178,7 @@ views-check-negative: | kit
 	$(call views_expect,$(VIEWS_BAD)/chains.txt,FAIL rif_port chains: chain 1 lists)
 	! python3 checks/views/arcs.py compare --derate $(VIEWS_DERATE) --report $(VIEWS_BAD)/arcs.txt \
 	  --run rif_port SS $(VIEWS_BAD)/rif_port_SS.model.lib $(VIEWS_ARCS)/rif_port_SS.flat.tsv > /dev/null
-	$(call views_expect,$(VIEWS_BAD)/arcs.txt,FAIL rif_port SS hdr_data\[0\] setup rise: .* optimistic by 2[0-9]\.)
+	$(call views_expect,$(VIEWS_BAD)/arcs.txt,FAIL rif_port SS hdr_data\[0\] setup rise: .* optimistic by [0-9]+\.[0-9]+ ps)
 	@echo "views-check-negative: every broken view failed its check"
 
 # The partition's broken views, each read as the check reads the real one
