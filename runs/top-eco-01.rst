@@ -81,3 +81,32 @@ then holds the strip's mean arrival to the partitions' and, in shift, the
 ring registers to the strip's. Hold is repaired once, after that, at an 8 ps
 margin, and only at ends that miss the margin (a tool hook). The clock and
 route stages repair setup alone.
+
+4. Result
+=========
+
+Build ``rel`` (commit 0b86151) rebuilt both levels at the new partition
+outline with this ECO stage, and build ``b7`` (commit cad891e) added the
+partition's hold repair of port-hold-01. The figures of the top before and
+after are given in the following table. Sign-off figures come from the
+sign-off command, skew and flat timing from the own checks.
+
+=================================== ============ ============ ============
+Figure                              b4           rel          b7
+=================================== ============ ============ ============
+Placed cells                        40,819       40,805       40,796
+Final cells                         57,602       42,994       42,646
+Hold buffers added after placement  15,647       1,258        1,204
+Setup SS, sign-off                  +19.6 ps     +44.8 ps     +85.7 ps
+Hold FF, sign-off                   +16.4 ps     +7.7 ps      +3.3 ps
+Flat hold FF, func                  +8.8 ps      +7.8 ps      +6.6 ps
+``core_clk`` skew SS / FF           48.4 / 38.2  35.2 / 22.6  29.9 / 21.7
+``scan_clk4`` skew SS / FF          48.4 / 38.2  42.7 / 37.6  41.8 / 37.5
+Port skew ``core_clk`` SS           39.9 ps      31.7 ps      17.0 ps
+=================================== ============ ============ ============
+
+The top's hold margin at sign-off fell with the padding that had carried it.
+Its worst end in ``b7`` is an event register of a slice
+(``u_slice2.event_data[53]``, +3.3 ps at FF), which the ECO repaired to its
+8 ps margin on the flow's own extraction. The scan clock's skew is still
+over the bound, set by the same gated branches at the extremes.
