@@ -18,12 +18,11 @@ logs, and a band of rows below them for the header port buffers. The ports,
 formats and register map are defined in *Wagga-RIF interface*, and the
 architecture in *Wagga-RIF specification*.
 
-Every figure in these notes comes from build ``b4`` (top, commit 3cf5931,
-run top-signoff-03) on the partition of build ``b3`` (commit 162dc01, run
-port-signoff-01), unless another run is named. The release carries the
-figures of its own build, as given in *Wagga-RIF release 1.0*, section 3.
-Figures that rest on the SRAM's typical-only view are estimates
-(section 8).
+Every figure in these notes comes from the release run ``release-1.0``
+(build ``r3``, commit e28f334), which built both levels from a clean checkout
+and ran the sign-off command on each, unless another run is named. The same
+run gives the figures of *Wagga-RIF release 1.0*, section 3. Figures that
+rest on the SRAM's typical-only view are estimates (section 8).
 
 2. Outline and pins
 ===================
@@ -37,15 +36,15 @@ LEF view holds the outline, the pins and the blockages.
 ============================ ======================== ==========================
 Item                         Value                    Source
 ============================ ======================== ==========================
-die                          702.972 x 220.05 um      LEF view, build b4
-area                         0.1547 mm2, ratio 3.19:1 LEF view, build b4
-core                         700.81 x 217.89 um,      final figures, build b4
+die                          686.016 x 220.05 um      LEF view, build r3
+area                         0.1510 mm2, ratio 3.12:1 LEF view, build r3
+core                         683.86 x 217.89 um,      final figures, build r3
                              1.08 um inside the die
-partition                    80.46 x 190.62 um        LEF view, build b3
-channel between partitions   6.37 um                  own ``check-figures``, b4
+partition                    78.624 x 190.62 um       LEF view, build r3
+channel between partitions   6.05 um                  own ``check-figures``, r3
 routing layers               M1 to M7                 sign-off limits
 supply layers                M7 straps, M8 and M9     power grid stage
-                             mesh, pins on M9
+                             mesh, pins on M8 and M9
 ============================ ======================== ==========================
 
 The block routes signals on M1 to M7 and its supply on M7 to M9 over the
@@ -66,7 +65,7 @@ south  1,296 M5       ``hdr<p>_valid``, ``hdr<p>_data``, ``hdr<p>_ready``, 162 a
                       port, port 0 at the west end, each port under its partition
 north  2,146 M5       ``vrd<p>_`` and ``cpl<p>_``, 268 a port, in port order from the
                       west above each partition, and ``core_clk``, ``rst_core_n``
-                      at the centre (x = 348.5 to 348.7 um)
+                      at the centre (x = 340.1 to 340.2 um)
 west   181   M4, M6   ring, ``ring_clk`` and ``rst_ring_n`` beside the strip
                       (y = 199 to 219 um), then ``scan_clk0`` to ``scan_clk4``,
                       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -75,9 +74,9 @@ east   0
 ====== ===== ======== ===============================================================
 
 The pins of one port stand within the width of its partition, which repeats
-every 86.83 um. In build b4 the header pins of port ``p`` span about 18.5 um
-starting at x = 33.95 + 86.83 p um, and its verdict and completion pins about
-40 um starting at x = 27.61 + 86.83 p um. The pin placer orders the bits
+every 84.672 um. In build r3 the header pins of port ``p`` span about 20.0 um
+starting at x = 33.08 + 84.672 p um, and its verdict and completion pins about
+38.9 um starting at x = 27.13 + 84.672 p um. The pin placer orders the bits
 inside a port by the routes inside the block, not by bit number, so the
 chip's wiring takes each bit's position from the LEF view.
 
@@ -121,40 +120,41 @@ come from ``hdr<p>_valid`` and the ready inputs.
 Port  Header inputs Header inputs Ready and     Ready and     Clock gates  Clock gates
       SS            FF            results SS    results FF    SS           FF
 ===== ============= ============= ============= ============= ============ ============
-0     565 to 575    330 to 332    563 to 573    326 to 331    481 to 488   280 to 285
-1     565 to 574    327 to 330    563 to 572    323 to 329    481 to 488   277 to 283
-2     554 to 564    317 to 320    552 to 562    313 to 319    470 to 477   267 to 273
-3     521 to 530    279 to 281    519 to 529    275 to 281    437 to 444   229 to 235
-4     542 to 551    303 to 306    540 to 549    299 to 305    458 to 465   253 to 259
-5     516 to 525    284 to 286    513 to 523    280 to 285    431 to 438   234 to 239
-6     515 to 524    284 to 286    513 to 523    280 to 286    431 to 438   234 to 240
-7     526 to 536    295 to 297    524 to 534    291 to 296    442 to 449   245 to 250
+0     533 to 537    304 to 308    528 to 537    300 to 304    444 to 457   252 to 261
+1     531 to 535    303 to 306    526 to 535    298 to 303    442 to 455   250 to 260
+2     533 to 537    303 to 306    528 to 537    298 to 302    444 to 457   250 to 260
+3     537 to 541    303 to 306    532 to 541    298 to 302    448 to 460   250 to 259
+4     535 to 539    301 to 305    530 to 539    296 to 301    446 to 459   248 to 258
+5     519 to 523    284 to 288    514 to 523    279 to 284    430 to 442   231 to 241
+6     536 to 540    297 to 301    531 to 540    292 to 297    447 to 459   244 to 254
+7     535 to 539    297 to 300    530 to 539    292 to 296    446 to 459   244 to 253
 ===== ============= ============= ============= ============= ============ ============
 
 The valid and ready outputs of port ``p`` are also gated with the port's reset
 register in the strip (``u_slice<p>.port_rst_n``), which sees the clock
-earlier, at 498 to 535 ps at SS and 284 to 315 ps at FF. The ring ports are
-served by registers at 246 to 267 ps at SS and 136 to 148 ps at FF from the
-``ring_clk`` pin, with one clock gate at 198 ps and 109 ps.
+at 511 to 531 ps at SS and 299 to 314 ps at FF. The ring ports are served by
+registers at 220 to 232 ps at SS and 122 to 129 ps at FF from the
+``ring_clk`` pin, with one clock gate at 170 ps and 94 ps.
 
-The mean latency over every register on the clock is 534.6 ps at SS and
-300.6 ps at FF for ``core_clk``, and 252.7 ps and 139.8 ps for ``ring_clk``
-(own ``check-flat``, b4). The chip's clock tree balances the block as one sink
-with that insertion delay. The ports of one partition lie within 12 ps of one
-another, and the eight partitions spread over 50 ps at SS, because the strip's
-trunk reaches them at different lengths. Port 0 sees the clock latest. The
-Liberty views carry these latencies in their arcs.
+The mean latency over every register on the clock is 528.4 ps at SS and
+298.2 ps at FF for ``core_clk``, and 224.0 ps and 124.7 ps for ``ring_clk``
+(own ``check-flat``, r3). The chip's clock tree balances the block as one sink
+with that insertion delay. The ports of one partition lie within 10 ps of one
+another, and the eight partitions spread over 27 ps at SS and 29 ps at FF,
+because the strip's trunk reaches them at different lengths. Port 5 sees the
+clock earliest, 12 to 20 ps before the others. The Liberty views carry these
+latencies in their arcs.
 
 The figures were measured with ``checks/figures/port_latency.tcl`` on the
-netlists and SPEF that the flat timing check copied from the final layouts
-(``build/b4/checks/flat/inputs``), one session at SS and one at FF, each in
-about 30 s. The sessions ran in the layout tool that runs the flat timing
-check (``FLAT_EXE`` in the tools' make include), as given in the following
-example.
+netlists and SPEF that the flat timing check of build r3 copied from the
+final layouts (``build/checks/flat/inputs``), one session at SS and one at
+FF, each in about 13 s. The sessions ran in the layout tool that runs the
+flat timing check (``FLAT_EXE`` in the tools' make include), as given in the
+following example.
 
 .. code-block:: sh
 
-   LATENCY_INPUTS=build/b4/checks/flat/inputs LATENCY_KIT=build/b4/kit \
+   LATENCY_INPUTS=build/checks/flat/inputs LATENCY_KIT=build/kit \
    LATENCY_CORNER=SS LATENCY_OUT=build/checks/latency/func_SS.txt \
    $FLAT_EXE -no_splash -threads 2 -exit checks/figures/port_latency.tcl
 
@@ -199,10 +199,11 @@ and ready ANDed with the port's registered reset. ``ring_in_ready`` depends
 on ``ring_in_data`` within the cycle, because the address decides whether an
 access must wait.
 
-In build b4 the worst setup path of the whole block is a port path, from
-``cpl0_ready`` into the outcome queue of ``u_port0``, with 5.05 ps of slack at
-SS. Hold is met at FF with 8.83 ps on the worst path of the block, inside a
-partition (own ``check-flat``, flat across both levels).
+In build r3 the worst setup path of the whole block is a port path, from
+the port reset register of the strip (``u_slice1.port_rst_n``) to
+``cpl1_valid``, with 73.46 ps of slack at SS. Hold is met at FF with 6.64 ps
+on the worst path of the block, from the event outputs of ``u_port2`` into
+its strip slice (own ``check-flat``, flat across both levels).
 
 5. Resets
 =========
@@ -248,7 +249,7 @@ all-zero row written into rows 0 to 255  256    every way of the partition
 ``hdr<p>_ready`` of every port therefore rises 261 core cycles after the
 release, or 262 when the first synchronizer flop resolves late, and the first
 header is taken on the edge after. The testbench measures this in every run
-of the top's sign-off and reported 261 cycles in top-signoff-03. The valid
+of the top's sign-off and reported 261 cycles in release-1.0. The valid
 outputs stay low until the first header's outcome. One edge after the last
 ``init_done`` the centre registers ``tables_ready``, which reaches STATUS[0]
 through a two-flop synchronizer in the ring domain. The core side neither
@@ -267,15 +268,16 @@ after release, but does not print them as figures.
 
 The block has one supply, VDD and VSS, and no power domains. The supply pins
 are the vertical M9 straps of the mesh, 1.6 um wide on a 10 um pitch for each
-rail, 70 for VDD and 69 for VSS in build b4, running from y = 1.07 to
-218.98 um. The M8 mesh runs across them at the same width and pitch, and M7
+rail, 69 for VDD and 68 for VSS in build r3, running from y = 1.07 to
+218.98 um. The M8 mesh runs across them at the same width and pitch, and its
+straps (22 for VDD and 21 for VSS) are pin shapes of the LEF view too. M7
 straps of 0.544 um on a 5.4 um pitch carry the supply down to the partitions'
 M6 straps and the rails of the strip and band.
 
 The IR results assume VDD and VSS bumps on a 50 um pitch for each rail over
 the whole outline. The two rails lie on one lattice of 25 um, VDD on the
 even sites and VSS on the odd ones in both directions, which gives 70 VDD and
-56 VSS bumps in build b4 (28 x 9 sites from x = 13.99 um, y = 10.03 um). Each
+52 VSS bumps in build r3 (27 x 9 sites from x = 18.01 um, y = 10.03 um). Each
 bump is a 16 um pad that feeds every M9 strap of its rail under it at five
 points. The feed points are kept in ``signoff/wagga_rif_power.toml``. The
 chip's bump map must match this grid over the block, and with fewer or offset
@@ -285,7 +287,7 @@ The static IR limit is 3% per rail, at 1.25 times the power of all eight
 ports taking a header every cycle with rule writes streaming, and in shift at
 random-fill activity. At the workload's own power this is 2.4%, divided
 into 1.9% for the top level and 0.5% for a partition. The results of the own ``check-ir`` on
-build b4 are given in the following table, as percentages of 0.63 V with both
+build r3 are given in the following table, as percentages of 0.63 V with both
 levels added. They are estimates, because the SRAMs are counted at fixed
 figures (2.5 mW active, 0.1 mW disabled) from a typical-only view.
 
@@ -293,13 +295,13 @@ figures (2.5 mW active, 0.1 mW disabled) from a typical-only view.
 Case  Scale Power     Rail       Top at its    Partition    Sum
                                  worst         own
 ===== ===== ========= ========== ============= ============ =====
-func  1.25  170.6 mW  VDD        0.375%        0.392%       0.77%
-func  1.25  170.6 mW  VSS        0.449%        0.419%       0.87%
-shift 1.0   15.0 mW   VDD        0.065%        0.059%       0.12%
-shift 1.0   15.0 mW   VSS        0.155%        0.067%       0.22%
+func  1.25  169.0 mW  VDD        0.387%        0.510%       0.90%
+func  1.25  169.0 mW  VSS        0.466%        0.472%       0.94%
+shift 1.0   14.8 mW   VDD        0.064%        0.101%       0.17%
+shift 1.0   14.8 mW   VSS        0.140%        0.126%       0.27%
 ===== ===== ========= ========== ============= ============ =====
 
-The block draws 136.5 mW at the workload at SS, of which the 32 SRAMs are
+The block draws 135.2 mW at the workload at SS, of which the 32 SRAMs are
 80 mW. The drop in the package and the bumps is not part of these figures.
 
 7. Test mode and scan
@@ -317,18 +319,18 @@ held low while the tester shifts.
 The chains shift in five groups, one per tester clock pin, as given in the
 following table. Each shift clock has a 10 ns period with its falling edge
 5 ns after its rising edge. The chain lengths come from the own
-``check-scan-wagga_rif`` on build b4, and the latencies, the mean arrival at
-the group's registers, from the own ``check-flat`` on b4.
+``check-scan-wagga_rif`` on build r3, and the latencies, the mean arrival at
+the group's registers, from the own ``check-flat`` on r3.
 
 ========== ====== ========================= ======= ======================== =========== ==========
 Clock pin  Rising Scan group                Chains  Length                   Latency SS  Latency FF
 ========== ====== ========================= ======= ======================== =========== ==========
-scan_clk0  0 ns   ``u_port0``, ``u_port1``  0 to 3  1,976 1,924 2,072 2,012  380 ps      206 ps
-scan_clk1  2 ns   ``u_port2``, ``u_port3``  4 to 7  as chains 0 to 3         468 ps      271 ps
-scan_clk2  4 ns   ``u_port4``, ``u_port5``  8 to 11 as chains 0 to 3         533 ps      313 ps
-scan_clk3  6 ns   ``u_port6``, ``u_port7``  12 to   as chains 0 to 3         653 ps      400 ps
+scan_clk0  0 ns   ``u_port0``, ``u_port1``  0 to 3  1,976 1,924 2,072 2,012  364 ps      197 ps
+scan_clk1  2 ns   ``u_port2``, ``u_port3``  4 to 7  as chains 0 to 3         449 ps      257 ps
+scan_clk2  4 ns   ``u_port4``, ``u_port5``  8 to 11 as chains 0 to 3         564 ps      339 ps
+scan_clk3  6 ns   ``u_port6``, ``u_port7``  12 to   as chains 0 to 3         616 ps      367 ps
                                             15
-scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  622 ps      377 ps
+scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  611 ps      371 ps
                   registers                 19
 ========== ====== ========================= ======= ======================== =========== ==========
 
@@ -337,7 +339,7 @@ Chain ``4g + k`` runs from ``scan_in[4g+k]`` through chain ``k`` of
 crosses between groups, so each edge switches the flops of at most two
 partitions. A full load takes 2,610 shift cycles (26.1 us at 100 MHz). The
 scan flop has an inverted output only, so a chain with an odd count of
-inversions returns its input inverted. In build b4 that is chain 18. The
+inversions returns its input inverted. In build r3 that is chain 18. The
 chain order files give the length, polarity, group and lockup latches of
 every chain.
 
@@ -347,7 +349,7 @@ every chain.
 The tester changes every input 2 ns after the rising edge of its group's
 shift clock and strobes every output in the last 2 ns before the next rising
 edge of that clock. Both times count from the mean arrival at the group's
-registers, so at SS an input of group 0 changes about 2.38 ns after the edge
+registers, so at SS an input of group 0 changes about 2.36 ns after the edge
 at the pin. The times within the tester's 10 ns period, with ``scan_clk0``
 rising at 0, are given in the following table.
 
@@ -405,6 +407,14 @@ mode's constraints written from the layout with its reference pins resolved,
 for timing the block's netlist with its SPEF. The chip times the block by its
 Liberty views.
 
+The views check compares the port arcs of every functional model with flat
+timing of the same build at SS and FF (header input setup and hold, ready,
+verdict and completion clock to output, strip and ring ports). In release-1.0
+no arc of either level is optimistic beyond the check's tolerance of
+0.005 ps. The largest difference is 16.5 ps at the top, the early clock to
+output of the verdict outputs at SS, and 2.7 ps in the partition, the hold
+of ``vrd_ready`` at FF, both on the pessimistic side.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 20 18 30
@@ -416,67 +426,69 @@ Liberty views.
    * - ``wagga_rif/final/wagga_rif.gds``, merged with the eight partitions
      - one
      - ``wagga_rif-final``
-     - sign-off DRC and LVS (top-signoff-03, b4, LVS open on wells)
+     - sign-off DRC and LVS (release-1.0, r3)
    * - ``rif_port/final/rif_port.gds``
      - one
      - ``rif_port-final``
-     - sign-off DRC and LVS (port-signoff-01, b3)
+     - sign-off DRC and LVS (release-1.0, r3)
    * - ``wagga_rif/views/wagga_rif.lef``
      - one
      - ``wagga_rif-views``
-     - views-check (build of the release)
+     - views-check (release-1.0, r3)
    * - ``rif_port/views/rif_port.lef``
      - one
      - ``rif_port-views``
-     - read by the top's layout and sign-off (top-signoff-03), views-check
-       (build of the release)
+     - read by the top's layout and sign-off (release-1.0), views-check
+       (release-1.0, r3)
    * - ``wagga_rif/views/wagga_rif_SS.lib``, ``_TT``, ``_FF``
      - func at SS, TT, FF
      - ``wagga_rif-views``
-     - views-check (build of the release)
+     - views-check (release-1.0, r3)
    * - ``wagga_rif/views/wagga_rif_shift_SS.lib``, ``_TT``, ``_FF``
      - shift at SS, TT, FF
      - ``wagga_rif-views``
-     - views-check (build of the release)
+     - views-check (release-1.0, r3)
    * - ``rif_port/views/rif_port_SS.lib``, ``rif_port_shift_SS.lib``,
        ``rif_port_both_SS.lib``, and each at TT and FF
      - func, shift and both modes at SS, TT, FF
      - ``rif_port-views``
-     - the views of both modes time the top in its sign-off (top-signoff-03),
-       views-check (build of the release)
+     - the views of both modes time the top in its sign-off (release-1.0),
+       views-check (release-1.0, r3)
    * - ``wagga_rif/views/wagga_rif.v``, ``rif_port/views/rif_port.v``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
      - own scan shift and four-state reset simulations on the final netlists
-       of the same layouts (b4), views-check (build of the release)
+       of the same layouts (r3), views-check (release-1.0, r3)
    * - ``wagga_rif/views/wagga_rif.scan_chains``,
        ``rif_port/views/rif_port.scan_chains``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
      - own ``check-scan-wagga_rif``, all 20 chains, on the final chain file
-       of the same layout (b4)
+       of the same layout (r3)
    * - ``wagga_rif/views/wagga_rif.chain_order``,
        ``rif_port/views/rif_port.chain_order``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
-     - views-check (build of the release)
+     - views-check (release-1.0, r3)
    * - ``wagga_rif/views/wagga_rif_SS.spef``, ``_TT``, ``_FF``, and
        ``rif_port/views/rif_port_SS.spef``, ``_TT``, ``_FF``
      - SS, TT, FF
      - ``wagga_rif-views``, ``rif_port-views``
-     - own ``check-flat`` on the final SPEF of the same layouts (b4),
-       views-check (build of the release)
+     - own ``check-flat`` on the final SPEF of the same layouts (r3),
+       views-check (release-1.0, r3)
    * - ``wagga_rif/views/wagga_rif_func.sdc``, ``_shift.sdc``, and
        ``rif_port/views/rif_port_func.sdc``, ``_shift.sdc``
      - func, shift
      - ``wagga_rif-views``, ``rif_port-views``
      - sign-off constraint checks on the source constraints
-       (top-signoff-03, port-signoff-01), views-check (build of the release)
+       (release-1.0, both levels), views-check (release-1.0, r3)
    * - ``checks/ir/report.txt``
      - func at 1.25 times load, shift
      - ``check-ir``
-     - own ``check-ir`` (b4)
+     - own ``check-ir`` (r3)
 
-The block is not signed off. The top passes every sign-off check but the
-n-well check of LVS, and the open items are listed in ``signoff/pending`` and
-in *Wagga-RIF release 1.0*, section 4.
+Both levels are signed off in release-1.0, where the sign-off command gave
+SIGNOFF PASS on each under the release bars. One target of the project's own
+checks is missed, the skew of the top's ``scan_clk4`` tree (41.8 ps at SS
+and 37.5 ps at FF against the 30 ps bound). The open items are listed in
+``signoff/pending`` and in *Wagga-RIF release 1.0*, section 4.

@@ -738,27 +738,37 @@ typical-only view are estimates.
 ============================== ============ ================= ===========================
 Figure                         Plan         Measured          Run
 ============================== ============ ================= ===========================
-``rif_port`` synthesized cells about 16,000 10,444            port-signoff-01
-``rif_port`` placed cells      21,000       11,852 placed,    port-signoff-01
-                                            13,361 final
-``wagga_rif`` own placed cells 16,000       40,819 placed,    top-signoff-03
-                                            57,602 final
-``rif_port`` outline           79 x 203 um  80.46 x 190.62 um port-signoff-01
-die outline                    690 x 235 um 702.97 x 220.05   top-signoff-03
-                                            um (3.19:1)
-partition utilization          54%          52.8%             port-signoff-01
-SLVT share                     35% at most  0% and 0%         top-signoff-03
-IR drop, ``rif_port``          0.2%         0.19% (estimate)  port-signoff-01
-IR drop, ``wagga_rif``         1.3%         0.39% (estimate)  top-signoff-03
+``rif_port`` synthesized cells about 16,000 10,444            release-1.0
+``rif_port`` placed cells      21,000       11,747 placed,    release-1.0
+                                            12,685 final
+``wagga_rif`` own placed cells 16,000       40,796 placed,    release-1.0
+                                            42,646 final
+``rif_port`` outline           79 x 203 um  78.624 x 190.62   release-1.0
+                                            um (14,987 um2)
+die outline                    690 x 235 um 686.016 x 220.05  release-1.0
+                                            um (3.12:1,
+                                            150,958 um2)
+partition utilization          54%          53.61%            release-1.0
+SLVT share                     35% at most  0% and 0%         release-1.0
+IR drop, ``rif_port``          0.2%         0.37% (estimate)  release-1.0, sign-off
+IR drop, ``wagga_rif``         1.3%         0.41% (estimate)  release-1.0, sign-off
 ============================== ============ ================= ===========================
 
 The outcome queue's register count, the ECC and HASH stage delays and the
 broadcast path were not measured on their own. Their stages meet the 1 ns
-period in the partition's sign-off at SS with 86 ps to spare.
+period in the partition's sign-off at SS with 86.8 ps to spare.
 
-The block has 164,490 cells as placed at the final stage (eight partitions
-of 13,361 and the top's 57,602) and 32 SRAMs, 89% and 100% of the
-requirement's size. By the rule of section 8.1 ``WAYS`` stays at 4.
+The partition's outline follows section 7.1 with the growth measured on the
+first signed-off layout (1.16 from the scan netlist's cell area to the final
+cells and taps) in place of the plan's 1.25, at the height that the SRAM
+columns and bands set. Hold repair without padding (run port-hold-01) later
+took the final utilization from 53.99% to 53.61%, inside the check's half
+point, and the outline was kept.
+
+The block has 144,126 cells at the final stage (eight partitions of 12,685
+and the top's 42,646) and 32 SRAMs, 78% and 100% of the requirement's size.
+By the rule of section 8.1 ``WAYS`` stays at 4, because one more way would
+take the SRAMs to 125% while the cells moved by less than a quarter.
 
 8.5 RTL freeze
 --------------
