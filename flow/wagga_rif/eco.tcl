@@ -58,23 +58,35 @@ add_balance_buffers $core_root $count strip_balance
 
 # In shift, scan_clk4 reaches the core and the ring registers through both
 # muxes; ring_clk itself meets no other clock
-set ring_pins [sink_arrivals ring_clk func_$::setup_corner]
-set_mode shift
-set ring  {}
-set strip {}
-dict for {pin time} [sink_arrivals scan_clk4 shift_$::setup_corner] {
-  if {[dict exists $ring_pins $pin]} {
-    lappend ring $time
-  } else {
-    lappend strip $time
+proc ring_buffers_needed {ring_pins} {
+  set_mode shift
+  set ring  {}
+  set strip {}
+  dict for {pin time} [sink_arrivals scan_clk4 shift_$::setup_corner] {
+    if {[dict exists $ring_pins $pin]} {
+      lappend ring $time
+    } else {
+      lappend strip $time
+    }
   }
+  set count [expr {max(0, int(([mean $strip] - [mean $ring]) / $::balance_step + 0.5))}]
+  puts [format "clock: scan_clk4 at strip registers %.1f ps, at ring registers %.1f ps, %d buffers after the ring clock mux" \
+    [mean $strip] [mean $ring] $count]
+  return $count
 }
-set count [expr {int(([mean $strip] - [mean $ring]) / $::balance_step + 0.5)}]
-puts [format "clock: scan_clk4 at strip registers %.1f ps, at ring registers %.1f ps, %d buffers after the ring clock mux" \
-  [mean $strip] [mean $ring] [expr {max(0, $count)}]]
-add_balance_buffers $ring_root $count ring_balance
+
+set ring_pins [sink_arrivals ring_clk func_$::setup_corner]
+add_balance_buffers $ring_root [ring_buffers_needed $ring_pins] ring_balance
 set_mode func
 route_changes settle
+
+# Buffers in series at the ring's root add less than a step each (in build
+# b7 two of them left the ring registers 23 ps ahead of the strip in shift),
+# so the ring is measured again on the new wires and topped up
+begin_changes
+add_balance_buffers $ring_root [ring_buffers_needed $ring_pins] ring_topup
+set_mode func
+route_changes ring
 
 # ----------------------------------------------------------------------------
 # Repair
