@@ -21,16 +21,16 @@ wagga_rif,bench_rule_latency_max,7
 wagga_rif,bench_verdict_latency_max,7
 wagga_rif,bench_workload_end_ns,12458
 wagga_rif,bench_workload_start_ns,4458
-wagga_rif,cell_area_um2,7063.76
+wagga_rif,cell_area_um2,7063.03
 wagga_rif,core_area_um2,149005
 wagga_rif,die_area_um2,150958
 wagga_rif,excepted_endpoints,484
 wagga_rif,exceptions,21
-wagga_rif,hold_slack_ns,0.003286
+wagga_rif,hold_slack_ns,0.002687
 wagga_rif,max_delays_ns,1
 wagga_rif,period_ns,1
-wagga_rif,power_mw,139.769
-wagga_rif,setup_slack_ns,0.085674
+wagga_rif,power_mw,139.77
+wagga_rif,setup_slack_ns,0.085662
 wagga_rif,synth_cells,34545
 wagga_rif,timed_endpoints,51184
-wagga_rif,wire_length_um,486120
+wagga_rif,wire_length_um,486131

@@ -49,6 +49,14 @@ No. Method                                      Skew at SS       Buffers      Ke
     95 ps in place of 30 ps
 === =========================================== ================ ============ ===========
 
+A fifth run (build ``b8``, section 4) dealt with ``scan_clk4``, which clocks
+the strip and the ring registers in shift. The ECO balances the ring's mean
+to the strip's with buffers in series at the ring clock mux. In build ``b7``
+two of them were planned for 58 ps and gave 34, so the ring registers stayed
+23 ps ahead of the strip (585 to 598 ps at SS in flat timing, the strip 597
+to 627 ps). The ECO now measures the two again on the new wires and tops
+the ring up, which took one more buffer.
+
 The fourth run followed the tree builder's own message, which put its
 reserve for legalizing and routing at 84 ps and said that this reserve took
 up the whole 30 ps limit. At 95 ps the builder keeps about 11 ps for the
@@ -91,22 +99,27 @@ partition's hold repair of port-hold-01. The figures of the top before and
 after are given in the following table. Sign-off figures come from the
 sign-off command, skew and flat timing from the own checks.
 
-=================================== ============ ============ ============
-Figure                              b4           rel          b7
-=================================== ============ ============ ============
-Placed cells                        40,819       40,805       40,796
-Final cells                         57,602       42,994       42,646
-Hold buffers added after placement  15,647       1,258        1,204
-Setup SS, sign-off                  +19.6 ps     +44.8 ps     +85.7 ps
-Hold FF, sign-off                   +16.4 ps     +7.7 ps      +3.3 ps
-Flat hold FF, func                  +8.8 ps      +7.8 ps      +6.6 ps
-``core_clk`` skew SS / FF           48.4 / 38.2  35.2 / 22.6  29.9 / 21.7
-``scan_clk4`` skew SS / FF          48.4 / 38.2  42.7 / 37.6  41.8 / 37.5
-Port skew ``core_clk`` SS           39.9 ps      31.7 ps      17.0 ps
-=================================== ============ ============ ============
+=================================== ============ ============ ============ ============
+Figure                              b4           rel          b7           b8
+=================================== ============ ============ ============ ============
+Placed cells                        40,819       40,805       40,796       40,796
+Final cells                         57,602       42,994       42,646       42,639
+Hold buffers added after placement  15,647       1,258        1,204        1,196
+Setup SS, sign-off                  +19.6 ps     +44.8 ps     +85.7 ps     +85.7 ps
+Hold FF, sign-off                   +16.4 ps     +7.7 ps      +3.3 ps      +2.7 ps
+Flat hold FF, func / shift          +8.8 / +8.8  +7.8 / +7.6  +6.6 / +7.5  +7.0 / +6.1
+``core_clk`` skew SS / FF           48.4 / 38.2  35.2 / 22.6  29.9 / 21.7  30.0 / 21.6
+``scan_clk4`` skew SS / FF          48.4 / 38.2  42.7 / 37.6  41.8 / 37.5  30.0 / 27.1
+Port skew ``core_clk`` SS           39.9 ps      31.7 ps      17.0 ps      17.0 ps
+=================================== ============ ============ ============ ============
 
 The top's hold margin at sign-off fell with the padding that had carried it.
 Its worst end in ``b7`` is an event register of a slice
 (``u_slice2.event_data[53]``, +3.3 ps at FF), which the ECO repaired to its
-8 ps margin on the flow's own extraction. The scan clock's skew is still
-over the bound, set by the same gated branches at the extremes.
+8 ps margin on the flow's own extraction. With the ring topped up in ``b8``
+both trees meet the 30 ps bound, ``core_clk`` and ``scan_clk4`` with no
+margin at SS (30.0 ps). The flow's own final report reads -0.9 ps of hold
+at FF in shift at the ring outputs (``ring_out_data``), against the strip
+register that the constraints take as the reference of the mean clock
+arrival, while sign-off and flat timing, which count from the mean itself,
+find the block's hold met.
