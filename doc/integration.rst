@@ -19,7 +19,7 @@ formats and register map are defined in *Wagga-RIF interface*, and the
 architecture in *Wagga-RIF specification*.
 
 Every figure in these notes comes from the release run ``release-1.0``
-(build ``r3``, commit e28f334), which built both levels from a clean checkout
+(build ``r4``, commit 52e0209), which built both levels from a clean checkout
 and ran the sign-off command on each, unless another run is named. The same
 run gives the figures of *Wagga-RIF release 1.0*, section 3. Figures that
 rest on the SRAM's typical-only view are estimates (section 8).
@@ -36,12 +36,12 @@ LEF view holds the outline, the pins and the blockages.
 ============================ ======================== ==========================
 Item                         Value                    Source
 ============================ ======================== ==========================
-die                          686.016 x 220.05 um      LEF view, build r3
-area                         0.1510 mm2, ratio 3.12:1 LEF view, build r3
-core                         683.86 x 217.89 um,      final figures, build r3
+die                          686.016 x 220.05 um      LEF view, build r4
+area                         0.1510 mm2, ratio 3.12:1 LEF view, build r4
+core                         683.86 x 217.89 um,      final figures, build r4
                              1.08 um inside the die
-partition                    78.624 x 190.62 um       LEF view, build r3
-channel between partitions   6.05 um                  own ``check-figures``, r3
+partition                    78.624 x 190.62 um       LEF view, build r4
+channel between partitions   6.05 um                  own ``check-figures``, r4
 routing layers               M1 to M7                 sign-off limits
 supply layers                M7 straps, M8 and M9     power grid stage
                              mesh, pins on M8 and M9
@@ -74,7 +74,7 @@ east   0
 ====== ===== ======== ===============================================================
 
 The pins of one port stand within the width of its partition, which repeats
-every 84.672 um. In build r3 the header pins of port ``p`` span about 20.0 um
+every 84.672 um. In build r4 the header pins of port ``p`` span about 20.0 um
 starting at x = 33.08 + 84.672 p um, and its verdict and completion pins about
 38.9 um starting at x = 27.13 + 84.672 p um. The pin placer orders the bits
 inside a port by the routes inside the block, not by bit number, so the
@@ -133,12 +133,12 @@ Port  Header inputs Header inputs Ready and     Ready and     Clock gates  Clock
 The valid and ready outputs of port ``p`` are also gated with the port's reset
 register in the strip (``u_slice<p>.port_rst_n``), which sees the clock
 at 511 to 531 ps at SS and 299 to 314 ps at FF. The ring ports are served by
-registers at 220 to 232 ps at SS and 122 to 129 ps at FF from the
-``ring_clk`` pin, with one clock gate at 170 ps and 94 ps.
+registers at 240 to 252 ps at SS and 132 to 140 ps at FF from the
+``ring_clk`` pin, with one clock gate at 190 ps and 104 ps.
 
 The mean latency over every register on the clock is 528.4 ps at SS and
-298.2 ps at FF for ``core_clk``, and 224.0 ps and 124.7 ps for ``ring_clk``
-(own ``check-flat``, r3). The chip's clock tree balances the block as one sink
+298.2 ps at FF for ``core_clk``, and 243.9 ps and 135.1 ps for ``ring_clk``
+(own ``check-flat``, r4). The chip's clock tree balances the block as one sink
 with that insertion delay. The ports of one partition lie within 10 ps of one
 another, and the eight partitions spread over 27 ps at SS and 29 ps at FF,
 because the strip's trunk reaches them at different lengths. Port 5 sees the
@@ -146,7 +146,7 @@ clock earliest, 12 to 20 ps before the others. The Liberty views carry these
 latencies in their arcs.
 
 The figures were measured with ``checks/figures/port_latency.tcl`` on the
-netlists and SPEF that the flat timing check of build r3 copied from the
+netlists and SPEF that the flat timing check of build r4 copied from the
 final layouts (``build/checks/flat/inputs``), one session at SS and one at
 FF, each in about 13 s. The sessions ran in the layout tool that runs the
 flat timing check (``FLAT_EXE`` in the tools' make include), as given in the
@@ -199,11 +199,12 @@ and ready ANDed with the port's registered reset. ``ring_in_ready`` depends
 on ``ring_in_data`` within the cycle, because the address decides whether an
 access must wait.
 
-In build r3 the worst setup path of the whole block is a port path, from
+In build r4 the worst setup path of the whole block is a port path, from
 the port reset register of the strip (``u_slice1.port_rst_n``) to
-``cpl1_valid``, with 73.46 ps of slack at SS. Hold is met at FF with 6.64 ps
-on the worst path of the block, from the event outputs of ``u_port2`` into
-its strip slice (own ``check-flat``, flat across both levels).
+``cpl1_valid``, with 74.25 ps of slack at SS. Hold is met at FF with 6.07 ps
+on the worst path of the block, in shift, from the ring node's output
+register to ``ring_out_data[41]`` (own ``check-flat``, flat across both
+levels).
 
 5. Resets
 =========
@@ -268,7 +269,7 @@ after release, but does not print them as figures.
 
 The block has one supply, VDD and VSS, and no power domains. The supply pins
 are the vertical M9 straps of the mesh, 1.6 um wide on a 10 um pitch for each
-rail, 69 for VDD and 68 for VSS in build r3, running from y = 1.07 to
+rail, 69 for VDD and 68 for VSS in build r4, running from y = 1.07 to
 218.98 um. The M8 mesh runs across them at the same width and pitch, and its
 straps (22 for VDD and 21 for VSS) are pin shapes of the LEF view too. M7
 straps of 0.544 um on a 5.4 um pitch carry the supply down to the partitions'
@@ -277,7 +278,7 @@ M6 straps and the rails of the strip and band.
 The IR results assume VDD and VSS bumps on a 50 um pitch for each rail over
 the whole outline. The two rails lie on one lattice of 25 um, VDD on the
 even sites and VSS on the odd ones in both directions, which gives 70 VDD and
-52 VSS bumps in build r3 (27 x 9 sites from x = 18.01 um, y = 10.03 um). Each
+52 VSS bumps in build r4 (27 x 9 sites from x = 18.01 um, y = 10.03 um). Each
 bump is a 16 um pad that feeds every M9 strap of its rail under it at five
 points. The feed points are kept in ``signoff/wagga_rif_power.toml``. The
 chip's bump map must match this grid over the block, and with fewer or offset
@@ -287,7 +288,7 @@ The static IR limit is 3% per rail, at 1.25 times the power of all eight
 ports taking a header every cycle with rule writes streaming, and in shift at
 random-fill activity. At the workload's own power this is 2.4%, divided
 into 1.9% for the top level and 0.5% for a partition. The results of the own ``check-ir`` on
-build r3 are given in the following table, as percentages of 0.63 V with both
+build r4 are given in the following table, as percentages of 0.63 V with both
 levels added. They are estimates, because the SRAMs are counted at fixed
 figures (2.5 mW active, 0.1 mW disabled) from a typical-only view.
 
@@ -298,7 +299,7 @@ Case  Scale Power     Rail       Top at its    Partition    Sum
 func  1.25  169.0 mW  VDD        0.387%        0.510%       0.90%
 func  1.25  169.0 mW  VSS        0.466%        0.472%       0.94%
 shift 1.0   14.8 mW   VDD        0.064%        0.101%       0.17%
-shift 1.0   14.8 mW   VSS        0.140%        0.126%       0.27%
+shift 1.0   14.8 mW   VSS        0.139%        0.126%       0.27%
 ===== ===== ========= ========== ============= ============ =====
 
 The block draws 135.2 mW at the workload at SS, of which the 32 SRAMs are
@@ -319,8 +320,8 @@ held low while the tester shifts.
 The chains shift in five groups, one per tester clock pin, as given in the
 following table. Each shift clock has a 10 ns period with its falling edge
 5 ns after its rising edge. The chain lengths come from the own
-``check-scan-wagga_rif`` on build r3, and the latencies, the mean arrival at
-the group's registers, from the own ``check-flat`` on r3.
+``check-scan-wagga_rif`` on build r4, and the latencies, the mean arrival at
+the group's registers, from the own ``check-flat`` on r4.
 
 ========== ====== ========================= ======= ======================== =========== ==========
 Clock pin  Rising Scan group                Chains  Length                   Latency SS  Latency FF
@@ -330,7 +331,7 @@ scan_clk1  2 ns   ``u_port2``, ``u_port3``  4 to 7  as chains 0 to 3         449
 scan_clk2  4 ns   ``u_port4``, ``u_port5``  8 to 11 as chains 0 to 3         564 ps      339 ps
 scan_clk3  6 ns   ``u_port6``, ``u_port7``  12 to   as chains 0 to 3         616 ps      367 ps
                                             15
-scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  611 ps      371 ps
+scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  612 ps      371 ps
                   registers                 19
 ========== ====== ========================= ======= ======================== =========== ==========
 
@@ -339,7 +340,7 @@ Chain ``4g + k`` runs from ``scan_in[4g+k]`` through chain ``k`` of
 crosses between groups, so each edge switches the flops of at most two
 partitions. A full load takes 2,610 shift cycles (26.1 us at 100 MHz). The
 scan flop has an inverted output only, so a chain with an odd count of
-inversions returns its input inverted. In build r3 that is chain 18. The
+inversions returns its input inverted. In build r4 that is chain 18. The
 chain order files give the length, polarity, group and lockup latches of
 every chain.
 
@@ -412,8 +413,8 @@ timing of the same build at SS and FF (header input setup and hold, ready,
 verdict and completion clock to output, strip and ring ports). In release-1.0
 no arc of either level is optimistic beyond the check's tolerance of
 0.005 ps. The largest difference is 16.5 ps at the top, the early clock to
-output of the verdict outputs at SS, and 2.7 ps in the partition, the hold
-of ``vrd_ready`` at FF, both on the pessimistic side.
+output of the verdict and completion outputs at SS, and 2.7 ps in the
+partition, the hold of ``vrd_ready`` at FF, both on the pessimistic side.
 
 .. list-table::
    :header-rows: 1
@@ -426,69 +427,68 @@ of ``vrd_ready`` at FF, both on the pessimistic side.
    * - ``wagga_rif/final/wagga_rif.gds``, merged with the eight partitions
      - one
      - ``wagga_rif-final``
-     - sign-off DRC and LVS (release-1.0, r3)
+     - sign-off DRC and LVS (release-1.0, r4)
    * - ``rif_port/final/rif_port.gds``
      - one
      - ``rif_port-final``
-     - sign-off DRC and LVS (release-1.0, r3)
+     - sign-off DRC and LVS (release-1.0, r4)
    * - ``wagga_rif/views/wagga_rif.lef``
      - one
      - ``wagga_rif-views``
-     - views-check (release-1.0, r3)
+     - views-check (release-1.0, r4)
    * - ``rif_port/views/rif_port.lef``
      - one
      - ``rif_port-views``
      - read by the top's layout and sign-off (release-1.0), views-check
-       (release-1.0, r3)
+       (release-1.0, r4)
    * - ``wagga_rif/views/wagga_rif_SS.lib``, ``_TT``, ``_FF``
      - func at SS, TT, FF
      - ``wagga_rif-views``
-     - views-check (release-1.0, r3)
+     - views-check (release-1.0, r4)
    * - ``wagga_rif/views/wagga_rif_shift_SS.lib``, ``_TT``, ``_FF``
      - shift at SS, TT, FF
      - ``wagga_rif-views``
-     - views-check (release-1.0, r3)
+     - views-check (release-1.0, r4)
    * - ``rif_port/views/rif_port_SS.lib``, ``rif_port_shift_SS.lib``,
        ``rif_port_both_SS.lib``, and each at TT and FF
      - func, shift and both modes at SS, TT, FF
      - ``rif_port-views``
      - the views of both modes time the top in its sign-off (release-1.0),
-       views-check (release-1.0, r3)
+       views-check (release-1.0, r4)
    * - ``wagga_rif/views/wagga_rif.v``, ``rif_port/views/rif_port.v``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
      - own scan shift and four-state reset simulations on the final netlists
-       of the same layouts (r3), views-check (release-1.0, r3)
+       of the same layouts (r4), views-check (release-1.0, r4)
    * - ``wagga_rif/views/wagga_rif.scan_chains``,
        ``rif_port/views/rif_port.scan_chains``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
      - own ``check-scan-wagga_rif``, all 20 chains, on the final chain file
-       of the same layout (r3)
+       of the same layout (r4)
    * - ``wagga_rif/views/wagga_rif.chain_order``,
        ``rif_port/views/rif_port.chain_order``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
-     - views-check (release-1.0, r3)
+     - views-check (release-1.0, r4)
    * - ``wagga_rif/views/wagga_rif_SS.spef``, ``_TT``, ``_FF``, and
        ``rif_port/views/rif_port_SS.spef``, ``_TT``, ``_FF``
      - SS, TT, FF
      - ``wagga_rif-views``, ``rif_port-views``
-     - own ``check-flat`` on the final SPEF of the same layouts (r3),
-       views-check (release-1.0, r3)
+     - own ``check-flat`` on the final SPEF of the same layouts (r4),
+       views-check (release-1.0, r4)
    * - ``wagga_rif/views/wagga_rif_func.sdc``, ``_shift.sdc``, and
        ``rif_port/views/rif_port_func.sdc``, ``_shift.sdc``
      - func, shift
      - ``wagga_rif-views``, ``rif_port-views``
      - sign-off constraint checks on the source constraints
-       (release-1.0, both levels), views-check (release-1.0, r3)
+       (release-1.0, both levels), views-check (release-1.0, r4)
    * - ``checks/ir/report.txt``
      - func at 1.25 times load, shift
      - ``check-ir``
-     - own ``check-ir`` (r3)
+     - own ``check-ir`` (r4)
 
 Both levels are signed off in release-1.0, where the sign-off command gave
-SIGNOFF PASS on each under the release bars. One target of the project's own
-checks is missed, the skew of the top's ``scan_clk4`` tree (41.8 ps at SS
-and 37.5 ps at FF against the 30 ps bound). The open items are listed in
-``signoff/pending`` and in *Wagga-RIF release 1.0*, section 4.
+SIGNOFF PASS on each under the release bars, and every own check passed in
+the same run. The open items are listed in ``signoff/pending`` and in
+*Wagga-RIF release 1.0*, section 4.

@@ -17,8 +17,9 @@ to place, route, time and check the block.
 
 Both levels are signed off. In the release run the sign-off command gave
 SIGNOFF PASS on ``rif_port`` and then on ``wagga_rif``, each under the
-release bars, where nothing may stand open. One target of the project's own
-checks is missed (section 4).
+release bars, where nothing may stand open, and every check of the
+project's own passed in the same run. The items that stay open are listed in
+section 4.
 
 2. Contents
 ===========
@@ -70,14 +71,12 @@ Level         Build     Commit     Run               Verdict
 ============= ========= ========== ================= ============================
 RTL           frozen    8dbed5d                      *Wagga-RIF specification*,
                                                      section 8.5
-``rif_port``  r3        e28f334    release-1.0       SIGNOFF PASS, release bars
-``wagga_rif`` r3        e28f334    release-1.0       SIGNOFF PASS, release bars
+``rif_port``  r4        52e0209    release-1.0       SIGNOFF PASS, release bars
+``wagga_rif`` r4        52e0209    release-1.0       SIGNOFF PASS, release bars
 ============= ========= ========== ================= ============================
 
-The make target itself ends with an error, because the own figures check
-fails on the open skew item of section 4. Every other own check, the IR
-document, every bad-input case, the views and their check passed in the same
-run.
+Every own check, the IR document, every bad-input case, the views and their
+check passed in the same run, and the make target ended without error.
 
 3.2 Figures
 -----------
@@ -100,10 +99,10 @@ lines, branches covered           90%            100%, 99.5% (top),           si
 mutants caught, all, control      85%, 70%       90%, 100% (top),             sign-off ``mutants``
                                                  100%, 100% (partition)
 partition setup SS, hold FF       0 ps           +86.8, +7.0 ps (estimate)    sign-off ``slack``
-top setup SS, hold FF, func       0 ps           +85.7, +3.3 ps               sign-off ``slack``
+top setup SS, hold FF, func       0 ps           +85.7, +2.7 ps               sign-off ``slack``
 top setup SS, hold FF, shift      0 ps           +560.5, +5.0 ps              sign-off ``slack``
-flat timing, worst of both modes  0 ps           +73.46 ps setup (func SS),   own ``check-flat``
-                                                 +6.64 ps hold (func FF)
+flat timing, worst of both modes  0 ps           +74.25 ps setup (func SS),   own ``check-flat``
+                                                 +6.07 ps hold (shift FF)
 core clock latency at the         none           514 to 541 ps SS,            ``port_latency.tcl`` on the
 partitions' port registers                       279 to 308 ps FF             flat timing inputs
 scan shift, 20 chains             no lost bit    20 of 20, chain 18           own ``check-scan-wagga_rif``
@@ -112,9 +111,9 @@ unknowns after reset              none           9 groups clean               ow
 partition utilization             54.0% +- 0.5   53.61%                       own ``check-figures``
 channel between partitions        12 um          6.05 um                      own ``check-figures``
 SLVT share, partition and top     35%            0.0%, 0.0%                   own ``check-figures``
-port skew, ``core_clk``           50 ps          17.0 ps SS, 18.9 ps FF       own ``check-figures``
-top tree skew, ``core_clk``       30 ps          29.9 ps SS, 21.7 ps FF       own ``check-figures``
-top tree skew, ``scan_clk4``      30 ps          41.8 ps SS, 37.5 ps FF       own ``check-figures``
+port skew, ``core_clk``           50 ps          17.0 ps SS, 19.0 ps FF       own ``check-figures``
+top tree skew, ``core_clk``       30 ps          30.0 ps SS, 21.6 ps FF       own ``check-figures``
+top tree skew, ``scan_clk4``      30 ps          30.0 ps SS, 27.1 ps FF       own ``check-figures``
 partition outline                 15,125 um2     78.624 x 190.62 um,          sign-off ``placement``
                                                  14,987 um2
 die                               153,000 um2,   686.016 x 220.05 um,         sign-off ``goals``
@@ -125,7 +124,7 @@ IR in shift, both levels          3%             0.27% VSS, 0.17% VDD         ow
                                                  (estimate)
 power at the workload, SS         none           139.8 mW (estimate)          sign-off ``power``
 router violations, DRC            0              0, 0                         sign-off ``routing``, ``drc``
-cells, final                      184,000        144,126 (78%)                12,685 x 8 + 42,646
+cells, final                      184,000        144,119 (78%)                12,685 x 8 + 42,639
 SRAMs                             32             32                           ``WAYS`` = 4
 ================================= ============== ============================ =================================
 
@@ -139,26 +138,25 @@ the project's own checks, and their reports are excerpted in
 =============
 
 The items that stand open in release 1.0 are listed in the following table.
-The first two are the rows of ``signoff/pending``. None is an item of the
-sign-off command.
+The first is the row of ``signoff/pending``. None is an item of the sign-off
+command or a failing own check.
 
 ============================ ============================== ==================================================
 Item                         Figure                         Cause and state
 ============================ ============================== ==================================================
-top tree skew, ``scan_clk4`` 41.8 ps SS, 37.5 ps FF against The flow's bound on the top's tree is missed in
-(``figures-clock-skew``)     30 ps (release-1.0, own        shift. Four balance attempts (``runs/top-eco-01.rst``)
-                             check)                         are limited by the 21 to 32 ps step of one balance
-                                                            buffer and by single gated branches at the
-                                                            extremes. ``core_clk`` on the same registers meets
-                                                            the bound by 0.1 ps. Port skew and sign-off's clock
-                                                            checks pass.
 locked cell limits           42,000 partition and 32,000    The locked limits are twice the specification's
 (``limits-cells``)           top, against 21,000 and        sizes. The size check passes under either.
                              16,000
-top hold margin              +3.3 ps at FF (func), +5.0 ps  Positive at every corner, but small. The worst ends
-                             (shift)                        are event registers of the strip behind the
-                                                            partitions' event outputs, repaired to 8 ps on the
-                                                            flow's own extraction.
+top tree skew at its bound   30.0 ps SS for ``core_clk``    Met with no margin after five balance attempts
+                             and ``scan_clk4``              (``runs/top-eco-01.rst``). The step of one balance
+                                                            buffer (21 to 32 ps) limits a finer balance.
+top hold margin              +2.7 ps at FF (func), +5.0 ps  Positive at every corner, but small. The worst end
+                             (shift)                        is a header input of a partition
+                                                            (``hdr1_data[27]``), whose budget starts at 0 ps
+                                                            from the mean clock arrival. The flow's final report
+                                                            reads -0.9 ps at the ring outputs in shift against
+                                                            its reference register, where sign-off and flat
+                                                            timing count from the mean arrival and pass.
 partition hold buffers       about 400 more than the        The clock stage repairs the header and broadcast
                              input budgets need             inputs on placement estimates and gives them more
                                                             delay than their budgets need, with plain buffers
@@ -178,7 +176,7 @@ link to an empty folder outside the checkout.
 
 .. code-block:: sh
 
-   git checkout e28f334
+   git checkout 52e0209
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
 The sign-off command compares the main figures with ``runs/signoff.csv``

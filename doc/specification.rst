@@ -742,7 +742,7 @@ Figure                         Plan         Measured          Run
 ``rif_port`` placed cells      21,000       11,747 placed,    release-1.0
                                             12,685 final
 ``wagga_rif`` own placed cells 16,000       40,796 placed,    release-1.0
-                                            42,646 final
+                                            42,639 final
 ``rif_port`` outline           79 x 203 um  78.624 x 190.62   release-1.0
                                             um (14,987 um2)
 die outline                    690 x 235 um 686.016 x 220.05  release-1.0
@@ -765,8 +765,8 @@ columns and bands set. Hold repair without padding (run port-hold-01) later
 took the final utilization from 53.99% to 53.61%, inside the check's half
 point, and the outline was kept.
 
-The block has 144,126 cells at the final stage (eight partitions of 12,685
-and the top's 42,646) and 32 SRAMs, 78% and 100% of the requirement's size.
+The block has 144,119 cells at the final stage (eight partitions of 12,685
+and the top's 42,639) and 32 SRAMs, 78% and 100% of the requirement's size.
 By the rule of section 8.1 ``WAYS`` stays at 4, because one more way would
 take the SRAMs to 125% while the cells moved by less than a quarter.
 

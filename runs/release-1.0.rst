@@ -1,16 +1,16 @@
 .. ===========================================================================
-.. release-1.0.rst : release run of both levels, r3
+.. release-1.0.rst : release run of both levels, r4
 .. ===========================================================================
 
 =====================================================
-release-1.0: release run of both levels, r3
+release-1.0: release run of both levels, r4
 =====================================================
 
 1. Run
 ======
 
-Commit e28f334 was cloned into an empty checkout with an empty build tree
-(``r3``) and built by one command.
+Commit 52e0209 was cloned into an empty checkout with an empty build tree
+(``r4``) and built by one command.
 
 ::
 
@@ -19,8 +19,7 @@ Commit e28f334 was cloned into an empty checkout with an empty build tree
 The run built both levels to GDS, ran the sign-off command on the partition
 and then on the top, each under the release bars, ran the own checks, the IR
 document and every bad-input case in one pass, and wrote and checked the
-hand-off views. It took 32 minutes on 15 cores, of which the top's sign-off
-run took 21.
+hand-off views, and ended without error. It took 34 minutes on 15 cores.
 
 2. Verdicts
 ===========
@@ -34,9 +33,7 @@ sign-off, ``rif_port``         SIGNOFF PASS, 30 checks passed, record within
                                2% of ``runs/signoff.csv``
 sign-off, ``wagga_rif``        SIGNOFF PASS, 31 checks passed, record within
                                2%
-own checks                     every check passed but ``check-figures``,
-                               which fails on the ``scan_clk4`` tree skew
-                               (section 4)
+own checks                     every check passed
 IR document                    written with 12 drop maps, IR PASS
 bad-input cases                every own check's and the IR document's
                                case failed as expected
@@ -60,9 +57,9 @@ SRAM's typical-only view, so its figures are estimates.
 Mode   Corner  ``rif_port``  ``rif_port``  ``wagga_rif`` ``wagga_rif``
                setup         hold          setup         hold
 ====== ======= ============= ============= ============= =============
-func   SS      +86.8         +25.0         +85.7         +25.6
-func   TT      +159.5        +13.5         +204.5        +12.0
-func   FF      +182.2        +7.0          +265.7        +3.3
+func   SS      +86.8         +25.0         +85.7         +25.9
+func   TT      +159.5        +13.5         +204.6        +11.1
+func   FF      +182.2        +7.0          +265.9        +2.7
 shift  SS      +2,478.5      +25.0         +560.5        +31.6
 shift  TT      +2,542.0      +13.5         +894.1        +17.7
 shift  FF      +2,583.7      +7.0          +996.5        +5.0
@@ -73,11 +70,11 @@ The other main figures are given in the following table.
 =================================== ================= =================
 Figure                              ``rif_port``      ``wagga_rif``
 =================================== ================= =================
-final cells (taps and fill out)     12,685            42,646
-cell area                           2,362.8 um2       7,063.8 um2
+final cells (taps and fill out)     12,685            42,639
+cell area                           2,362.8 um2       7,063.0 um2
 die                                 78.624 x 190.62   686.016 x 220.05
                                     um                um
-wire length                         143,495 um        486,120 um
+wire length                         143,495 um        486,131 um
 power at the workload, SS           16.37 mW          139.8 mW
 (estimate)
 IR drop of the level alone          0.37%             0.41%
@@ -88,11 +85,12 @@ n-wells without a tap (LVS)         0                 0 (2,288 in
                                                       top-signoff-03)
 =================================== ================= =================
 
-The worst hold end of the top is the event register of slice 2 behind the
-event output of ``u_port2`` (+3.3 ps at FF). The same path is the worst of
-flat timing across both levels (+6.64 ps, own ``check-flat``). The top's
-n-wells are all tapped since both levels place the regular-Vt tap cell
-(port-fp-02).
+The worst hold end of the top is a header input of partition 1
+(``hdr1_data[27]``, +2.7 ps at FF), whose budget starts at 0 ps from the
+mean clock arrival. The worst of flat timing across both levels is the ring
+node's output register to ``ring_out_data[41]`` in shift (+6.07 ps, own
+``check-flat``). The top's n-wells are all tapped since both levels place
+the regular-Vt tap cell (port-fp-02).
 
 4. Not run
 ==========
@@ -100,3 +98,16 @@ n-wells are all tapped since both levels place the regular-Vt tap cell
 The scan capture cycle is not timed in any signed-off mode, and every
 figure that involves an SRAM arc, power or IR rests on the SRAM's
 typical-only view.
+
+5. Earlier release runs
+=======================
+
+Two earlier release runs, at 65a5511 (``r2``) and e28f334 (``r3``), gave the
+same sign-off verdicts. The first showed three faults of the make targets
+around the own checks, fixed in ee52633: the IR inputs rule read make's
+stale listing of the empty build folder and copied the folder itself as the
+top's layout, the bad-input cases and the IR document never ran because a
+failing own check stopped them, and the views check's bad-model case
+expected 20 to 29 ps of optimism where the check read 19.99 ps. The second
+left the top's ``scan_clk4`` tree at 41.8 ps against its 30 ps bound, which
+the fifth attempt of top-eco-01 closed.

@@ -25,5 +25,6 @@ top-signoff-03,wagga_rif,final,19.6,0,16.4,,0,8071,57602,3cf5931,SIGNOFF OPEN (l
 port-fp-02,rif_port,final,62.3,0,7.6,,0,2420,13391,6a5a3ea,outline 78.624 x 190.62 um from the measured growth of 1.16; utilization 53.99%; every sign-off check but record passes (b5)
 top-eco-01,wagga_rif,final,44.8,0,7.7,,,7038,42994,0b86151,clock balance and hold repair on extracted wires in the ECO; 1258 hold buffers (15647 in b4); core_clk skew 35.2 ps; sign-off without drc passes (rel)
 port-hold-01,rif_port,final,86.8,0,7.0,,0,2363,12685,cad891e,hold repair only where an end misses the margin and again on extracted wires; 768 hold buffers (1474); utilization 53.61%; SIGNOFF PASS (b7)
-release-1.0,rif_port,final,86.8,0,7.0,,0,2363,12685,e28f334,release run r3 from a clean checkout; SIGNOFF PASS under the release bars; record within 2%
-release-1.0,wagga_rif,final,85.7,0,3.3,,0,7064,42646,e28f334,release run r3; SIGNOFF PASS under the release bars; scan_clk4 tree skew 41.8 ps against the own 30 ps; IR 0.94% with both levels
+top-eco-02,wagga_rif,final,85.7,0,2.7,,,7063,42639,ffd4332,fifth skew attempt (record top-eco-01): ring measured again and topped up; scan_clk4 skew 41.8 to 30.0 ps SS; every own check passes; sign-off without drc passes (b8)
+release-1.0,rif_port,final,86.8,0,7.0,,0,2363,12685,52e0209,release run r4 from a clean checkout; SIGNOFF PASS under the release bars; record within 2%
+release-1.0,wagga_rif,final,85.7,0,2.7,,0,7063,42639,52e0209,release run r4; SIGNOFF PASS under the release bars; every own check passes; tree skew 30.0 ps SS; IR 0.94% with both levels
