@@ -569,8 +569,10 @@ register by buffers of about 27 ps at the inputs of branches that lie a
 buffer or more ahead of it. Buffers after the core clock multiplexer then
 bring the strip's mean arrival to the partitions' mean, and buffers after
 the ring clock multiplexer bring the ring registers to the strip's in shift
-mode, where ``scan_clk4`` reaches both through the multiplexers. Hold is
-repaired once, after this balance. The tree builder is given a skew limit of
+mode, where ``scan_clk4`` reaches both through the multiplexers. Buffers in
+series at a multiplexer add less than 27 ps each, so the ring is measured
+again on the new wires and topped up. Hold is repaired once, after this
+balance. The tree builder is given a skew limit of
 95 ps, because its limit includes a reserve of about 84 ps for legalizing
 and routing, while the routed tree is judged against 30 ps by the project's own
 figures check.
