@@ -1,5 +1,5 @@
 # ============================================================================
-# rif_port_both.sdc : port partition, both modes for one timing view
+# rif_port_all.sdc : port partition, every mode in one timing view
 # ============================================================================
 # Times are in ps and capacitances in fF.
 
@@ -14,8 +14,9 @@ set_clock_uncertainty -hold  8   [get_clocks {core_clk scan_clk}]
 
 # The clock entry passes one of the two, as test_mode selects, so no path
 # runs between them. test_mode and scan_en are left free, so that the view
-# holds the arcs of both modes: those of core_clk for the functional mode,
-# those of scan_clk for shift, each as its own mode's view gives them.
+# holds the arcs of every mode: those of core_clk for the functional mode,
+# those of scan_clk for shift and capture, each as its own mode's view gives
+# them.
 set_clock_groups -physically_exclusive -group core_clk -group scan_clk
 
 # ----------------------------------------------------------------------------

@@ -31,6 +31,22 @@ sdc  = ["constraints/rif_port_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rif_port_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/rif_port_capture.sdc"]
+
+# The capture cycle runs on the shift clock's waveform and figures
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# scan_en must settle within the idle period less the tester's skew, counted
+# from the top's last edge (2 ns to the idle period, then 10 ns less 0.3 ns)
+[timing]
+max_delay_ns = 11.7
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -86,6 +102,51 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# In capture the tester drives and strobes the streams as in shift, and the
+# strip's ports and scan_en carry the budgets derived from the top's
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["capture"]
+input_ns  = [0.0, 8.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "bc_*"
+modes     = ["capture"]
+input_ns  = [0.0, 8.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ev_*"
+modes     = ["capture"]
+output_ns = [0.0, 8.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "init_done"
+modes     = ["capture"]
+output_ns = [0.0, 8.8]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["capture"]
+input_ns  = [2.0, 6.85]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

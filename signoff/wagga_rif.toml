@@ -26,6 +26,22 @@ sdc  = ["constraints/wagga_rif_func.sdc"]
 name = "shift"
 sdc  = ["constraints/wagga_rif_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/wagga_rif_capture.sdc"]
+
+# The capture cycle runs on the shift clocks' waveforms and figures
+[[timing.clock]]
+name           = "scan_clk*"
+modes          = ["capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# scan_en must settle within the idle period less the tester's skew, counted
+# from the top's last edge (2 ns to the idle period, then 10 ns less 0.3 ns)
+[timing]
+max_delay_ns = 11.7
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -37,12 +53,12 @@ model = ["sim/fakeram_256x128.sv"]
 # The top is routed against the partition's abstract with its obstructions
 # clipped to the outline and every shape that the partition draws past the
 # outline (rail and strap ends) added as it is. Each corner's view holds the
-# arcs of both modes, since one view serves the functional and shift runs.
+# arcs of all three modes, since one view serves every mode's run.
 [[macro]]
 name   = "rif_port"
 lef    = "$build/wagga_rif/rif_port.lef"
 gds    = "$build/rif_port/final/rif_port.gds"
-lib    = { slow = "$build/rif_port/views/rif_port_both_SS.lib", typical = "$build/rif_port/views/rif_port_both_TT.lib", fast = "$build/rif_port/views/rif_port_both_FF.lib" }
+lib    = { slow = "$build/rif_port/views/rif_port_all_SS.lib", typical = "$build/rif_port/views/rif_port_all_TT.lib", fast = "$build/rif_port/views/rif_port_all_FF.lib" }
 report = "$build/signoff/rif_port/report.json"
 
 # ----------------------------------------------------------------------------
@@ -59,6 +75,15 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
+input_ns  = [2.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# The tester keeps its shift edges in capture
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
 input_ns  = [2.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
