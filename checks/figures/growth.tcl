@@ -195,16 +195,12 @@ proc write_paths {db spef corner out} {
   need_file $spef
   set ::env(FLOW_WORK) [file dirname $db]
   set stage [file rootname [file tail $db]]
-  set scenes {}
   if {$::env(FLOW_BLOCK) eq "rif_port"} {
     source flow/rif_port/setup.tcl
     source flow/lib/flow.tcl
     load_stage $stage [list $corner]
-    read_both_modes [list $corner]
-    set ::modes {func shift}
-
-    # The partition's shift mode keeps the scene named after the corner
-    dict set scenes shift $corner
+    read_modes [list $corner]
+    set ::modes $::flow_modes
   } else {
     source flow/wagga_rif/setup.tcl
     set ::clock_tree_built 1
@@ -220,9 +216,9 @@ proc write_paths {db spef corner out} {
   set missing 0
   set ::launch_cache {}
   foreach mode $::modes {
-    set_mode $mode
     set label ${mode}_$corner
-    set scene [expr {[dict exists $scenes $mode] ? [dict get $scenes $mode] : $label}]
+    set scene $label
+    set_mode $scene
     foreach cell $buffers {
       set name [get_full_name $cell]
       set ends [find_timing_paths -path_delay min -scenes $scene -through [get_pins $name/Y]]

@@ -131,24 +131,84 @@ proc read_mode_sdc {sdc} {
 }
 
 # ----------------------------------------------------------------------------
-# Both modes
+# Modes
 # ----------------------------------------------------------------------------
-# Shift and functional constraints timed together behind a built tree, so
-# that repair sees both modes at every corner read. The first set_mode drops
-# whatever the session had read and hands the corners' scenes to the shift
-# mode. The functional mode then gets scenes of its own, named func_CORNER,
-# which must exist before its constraints are read, because the port delays
-# are taken from the mean clock arrival of a scene.
-proc read_both_modes {corners} {
-  set ::clock_tree_built 1
-  set_mode shift
-  read_sdc $::shift_sdc
-  set_propagated_clock [all_clocks]
+# Every mode gets a mode of its own at each corner, named MODE_CORNER with
+# one scene of that name, so that the port budgets of each corner count
+# from that corner's own reference register, as sign-off reads one corner a
+# session. The first set_mode of a session takes over the scenes that the
+# corners were read into and drops their constraints, so those scenes stay
+# unconstrained under a mode of their own.
+set ::flow_modes {func shift capture}
 
-  set_mode func
-  foreach corner $corners {
-    define_scene func_$corner -mode func -liberty [kit_corner_libs $corner]
-  }
-  read_sdc $::func_sdc
-  set_propagated_clock [all_clocks]
+proc read_scene_sdc {scene sdc} {
+  read_sdc $sdc
 }
+
+proc add_scene {mode corner libs} {
+  set scene ${mode}_$corner
+  set_mode $scene
+  define_scene $scene -mode $scene -liberty $libs
+  read_scene_sdc $scene [set ::${mode}_sdc]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_dont_use $::dont_use
+}
+
+proc read_modes {corners} {
+  set ::clock_tree_built 1
+  set ::flow_corners $corners
+  set_mode corners
+  foreach mode $::flow_modes {
+    foreach corner $corners {
+      add_scene $mode $corner [kit_corner_libs $corner]
+    }
+  }
+}
+
+# Each scene's constraints are read again, so that its port budgets count
+# from the reference register of the tree as it now stands. A port delay
+# read again replaces the one before it.
+proc read_scenes_again {} {
+  foreach scene [flow_scenes] {
+    set_mode $scene
+    read_scene_sdc $scene [set ::[lindex [split $scene _] 0]_sdc]
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc flow_scenes {} {
+  if {![info exists ::flow_corners]} {
+    return {}
+  }
+  set scenes {}
+  foreach mode $::flow_modes {
+    foreach corner $::flow_corners {
+      lappend scenes ${mode}_$corner
+    }
+  }
+  return $scenes
+}
+
+# Input paths are left out of hold repair on placement and global route
+# estimates. The ECO stage repairs them on extracted wires against the port
+# budgets.
+proc defer_input_hold {} {
+  foreach scene [flow_scenes] {
+    set_mode $scene
+    set_false_path -hold -from [all_inputs -no_clocks]
+  }
+}
+
+# Hold is repaired with the kit's delay cells alone, which give a path more
+# delay for their area than plain buffers do
+proc repair_hold {margin} {
+  set_dont_use $::plain_buffers
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+  unset_dont_use $::plain_buffers
+  set_dont_use $::dont_use
+}
+
+flow_hook modes

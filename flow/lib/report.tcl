@@ -82,17 +82,45 @@ proc report_floorplan_figures {stage} {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
+# Worst setup and hold slack and setup TNS of every scene, in ps
+proc scene_figures {} {
+  set figures {}
+  foreach name [flow_scenes] {
+    set scene [sta::find_scene $name]
+    dict set figures ${name}_wns_ps  [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    dict set figures ${name}_tns_ps  [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+    dict set figures ${name}_hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+  return $figures
+}
+
+# Paths of each scene in files of their own, STAGE.SCENE.*.rpt, or of the
+# session's one mode before the modes are read
 proc report_stage_timing {stage} {
   set base [file join $::work $stage]
   report_tns
   report_wns
   report_worst_slack -max
   report_worst_slack -min
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout input} -digits 1 > $base.setup.rpt
-  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout input} -digits 1 > $base.hold.rpt
+  set scenes [flow_scenes]
+  if {![llength $scenes]} {
+    set scenes {{}}
+  }
+  foreach scene $scenes {
+    set name $base
+    set only {}
+    if {$scene ne ""} {
+      set_mode $scene
+      set name $base.$scene
+      set only [list -scenes $scene]
+    }
+    report_checks -path_delay max {*}$only -group_path_count 20 -format full_clock_expanded \
+      -fields {slew cap fanout input} -digits 1 > $name.setup.rpt
+    report_checks -path_delay min {*}$only -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout input} -digits 1 > $name.hold.rpt
+    report_checks -path_delay max {*}$only -format end -group_path_count 200 -digits 1 > $name.ends.rpt
+    report_checks -path_delay min {*}$only -format end -group_path_count 200 -digits 1 > $name.hold_ends.rpt
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.drv.rpt
-  report_checks -path_delay max -format end -group_path_count 200 -digits 1 > $base.ends.rpt
-  write_figures $stage [dict merge [cell_figures] [timing_figures]]
+  write_figures $stage [dict merge [cell_figures] [timing_figures] [scene_figures]]
 }

@@ -5,7 +5,8 @@
 PORT_DIR  := $(BUILD)/rif_port
 PORT_RTL  := $(shell python3 flow/lib/rtl_files.py rif_port rtl)
 PORT_FUNC := constraints/rif_port_func.sdc
-PORT_SDC  := $(PORT_FUNC) constraints/rif_port_shift.sdc constraints/rif_port_common.sdc
+PORT_SDC  := $(PORT_FUNC) constraints/rif_port_shift.sdc constraints/rif_port_capture.sdc constraints/rif_port_all.sdc \
+             constraints/rif_port_common.sdc
 
 # ----------------------------------------------------------------------------
 # Cells
@@ -178,11 +179,12 @@ $(PORT_VIEWS)/rif_port_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(PORT_VIEW_ODB
 	$$(call layout,flow/rif_port/views.tcl,$(PORT_VIEWS)/views_$(1)_$(2).log,\
 	  $(PORT_ENV) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_SOURCE=$(PORT_VIEW_SOURCE))
 endef
-$(foreach mode,func shift both,$(foreach corner,SS TT FF,$(eval $(call port_view_rule,$(mode),$(corner)))))
+$(foreach mode,func shift capture all,$(foreach corner,SS TT FF,$(eval $(call port_view_rule,$(mode),$(corner)))))
 
 $(PORT_VIEWS)/rif_port.lef $(PORT_VIEWS)/rif_port.v $(PORT_VIEWS)/rif_port.scan_chains \
   $(PORT_VIEWS)/rif_port_func.sdc: $(PORT_VIEWS)/rif_port_SS.lib
 $(PORT_VIEWS)/rif_port_shift.sdc: $(PORT_VIEWS)/rif_port_shift_SS.lib
+$(PORT_VIEWS)/rif_port_capture.sdc: $(PORT_VIEWS)/rif_port_capture_SS.lib
 # Each SPEF comes with its corner's functional view. A pattern rule without
 # a recipe would cancel the rule, so the targets are listed.
 $(foreach corner,SS TT FF,$(PORT_VIEWS)/rif_port_$(corner).spef): $(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib ;
@@ -192,8 +194,8 @@ $(PORT_VIEWS)/rif_port.chain_order: $(PORT_VIEW_ODB) flow/lib/chain_order.tcl
 	$(call layout,flow/lib/chain_order.tcl,$(PORT_VIEWS)/chain_order.log,CHAIN_SOURCE=$(PORT_VIEW_ODB) CHAIN_ORDER=$@)
 
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,rif_port.lef rif_port.v rif_port.scan_chains rif_port.chain_order \
-                     rif_port_func.sdc rif_port_shift.sdc \
-                     $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_shift_$(corner).lib rif_port_both_$(corner).lib \
+                     rif_port_func.sdc rif_port_shift.sdc rif_port_capture.sdc \
+                     $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_shift_$(corner).lib rif_port_capture_$(corner).lib rif_port_all_$(corner).lib \
                        $(if $(PORT_VIEW_ROUTED),rif_port_$(corner).spef)))
 
 .PHONY: rif_port-views

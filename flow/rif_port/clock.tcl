@@ -41,15 +41,15 @@ estimate_parasitics -placement
 report_macro_clock_advance $srams clk
 
 # ----------------------------------------------------------------------------
-# Repair in both modes
+# Repair in every mode
 # ----------------------------------------------------------------------------
-# Shift paths get their hold repair here, on the same tree as the functional
+# Test paths get their hold repair here, on the same tree as the functional
 # ones: scan_clk enters at the clock entry and shares every buffer below it.
-read_both_modes [list $::setup_corner $::hold_corner]
+read_modes [list $::setup_corner $::hold_corner]
+defer_input_hold
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::cts_setup_margin
-unset_dont_use $::hold_cells
-repair_timing -hold  -hold_margin  $::cts_hold_margin {*}$::hold_repair_options
+repair_hold $::cts_hold_margin
 detailed_placement
 global_connect
 check_placement -verbose
@@ -59,7 +59,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_macro_clock_advance $srams clk
+set_mode func_$::setup_corner
 report_clock_skew -scenes func_$::setup_corner
+set_mode func_$::hold_corner
 report_clock_skew -hold -scenes func_$::hold_corner
 report_stage_timing 4_cts
 save_stage 4_cts

@@ -10,7 +10,7 @@ source flow/lib/eco.tcl
 
 load_stage 5_route [list $::setup_corner $::hold_corner]
 set_dont_use $::dont_use
-read_both_modes [list $::setup_corner $::hold_corner]
+read_modes [list $::setup_corner $::hold_corner]
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 flow_hook before_eco
 
@@ -108,12 +108,12 @@ global_connect
 # Hold repair on extracted wires
 # ----------------------------------------------------------------------------
 # The clock and route stages repair hold on estimates, only where an end
-# misses their margin. Ends that the extracted wires leave under this
-# stage's margin get their buffers here.
+# misses their margin, and leave the input ports alone. The inputs against
+# their budgets, and every other end that the extracted wires leave under
+# this stage's margin, get their delay cells here.
 extract_wires [stage_path 6_eco feeds.spef]
 begin_changes
-unset_dont_use $::hold_cells
-repair_timing -hold -hold_margin $::eco_hold_margin {*}$::hold_repair_options
+repair_hold $::eco_hold_margin
 route_changes repair
 check_placement -verbose
 

@@ -13,7 +13,7 @@ file mkdir $final
 
 load_stage $source [list $::setup_corner $::hold_corner]
 set_dont_use $::dont_use
-read_both_modes [list $::setup_corner $::hold_corner]
+read_modes [list $::setup_corner $::hold_corner]
 flow_hook before_final
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,8 @@ source flow/lib/report.tcl
 
 load_stage 4_cts [list $::setup_corner $::hold_corner]
 set_dont_use $::dont_use
-read_both_modes [list $::setup_corner $::hold_corner]
+read_modes [list $::setup_corner $::hold_corner]
+defer_input_hold
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 flow_hook before_route
 
@@ -20,8 +21,7 @@ global_route -congestion_report_file [stage_path 5_route congestion.rpt]
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::route_setup_margin
-unset_dont_use $::hold_cells
-repair_timing -hold  -hold_margin  $::cts_hold_margin {*}$::hold_repair_options
+repair_hold $::cts_hold_margin
 detailed_placement
 global_connect
 global_route -congestion_report_file [stage_path 5_route congestion.rpt]

@@ -11,7 +11,8 @@ set ::setup_corner SS
 set ::hold_corner  FF
 set ::func_sdc     constraints/rif_port_func.sdc
 set ::shift_sdc    constraints/rif_port_shift.sdc
-set ::both_sdc     constraints/rif_port_both.sdc
+set ::capture_sdc  constraints/rif_port_capture.sdc
+set ::all_sdc      constraints/rif_port_all.sdc
 
 # Clock wires are estimated on M5, where the tree is routed
 set ::clock_rc_layer M5
@@ -29,10 +30,11 @@ set ::sram_master    fakeram_256x128
 set ::site           asap7sc7p5t
 set ::utilization    0.54
 
-# Final cells and taps over the scan netlist's cell area, as measured on the
-# signed-off layout (2,474 over 2,131 um2). The tree, hold repair at the fast
-# corner and routing repair make up the growth.
-set ::cell_growth    1.16
+# Final cells and taps over the scan netlist's cell area, as measured once
+# hold repair moved to the input ports on extracted wires (2,390 over 2,131
+# um2, port-hold-02). The tree, hold repair at the fast corner and routing
+# repair make up the growth.
+set ::cell_growth    1.12
 
 # Rows above and below the SRAM columns: input and hash stages south, the
 # outcome queue and output registers north
@@ -136,6 +138,7 @@ set ::hold_repair_options {}
 # the general rule bars with the other xp cells, take a quarter of the
 # buffers that plain buffers need for that.
 set ::hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set ::plain_buffers      {BUFx*_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Routing

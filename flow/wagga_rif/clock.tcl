@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : top clock trees in both modes and repair after them
+# clock.tcl : top clock trees in every mode and repair after them
 # ============================================================================
 
 source flow/wagga_rif/setup.tcl
@@ -16,6 +16,7 @@ flow_hook before_clock
 # the latency that their timing views give behind each pin, so the strip's
 # registers are clocked with the partitions' own. The ring tree drives only
 # the ring node and the ring side of the update engine.
+set_mode func_$::setup_corner
 clock_tree_synthesis \
   -buf_list $::clock_buffers \
   -root_buf $::clock_root_buffer \
@@ -23,8 +24,7 @@ clock_tree_synthesis \
 
 # Port budgets count from the built tree from here on
 set ::clock_tree_built 1
-read_sdc $::func_sdc
-set_propagated_clock [all_clocks]
+read_scenes_again
 
 # ----------------------------------------------------------------------------
 # Shift trees
@@ -34,14 +34,16 @@ set_propagated_clock [all_clocks]
 # and its tree is balanced through them, so that the ring registers shift
 # with the strip's although their functional tree is far shorter.
 add_mode shift $::corners
+set_mode shift_$::setup_corner
 clock_tree_synthesis \
   -buf_list $::clock_buffers \
   -root_buf $::clock_root_buffer \
   -clk_nets $::shift_clock_ports
+add_mode capture $::corners
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Repair in both modes
+# Repair in every mode
 # ----------------------------------------------------------------------------
 # Hold waits for the ECO stage's extracted wires and balanced trees
 repair_timing -setup -setup_margin $::cts_setup_margin
@@ -53,11 +55,12 @@ check_placement -verbose
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-foreach mode $::modes {
-  set_mode $mode
+foreach mode $::flow_modes {
+  set_mode ${mode}_$::setup_corner
   report_clock_skew -scenes ${mode}_$::setup_corner
-  report_clock_skew -hold -scenes ${mode}_$::hold_corner
   report_clock_latency -scenes ${mode}_$::setup_corner > [stage_path 4_cts $mode.latency.rpt]
+  set_mode ${mode}_$::hold_corner
+  report_clock_skew -hold -scenes ${mode}_$::hold_corner
 }
 report_top_timing 4_cts
 

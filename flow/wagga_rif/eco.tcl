@@ -29,7 +29,7 @@ proc mean {values} {
 # more buffers), because each round leaves the latest register some 12 ps
 # later. The strip's registers are then held to the partitions' registers
 # and, in shift, the ring registers to the strip's.
-set_mode func
+set_mode func_$::setup_corner
 set core_root [clock_mux_net core_clk]
 set ring_root [clock_mux_net ring_clk]
 
@@ -59,7 +59,7 @@ add_balance_buffers $core_root $count strip_balance
 # In shift, scan_clk4 reaches the core and the ring registers through both
 # muxes; ring_clk itself meets no other clock
 proc ring_buffers_needed {ring_pins} {
-  set_mode shift
+  set_mode shift_$::setup_corner
   set ring  {}
   set strip {}
   dict for {pin time} [sink_arrivals scan_clk4 shift_$::setup_corner] {
@@ -77,7 +77,7 @@ proc ring_buffers_needed {ring_pins} {
 
 set ring_pins [sink_arrivals ring_clk func_$::setup_corner]
 add_balance_buffers $ring_root [ring_buffers_needed $ring_pins] ring_balance
-set_mode func
+set_mode func_$::setup_corner
 route_changes settle
 
 # Buffers in series at the ring's root add less than a step each (in build
@@ -85,19 +85,20 @@ route_changes settle
 # so the ring is measured again on the new wires and topped up
 begin_changes
 add_balance_buffers $ring_root [ring_buffers_needed $ring_pins] ring_topup
-set_mode func
+set_mode func_$::setup_corner
 route_changes ring
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired here alone, on extracted wires and balanced trees
+# Hold is repaired here alone, on extracted wires and balanced trees. The
+# constraints are read again first, because the balance buffers move the
+# registers that the port budgets count from, and each corner takes its own.
+read_scenes_again
 begin_changes
-set_mode func
 repair_design_with_test_inputs
 repair_timing -setup -setup_margin $::eco_setup_margin
-unset_dont_use $::hold_cells
-repair_timing -hold -hold_margin $::eco_hold_margin {*}$::hold_repair_options
+repair_hold $::eco_hold_margin
 route_changes repair
 check_placement -verbose
 

@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
 global_route -congestion_report_file [stage_path 5_route congestion.rpt]
 
 estimate_parasitics -global_routing
-set_mode func
+set_mode func_$::setup_corner
 
 # Hold waits for the ECO stage's extracted wires, since global routes read
 # the clock up to 90 ps late and would pad paths that meet hold

@@ -13,6 +13,7 @@ set ::setup_corner    SS
 set ::hold_corner     FF
 set ::func_sdc        constraints/wagga_rif_func.sdc
 set ::shift_sdc       constraints/wagga_rif_shift.sdc
+set ::capture_sdc     constraints/wagga_rif_capture.sdc
 set ::partition_lef   $::env(PARTITION_LEF)
 set ::partition_lib   $::env(PARTITION_LIB)
 set ::partition_fast  [expr {[info exists ::env(PARTITION_LIB_FAST)] ? $::env(PARTITION_LIB_FAST) : ""}]
@@ -123,6 +124,7 @@ set ::clock_builder_skew 95
 set ::shift_clock_ports  {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
 set ::cts_setup_margin   10
 set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set ::plain_buffers      {BUFx*_ASAP7_75t_*}
 
 # On the routed top the trees are balanced by buffers at the inputs of early
 # branches, up to four a branch. One buffer driving one clock cell adds 27 ps
@@ -398,10 +400,10 @@ proc add_balance_buffers {net count name} {
 # ----------------------------------------------------------------------------
 # Modes and corners
 # ----------------------------------------------------------------------------
-# Each mode and corner is a scene of its own, named MODE_CORNER, because the
-# partition has a timing view for each mode.
+# Each mode and corner is a mode of its own with one scene, named
+# MODE_CORNER (flow/lib/flow.tcl), with the partition's view of its corner
 set ::partition_views [file dirname $::partition_lib]
-set ::modes           {func shift}
+set ::modes           {func shift capture}
 set ::corners         [list $::setup_corner $::hold_corner]
 
 proc top_kit_libs {corner} {
@@ -414,45 +416,38 @@ proc top_kit_libs {corner} {
   return $libs
 }
 
-# The partition's view of both modes serves every scene, because a scene
+# The partition's view of every mode serves every scene, because a scene
 # takes the first view of a cell that was read for its corner, whatever its
 # own list names
-proc partition_view {mode corner} {
-  return [file join $::partition_views rif_port_both_$corner.lib]
+proc partition_view {corner} {
+  return [file join $::partition_views rif_port_all_$corner.lib]
 }
 
 proc add_mode {mode corners} {
-  set_mode $mode
+  if {$mode ni $::flow_modes} {
+    lappend ::flow_modes $mode
+  }
   foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode \
-      -liberty [concat [top_kit_libs $corner] [list [partition_view $mode $corner]]]
+    if {$corner ni $::flow_corners} {
+      lappend ::flow_corners $corner
+    }
+    add_scene $mode $corner [concat [top_kit_libs $corner] [list [partition_view $corner]]]
   }
-  read_sdc [set ::${mode}_sdc]
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
-  set_dont_use $::dont_use
 }
 
-# The views of every mode are read at once, and the scenes of the modes named
+# The views of every corner are read at once, and the scenes of the modes
+# named
 proc load_scenes {stage modes corners} {
-  set read {}
   foreach corner $corners {
-    foreach lib [top_kit_libs $corner] {
+    foreach lib [concat [top_kit_libs $corner] [list [partition_view $corner]]] {
       read_liberty $lib
-    }
-  }
-  foreach mode $::modes {
-    foreach corner $corners {
-      set lib [partition_view $mode $corner]
-      if {$lib ni $read} {
-        read_liberty $lib
-        lappend read $lib
-      }
     }
   }
   read_db [stage_path $stage odb]
   set_kit_rc
+  set ::flow_modes   {}
+  set ::flow_corners {}
+  set_mode corners
   foreach mode $modes {
     add_mode $mode $corners
   }
@@ -462,12 +457,16 @@ proc load_scenes {stage modes corners} {
 # Repair of the test inputs
 # ----------------------------------------------------------------------------
 # Case analysis holds the test inputs in the functional mode, and test_mode
-# and scan_en in both, which keeps repair_design off their nets although
-# they cross the whole die. It is lifted for repair_design alone, in the
-# functional mode, which must be the mode of commands.
+# in the test modes, which keeps repair_design off their nets although they
+# cross the whole die. It is lifted for repair_design alone, in the
+# functional mode, which must be the mode of commands: the one mode read
+# before the tree, and its slow corner's once the modes have scenes.
 set ::test_inputs {test_mode scan_en scan_in[*]}
 
 proc repair_design_with_test_inputs {} {
+  if {"func_$::setup_corner" in [flow_scenes]} {
+    set_mode func_$::setup_corner
+  }
   unset_case_analysis [get_ports $::test_inputs]
   repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
   set_case_analysis 0 [get_ports $::test_inputs]
@@ -476,30 +475,16 @@ proc repair_design_with_test_inputs {} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Worst setup and hold slack and setup TNS of every scene, in ps
-proc scene_figures {} {
-  set figures {}
-  foreach scene [sta::scenes] {
-    set name [$scene name]
-    set found [sta::find_scene $name]
-    dict set figures ${name}_wns_ps  [format %.1f [expr {1e12 * [sta::worst_slack_scene $found max]}]]
-    dict set figures ${name}_tns_ps  [format %.1f [expr {1e12 * [sta::total_negative_slack_scene_cmd $found max]}]]
-    dict set figures ${name}_hold_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $found min]}]]
-  }
-  return $figures
-}
-
 proc report_top_timing {stage} {
   set base [file join $::work $stage]
-  foreach mode $::modes {
-    set_mode $mode
-    set scenes [lmap scene $::corners { string cat ${mode}_$scene }]
-    report_checks -path_delay max -scenes $scenes -group_path_count 10 -format full_clock_expanded \
-      -fields {slew cap fanout input} -digits 1 > $base.$mode.setup.rpt
-    report_checks -path_delay min -scenes $scenes -group_path_count 10 -format full_clock_expanded \
-      -fields {slew cap fanout input} -digits 1 > $base.$mode.hold.rpt
-    report_checks -path_delay max -scenes $scenes -format end -group_path_count 200 -digits 1 > $base.$mode.ends.rpt
-    report_checks -path_delay min -scenes $scenes -format end -group_path_count 200 -digits 1 > $base.$mode.hold_ends.rpt
+  foreach scene [flow_scenes] {
+    set_mode $scene
+    report_checks -path_delay max -scenes $scene -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout input} -digits 1 > $base.$scene.setup.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -format full_clock_expanded \
+      -fields {slew cap fanout input} -digits 1 > $base.$scene.hold.rpt
+    report_checks -path_delay max -scenes $scene -format end -group_path_count 200 -digits 1 > $base.$scene.ends.rpt
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 200 -digits 1 > $base.$scene.hold_ends.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.drv.rpt
   write_figures $stage [dict merge [cell_figures] [timing_figures] [scene_figures]]
