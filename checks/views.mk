@@ -22,15 +22,19 @@ VIEWS_PORT_FINAL ?= $(BUILD)/rif_port/final
 VIEWS_TOP_FINAL  ?= $(BUILD)/wagga_rif/final
 VIEWS_PORT_ORDER ?= $(VIEWS_PORT)/rif_port.chain_order
 VIEWS_TOP_ORDER  ?= $(VIEWS_TOP)/wagga_rif.chain_order
+VIEWS_TOP_MASK   ?= $(VIEWS_TOP)/wagga_rif.capture_mask
 
 views_dir   = $(if $(filter rif_port,$(1)),$(VIEWS_PORT),$(VIEWS_TOP))
 views_final = $(if $(filter rif_port,$(1)),$(VIEWS_PORT_FINAL),$(VIEWS_TOP_FINAL))
-views_libs  = $(foreach corner,SS TT FF,$(1)_$(corner) $(1)_shift_$(corner) $(if $(filter rif_port,$(1)),$(1)_both_$(corner)))
+views_libs  = $(foreach corner,SS TT FF,$(1)_$(corner) $(1)_shift_$(corner) $(1)_capture_$(corner) \
+                $(if $(filter rif_port,$(1)),$(1)_all_$(corner)))
 
-VIEWS_CLOCKS_rif_port_func   := core_clk
-VIEWS_CLOCKS_rif_port_shift  := scan_clk
-VIEWS_CLOCKS_wagga_rif_func  := core_clk ring_clk
-VIEWS_CLOCKS_wagga_rif_shift := scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4
+VIEWS_CLOCKS_rif_port_func     := core_clk
+VIEWS_CLOCKS_rif_port_shift    := scan_clk
+VIEWS_CLOCKS_rif_port_capture  := scan_clk
+VIEWS_CLOCKS_wagga_rif_func    := core_clk ring_clk
+VIEWS_CLOCKS_wagga_rif_shift   := scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4
+VIEWS_CLOCKS_wagga_rif_capture := scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -59,12 +63,14 @@ define views_level
     $(call views_load,$(1),spef,spef_$$corner,VIEWS_CORNER=$$corner VIEWS_SPEF=$(call views_dir,$(1))/$(1)_$$corner.spef); \
   done; \
   $(call views_load,$(1),sdc,sdc_func,VIEWS_SDC=$(call views_dir,$(1))/$(1)_func.sdc VIEWS_CLOCKS='$(VIEWS_CLOCKS_$(1)_func)'); \
-  $(call views_load,$(1),sdc,sdc_shift,VIEWS_SDC=$(call views_dir,$(1))/$(1)_shift.sdc VIEWS_CLOCKS='$(VIEWS_CLOCKS_$(1)_shift)') )
+  $(call views_load,$(1),sdc,sdc_shift,VIEWS_SDC=$(call views_dir,$(1))/$(1)_shift.sdc VIEWS_CLOCKS='$(VIEWS_CLOCKS_$(1)_shift)'); \
+  $(call views_load,$(1),sdc,sdc_capture,VIEWS_SDC=$(call views_dir,$(1))/$(1)_capture.sdc VIEWS_CLOCKS='$(VIEWS_CLOCKS_$(1)_capture)') )
 endef
 
 views_results = $(addprefix $(VIEWS_LOAD)/$(1)_,lef.txt netlist.txt $(addsuffix .txt,$(call views_libs,$(1))) \
-                  spef_SS.txt spef_TT.txt spef_FF.txt sdc_func.txt sdc_shift.txt) \
-                $(VIEWS_DIR)/gds_$(1).txt $(VIEWS_DIR)/chains_$(1).txt
+                  spef_SS.txt spef_TT.txt spef_FF.txt sdc_func.txt sdc_shift.txt sdc_capture.txt) \
+                $(VIEWS_DIR)/gds_$(1).txt $(VIEWS_DIR)/chains_$(1).txt \
+                $(if $(filter wagga_rif,$(1)),$(VIEWS_DIR)/mask_wagga_rif.txt)
 
 # The partition draws its M1 rails 23 nm past its outline, which the top
 # reads from this GDS into its own abstract of the partition
@@ -86,32 +92,51 @@ define views_chains
     --out $(3) > $(3:.txt=.log) 2>&1 || true )
 endef
 
+# The capture mask against the top's chain order: every way's read_row in
+# every partition, 8 partitions of 4 ways with 128-bit rows
+VIEWS_MASK_SIZE := --partitions 8 --ways 4 --row-bits 128
+
+# $(call views_mask,MASK,OUT), one shell command
+define views_mask
+( rm -f $(2); echo "views: wagga_rif capture mask from $$(date +%T)"; \
+  python3 checks/views/mask.py --mask $(1) --order $(VIEWS_TOP_ORDER) $(VIEWS_MASK_SIZE) \
+    --out $(2) > $(2:.txt=.log) 2>&1 || true )
+endef
+
 # ----------------------------------------------------------------------------
 # Timing models against flat timing
 # ----------------------------------------------------------------------------
-# The functional model of each level at SS and FF, read at grid points of
-# its own tables, against the same build's netlists and SPEF timed flat.
-# The top's constraints derate a model's delay arcs by 0.95 and 1.05.
+# The model of each mode and level at SS and FF, read at grid points of its
+# own tables, against the same build's netlists and SPEF timed flat in the
+# same mode. The top's constraints derate a model's delay arcs by 0.95 and
+# 1.05.
+VIEWS_ARC_MODES   := func shift capture
 VIEWS_ARC_CORNERS := SS FF
 VIEWS_DERATE      := 0.95 1.05
 
-views_arc_env = ARCS_LEVEL=$(1) ARCS_CORNER=$(2) ARCS_KIT=$(KIT) \
-  ARCS_CONDITIONS=$(VIEWS_ARCS)/$(1)_$(2).conditions.tcl ARCS_OUT=$(VIEWS_ARCS)/$(1)_$(2).flat.tsv \
-  ARCS_PORT_NETLIST=$(VIEWS_PORT)/rif_port.v ARCS_PORT_SPEF=$(VIEWS_PORT)/rif_port_$(2).spef \
-  ARCS_TOP_NETLIST=$(VIEWS_TOP)/wagga_rif.v ARCS_TOP_SPEF=$(VIEWS_TOP)/wagga_rif_$(2).spef
+# $(call views_model,LEVEL,MODE,CORNER) and $(call views_arc_base,LEVEL,MODE,CORNER)
+views_model    = $(call views_dir,$(1))/$(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+views_arc_base = $(VIEWS_ARCS)/$(1)_$(2)_$(3)
 
-# $(call views_flat,LEVEL,CORNER), one shell command
+views_arc_env = ARCS_LEVEL=$(1) ARCS_MODE=$(2) ARCS_CORNER=$(3) ARCS_KIT=$(KIT) \
+  ARCS_CONDITIONS=$(call views_arc_base,$(1),$(2),$(3)).conditions.tcl \
+  ARCS_OUT=$(call views_arc_base,$(1),$(2),$(3)).flat.tsv \
+  ARCS_PORT_NETLIST=$(VIEWS_PORT)/rif_port.v ARCS_PORT_SPEF=$(VIEWS_PORT)/rif_port_$(3).spef \
+  ARCS_TOP_NETLIST=$(VIEWS_TOP)/wagga_rif.v ARCS_TOP_SPEF=$(VIEWS_TOP)/wagga_rif_$(3).spef
+
+# $(call views_flat,LEVEL,MODE,CORNER), one shell command
 define views_flat
-( mkdir -p $(VIEWS_ARCS); rm -f $(VIEWS_ARCS)/$(1)_$(2).flat.tsv; \
-  echo "views: $(1) $(2) flat arcs from $$(date +%T)"; \
-  python3 checks/views/arcs.py conditions $(call views_dir,$(1))/$(1)_$(2).lib $(1) \
-    $(VIEWS_ARCS)/$(1)_$(2).conditions.tcl > $(VIEWS_ARCS)/$(1)_$(2).conditions.log 2>&1 \
-  && $(call views_arc_env,$(1),$(2)) timeout $(VIEWS_TIMEOUT) \
-    $(call views_timer,checks/views/arcs.tcl,$(VIEWS_ARCS)/$(1)_$(2).flat.log) || true )
+( mkdir -p $(VIEWS_ARCS); rm -f $(call views_arc_base,$(1),$(2),$(3)).flat.tsv; \
+  echo "views: $(1) $(2) $(3) flat arcs from $$(date +%T)"; \
+  python3 checks/views/arcs.py conditions --mode $(2) $(call views_model,$(1),$(2),$(3)) $(1) \
+    $(call views_arc_base,$(1),$(2),$(3)).conditions.tcl > $(call views_arc_base,$(1),$(2),$(3)).conditions.log 2>&1 \
+  && $(call views_arc_env,$(1),$(2),$(3)) timeout $(VIEWS_TIMEOUT) \
+    $(call views_timer,checks/views/arcs.tcl,$(call views_arc_base,$(1),$(2),$(3)).flat.log) || true )
 endef
 
-views_arc_runs = $(foreach level,rif_port wagga_rif,$(foreach corner,$(VIEWS_ARC_CORNERS),\
-  --run $(level) $(corner) $(call views_dir,$(level))/$(level)_$(corner).lib $(VIEWS_ARCS)/$(level)_$(corner).flat.tsv))
+views_arc_runs = $(foreach level,rif_port wagga_rif,$(foreach mode,$(VIEWS_ARC_MODES),$(foreach corner,$(VIEWS_ARC_CORNERS),\
+  --run $(level) $(mode) $(corner) $(call views_model,$(level),$(mode),$(corner)) \
+    $(call views_arc_base,$(level),$(mode),$(corner)).flat.tsv)))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -126,8 +151,9 @@ views-check: | kit
 	@$(call views_gds,wagga_rif,$(VIEWS_TOP_FINAL)/wagga_rif.gds,$(VIEWS_DIR)/gds_wagga_rif.txt)
 	@$(call views_chains,rif_port,$(VIEWS_PORT_ORDER),$(VIEWS_DIR)/chains_rif_port.txt)
 	@$(call views_chains,wagga_rif,$(VIEWS_TOP_ORDER),$(VIEWS_DIR)/chains_wagga_rif.txt)
-	@for level in rif_port wagga_rif; do for corner in $(VIEWS_ARC_CORNERS); do \
-	  $(MAKE) --no-print-directory views-flat-$$level-$$corner; done; done
+	@$(call views_mask,$(VIEWS_TOP_MASK),$(VIEWS_DIR)/mask_wagga_rif.txt)
+	@for level in rif_port wagga_rif; do for mode in $(VIEWS_ARC_MODES); do for corner in $(VIEWS_ARC_CORNERS); do \
+	  $(MAKE) --no-print-directory views-flat-$$level-$$mode-$$corner; done; done; done
 	@status=0; \
 	python3 checks/views/report.py $(VIEWS_DIR)/report.txt \
 	  $(call views_results,rif_port) $(call views_results,wagga_rif) || status=1; \
@@ -136,16 +162,19 @@ views-check: | kit
 	sed -n '/^level/,/^$$/p' $(VIEWS_DIR)/arcs.txt; tail -1 $(VIEWS_DIR)/arcs.txt; exit $$status
 
 views-flat-%: | kit
-	@$(call views_flat,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+	@$(call views_flat,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)))
 
 # ----------------------------------------------------------------------------
 # Negative cases
 # ----------------------------------------------------------------------------
-# Each broken copy of a partition view must fail its check with the fault
-# named: a pin moved to the wrong side, a port missing from the timing
-# view, a constraint on a port that does not exist, a net without
+# Each broken copy of a view must fail its check with the fault named. Of
+# the partition: a pin moved to the wrong side, a port missing from the
+# timing view, a constraint on a port that does not exist, a net without
 # parasitics, a cell without a view, a cell without shapes in the GDS, a
 # flop dropped from the chain order and a setup arc made 20 ps optimistic.
+# Of the top: a capture model with one clock-to-output arc of pair 1 made
+# 20 ps optimistic, a masked flop given the next position and a masked
+# output left out.
 VIEWS_BAD := $(VIEWS_DIR)/negative
 
 # $(call views_expect,FILE,PATTERN): the check failed and named the fault
@@ -164,10 +193,14 @@ views-check-negative: | kit
 	$(VIEWS_PYTHON) checks/views/bad_views.py gds-empty-cell $(VIEWS_PORT_FINAL)/rif_port.gds $(VIEWS_BAD)/rif_port.gds 'SDFHx1_.*'
 	python3 checks/views/bad_views.py drop-flop $(VIEWS_PORT_ORDER) $(VIEWS_BAD)/rif_port.chain_order 1
 	python3 checks/views/arcs.py optimistic $(VIEWS_PORT)/rif_port_SS.lib 'hdr_data[0]' setup 20 $(VIEWS_BAD)/rif_port_SS.model.lib
+	python3 checks/views/arcs.py optimistic $(VIEWS_TOP)/wagga_rif_capture_SS.lib 'hdr3_ready' late 20 \
+	  $(VIEWS_BAD)/wagga_rif_capture_SS.model.lib --clock scan_clk1
+	python3 checks/views/bad_views.py mask-move-flop $(VIEWS_TOP_MASK) $(VIEWS_BAD)/moved.capture_mask 5
+	python3 checks/views/bad_views.py mask-drop-output $(VIEWS_TOP_MASK) $(VIEWS_BAD)/short.capture_mask vrd1_valid
 
 	@$(MAKE) --no-print-directory VIEWS_LOAD=$(VIEWS_BAD) views-bad-sessions
 	! python3 checks/views/report.py $(VIEWS_BAD)/report.txt $(addprefix $(VIEWS_BAD)/rif_port_,lef.txt SS.txt sdc.txt spef.txt netlist.txt) \
-	  $(VIEWS_BAD)/gds.txt $(VIEWS_BAD)/chains.txt > $(VIEWS_BAD)/report.log
+	  $(VIEWS_BAD)/gds.txt $(VIEWS_BAD)/chains.txt $(VIEWS_BAD)/mask_moved.txt $(VIEWS_BAD)/mask_short.txt > $(VIEWS_BAD)/report.log
 	$(call views_expect,$(VIEWS_BAD)/rif_port_lef.txt,FAIL rif_port lef: 1 pins off their side: .hdr_valid .north.)
 	$(call views_expect,$(VIEWS_BAD)/rif_port_SS.txt,FAIL rif_port liberty: rif_port_SS.lib: 1 ports missing hdr_valid)
 	$(call views_expect,$(VIEWS_BAD)/report.txt,FAIL .*rif_port_sdc.txt: while reading rif_port_func.sdc: .*no_such_port. not found)
@@ -176,12 +209,18 @@ views-check-negative: | kit
 	$(call views_expect,$(VIEWS_BAD)/rif_port_netlist.log,NO_SUCH_CELL)
 	$(call views_expect,$(VIEWS_BAD)/gds.txt,FAIL rif_port gds: no empty cell referenced.*SDFHx1_)
 	$(call views_expect,$(VIEWS_BAD)/chains.txt,FAIL rif_port chains: chain 1 lists)
+	$(call views_expect,$(VIEWS_BAD)/mask_moved.txt,FAIL wagga_rif capture mask: 1 masked flops not at their position)
+	$(call views_expect,$(VIEWS_BAD)/mask_short.txt,FAIL wagga_rif capture mask: 5 masked outputs)
 	! python3 checks/views/arcs.py compare --derate $(VIEWS_DERATE) --report $(VIEWS_BAD)/arcs.txt \
-	  --run rif_port SS $(VIEWS_BAD)/rif_port_SS.model.lib $(VIEWS_ARCS)/rif_port_SS.flat.tsv > /dev/null
-	$(call views_expect,$(VIEWS_BAD)/arcs.txt,FAIL rif_port SS hdr_data\[0\] setup rise: .* optimistic by [0-9]+\.[0-9]+ ps)
+	  --run rif_port func SS $(VIEWS_BAD)/rif_port_SS.model.lib $(call views_arc_base,rif_port,func,SS).flat.tsv > /dev/null
+	$(call views_expect,$(VIEWS_BAD)/arcs.txt,FAIL rif_port func SS hdr_data\[0\] setup rise: .* optimistic by [0-9]+\.[0-9]+ ps)
+	! python3 checks/views/arcs.py compare --derate $(VIEWS_DERATE) --report $(VIEWS_BAD)/arcs_capture.txt \
+	  --run wagga_rif capture SS $(VIEWS_BAD)/wagga_rif_capture_SS.model.lib $(call views_arc_base,wagga_rif,capture,SS).flat.tsv \
+	  > /dev/null
+	$(call views_expect,$(VIEWS_BAD)/arcs_capture.txt,FAIL wagga_rif capture SS hdr3_ready late rise: .* optimistic by [0-9]+\.[0-9]+ ps)
 	@echo "views-check-negative: every broken view failed its check"
 
-# The partition's broken views, each read as the check reads the real one
+# The broken views, each read as the check reads the real one
 .PHONY: views-bad-sessions
 views-bad-sessions:
 	@$(call views_load,rif_port,lef,lef,VIEWS_LEF=$(VIEWS_BAD)/rif_port.lef VIEWS_DEF=$(VIEWS_PORT_FINAL)/rif_port.def)
@@ -192,3 +231,5 @@ views-bad-sessions:
 	@$(call views_load,rif_port,netlist,netlist,VIEWS_NETLIST=$(VIEWS_BAD)/rif_port.v)
 	@$(call views_gds,rif_port,$(VIEWS_BAD)/rif_port.gds,$(VIEWS_BAD)/gds.txt)
 	@$(call views_chains,rif_port,$(VIEWS_BAD)/rif_port.chain_order,$(VIEWS_BAD)/chains.txt)
+	@$(call views_mask,$(VIEWS_BAD)/moved.capture_mask,$(VIEWS_BAD)/mask_moved.txt)
+	@$(call views_mask,$(VIEWS_BAD)/short.capture_mask,$(VIEWS_BAD)/mask_short.txt)

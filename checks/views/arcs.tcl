@@ -3,13 +3,15 @@
 # ============================================================================
 
 set level      $::env(ARCS_LEVEL)
+set mode       $::env(ARCS_MODE)
 set corner     $::env(ARCS_CORNER)
 set kit        $::env(ARCS_KIT)
 set conditions $::env(ARCS_CONDITIONS)
 set out        $::env(ARCS_OUT)
 set partition  rif_port
+set sdc        constraints/${level}_$mode.sdc
 
-set inputs [list $conditions $::env(ARCS_PORT_NETLIST) $::env(ARCS_PORT_SPEF) constraints/${level}_func.sdc]
+set inputs [list $conditions $::env(ARCS_PORT_NETLIST) $::env(ARCS_PORT_SPEF) $sdc]
 if {$level ne $partition} {
   lappend inputs $::env(ARCS_TOP_NETLIST) $::env(ARCS_TOP_SPEF)
 }
@@ -75,7 +77,7 @@ if {$level eq $partition} {
 step "constraints"
 set ::timing_views 1
 set ::clock_tree_built 0
-read_sdc constraints/${level}_func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The top's constraints do not see the SRAMs, which the partition's own
@@ -86,10 +88,12 @@ if {$level ne $partition} {
 }
 set_clock_uncertainty 0 [all_clocks]
 
+# The constraints leave variables behind (the top's capture constraints an
+# array named clock), so the names below keep clear of theirs
 set periods {}
-foreach {clock slew} $clock_slews {
-  set_input_transition $slew [get_ports $clock]
-  dict set periods $clock [get_property [get_clocks $clock] period]
+foreach {related slew} $clock_slews {
+  set_input_transition $slew [get_ports $related]
+  dict set periods $related [get_property [get_clocks $related] period]
 }
 
 # The constraints' port delays go, whichever clock they name, so that only
@@ -120,10 +124,31 @@ proc slack {port property} {
   return [format %.4f $value]
 }
 
+# A port that reaches the registers of several clocks is timed against the
+# clock of its class alone, as the model holds an arc for each clock
+proc single_clock {port clock direction} {
+  set others {}
+  foreach other [all_clocks] {
+    if {[get_name $other] ne $clock} {
+      lappend others $other
+    }
+  }
+  if {![llength $others]} {
+    return
+  }
+  if {$direction eq "input"} {
+    set_false_path -from $port -to $others
+  } else {
+    set_false_path -from $others -to $port
+  }
+}
+
 set file [open $out.tmp w]
-puts $file "# $level $corner, flat port timing for checks/views/arcs.py"
-dict for {clock slew} $clock_slews {
-  puts $file "clock_slew\t$clock\t$slew"
+puts $file "# $level $mode $corner, flat port timing for checks/views/arcs.py"
+dict for {related slew} $clock_slews {
+  puts $file "clock_slew\t$related\t$slew"
+  lassign [[get_clocks $related] waveform] rise fall
+  puts $file "clock_edges\t$related\t[sta::time_sta_ui $rise]\t[sta::time_sta_ui $fall]"
 }
 
 proc record {port name direction clock condition} {
@@ -144,18 +169,19 @@ foreach port [all_inputs] {
   if {![llength $found]} {
     continue
   }
-  lassign $found class clock
-  if {![dict exists $periods $clock]} {
-    error "arcs: $name is timed against $clock, which the model has no arc of"
+  lassign $found class related
+  if {![dict exists $periods $related]} {
+    error "arcs: $name is timed against $related, which the model has no arc of"
   }
   set slew [expr {[dict exists $data_slews $name] ? [dict get $data_slews $name] : $default_data_slew}]
   set_input_transition $slew $port
-  set_input_delay 0 -clock $clock $port
-  lappend timed_inputs [list $port $name $clock $slew]
+  set_input_delay 0 -clock $related $port
+  single_clock $port $related input
+  lappend timed_inputs [list $port $name $related $slew]
 }
 foreach entry $timed_inputs {
-  lassign $entry port name clock slew
-  record $port [lindex [class_of $name input] 0] input $clock $slew
+  lassign $entry port name related slew
+  record $port [lindex [class_of $name input] 0] input $related $slew
 }
 
 # ----------------------------------------------------------------------------
@@ -172,33 +198,34 @@ foreach port [all_outputs] {
   if {![llength $found]} {
     continue
   }
-  lassign $found class clock
-  if {![dict exists $periods $clock]} {
-    error "arcs: $name is timed against $clock, which the model has no arc of"
+  lassign $found class related
+  if {![dict exists $periods $related]} {
+    error "arcs: $name is timed against $related, which the model has no arc of"
   }
-  set_output_delay 0 -clock $clock $port
+  set_output_delay 0 -clock $related $port
+  single_clock $port $related output
   set port_loads [expr {[dict exists $loads $name] ? [dict get $loads $name] : [list $default_load]}]
-  lappend timed_outputs [list $port $name $clock $port_loads]
+  lappend timed_outputs [list $port $name $related $port_loads]
 }
 
 set rounds [tcl::mathfunc::max {*}[lmap entry $timed_outputs {llength [lindex $entry 3]}]]
 for {set round 0} {$round < $rounds} {incr round} {
   set measured {}
   foreach entry $timed_outputs {
-    lassign $entry port name clock port_loads
+    lassign $entry port name related port_loads
     if {$round < [llength $port_loads]} {
       set load [lindex $port_loads $round]
       set_load $load $port
-      lappend measured [list $port $name $clock $load]
+      lappend measured [list $port $name $related $load]
     }
   }
   foreach entry $measured {
-    lassign $entry port name clock load
-    record $port [lindex [class_of $name output] 0] output $clock $load
+    lassign $entry port name related load
+    record $port [lindex [class_of $name output] 0] output $related $load
   }
 }
 
 puts $file "done"
 close $file
 file rename -force $out.tmp $out
-step "[llength $timed_inputs] inputs and [llength $timed_outputs] outputs of $level at $corner"
+step "[llength $timed_inputs] inputs and [llength $timed_outputs] outputs of $level in $mode at $corner"

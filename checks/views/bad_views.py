@@ -48,6 +48,29 @@ def drop_flop(source, out, chain):
     open(out, 'w').write('\n'.join(result))
 
 
+def mask_move_flop(source, out, chain):
+    """Gives the first masked flop of a chain the position after its own"""
+    lines = open(source).read().split('\n')
+    inside = False
+    for number, line in enumerate(lines):
+        if line.startswith('chain '):
+            inside = line.split()[1] == str(chain)
+        elif inside and re.fullmatch(r'\d+ \S+', line):
+            position, name = line.split()
+            lines[number] = f'{int(position) + 1} {name}'
+            open(out, 'w').write('\n'.join(lines))
+            return
+    raise SystemExit(f'bad_views: no masked flop in chain {chain} of {source}')
+
+
+def mask_drop_output(source, out, port):
+    lines = open(source).read().split('\n')
+    kept = [line for line in lines if not line.startswith(f'output {port} ')]
+    if len(kept) == len(lines):
+        raise SystemExit(f'bad_views: no output {port} in {source}')
+    open(out, 'w').write('\n'.join(kept))
+
+
 def liberty_drop_pin(source, out, pin):
     text = open(source).read()
     start = text.index(f'    pin("{pin}") {{')
@@ -97,8 +120,9 @@ def gds_empty_cell(source, out, pattern):
 
 def main():
     parser = argparse.ArgumentParser(description='Broken copies of hand-off views')
-    parser.add_argument('kind', choices=['lef-pin-side', 'drop-flop', 'liberty-drop-pin', 'sdc-stray-port',
-                                         'spef-drop-net', 'netlist-bad-master', 'gds-empty-cell'])
+    parser.add_argument('kind', choices=['lef-pin-side', 'drop-flop', 'mask-move-flop', 'mask-drop-output',
+                                         'liberty-drop-pin', 'sdc-stray-port', 'spef-drop-net',
+                                         'netlist-bad-master', 'gds-empty-cell'])
     parser.add_argument('source')
     parser.add_argument('out')
     parser.add_argument('name', nargs='?')
@@ -107,6 +131,10 @@ def main():
         lef_pin_side(args.source, args.out, args.name)
     elif args.kind == 'drop-flop':
         drop_flop(args.source, args.out, int(args.name))
+    elif args.kind == 'mask-move-flop':
+        mask_move_flop(args.source, args.out, int(args.name))
+    elif args.kind == 'mask-drop-output':
+        mask_drop_output(args.source, args.out, args.name)
     elif args.kind == 'liberty-drop-pin':
         liberty_drop_pin(args.source, args.out, args.name)
     elif args.kind == 'sdc-stray-port':

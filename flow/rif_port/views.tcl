@@ -12,8 +12,6 @@ set source $::env(FLOW_SOURCE)
 set views  [file join $::work views]
 file mkdir $views
 
-# Every file goes to a temporary name first, because the top level reads
-# this folder while it is rebuilt
 # The model's early clock-to-output tables take the output wire as a
 # lumped load and are up to 0.03 ps late, so each is moved earlier by the
 # margin
@@ -45,6 +43,8 @@ proc early_margin {path margin} {
   close $handle
 }
 
+# Every file goes to a temporary name first, because the top level reads
+# this folder while it is rebuilt
 proc move_into_place {path} {
   file rename -force $path.tmp $path
   puts "flow: wrote $path"
@@ -62,15 +62,17 @@ set ::clock_tree_built 1
 read_sdc [set ::${mode}_sdc]
 set_propagated_clock [all_clocks]
 
+# Only the functional session hands its extraction over. The other modes
+# extract the same wires into a scratch file, which goes once it is read.
 set routed [expr {$source ni {3_place 4_cts}}]
-if {$routed} {
-  if {$mode eq "func"} {
-    set spef [file join $views ${::block}_$corner.spef]
-  } else {
-    set spef [file join $::work views_${mode}_$corner.spef]
-  }
+if {$routed && $mode eq "func"} {
+  set spef [file join $views ${::block}_$corner.spef]
   extract_wires $spef
   puts "flow: wrote $spef"
+} elseif {$routed} {
+  set spef [file join $::work views_${mode}_$corner.spef]
+  extract_wires $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
@@ -83,8 +85,9 @@ if {$mode eq "func"} {
 } else {
   set library ${::block}_${mode}_$corner
 }
-# Constraints as read, without the model's own derates
-if {$corner eq $::setup_corner} {
+# Constraints as read, without the model's own derates. The view of every
+# mode serves timing alone and has no constraints of its own.
+if {$corner eq $::setup_corner && $mode in {func shift capture}} {
   set sdc [file join $views ${::block}_$mode.sdc]
   write_sdc $sdc.tmp
   move_into_place $sdc

@@ -7,7 +7,7 @@ include tools/wagga_rif.mk
 TOP_DIR   := $(BUILD)/wagga_rif
 TOP_RTL   := $(shell python3 flow/lib/rtl_files.py wagga_rif rtl)
 TOP_FUNC  := constraints/wagga_rif_func.sdc
-TOP_SDC   := $(TOP_FUNC) constraints/wagga_rif_shift.sdc constraints/wagga_rif_common.sdc
+TOP_SDC   := $(TOP_FUNC) constraints/wagga_rif_shift.sdc constraints/wagga_rif_capture.sdc constraints/wagga_rif_common.sdc
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -19,7 +19,7 @@ PARTITION_VIEWS    ?= $(BUILD)/rif_port/views
 PARTITION_LEF      ?= $(PARTITION_VIEWS)/rif_port.lef
 PARTITION_LIB      ?= $(PARTITION_VIEWS)/rif_port_SS.lib
 PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/rif_port_FF.lib
-PARTITION_BOTH     := $(PARTITION_VIEWS)/rif_port_both_SS.lib $(PARTITION_VIEWS)/rif_port_both_FF.lib
+PARTITION_ALL      := $(PARTITION_VIEWS)/rif_port_all_SS.lib $(PARTITION_VIEWS)/rif_port_all_FF.lib
 PARTITION_GDS      ?= $(firstword $(wildcard $(PARTITION_VIEWS)/rif_port.gds) $(BUILD)/rif_port/final/rif_port.gds)
 
 # The layout reads the abstract with its obstructions clipped to the
@@ -60,7 +60,7 @@ wagga_rif-synth: $(TOP_NETLIST)
 # .odb and .def. Its stamp holds the sums of the scripts and of that input.
 TOP_SETUP := flow/wagga_rif/setup.tcl flow/wagga_rif/scan.tcl flow/lib/flow.tcl flow/lib/report.tcl flow/lib/eco.tcl \
              flow/lib/scan.tcl $(TOP_SDC) $(TOP_TOOLS_FILES) $(TOP_LEF) $(PARTITION_LIB)
-TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_BOTH)
+TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_ALL)
 TOP_ENV   := FLOW_BLOCK=wagga_rif FLOW_KIT=$(KIT) FLOW_WORK=$(TOP_DIR) THREADS=$(THREADS) \
              PARTITION_LEF=$(TOP_LEF) PARTITION_LIB=$(PARTITION_LIB) \
              PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
@@ -80,19 +80,19 @@ $(TOP_DIR)/3_place.sum: $(TOP_DIR)/2_pdn.odb FORCE
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sum
 	$(call layout,flow/wagga_rif/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_ENV))
 
-$(TOP_DIR)/4_cts.sum: $(TOP_DIR)/3_place.odb FORCE
+$(TOP_DIR)/4_cts.sum: $(TOP_DIR)/3_place.odb $(TOP_MODE_VIEWS) FORCE
 	$(call content_stamp,$(TOP_DIR)/3_place.odb flow/wagga_rif/clock.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.sum
 	$(call layout,flow/wagga_rif/clock.tcl,$(TOP_DIR)/4_cts.log,$(TOP_ENV))
 
-$(TOP_DIR)/5_route.sum: $(TOP_DIR)/4_cts.odb FORCE
+$(TOP_DIR)/5_route.sum: $(TOP_DIR)/4_cts.odb $(TOP_MODE_VIEWS) FORCE
 	$(call content_stamp,$(TOP_DIR)/4_cts.odb flow/wagga_rif/route.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sum
 	$(call layout,flow/wagga_rif/route.tcl,$(TOP_DIR)/5_route.log,$(TOP_ENV))
 
 # The ECO repairs what the routed database still misses on its extracted
 # wires, and routes again only the nets that it touched
-$(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_route.odb FORCE
+$(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_route.odb $(TOP_MODE_VIEWS) FORCE
 	$(call content_stamp,$(TOP_DIR)/5_route.odb flow/wagga_rif/eco.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
 	$(call layout,flow/wagga_rif/eco.tcl,$(TOP_DIR)/6_eco.log,$(TOP_ENV))
@@ -115,7 +115,7 @@ TOP_FINAL_SOURCE ?= 6_eco
 TOP_FINAL_ODB    := $(TOP_FINAL)/wagga_rif.odb
 TOP_GDS          := $(TOP_FINAL)/wagga_rif.gds
 
-$(TOP_FINAL)/wagga_rif.sum: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb FORCE
+$(TOP_FINAL)/wagga_rif.sum: $(TOP_DIR)/$(TOP_FINAL_SOURCE).odb $(TOP_MODE_VIEWS) FORCE
 	$(call content_stamp,$(TOP_DIR)/$(TOP_FINAL_SOURCE).odb flow/wagga_rif/final.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS),$(TOP_FINAL_SOURCE))
 $(TOP_FINAL_ODB): $(TOP_FINAL)/wagga_rif.sum
 	$(call layout,flow/wagga_rif/final.tcl,$(TOP_FINAL)/final.log,$(TOP_ENV) FLOW_SOURCE=$(TOP_FINAL_SOURCE))
@@ -159,22 +159,23 @@ clean-wagga_rif:
 # Views
 # ----------------------------------------------------------------------------
 # Liberty of each mode and corner, each from a session of its own with one
-# corner of the top and of the partition loaded. The functional SS session
-# also writes the abstract, the netlist and its chain order, and every
-# functional session the SPEF of its corner.
+# corner of the top and the partition's view of every mode at that corner.
+# The functional SS session also writes the abstract, the netlist and its
+# scan chains, and every functional session the SPEF of its corner.
 TOP_VIEWS := $(TOP_DIR)/views
 
 define top_view_rule
 $(TOP_VIEWS)/wagga_rif_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(TOP_FINAL_ODB) flow/wagga_rif/views.tcl $(TOP_SETUP) \
-    $(PARTITION_VIEWS)/rif_port_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+    $(PARTITION_VIEWS)/rif_port_all_$(2).lib
 	$$(call layout,flow/wagga_rif/views.tcl,$(TOP_VIEWS)/views_$(1)_$(2).log,\
 	  $(TOP_ENV) FLOW_MODE=$(1) FLOW_CORNER=$(2))
 endef
-$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call top_view_rule,$(mode),$(corner)))))
+$(foreach mode,func shift capture,$(foreach corner,SS TT FF,$(eval $(call top_view_rule,$(mode),$(corner)))))
 
 $(TOP_VIEWS)/wagga_rif.lef $(TOP_VIEWS)/wagga_rif.v $(TOP_VIEWS)/wagga_rif.scan_chains \
   $(TOP_VIEWS)/wagga_rif_func.sdc: $(TOP_VIEWS)/wagga_rif_SS.lib
 $(TOP_VIEWS)/wagga_rif_shift.sdc: $(TOP_VIEWS)/wagga_rif_shift_SS.lib
+$(TOP_VIEWS)/wagga_rif_capture.sdc: $(TOP_VIEWS)/wagga_rif_capture_SS.lib
 # Each SPEF comes with its corner's functional view. A pattern rule without
 # a recipe would cancel the rule, so the targets are listed.
 $(foreach corner,SS TT FF,$(TOP_VIEWS)/wagga_rif_$(corner).spef): $(TOP_VIEWS)/wagga_rif_%.spef: $(TOP_VIEWS)/wagga_rif_%.lib ;
@@ -184,9 +185,14 @@ $(TOP_VIEWS)/wagga_rif.chain_order: $(TOP_FINAL_ODB) $(PARTITION_VIEWS)/rif_port
 	$(call layout,flow/lib/chain_order.tcl,$(TOP_VIEWS)/chain_order.log,\
 	  CHAIN_SOURCE=$(TOP_FINAL_ODB) CHAIN_PARTITION=$(PARTITION_VIEWS)/rif_port.chain_order CHAIN_ORDER=$@)
 
+# Unload bits that the pattern generator must mask in every capture pattern
+$(TOP_VIEWS)/wagga_rif.capture_mask: $(TOP_VIEWS)/wagga_rif.chain_order flow/wagga_rif/capture_mask.tcl
+	tclsh flow/wagga_rif/capture_mask.tcl $< $@
+
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,wagga_rif.lef wagga_rif.v wagga_rif.scan_chains wagga_rif.chain_order \
-                    wagga_rif_func.sdc wagga_rif_shift.sdc \
-                    $(foreach corner,SS TT FF,wagga_rif_$(corner).lib wagga_rif_shift_$(corner).lib wagga_rif_$(corner).spef))
+                    wagga_rif.capture_mask \
+                    wagga_rif_func.sdc wagga_rif_shift.sdc wagga_rif_capture.sdc \
+                    $(foreach corner,SS TT FF,wagga_rif_$(corner).lib wagga_rif_shift_$(corner).lib wagga_rif_capture_$(corner).lib wagga_rif_$(corner).spef))
 
 .PHONY: wagga_rif-views
 wagga_rif-views: $(TOP_VIEW_FILES)

@@ -11,8 +11,8 @@ set views  [file join $::work views]
 file mkdir $views
 
 # The model's early clock-to-output tables take the output wire as a
-# lumped load and are up to 0.03 ps late, so each is moved earlier by the
-# margin
+# lumped load, and so does a partition's view where it drives the top's
+# wires. Each table is moved earlier by a margin.
 proc early_margin {path margin} {
   set handle [open $path]
   set lines [split [read $handle] \n]
@@ -56,12 +56,16 @@ set ::timing_views 1
 set ::clock_tree_built 1
 load_scenes final/wagga_rif [list $mode] [list $corner]
 
+# Only the functional session hands its extraction over. The other modes
+# extract the same wires into a scratch file, which goes once it is read.
 if {$mode eq "func"} {
   set spef [file join $views wagga_rif_$corner.spef]
+  extract_wires $spef
 } else {
   set spef [file join $::work views_${mode}_$corner.spef]
+  extract_wires $spef
+  file delete $spef
 }
-extract_wires $spef
 
 # ----------------------------------------------------------------------------
 # Timing view
@@ -85,8 +89,11 @@ set input_nets [get_nets -of_objects [all_inputs -no_clocks]]
 set_timing_derate -late  2.0 -net_delay $input_nets
 set_timing_derate -early 0.5 -net_delay $input_nets
 
+# The scan outputs cross the top from a partition's view to the west edge.
+# Their early tables came out up to 0.7 ps late against flat timing at SS
+# (release 1.0 layout), so the margin is 1 ps.
 write_timing_model -library_name $library -cell_name wagga_rif [file join $views $library.lib.tmp]
-early_margin [file join $views $library.lib.tmp] 0.05
+early_margin [file join $views $library.lib.tmp] 1.0
 move_into_place [file join $views $library.lib]
 
 # ----------------------------------------------------------------------------
