@@ -22,8 +22,9 @@ signoff: signoff-wagga_rif own-checks-all views views-check views-check-negative
 views-check: views
 views-check-negative: views-check
 
-# Hand-off views of both levels: GDS, abstract, Liberty of both modes at SS,
-# TT and FF, netlist with its chain order, SPEF and SDC of each mode
+# Hand-off views of both levels: GDS, abstract, Liberty of every mode at SS,
+# TT and FF, netlist with its chain order, SPEF, SDC of each mode and the
+# top's capture mask
 views: rif_port-final rif_port-views wagga_rif-final wagga_rif-views
 
 signoff-rif_port: rif_port-final rif_port-views
@@ -46,9 +47,10 @@ FINAL_CHECK_ENV := CHECK_PORT_NET=$(PORT_VIEWS)/rif_port.v \
 # runs, and the target fails if any of them failed.
 OWN_CHECKS          := check-floorplan-rif_port check-floorplan-wagga_rif check-scan-rif_port \
                        check-scan-wagga_rif check-xreset check-xreset-netlist check-flat \
-                       check-figures check-ir
+                       check-figures check-ir check-equiv-capture
 OWN_CHECKS_NEGATIVE := check-floorplan-negative check-scan-negative check-xreset-negative \
-                       check-flat-negative check-figures-negative check-ir-negative
+                       check-flat-negative check-figures-negative check-ir-negative \
+                       check-equiv-capture-negative
 
 define run_checks
 	@failed=""; \

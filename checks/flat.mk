@@ -12,11 +12,12 @@ FLAT_LAYOUT_EXE ?= openroad
 FLAT_JOBS       ?= 4
 FLAT_TIMEOUT    ?= 3600
 
-FLAT_MODES      := func shift
+FLAT_MODES      := func shift capture
 FLAT_CORNERS    := SS FF
 FLAT_SESSIONS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_SCRIPTS    := checks/flat/flat.tcl checks/flat/parasitics.tcl checks/flat/report.tcl \
-                   constraints/wagga_rif_func.sdc constraints/wagga_rif_shift.sdc constraints/wagga_rif_common.sdc
+                   constraints/wagga_rif_func.sdc constraints/wagga_rif_shift.sdc \
+                   constraints/wagga_rif_capture.sdc constraints/wagga_rif_common.sdc
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -112,15 +113,30 @@ check-flat: $(FLAT_INPUTS)/manifest.txt
 	tclsh checks/flat/report.tcl $(FLAT_DIR) $(FLAT_DIR)/report.txt $(FLAT_SESSIONS)
 
 # ----------------------------------------------------------------------------
-# Negative case
+# Negative cases
 # ----------------------------------------------------------------------------
-# A SPEF path that names no copy of the partition must stop the session
+# A SPEF path that names no copy of the partition must stop the session.
+# Capture constraints that time pair 0's masked outputs must fail setup
+# there, and a scan hop exception that names no pin must fail the session.
 FLAT_BAD := $(FLAT_DIR)/negative
+
+# $(call flat_capture_fault,FAULT): a capture session at SS on a faulty copy
+# of the capture constraints, judged by the report as the check judges it
+define flat_capture_fault
+	@rm -rf $(FLAT_BAD)/$(1) && mkdir -p $(FLAT_BAD)/$(1)/inputs
+	cp $(FLAT_INPUTS)/manifest.txt $(FLAT_BAD)/$(1)/inputs/manifest.txt
+	tclsh tests/cases/flat_capture_sdc.tcl constraints/wagga_rif_capture.sdc $(FLAT_BAD)/$(1)/capture.sdc $(1)
+	@$(call flat_session,capture,SS,$(FLAT_BAD)/$(1)/capture_SS,FLAT_SDC=$(FLAT_BAD)/$(1)/capture.sdc)
+	! tclsh checks/flat/report.tcl $(FLAT_BAD)/$(1) $(FLAT_BAD)/$(1)/report.txt capture_SS > $(FLAT_BAD)/$(1)/report.log
+	$(call expect_failure,$(FLAT_BAD)/$(1)/report.txt,tests/cases/flat_capture_$(1).expect)
+endef
 
 check-flat-negative: $(FLAT_INPUTS)/manifest.txt
 	@$(call flat_session,func,SS,$(FLAT_BAD)/spef_path,FLAT_SPEF_PATHS="$$(cat tests/cases/flat_spef_path.txt)")
 	test "$$(cat $(FLAT_BAD)/spef_path/status)" != 0
 	$(call expect_failure,$(FLAT_BAD)/spef_path/flat.log,tests/cases/flat_spef_path.expect)
+	$(call flat_capture_fault,unmasked)
+	$(call flat_capture_fault,misnamed)
 
 # ----------------------------------------------------------------------------
 # Level figures

@@ -9,9 +9,10 @@ set out       $::env(FLAT_OUT)
 set partition $::env(FLAT_PARTITION_CELL)
 set expected  $::env(FLAT_PARTITION_COUNT)
 set top       $::env(FLAT_TOP)
+set sdc       [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/${top}_$mode.sdc"}]
 
 set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
-  $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_PARTITION_SPEF) constraints/${top}_$mode.sdc]
+  $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_PARTITION_SPEF) $sdc]
 foreach path $inputs {
   if {![file readable $path]} {
     error "flat: cannot read $path"
@@ -29,6 +30,7 @@ proc record {key args} {
 }
 record mode $mode
 record corner $corner
+record constraints $sdc
 
 # ----------------------------------------------------------------------------
 # Libraries and netlists
@@ -153,7 +155,7 @@ if {[llength $missing] > $annotation_limit} {
 # budgets count from the mean arrival at every register on the clock.
 step "constraints"
 set ::clock_tree_built 1
-read_sdc constraints/${top}_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The SRAMs have a typical view only. The partition's own constraints give
@@ -212,6 +214,11 @@ step "boundary paths"
 set boundary [get_pins -of_objects $copy_cells]
 worst_path boundary_setup max $out/boundary_setup.rpt -through $boundary
 worst_path boundary_hold  min $out/boundary_hold.rpt -through $boundary
+
+# scan_en is timed only where a mode leaves it free, as capture does
+step "scan_en paths"
+worst_path scan_en_setup max $out/scan_en_setup.rpt -from [get_ports scan_en]
+worst_path scan_en_hold  min $out/scan_en_hold.rpt -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Clock arrivals

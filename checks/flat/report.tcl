@@ -95,6 +95,27 @@ foreach session $sessions {
     }
   }
 
+  # The constraints must read cleanly flat. A name that matches nothing
+  # there only warns, and its exception or budget is silently lost.
+  set warnings {}
+  if {[file readable $base/flat.log]} {
+    set log [open $base/flat.log]
+    set reading 0
+    foreach line [split [read $log] \n] {
+      if {[regexp {^flat: \S+ constraints$} $line]} {
+        set reading 1
+      } elseif {[regexp {^flat: } $line]} {
+        set reading 0
+      } elseif {$reading && [regexp -nocase {^\[?warning} $line]} {
+        lappend warnings $line
+      }
+    }
+    close $log
+  }
+  if {[llength $warnings]} {
+    lappend problems "[llength $warnings] warnings while the constraints were read"
+  }
+
   set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
   if {[llength $problems]} {
     incr fails
@@ -107,21 +128,14 @@ foreach session $sessions {
   emit [format "  %-24s %s" "worst hold" [path_text $summary worst_hold]]
   emit [format "  %-24s %s" "boundary setup" [path_text $summary boundary_setup]]
   emit [format "  %-24s %s" "boundary hold" [path_text $summary boundary_hold]]
+  emit [format "  %-24s %s" "scan_en setup" [path_text $summary scan_en_setup]]
+  emit [format "  %-24s %s" "scan_en hold" [path_text $summary scan_en_hold]]
   emit [format "  %-24s %s" "unannotated drivers" [expr {[dict exists $summary unannotated] ? [field $summary unannotated 0] : "missing"}]]
   foreach problem $problems {
     emit "  fail: $problem"
   }
-
-  # Constraints written for the partition views can miss in the flat
-  # netlist, where a partition's pins are no endpoints
-  if {[file readable $base/flat.log]} {
-    set log [open $base/flat.log]
-    foreach line [split [read $log] \n] {
-      if {[regexp -nocase {warning} $line] && [string match "*constraints/*.sdc*" $line]} {
-        emit "  note: $line"
-      }
-    }
-    close $log
+  foreach line [lrange $warnings 0 9] {
+    emit "  constraints: $line"
   }
   if {$status ne "0" || ![dict exists $summary done]} {
     set log [open $base/flat.log]

@@ -1,0 +1,43 @@
+# ============================================================================
+# flat_capture_sdc.tcl : capture constraints with one fault written in
+# ============================================================================
+
+# The fault "unmasked" drops the false path to pair 0's six masked outputs,
+# and "misnamed" points the scan hop's exception at pins that do not exist.
+# The copy sources its neighbours from the source's folder, so that it can
+# stand in any folder.
+lassign $argv source out fault
+
+set text [open $source]
+set body [read $text]
+close $text
+
+switch -- $fault {
+  unmasked {
+    set line {set_false_path -from [get_clocks scan_clk4] -to $masked_outputs}
+    set replacement ""
+  }
+  misnamed {
+    set line {set_false_path -through [get_pins u_port*/scan_out*] -through [get_pins u_port*/scan_in*]}
+    set replacement {set_false_path -through [get_pins u_port*/scan_output*] -through [get_pins u_port*/scan_in*]}
+  }
+  default {
+    error "flat_capture_sdc: no fault named $fault"
+  }
+}
+
+set lines [split $body \n]
+set found [lsearch -all -exact [lmap entry $lines {string trim $entry}] $line]
+if {[llength $found] != 1} {
+  error "$source: [llength $found] lines read '$line'"
+}
+set lines [lreplace $lines $found $found $replacement]
+
+set folder [file normalize [file dirname $source]]
+set body [string map [list {[file dirname [info script]]} "{$folder}"] [join $lines \n]]
+
+file mkdir [file dirname $out]
+set copy [open $out w]
+puts -nonewline $copy $body
+close $copy
+puts "flat_capture_sdc: $out, $fault"
