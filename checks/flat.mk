@@ -102,8 +102,19 @@ define flat_session
   grep -E '^(Error|flat: .*(done|SPEF|cannot|copies|drivers))' $(3)/flat.log || true )
 endef
 
-$(FLAT_DIR)/%/summary.txt: $(FLAT_INPUTS)/manifest.txt $(FLAT_SCRIPTS)
-	@$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_DIR)/$*,)
+# Capture is timed from a copy of its constraints in which pair 0's six
+# outputs alone stay masked, so that the strip's paths to the other pairs'
+# gated outputs, which sign-off leaves out, are timed here
+FLAT_CAPTURE_SDC := $(FLAT_DIR)/capture.sdc
+
+$(FLAT_CAPTURE_SDC): constraints/wagga_rif_capture.sdc checks/flat/capture_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh checks/flat/capture_sdc.tcl $< $@
+
+flat_sdc = $(if $(filter capture,$(1)),FLAT_SDC=$(FLAT_CAPTURE_SDC))
+
+$(FLAT_DIR)/%/summary.txt: $(FLAT_INPUTS)/manifest.txt $(FLAT_SCRIPTS) $(FLAT_CAPTURE_SDC)
+	@$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_DIR)/$*,$(call flat_sdc,$(firstword $(subst _, ,$*))))
 
 .PHONY: check-flat check-flat-negative flat-sessions
 flat-sessions: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
@@ -117,7 +128,7 @@ check-flat: $(FLAT_INPUTS)/manifest.txt
 # ----------------------------------------------------------------------------
 # A SPEF path that names no copy of the partition must stop the session.
 # Capture constraints that time pair 0's masked outputs must fail setup
-# there, and a scan hop exception that names no pin must fail the session.
+# there, and a masked output list that names no port must fail the session.
 FLAT_BAD := $(FLAT_DIR)/negative
 
 # $(call flat_capture_fault,FAULT): a capture session at SS on a faulty copy
@@ -125,13 +136,13 @@ FLAT_BAD := $(FLAT_DIR)/negative
 define flat_capture_fault
 	@rm -rf $(FLAT_BAD)/$(1) && mkdir -p $(FLAT_BAD)/$(1)/inputs
 	cp $(FLAT_INPUTS)/manifest.txt $(FLAT_BAD)/$(1)/inputs/manifest.txt
-	tclsh tests/cases/flat_capture_sdc.tcl constraints/wagga_rif_capture.sdc $(FLAT_BAD)/$(1)/capture.sdc $(1)
+	tclsh tests/cases/flat_capture_sdc.tcl $(FLAT_CAPTURE_SDC) $(FLAT_BAD)/$(1)/capture.sdc $(1)
 	@$(call flat_session,capture,SS,$(FLAT_BAD)/$(1)/capture_SS,FLAT_SDC=$(FLAT_BAD)/$(1)/capture.sdc)
 	! tclsh checks/flat/report.tcl $(FLAT_BAD)/$(1) $(FLAT_BAD)/$(1)/report.txt capture_SS > $(FLAT_BAD)/$(1)/report.log
 	$(call expect_failure,$(FLAT_BAD)/$(1)/report.txt,tests/cases/flat_capture_$(1).expect)
 endef
 
-check-flat-negative: $(FLAT_INPUTS)/manifest.txt
+check-flat-negative: $(FLAT_INPUTS)/manifest.txt $(FLAT_CAPTURE_SDC)
 	@$(call flat_session,func,SS,$(FLAT_BAD)/spef_path,FLAT_SPEF_PATHS="$$(cat tests/cases/flat_spef_path.txt)")
 	test "$$(cat $(FLAT_BAD)/spef_path/status)" != 0
 	$(call expect_failure,$(FLAT_BAD)/spef_path/flat.log,tests/cases/flat_spef_path.expect)

@@ -63,24 +63,27 @@ tester_budget $clock(4) \
     [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 
 # ----------------------------------------------------------------------------
-# Masked outputs of pair 0
+# Ready and valid outputs gated by the strip
 # ----------------------------------------------------------------------------
-# The port reset registers of slices 0 and 1 sit on scan_clk4 and gate these
-# six outputs inside the partition (hdr_ready = ready_q & rst_n, and likewise
-# vrd_valid and cpl_valid). Their edge at 8 ns falls inside pair 0's strobe
-# from 8 to 10 ns, so the tester masks these outputs in every pattern, and no
-# path from scan_clk4 to them is timed. The other pairs' strobes lie clear of
-# 8 ns, and their outputs stay timed.
-set masked_outputs [get_ports {hdr0_ready hdr1_ready vrd0_valid vrd1_valid cpl0_valid cpl1_valid}]
-set_false_path -from [get_clocks scan_clk4] -to $masked_outputs
+# Each slice's port reset register sits on scan_clk4 and gates its port's
+# ready and valid outputs inside the partition (hdr_ready = ready_q & rst_n,
+# and likewise vrd_valid and cpl_valid). For slices 0 and 1 the edge at 8 ns
+# falls inside pair 0's strobe from 8 to 10 ns, so the tester masks those six
+# outputs in every pattern. The other pairs strobe theirs 1.4 ns or more
+# after that edge. Timed here, their paths would make the strip's registers
+# the reference of every port budget of pairs 1 to 3, which count from the
+# pairs' own registers, so no path from scan_clk4 to these outputs is timed
+# in this mode. The own flat timing check times the 18 outputs of pairs 1
+# to 3 from scan_clk4 without this exception.
+set gated_outputs [get_ports {hdr*_ready vrd*_valid cpl*_valid}]
+set_false_path -from [get_clocks scan_clk4] -to $gated_outputs
 
 # ----------------------------------------------------------------------------
 # Scan hop between the partitions of a pair
 # ----------------------------------------------------------------------------
-# The hop carries data only while scan_en is 1, and scan_en is 0 through the
-# capture cycle. The equivalence proof of each level with scan_en at 0 shows
-# that the hop reaches no register's next state.
-set_false_path -through [get_pins u_port*/scan_out*] -through [get_pins u_port*/scan_in*]
+# The hop carries data only while scan_en is 1, which the capture cycle holds
+# at 0, so nothing is captured from it. It stays timed as in shift, because
+# it is the one path inside each of scan_clk0 to scan_clk3 at this level.
 
 # ----------------------------------------------------------------------------
 # Ring and core registers

@@ -41,3 +41,15 @@ puts "flow: saved final from $source"
 # ----------------------------------------------------------------------------
 extract_wires $final/rif_port.spef
 report_stage_timing final/rif_port
+
+# Hold of every path from an input or to an output at the fast corner, each
+# end once, to set beside sign-off's figures
+foreach mode $::flow_modes {
+  set scene ${mode}_$::hold_corner
+  set_mode $scene
+  set report [file join $final rif_port.$scene.port_hold.rpt]
+  report_checks -path_delay min -scenes $scene -from [all_inputs -no_clocks] -format end \
+    -group_path_count 100000 -digits 1 > $report
+  report_checks -path_delay min -scenes $scene -to [all_outputs] -format end \
+    -group_path_count 100000 -digits 1 >> $report
+}

@@ -40,3 +40,15 @@ puts "flow: saved final from $source"
 # ----------------------------------------------------------------------------
 extract_wires $final/wagga_rif.spef
 report_top_timing final/wagga_rif
+
+# Hold of every path from an input or to an output at the fast corner, each
+# end once, to set beside sign-off's figures
+foreach mode $::flow_modes {
+  set scene ${mode}_$::hold_corner
+  set_mode $scene
+  set report [file join $final wagga_rif.$scene.port_hold.rpt]
+  report_checks -path_delay min -scenes $scene -from [all_inputs -no_clocks] -format end \
+    -group_path_count 100000 -digits 1 > $report
+  report_checks -path_delay min -scenes $scene -to [all_outputs] -format end \
+    -group_path_count 100000 -digits 1 >> $report
+}

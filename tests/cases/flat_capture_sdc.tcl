@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The fault "unmasked" drops the false path to pair 0's six masked outputs,
-# and "misnamed" points the scan hop's exception at pins that do not exist.
+# and "misnamed" names a port that does not exist among them.
 # The copy sources its neighbours from the source's folder, so that it can
 # stand in any folder.
 lassign $argv source out fault
@@ -14,12 +14,12 @@ close $text
 
 switch -- $fault {
   unmasked {
-    set line {set_false_path -from [get_clocks scan_clk4] -to $masked_outputs}
+    set line {set_false_path -from [get_clocks scan_clk4] -to $gated_outputs}
     set replacement ""
   }
   misnamed {
-    set line {set_false_path -through [get_pins u_port*/scan_out*] -through [get_pins u_port*/scan_in*]}
-    set replacement {set_false_path -through [get_pins u_port*/scan_output*] -through [get_pins u_port*/scan_in*]}
+    set line {set gated_outputs [get_ports {hdr0_ready hdr1_ready vrd0_valid vrd1_valid cpl0_valid cpl1_valid}]}
+    set replacement {set gated_outputs [get_ports {hdr0_rdy hdr1_ready vrd0_valid vrd1_valid cpl0_valid cpl1_valid}]}
   }
   default {
     error "flat_capture_sdc: no fault named $fault"
