@@ -15,7 +15,9 @@ budgets were recomputed, and only faults that could be shown with a failing
 case were kept. The plan was then fixed, and the rules now stand in
 *Wagga-RIF specification* and *Wagga-RIF interface*. Findings R1 to R11 come
 from that review. S1 to S3 come from a second reading of the plan against the
-requirements, also before design work.
+requirements, also before design work. C1 to C5 come from a review of the
+plan of release 1.1 (the ``capture`` mode, the hold repair and the flow's
+timing reference) against the requirements and the released design.
 
 Each finding is listed in the following table. A testbench run is named by its
 plusarg (``+workload``, ``+rule_latency`` and so on). A flow run is named by
@@ -186,6 +188,81 @@ its level and stage. The status column gives the state at the last landing. Runs
      - ``log``: a denied write every cycle across reads, frees and counter
        clears, every denial accounted for.
      - passes (RTL)
+   * - C1
+     - ``scan_en`` reaches every scan flop SE, clock gate SE and SRAM
+       enable. It must fall after the top's last load edge (8.6 ns at SS at
+       its registers) and before pair 0's capture edge (10.4 ns), and rise
+       again between the top's capture edge and pair 0's first unload edge.
+       Changed at group 0's input time it reaches groups 1 to 4 before their
+       last scan bit, and at the top's input time after pair 0's capture
+       edge. ``shift`` held it at 1 and no mode at 0 with the clocks
+       running, so neither change was timed.
+     - serious
+     - Every shift clock stays low for one 10 ns idle period before and
+       after the capture cycle, and ``scan_en`` changes only in them. Its
+       paths from the pin to every end are bounded to 11.7 ns from the
+       top's edge at both levels, 4.85 ns of it inside the partition, and
+       sign-off reads the bound.
+     - Sign-off of the bound at both levels in ``capture`` (release 1.1
+       sign-off run). The tester sequence in *Wagga-RIF integration notes*,
+       section 7.4.
+     - sequence written, sign-off open (release 1.1 run)
+   * - C2
+     - ``hdr0_ready``, ``hdr1_ready``, ``vrd0_valid``, ``vrd1_valid``,
+       ``cpl0_valid`` and ``cpl1_valid`` are gated by the port reset
+       registers of slices 0 and 1 on ``scan_clk4``. In capture their edge
+       lands at 8.6 ns at SS, inside pair 0's strobe from 8.4 to 10.4 ns,
+       and timed, the path misses setup by more than 0.55 ns before any
+       cell delay.
+     - serious
+     - The tester masks these six outputs in ``capture`` as in ``shift``,
+       and the false path from ``scan_clk4`` to them stays in the capture
+       constraints with that reason beside it.
+     - ``capture`` sign-off at both levels, with the false path matching
+       paths (release 1.1 sign-off run). The masked outputs in *Wagga-RIF
+       integration notes*, section 7.6.
+     - outputs listed, sign-off open (release 1.1 run)
+   * - C3
+     - A pattern that writes row R on its capture pulse also clocks
+       ``read_row`` on that pulse, which takes the SRAM output of an
+       earlier access, from an earlier pattern, and never row R. A pattern
+       generator that predicts ``read_row`` expects wrong bits, and the
+       result on silicon depends on the order of the patterns.
+     - serious
+     - Every way's ``read_row`` (4 x 128 flops in each partition) is
+       unknown in every pattern and masked on unload. SRAM read coverage
+       needs more than one capture pulse per group, which the sequence does
+       not have.
+     - The masked flops in *Wagga-RIF integration notes*, section 7.6, and
+       in the hand-off file ``wagga_rif.capture_mask`` (release 1.1 run).
+     - flops listed, mask file open (release 1.1 run)
+   * - C4
+     - The flow's final report reads -0.9 ps of hold at the ring outputs in
+       shift at FF, where sign-off passes. The flow's session holds SS and
+       FF with one reference register for both, where sign-off takes one a
+       corner, and the top's ECO took its reference before it added the
+       balance buffers and repaired hold without reading the constraints
+       again. With the top's hold at +2.7 ps at FF, a gap of that size can
+       turn a pass in the flow into a failure at sign-off.
+     - serious
+     - The ECO reads the constraints again after the balance buffers and
+       before any repair, with a reference for each corner, so that its
+       hold repair works to sign-off's figure.
+     - The flow's final report and sign-off compared on the port paths of
+       both levels at FF, in run record flow-reference-01.
+     - open (flow-reference-01)
+   * - C5
+     - *Wagga-RIF specification*, section 8.5, made every change after
+       freeze an ECO on the frozen database with the RTL and scripts left
+       as they were. Removing the clock stage's extra hold buffers changes
+       the clock stage, and a new partition width changes the outline.
+     - minor
+     - The freeze covers the RTL. Layout scripts change with their reasons
+       and figures from run records, and sign-off's frozen check still
+       compares each build's final database with its own routed database.
+     - *Wagga-RIF specification*, section 8.5 as amended, and the frozen
+       check in the release 1.1 run.
+     - section amended, check open (release 1.1 run)
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

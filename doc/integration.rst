@@ -311,11 +311,8 @@ The block draws 135.2 mW at the workload at SS, of which the 32 SRAMs are
 7.1 Shift groups
 ----------------
 
-For a scan test, ``test_mode`` is set to 1 before any clock starts and left
-there. It selects the shift clocks at every clock entry and is changed only
-with every clock stopped, because the clock multiplexers are not
-glitch-free. ``scan_en`` at 1 shifts the chains. The functional clocks are
-held low while the tester shifts.
+For a scan test the clock entries and resets are set as given in section
+7.3, and ``scan_en`` at 1 shifts the chains.
 
 The chains shift in five groups, one per tester clock pin, as given in the
 following table. Each shift clock has a 10 ns period with its falling edge
@@ -374,9 +371,178 @@ An input that changed with the edge would miss hold by about the group's
 latency. Chains 0 to 15 leave each partition through a lockup latch, so
 their ``scan_out`` changes after the falling edge of the group's clock.
 
-Shift mode holds ``scan_en`` at 1. A capture cycle (``scan_en`` at 0 with the
-shift clocks running) is not one of the two signed-off modes, so its timing
-was not checked.
+Shift mode holds ``scan_en`` at 1. The capture cycle between a pattern's
+last load shift and its first unload shift is given in sections 7.4 to 7.6.
+It is timed at both levels in the sign-off mode ``capture``, with the
+shift clocks' waveforms and uncertainties and ``core_clk`` and ``ring_clk``
+held at 0.
+
+7.3 Clock entries and resets in test
+------------------------------------
+
+Every clock entry holds a clock multiplexer, which passes its shift clock
+while ``test_mode`` is 1. The multiplexers and their settings in test are
+given in the following table.
+
+=========================== ========================= ======================== ===============
+Clock entry                 Multiplexer               Passes at ``test_mode``  Held low in
+                                                      1                        test
+=========================== ========================= ======================== ===============
+partition ``p``             ``u_port<p>/u_clock_mux`` ``scan_clk<g>`` of its   ``core_clk``
+                                                      pair, g = p / 2
+core registers of the top   ``u_core_clock_mux``      ``scan_clk4``            ``core_clk``
+ring registers of the top   ``u_ring_clock_mux``      ``scan_clk4``            ``ring_clk``
+=========================== ========================= ======================== ===============
+
+``test_mode`` is set to 1 before any clock starts and stays at 1 through
+every load, capture and unload of the test. The multiplexers are not
+glitch-free, so ``test_mode`` is changed only with every clock stopped, and
+``core_clk`` and ``ring_clk`` are held low for the whole test.
+
+The two reset synchronizers (``u_core_reset_sync`` and
+``u_ring_reset_sync``, two flops each) are the only flops outside the
+chains, because they clear asynchronously and the ASAP7 scan flop has no
+asynchronous clear. Their first flop takes a constant 1, and in test both
+are clocked by ``scan_clk4`` through the multiplexers. ``rst_core_n`` and
+``rst_ring_n`` are therefore held high from before the first load to the
+end of the test. Both synchronizers then hold 1 from the second
+``scan_clk4`` edge of the first load on, and the pattern generator takes
+both synchronized resets as constant 1. No functional reset is needed
+before the test, because every other register is loaded through the
+chains. A reset pin taken low during the test would clear its synchronizer
+at once and hold every register of its domain in reset at the capture edge.
+After the test both resets are applied as given in section 5.1.
+
+7.4 Capture cycle
+-----------------
+
+Each pattern is applied in the steps of the following table. Times count
+from the start of each 10 ns period, where ``scan_clk0`` rises in load and
+unload, as in section 7.2. Every shift clock is low where it has no edge.
+
+========== ============== ========================= =========== ================================
+Step       Length         Shift clock edges         ``scan_en`` Other inputs
+========== ============== ========================= =========== ================================
+load       one period a   every group, group ``g``  1           ``scan_in`` as in section 7.2
+           shift          at 2g ns
+idle       one period     none                      falls at    the pattern's functional inputs
+                                                    0 ns        settle
+capture    one period     one on each group, group  0           held to 2 ns after their group's
+                          ``g`` at 2g ns                        edge
+idle       one period     none                      rises at
+                                                    0 ns
+unload     one period a   every group, group ``g``  1           ``scan_in`` as in section 7.2
+           shift          at 2g ns
+========== ============== ========================= =========== ================================
+
+The capture edges keep the stagger of the shift edges, because the probes
+cannot supply every flop switching on one edge in capture any more than in
+shift. The tester drives each functional input and strobes each functional
+output against the clock of the group that owns it with the times of
+section 7.2, in the capture cycle as in shift.
+
+``scan_en`` reaches every scan flop, clock gate and SRAM enable of the
+block. Inside a period of staggered edges some group would take its change
+before its last edge and some after it, so it changes only in the two idle
+periods. Its timing is given in the following table. The fall counts from
+the top's last load edge and the rise from the top's capture edge.
+
+================================================ =====================================
+Item                                             Value
+================================================ =====================================
+change at the pin                                2 ns after the edge of ``scan_clk4``,
+                                                 at the start of the idle period
+settled at every scan flop SE, clock gate SE and 11.7 ns after that edge
+SRAM enable
+derivation                                       2 ns, then 10 ns of idle less 300 ps
+                                                 of tester skew
+top's share, pin to the partitions' ``scan_en``  4.85 ns, at the partition pins by
+                                                 6.85 ns
+partition's share, pin to every end              4.85 ns
+================================================ =====================================
+
+Sign-off checks the bound at both levels in ``capture`` as a maximum delay
+from the ``scan_en`` pin, without clock latency.
+
+7.5 Paths between groups
+------------------------
+
+In the capture cycle a register takes the values that its inputs hold at
+its own edge. A register of an earlier group has already captured by then,
+while a register of its own group or of a later group still holds its
+loaded value. The paths of the block in the capture cycle are given in the
+following table, with the setup window in which static timing checks each.
+
+============================== ======================== ============== ============================================
+Path                           The capturing register   Setup window   Examples
+                               takes
+============================== ======================== ============== ============================================
+within group ``g``             the loaded value         one period     every path inside a partition, every path
+                                                        (10 ns)        between the core and ring registers of the
+                                                                       top
+group ``g`` to a later group   the value that ``g``     2(h - g) ns    events (``ev_valid``, ``ev_data``) and
+``h``                          captured in this cycle                  ``init_done`` from the partitions to the
+                                                                       top, 8 ns from pair 0 to 2 ns from pair 3
+group ``g`` to an earlier      the value loaded into    10 - 2(g - h)  broadcast (``bc_valid``, ``bc_data``),
+group ``h``                    ``g``                    ns             ``rst_n`` and the slice registers from the
+                                                                       top to the partitions, 2 ns to pair 0 to
+                                                                       8 ns to pair 3
+scan hop from ``u_port(2g)``   nothing, since           one period     carries data only while ``scan_en`` is 1,
+to ``u_port(2g+1)``            ``scan_en`` is 0                        timed as in shift
+============================== ======================== ============== ============================================
+
+The ring-to-core synchronizers and the data held for them run on
+``scan_clk4`` in test, so in capture they are paths of one clock. A
+synchronizer flop takes its input's loaded value like any other register,
+and the crossing bounds of the functional mode do not apply.
+
+7.6 Masked bits
+---------------
+
+Two sets of bits are unknown or change inside their strobe window in every
+pattern, so the outputs are masked at their strobe and the flops on unload.
+They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Bits
+     - Count
+     - Cause
+   * - outputs ``hdr0_ready``, ``hdr1_ready``, ``vrd0_valid``,
+       ``vrd1_valid``, ``cpl0_valid``, ``cpl1_valid``
+     - 6
+     - gated in the partition with ``rst_n`` from ``u_slice0.port_rst_n`` or
+       ``u_slice1.port_rst_n``, which are clocked by ``scan_clk4``. Their
+       edge at 8 ns lies inside pair 0's strobe from 8 to 10 ns.
+   * - flops ``u_port<N>/g_way[<W>].read_row[<B>]$_DFF_P_`` (N 0 to 7,
+       W 0 to 3, B 0 to 127)
+     - 4 x 128 in each partition, 4,096
+     - clocked on the same pulse as the way's SRAM, so each takes the SRAM
+       output of an earlier access, from an earlier pattern
+
+The six outputs are masked in shift as well (section 7.2). The strobes of
+pairs 1 to 3 lie 1.4 ns or more after the top's edge, so their 18 gated
+outputs can be compared. Sign-off leaves every path from ``scan_clk4`` to a
+gated output untimed in capture, because timed paths from the strip's
+registers would become the reference of every port budget of pairs 1 to 3.
+The own flat timing check times the 18 outputs of pairs 1 to 3 from
+``scan_clk4`` in capture at SS and FF.
+
+In capture the SRAMs' ``ce_in`` follows the functional logic, so a way
+reads or writes on the capture pulse as its loaded state asks. Its
+``read_row`` register is clocked on that same pulse and takes the SRAM
+output of the access before it, never the row that the pattern reads or
+writes. Every way's ``read_row`` is therefore unknown after capture in
+every pattern and is masked on unload. The ECC stage behind it takes the
+loaded value of ``read_row`` on the same pulse and stays known. SRAM read
+coverage needs more than one capture pulse per group, which this sequence
+does not have.
+
+The hand-off file ``wagga_rif.capture_mask``, beside
+``wagga_rif.chain_order``, lists the chain and position of every masked flop
+and the six masked outputs.
 
 8. SRAM view
 ============
@@ -449,12 +615,21 @@ partition, the hold of ``vrd_ready`` at FF, both on the pessimistic side.
      - shift at SS, TT, FF
      - ``wagga_rif-views``
      - views-check (release-1.0, r4)
-   * - ``rif_port/views/rif_port_SS.lib``, ``rif_port_shift_SS.lib``,
-       ``rif_port_both_SS.lib``, and each at TT and FF
-     - func, shift and both modes at SS, TT, FF
+   * - ``wagga_rif/views/wagga_rif_capture_SS.lib``, ``_TT``, ``_FF``
+     - capture at SS, TT, FF
+     - ``wagga_rif-views``
+     - views-check (release 1.1 run)
+   * - ``rif_port/views/rif_port_SS.lib``, ``rif_port_shift_SS.lib``, and
+       each at TT and FF
+     - func, shift at SS, TT, FF
      - ``rif_port-views``
-     - the views of both modes time the top in its sign-off (release-1.0),
-       views-check (release-1.0, r4)
+     - views-check (release-1.0, r4)
+   * - ``rif_port/views/rif_port_capture_SS.lib``, ``rif_port_all_SS.lib``,
+       and each at TT and FF
+     - capture, and all three modes in one view, at SS, TT, FF
+     - ``rif_port-views``
+     - the views of all modes time the top in its sign-off, views-check
+       (release 1.1 run)
    * - ``wagga_rif/views/wagga_rif.v``, ``rif_port/views/rif_port.v``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
@@ -471,6 +646,11 @@ partition, the hold of ``vrd_ready`` at FF, both on the pessimistic side.
      - one
      - ``wagga_rif-views``, ``rif_port-views``
      - views-check (release-1.0, r4)
+   * - ``wagga_rif/views/wagga_rif.capture_mask``, the masked flops' chain
+       positions and the six masked outputs (section 7.6)
+     - capture
+     - ``wagga_rif-views``
+     - views-check against the chain order (release 1.1 run)
    * - ``wagga_rif/views/wagga_rif_SS.spef``, ``_TT``, ``_FF``, and
        ``rif_port/views/rif_port_SS.spef``, ``_TT``, ``_FF``
      - SS, TT, FF
@@ -483,6 +663,12 @@ partition, the hold of ``vrd_ready`` at FF, both on the pessimistic side.
      - ``wagga_rif-views``, ``rif_port-views``
      - sign-off constraint checks on the source constraints
        (release-1.0, both levels), views-check (release-1.0, r4)
+   * - ``wagga_rif/views/wagga_rif_capture.sdc``, and
+       ``rif_port/views/rif_port_capture.sdc``
+     - capture
+     - ``wagga_rif-views``, ``rif_port-views``
+     - sign-off constraint checks on the source constraints (release 1.1
+       run, both levels)
    * - ``checks/ir/report.txt``
      - func at 1.25 times load, shift
      - ``check-ir``

@@ -36,7 +36,7 @@ Item                                Name
 =================================== ==========================================
 top module and sign-off level       ``wagga_rif``
 partition module and sign-off level ``rif_port``
-sign-off modes                      ``func``, ``shift``
+sign-off modes                      ``func``, ``shift``, ``capture``
 clocks at the top                   ``core_clk``, ``ring_clk``,
                                     ``scan_clk0`` to ``scan_clk4``
 clocks at the partition             ``core_clk``, ``scan_clk``
@@ -93,22 +93,89 @@ Clock            Frequency Enters           Drives                              
 ``core_clk``     1 GHz     north, centre    partitions, update engine core side,  30 ps
                                             counters and log
 ``ring_clk``     200 MHz   west             ring node and update engine ring side 150 ps
-``scan_clk<g>``  100 MHz   west             scan group ``g`` in shift mode        300 ps
+``scan_clk<g>``  100 MHz   west             scan group ``g`` in test              300 ps
 ================ ========= ================ ===================================== ===========
 
 ``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two
 domains crosses through a synchronizer wrapper. The core clock follows from
 32 GT/s on a 32-bit lane datapath.
 
-The block is signed off in the two modes of the following table. Both setup
-and hold are closed in each.
+The block is signed off in the three modes of the following table. Both
+setup and hold are closed in each. The shift clocks have a 10 ns period,
+and ``scan_clk<g>`` rises at 2g ns in it. ``capture`` is the capture cycle
+of a scan pattern between its last load shift and its first unload shift.
 
-====== ============= =============== =========================================
-Mode   ``test_mode`` ``scan_en``     Clocks
-====== ============= =============== =========================================
-func   0             0               ``core_clk``, ``ring_clk``
-shift  1             timed input     ``scan_clk0`` to ``scan_clk4``, staggered
-====== ============= =============== =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 22 22 14 22
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Held at 0
+     - Uncertainty, setup and hold
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``ring_clk``
+     - ``scan_clk0`` to ``scan_clk4``, ``scan_in``
+     - 30 ps core, 150 ps ring, 8 ps
+   * - shift
+     - 1
+     - 1 at the top, a timed input at the partition
+     - ``scan_clk0`` to ``scan_clk4``, staggered
+     - ``core_clk``, ``ring_clk``
+     - 300 ps, 8 ps
+   * - capture
+     - 1
+     - free at both levels, bounded to 11.7 ns from its pin
+     - ``scan_clk0`` to ``scan_clk4``, staggered
+     - ``core_clk``, ``ring_clk``
+     - 300 ps, 8 ps
+
+In ``capture`` both the core and the ring registers of the top run on
+``scan_clk4``, so the ring-to-core crossings are paths of one clock, timed
+at the full period for setup and hold without the crossing bounds of
+``func``. The exceptions of ``capture`` are given in the following table
+with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Exception
+     - Level
+     - Reason
+   * - maximum delay of 11.7 ns from ``scan_en``, without clock latency
+     - both
+     - ``scan_en`` changes only in an idle period of 10 ns around the
+       capture cycle, 2 ns after the top's edge, and must settle at every
+       scan flop, clock gate and SRAM enable before the next edge of pair 0,
+       less 300 ps of tester skew. The bound replaces the one-period setup
+       check, and the hold check stays.
+   * - false path from ``scan_clk4`` to every ``hdrN_ready``,
+       ``vrdN_valid`` and ``cplN_valid``
+     - ``wagga_rif``
+     - These outputs are gated by the port reset registers of the slices.
+       For slices 0 and 1 the edge at 8 ns lies inside pair 0's strobe from
+       8 to 10 ns, and the tester masks those six outputs in every pattern,
+       as in shift. Pairs 1 to 3 strobe theirs 1.4 ns or more after that
+       edge. Timed at sign-off, these paths would make the strip's
+       registers the reference of every port budget of pairs 1 to 3, so the
+       own flat timing check times them instead, with only pair 0's six
+       left out.
+   * - false path from ``rst_n`` to ``hdr_ready``, ``vrd_valid``,
+       ``cpl_valid`` and ``ev_valid``
+     - ``rif_port``
+     - Both budgets of this arc count from the pair's own edge, and they
+       cannot hold it. The top times it through the partition's timing
+       model instead.
+   * - maximum delay of 1 ns from ``rst_core_n`` and ``rst_ring_n`` to their
+       synchronizers, no hold check
+     - ``wagga_rif``
+     - The pins are asynchronous, as in ``func`` and ``shift``, and are held
+       high in test.
 
 Each partition has a clock multiplexer at its clock entry that selects
 ``scan_clk`` when ``test_mode`` is 1, and the top has one for its core
@@ -462,6 +529,19 @@ whose count of inversions is odd returns its input inverted. The chain order
 file gives each chain's length and polarity, and the tester and the
 testbench compare each chain with its own polarity.
 
+The capture cycle of a pattern keeps the stagger. After the last load shift
+every shift clock stays low for one idle period, in which ``scan_en`` falls.
+Each group then takes one rising edge in group order, and a second idle
+period, in which ``scan_en`` rises, comes before the unload. A register
+therefore takes the captured value of an earlier group and the loaded value
+of its own group and of a later group. In capture the SRAMs follow the
+functional logic, and each way's ``read_row`` register, clocked on the same
+pulse as its SRAM, takes the output of an earlier access. It is masked on
+unload in every pattern, as are the six valid and ready outputs of pair 0,
+which the port reset registers of the strip gate. The tester sequence, the
+bound on ``scan_en`` and the masked bits are given in *Wagga-RIF integration
+notes*, section 7.
+
 7. Floorplan and clocking
 =========================
 
@@ -643,32 +723,54 @@ Partition pin                  Dir  Top      Outside the  Partition budget
 ``cpl_ready``                  in   450 ps   70 ps        input 520 ps
 ============================== ==== ======== ============ ================
 
-The pins toward the strip get 450 ps each way, given in the following table
-with the path outside the partition. The broadcast path is the plan review's
-estimate of about 190 ps on repeated M6 from the centre to the farthest
-partition, which with 95 ps of clock to output leaves 165 ps of the 450 ps.
+The pins toward the strip get 450 ps each way but for ``rst_n``, as given
+in the following table with the path outside the partition. The broadcast
+path is the plan review's estimate of about 190 ps on repeated M6 from the
+centre to the farthest partition, which with 95 ps of clock to output leaves
+165 ps of the 450 ps. ``rst_n`` comes from the port reset register of the
+slice directly above and gates the ready and valid outputs within the cycle,
+so its budget is kept at 200 ps.
 
 ============================== ==== ====================================== ================
 Partition pin                  Dir  Path outside the partition             Partition budget
 ============================== ==== ====================================== ================
 ``bc_valid``, ``bc_data``      in   centre register, up to 345 um          input 450 ps
-``rst_n``                      in   centre register, up to 345 um          input 450 ps
+``rst_n``                      in   slice register directly above          input 200 ps
 ``ev_valid``, ``ev_data``      out  slice register directly above          output 450 ps
 ``init_done``                  out  AND of eight at the centre             output 450 ps
 ============================== ==== ====================================== ================
 
 In shift mode every partition port is budgeted 2.0 ns each way against
 ``scan_clk``, because the top drives and samples each of them from registers
-or lockup latches on the same shift clock. ``scan_en`` is timed as an input in
-that mode, so that the shift paths and the capture after the last shift edge
-are both checked.
+or lockup latches on the same shift clock. ``scan_en`` is timed as an input
+with the same budget.
+
+In capture mode the stream and scan pins keep the budgets of shift, because
+the tester drives and strobes them as in shift. The pins toward the strip
+meet registers of the top, which capture on ``scan_clk4`` at 8 ns, and are
+budgeted for the pair that has the least time, as derived in the following
+table. Each budget counts from the pair's own edge.
+
+============================== ==== ================ ==================================================
+Partition pin                  Dir  Budget           Derivation
+============================== ==== ================ ==================================================
+``rst_n``, ``bc_valid``,       in   input 8.8 ns,    pair 0 takes the top's loaded value at its next
+``bc_data``                         1.2 ns inside    edge, 2 ns after the top's edge, of which the
+                                                     top's path takes 0.8 ns
+``ev_valid``, ``ev_data``,     out  output 8.8 ns,   the top takes pair 3's captured value 2 ns after
+``init_done``                       1.2 ns inside    pair 3's edge, of which the top's path takes
+                                                     0.8 ns
+``scan_en``                    in   input 6.85 ns,   the tester changes it 2 ns after the top's edge,
+                                    4.85 ns inside   and it must settle 9.7 ns later, half of which
+                                                     goes to the top's wires
+============================== ==== ================ ==================================================
 
 The partition is delivered with a timing model of each mode and corner, and
-with one model of each corner that holds the arcs of both modes, timed
-against ``core_clk`` and against ``scan_clk``. The two clocks never meet in a
-path, because the clock entry passes one of them. The top is timed in both
-modes by the model of both modes, so that the scan hop from one partition to
-the next is timed at the top in shift mode.
+with one model of each corner that holds the arcs of all three modes
+(``rif_port_all``), timed against ``core_clk`` and against ``scan_clk``.
+The two clocks never meet in a path, because the clock entry passes one of
+them. The top is timed in every mode by that model, so that the scan hop
+from one partition to the next is timed at the top in shift mode.
 
 Every budget counts from the mean clock arrival at the registers of its own
 level, as sign-off measures port budgets. The budgets of the two levels add up
@@ -684,18 +786,22 @@ the end.
 8.1 Size and the WAYS rule
 --------------------------
 
-The block's size is stated as placed: about 184,000 cells and 32 SRAMs, a
-partition of about 21,000 cells placed eight times and a top of about 16,000.
-A first synthesis has no clock tree, hold buffers or port buffers and counts
-far fewer cells (about 140,000 in all), so it is never compared with the placed
-figure. The first synthesis counts the cells, and the first placement of each
-level measures the growth to placed cells.
+The requirement states the block's size as placed: about 184,000 cells and
+32 SRAMs. It estimated a partition of about 21,000 cells placed eight times
+and a top of about 16,000, and the plan started from these estimates. A
+first synthesis has no clock tree, hold buffers or port buffers and counts
+far fewer cells (about 140,000 in all), so it is never compared with the
+placed figure. The first synthesis counts the cells, and the first placement
+of each level measures the growth to placed cells.
 
 ``WAYS`` is then set within 3 to 6 to bring the block nearest its size, judged
 on placed cells and SRAM count together, each as a fraction of its target. One
 step of ``WAYS`` moves the SRAM count by a quarter (8 of 32), so ``WAYS``
 stays at 4 unless the placed cell count is off by more than that. The outline
 is then derived again for the chosen value, at 3:1 and 54%.
+
+``WAYS`` is set at 4, and the planned size is now the design as built
+(section 8.4).
 
 8.2 Threshold voltage mix
 -------------------------
@@ -728,23 +834,78 @@ IR drop                        IR runs, func and shift        3% per rail with
                                                               both levels
 ============================== ============================== =====================
 
-8.4 Measured figures
---------------------
+8.4 Size as built and measured figures
+--------------------------------------
 
-The figures measured by synthesis and layout are entered in the following
-table, each with its run. The plan column holds the plan's estimates, and the
-synthesized count is the placed estimate scaled by the plan review's 140,000
-synthesized to 184,000 placed cells. Figures that rest on the SRAM's
+The size of the block as built in the release run release-1.0 (build
+``r4``) is given in the following table, beside the requirement's size and
+the first estimates. Cells are counted without taps and fill, and the top's
+cells are its own, without the partitions.
+
+============================== =========== ========= =========== ======== ========
+Item                           Requirement First     Synthesized Placed   Final
+                                           estimate
+============================== =========== ========= =========== ======== ========
+``rif_port`` cells                         21,000    10,444      11,747   12,685
+``wagga_rif`` own cells                    16,000    34,545      40,796   42,639
+block cells, eight partitions  184,000     184,000   118,097     134,772  144,119
+and the top
+SRAMs                          32          32        32          32       32
+============================== =========== ========= =========== ======== ========
+
+The block has 78% of the requirement's cells and 100% of its SRAMs. By the
+rule of section 8.1 ``WAYS`` stays at 4, because one more way would take the
+SRAMs to 125% while the cells moved by less than a quarter. The eight
+partitions are 66,520 cells under their first estimate and the top is
+26,639 over its own. The reasons are given in the following table, each
+with the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Estimate
+     - Reason for the difference
+     - Run
+   * - partition, 21,000
+     - The partition's logic synthesized to about half the estimate, 10,225
+       cells and 1,809 um2 of cells at the first synthesis, where the
+       outline estimate of section 7.1 assumed about 3,000 um2. The growth
+       from synthesis is 1.12 to placement and 1.21 to the final stage,
+       where the estimate assumed the plan review's 1.31 (140,000
+       synthesized to 184,000 placed cells).
+       Hold repair only at ends that miss their margin took the final cells
+       from 13,391 to 12,685 (768 hold buffers in place of 1,474).
+     - port-synth-01, port-fp-01, port-hold-01, release-1.0
+   * - top, 16,000
+     - The eight strip slices, which hold the deny counters and violation
+       logs, synthesized to 31,592 cells (3,879 to 3,992 each), twice the
+       whole estimate. The top's 10,433 registers alone are two thirds of
+       the estimate. The update engine (2,414 cells) and the ring node and
+       core access (499) make up most of the rest.
+     - release-1.0 (synthesis report), top-place-01
+   * - top growth, synthesis to placement
+     - Placement added 6,251 cells, among them a buffer at every switching
+       port (3,575, with the 1,296 header port buffers in the south band),
+       806 repeaters on the broadcast from the centre and 490 buffers of
+       the ``scan_en`` tree.
+     - release-1.0, top-growth-01
+   * - top growth, placement to final
+     - The clock tree, hold repair and repeaters added 1,843 cells. In
+       build b7, which grew by 1,850, they were mostly hold buffers of the
+       ECO (1,180) and clock tree buffers (513). Before hold repair was
+       limited to ends that miss their margin, hold buffers alone added
+       15,647 (build b4).
+     - top-growth-01, top-eco-01
+
+The other figures measured by synthesis and layout are entered in the
+following table, each with its run. Figures that rest on the SRAM's
 typical-only view are estimates.
 
 ============================== ============ ================= ===========================
-Figure                         Plan         Measured          Run
+Figure                         First        Measured          Run
+                               estimate
 ============================== ============ ================= ===========================
-``rif_port`` synthesized cells about 16,000 10,444            release-1.0
-``rif_port`` placed cells      21,000       11,747 placed,    release-1.0
-                                            12,685 final
-``wagga_rif`` own placed cells 16,000       40,796 placed,    release-1.0
-                                            42,639 final
 ``rif_port`` outline           79 x 203 um  78.624 x 190.62   release-1.0
                                             um (14,987 um2)
 die outline                    690 x 235 um 686.016 x 220.05  release-1.0
@@ -767,18 +928,20 @@ columns and bands set. Hold repair without padding (run port-hold-01) later
 took the final utilization from 53.99% to 53.61%, inside the check's half
 point, and the outline was kept.
 
-The block has 144,119 cells at the final stage (eight partitions of 12,685
-and the top's 42,639) and 32 SRAMs, 78% and 100% of the requirement's size.
-By the rule of section 8.1 ``WAYS`` stays at 4, because one more way would
-take the SRAMs to 125% while the cells moved by less than a quarter.
-
 8.5 RTL freeze
 --------------
 
-The RTL is frozen at commit 8dbed5d, the last commit that changed ``rtl/``.
-The first whole sign-off runs of both levels called for no RTL change. The
-outline of section 8.4 is the one to be added to the sign-off limits of each
-level, and coverage joins the checks run on every landing. A change asked for
-after freeze needs a reason from a report, a review or a failing test, and is
-made as an ECO on the frozen database, with the frozen RTL and scripts left as
-they are.
+The freeze covers the RTL, which is frozen at commit 8dbed5d, the last
+commit that changed ``rtl/``. The first whole sign-off runs of both levels
+called for no RTL change. The outline of section 8.4 is the one to be added
+to the sign-off limits of each level, and coverage joins the checks run on
+every landing. A change of function asked for after freeze needs a reason
+from a report, a review or a failing test, and is made as an ECO on the
+frozen database, with the frozen RTL left as it is.
+
+The layout scripts can change after freeze. Each change is justified by a
+run record in ``runs/`` with its figures before and after. Where a change
+takes the partition's utilization outside 54.0% +- 0.5, its outline is
+derived again as in section 7.1 and the top follows. Sign-off's frozen
+check still compares each build's final database with the routed database
+of the same build, so it holds wherever the scripts rebuild that database.

@@ -83,6 +83,28 @@ def build_of(source, level_names):
     return os.path.basename(os.path.dirname(os.path.realpath(source)))
 
 
+def split_build(source, level_names):
+    # The build folder as the check named it, and the path inside it
+    parts = os.path.normpath(source).split(os.sep)
+    for index in range(len(parts) - 1, 0, -1):
+        if parts[index] in level_names:
+            return os.sep.join(parts[:index]) or os.sep, os.path.join(*parts[index:])
+    return os.path.dirname(source), os.path.basename(source)
+
+
+def build_name(source, digest, build, level_names):
+    # A relative source names the build folder of the checkout that ran the
+    # check, so it is first looked for by its sum in the build given now
+    candidate = os.path.join(build, split_build(source, level_names)[1])
+    if not os.path.isabs(source) and os.path.isfile(candidate) and sha_prefix(candidate) == digest:
+        return os.path.basename(os.path.realpath(build))
+    return build_of(source, level_names)
+
+
+def tree_path(source, level_names):
+    return "build/" + split_build(source, level_names)[1]
+
+
 def read_die(def_path):
     units = None
     with open(def_path) as text:
@@ -281,7 +303,12 @@ def main():
     for needed in ("rif_port.def", "wagga_rif.def", "power_sources.toml"):
         if needed not in sources:
             raise ReportError(f"the input manifest has no {needed}")
-    layout_build = {level: build_of(sources[f"{level}.def"], LEVELS) for level in LEVELS}
+    digests = {copy: digest for copy, digest, _ in manifest}
+    input_build = {copy: build_name(source, digests[copy], args.build, LEVELS) for copy, source in sources.items()}
+    layout_build = {level: input_build[f"{level}.def"] for level in LEVELS}
+    check_build = split_build(sources["wagga_rif.def"], LEVELS)[0]
+    if os.path.isabs(check_build):
+        check_build = os.path.basename(check_build)
 
     points = read_feed_points(os.path.join(args.dir, "inputs", "power_sources.toml"))
     counts, lattice = read_pdn_log(args.pdn_log)
@@ -335,7 +362,7 @@ def main():
     run_text = f"The IR check ran at commit {run_commit}"
     if run_changed:
         run_text += " with local changes in " + ", ".join(f"``{path}``" for path in run_changed)
-    run_text += f", on the layouts of the build folder ``{args.build}``."
+    run_text += f", on the layouts of the build folder ``{check_build}``."
     doc_text = f"This document was written at commit {commit}"
     if changed:
         doc_text += " with local changes in " + ", ".join(f"``{path}``" for path in changed)
@@ -343,7 +370,7 @@ def main():
     lines += paragraph(run_text, doc_text, "The check copied its inputs at its start, as given in the following table.")
     rows = []
     for copy, digest, source in manifest:
-        rows.append([f"``{copy}``", build_of(source, LEVELS), digest, f"``{os.path.realpath(source)}``"])
+        rows.append([f"``{copy}``", input_build[copy], digest, f"``{tree_path(source, LEVELS)}``"])
     lines += table(["Input", "Build", "SHA-256 prefix", "Source"], rows)
     lines += [""]
     lines += paragraph(
@@ -452,7 +479,7 @@ def main():
         f"The top is fed from a bump array over the whole die of {die_x:.2f} x {die_y:.2f} um. Each bump is",
         "modelled as feed points along the M9 straps of its rail under its pad, and not as one point. The",
         "model is given in the following table, as read from the feed points that the power grid stage",
-        f"wrote (``{sources['power_sources.toml']}``) and from its log.",
+        f"wrote (``{tree_path(sources['power_sources.toml'], LEVELS)}``) and from its log.",
     )
     rows = []
     rows.append(["bumps"] + [str(model[rail]["bumps"]) for rail in RAILS])
