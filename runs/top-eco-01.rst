@@ -123,3 +123,24 @@ at FF in shift at the ring outputs (``ring_out_data``), against the strip
 register that the constraints take as the reference of the mean clock
 arrival, while sign-off and flat timing, which count from the mean itself,
 find the block's hold met.
+
+5. Release 1.1 build b8
+=======================
+
+Build b8 of release 1.1 (commit f020bea) placed the top on the partition of
+port-hold-02, 0.81 um narrower, with the flow's scenes of
+flow-reference-01. The same ECO stage left both trees 37.6 and 37.7 ps wide
+at SS (``core_clk`` registers 487.6 to 525.2 ps) and 25.2 and 25.3 ps at
+FF, by the own ``check-figures``. The tree builder's result moves with the
+placement, and release 1.0's fifth attempt does not carry over.
+
+A sixth attempt gave one buffer to the registers of a net that lie a step
+or more ahead of the tree's latest where the net's other loads are late,
+since no branch above holds them alone (47 register groups). It made the
+tree 60.4 ps wide at SS (479.5 to 539.9 ps): a buffer driving a group adds
+more than a step, and the registers left on the lightened net came earlier.
+The change was taken out, and the ECO stage is that of release 1.0. The
+miss stands in ``signoff/pending`` as ``figures-clock-skew`` with the best
+figure, 37.6 ps at SS. Sign-off's own clock checks pass, since they hold the
+registers on port paths to the mean (port skew 38.8 ps against 50 ps at SS
+in the same check).
