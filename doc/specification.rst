@@ -837,8 +837,8 @@ IR drop                        IR runs, func and shift        3% per rail with
 8.4 Size as built and measured figures
 --------------------------------------
 
-The size of the block as built in the release run release-1.0 (build
-``r4``) is given in the following table, beside the requirement's size and
+The size of the block as built in the release run release-1.1 (build
+``r5``) is given in the following table, beside the requirement's size and
 the first estimates. Cells are counted without taps and fill, and the top's
 cells are its own, without the partitions.
 
@@ -846,9 +846,9 @@ cells are its own, without the partitions.
 Item                           Requirement First     Synthesized Placed   Final
                                            estimate
 ============================== =========== ========= =========== ======== ========
-``rif_port`` cells                         21,000    10,444      11,747   12,685
-``wagga_rif`` own cells                    16,000    34,545      40,796   42,639
-block cells, eight partitions  184,000     184,000   118,097     134,772  144,119
+``rif_port`` cells                         21,000    10,444      11,845   12,475
+``wagga_rif`` own cells                    16,000    34,583      40,946   43,017
+block cells, eight partitions  184,000     184,000   118,135     135,706  142,817
 and the top
 SRAMs                          32          32        32          32       32
 ============================== =========== ========= =========== ======== ========
@@ -856,8 +856,8 @@ SRAMs                          32          32        32          32       32
 The block has 78% of the requirement's cells and 100% of its SRAMs. By the
 rule of section 8.1 ``WAYS`` stays at 4, because one more way would take the
 SRAMs to 125% while the cells moved by less than a quarter. The eight
-partitions are 66,520 cells under their first estimate and the top is
-26,639 over its own. The reasons are given in the following table, each
+partitions are 68,200 cells under their first estimate and the top is
+27,017 over its own. The reasons are given in the following table, each
 with the run that shows it.
 
 .. list-table::
@@ -875,8 +875,10 @@ with the run that shows it.
        where the estimate assumed the plan review's 1.31 (140,000
        synthesized to 184,000 placed cells).
        Hold repair only at ends that miss their margin took the final cells
-       from 13,391 to 12,685 (768 hold buffers in place of 1,474).
-     - port-synth-01, port-fp-01, port-hold-01, release-1.0
+       from 13,391 to 12,685 (768 hold buffers in place of 1,474), and
+       repair of the input ports on extracted wires with delay cells to
+       12,475 (447 hold cells).
+     - port-synth-01, port-fp-01, port-hold-01, port-hold-02
    * - top, 16,000
      - The eight strip slices, which hold the deny counters and violation
        logs, synthesized to 31,592 cells (3,879 to 3,992 each), twice the
@@ -891,12 +893,12 @@ with the run that shows it.
        the ``scan_en`` tree.
      - release-1.0, top-growth-01
    * - top growth, placement to final
-     - The clock tree, hold repair and repeaters added 1,843 cells. In
-       build b7, which grew by 1,850, they were mostly hold buffers of the
-       ECO (1,180) and clock tree buffers (513). Before hold repair was
-       limited to ends that miss their margin, hold buffers alone added
-       15,647 (build b4).
-     - top-growth-01, top-eco-01
+     - The clock tree, hold repair and repeaters added 2,071 cells, among
+       them 1,374 hold cells, of which 945 delay the header inputs for the
+       partitions' registers, which are clocked after the strip's reference
+       register. Before hold repair was limited to ends that miss their
+       margin, hold buffers alone added 15,647 (build b4).
+     - top-growth-01, top-eco-01, port-hold-02
 
 The other figures measured by synthesis and layout are entered in the
 following table, each with its run. Figures that rest on the SRAM's
@@ -906,13 +908,13 @@ typical-only view are estimates.
 Figure                         First        Measured          Run
                                estimate
 ============================== ============ ================= ===========================
-``rif_port`` outline           79 x 203 um  78.624 x 190.62   release-1.0
-                                            um (14,987 um2)
-die outline                    690 x 235 um 686.016 x 220.05  release-1.0
-                                            um (3.12:1,
-                                            150,958 um2)
-partition utilization          54%          53.61%            release-1.0
-SLVT share                     35% at most  0% and 0%         release-1.0
+``rif_port`` outline           79 x 203 um  77.814 x 190.62   release-1.1
+                                            um (14,833 um2)
+die outline                    690 x 235 um 682.182 x 220.05  release-1.1
+                                            um (3.10:1,
+                                            150,114 um2)
+partition utilization          54%          54.04%            release-1.1
+SLVT share                     35% at most  0% and 0%         release-1.1
 IR drop, ``rif_port``          0.2%         0.37% (estimate)  release-1.0, sign-off
 IR drop, ``wagga_rif``         1.3%         0.41% (estimate)  release-1.0, sign-off
 ============================== ============ ================= ===========================
@@ -921,12 +923,14 @@ The outcome queue's register count, the ECC and HASH stage delays and the
 broadcast path were not measured on their own. Their stages meet the 1 ns
 period in the partition's sign-off at SS with 86.8 ps to spare.
 
-The partition's outline follows section 7.1 with the growth measured on the
-first signed-off layout (1.16 from the scan netlist's cell area to the final
-cells and taps) in place of the plan's 1.25, at the height that the SRAM
-columns and bands set. Hold repair without padding (run port-hold-01) later
-took the final utilization from 53.99% to 53.61%, inside the check's half
-point, and the outline was kept.
+The partition's outline follows section 7.1 with the growth measured from
+the scan netlist's cell area to the final cells and taps, at the height
+that the SRAM columns and bands set. The first signed-off layout measured
+1.16 in place of the plan's 1.25. Release 1.1 repairs the partition's input
+hold on extracted wires with delay cells (run port-hold-02), which took the
+final utilization to 53.43% on the old outline, outside the check's half
+point. The growth was measured again at 1.12, and the width followed from
+78.624 to 77.814 um.
 
 8.5 RTL freeze
 --------------

@@ -6,6 +6,10 @@ include = ["signoff/wagga_rif.limits.toml", "signoff/wagga_rif_power.toml"]
 design  = "design.json"
 patience = 3
 
+# The five shift clocks come from one tester period at fixed phases, so the
+# paths between the groups in capture are timed paths, not crossings
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3", "scan_clk4"]]
+
 # The build folder; CI builds in a tree of its own and passes it with -D
 [vars]
 build = "build"
@@ -111,6 +115,14 @@ scheme = "reset"
 from   = ["u_core_reset_sync.rst_n", "u_ring_reset_sync.rst_n"]
 modes  = ["func"]
 reason = "each domain's synchronized reset reaches the other domain only through the two-flop synchronizer of that domain's reset view (u_core_reset_cross, u_ring_reset_cross)"
+
+# In test both pins are held high. Each still enters only its own reset
+# synchronizer, which scan_clk4 clocks through the clock muxes
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["capture"]
+reason = "both resets are asynchronous at the pins, are held high through the test and enter only their own domain's reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
