@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--remove-ports", default="")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--boxes", default="")
     args = parser.parse_args()
 
     out = Path(args.out).resolve()
@@ -46,6 +47,18 @@ def main():
     netlist = Path(args.netlist).read_text()
     (inputs / "net.v").write_text(drop_ports(netlist, args.top, ports))
     shutil.copytree(Path(args.stages).resolve(), inputs / "stages", dirs_exist_ok=True)
+
+    # The synthesis stages instantiate each black box without defining it,
+    # and eqcheck then leaves the whole ladder of stages out (the top's
+    # proof found no answer in 1,800 s without it, and took seconds with
+    # it). Each stage gets the reference's box definitions appended.
+    if args.boxes.split():
+        boxes = (inputs / "ref.v.boxes").read_text()
+        for line in (inputs / "stages" / "ladder.txt").read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) == 4 and fields[0] == "stage":
+                stage = inputs / "stages" / fields[2]
+                stage.write_text(stage.read_text() + "\n" + boxes)
 
     libs = [str(Path(lib).resolve()) for lib in args.libs.split()]
     clocks = args.clocks.split()

@@ -61,7 +61,7 @@ define equivalence_job
 	  -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
 	python3 tools/equiv_job.py --top $(1) --netlist $(3) --out $(5) \
 	  --libs '$(KIT_LIBS_SS) $(KIT_SRAM_LIB)' --stages $(4) --clocks '$(6)' \
-	  --constants '$(7)' --remove-ports '$(8)' --wall $(EQUIV_WALL_S) --threads $(THREADS)
+	  --constants '$(7)' --remove-ports '$(8)' --wall $(EQUIV_WALL_S) --threads $(THREADS) --boxes '$(9)'
 endef
 
 # $(call equivalence,TOP,RTL,NETLIST,STAGES,WORK_DIR,CLOCKS,CONSTANTS,REMOVED_PORTS)
