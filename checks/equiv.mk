@@ -4,9 +4,7 @@
 
 EQUIV_DIR          := $(BUILD)/checks/equiv_capture
 EQUIV_THREADS      ?= 4
-# The top's proof searched 757 s of 900 without an answer on build b8 (it
-# proved in 87 s on the release 1.0 netlist), so it gets twice that
-EQUIV_CAPTURE_WALL ?= 1800
+EQUIV_CAPTURE_WALL ?= 900
 EQUIV_PORT_NETLIST ?= $(PORT_VIEWS)/rif_port.v
 EQUIV_TOP_NETLIST  ?= $(TOP_FINAL)/wagga_rif.v
 
