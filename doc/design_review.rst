@@ -206,7 +206,7 @@ its level and stage. The status column gives the state at the last landing. Runs
      - Sign-off of the bound at both levels in ``capture`` (release 1.1
        sign-off run). The tester sequence in *Wagga-RIF integration notes*,
        section 7.4.
-     - sequence written, sign-off open (release 1.1 run)
+     - closed: the bound passes at both levels in release-1.1
    * - C2
      - ``hdr0_ready``, ``hdr1_ready``, ``vrd0_valid``, ``vrd1_valid``,
        ``cpl0_valid`` and ``cpl1_valid`` are gated by the port reset
@@ -221,7 +221,8 @@ its level and stage. The status column gives the state at the last landing. Runs
      - ``capture`` sign-off at both levels, with the false path matching
        paths (release 1.1 sign-off run). The masked outputs in *Wagga-RIF
        integration notes*, section 7.6.
-     - outputs listed, sign-off open (release 1.1 run)
+     - closed in release-1.1; the exception covers all 24 gated outputs,
+       and the own flat check times the 18 of pairs 1 to 3
    * - C3
      - A pattern that writes row R on its capture pulse also clocks
        ``read_row`` on that pulse, which takes the SRAM output of an
@@ -235,7 +236,7 @@ its level and stage. The status column gives the state at the last landing. Runs
        not have.
      - The masked flops in *Wagga-RIF integration notes*, section 7.6, and
        in the hand-off file ``wagga_rif.capture_mask`` (release 1.1 run).
-     - flops listed, mask file open (release 1.1 run)
+     - closed: the mask file of release-1.1 passes the views check
    * - C4
      - The flow's final report reads -0.9 ps of hold at the ring outputs in
        shift at FF, where sign-off passes. The flow's session holds SS and
@@ -250,7 +251,8 @@ its level and stage. The status column gives the state at the last landing. Runs
        hold repair works to sign-off's figure.
      - The flow's final report and sign-off compared on the port paths of
        both levels at FF, in run record flow-reference-01.
-     - open (flow-reference-01)
+     - fixed as planned; a difference of up to 10.8 ps remains on port
+       paths (flow-reference-01)
    * - C5
      - *Wagga-RIF specification*, section 8.5, made every change after
        freeze an ECO on the frozen database with the RTL and scripts left
@@ -262,7 +264,7 @@ its level and stage. The status column gives the state at the last landing. Runs
        compares each build's final database with its own routed database.
      - *Wagga-RIF specification*, section 8.5 as amended, and the frozen
        check in the release 1.1 run.
-     - section amended, check open (release 1.1 run)
+     - closed: the frozen check passes in release-1.1
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

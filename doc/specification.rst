@@ -847,8 +847,8 @@ Item                           Requirement First     Synthesized Placed   Final
                                            estimate
 ============================== =========== ========= =========== ======== ========
 ``rif_port`` cells                         21,000    10,444      11,845   12,475
-``wagga_rif`` own cells                    16,000    34,583      40,946   43,017
-block cells, eight partitions  184,000     184,000   118,135     135,706  142,817
+``wagga_rif`` own cells                    16,000    34,575      40,946   43,017
+block cells, eight partitions  184,000     184,000   118,127     135,706  142,817
 and the top
 SRAMs                          32          32        32          32       32
 ============================== =========== ========= =========== ======== ========
@@ -915,13 +915,13 @@ die outline                    690 x 235 um 682.182 x 220.05  release-1.1
                                             150,114 um2)
 partition utilization          54%          54.04%            release-1.1
 SLVT share                     35% at most  0% and 0%         release-1.1
-IR drop, ``rif_port``          0.2%         0.37% (estimate)  release-1.0, sign-off
-IR drop, ``wagga_rif``         1.3%         0.41% (estimate)  release-1.0, sign-off
+IR drop, ``rif_port``          0.2%         0.32% (estimate)  release-1.1, sign-off
+IR drop, ``wagga_rif``         1.3%         0.42% (estimate)  release-1.1, sign-off
 ============================== ============ ================= ===========================
 
 The outcome queue's register count, the ECC and HASH stage delays and the
 broadcast path were not measured on their own. Their stages meet the 1 ns
-period in the partition's sign-off at SS with 86.8 ps to spare.
+period in the partition's sign-off at SS with 90.7 ps to spare (release-1.1).
 
 The partition's outline follows section 7.1 with the growth measured from
 the scan netlist's cell area to the final cells and taps, at the height

@@ -58,14 +58,22 @@ End                                    r4: sign-off,    b8: sign-off,
 The differences over every port path that both reports hold are given in
 the following table for b8.
 
-========== ====== ======= ================= =========================
-Level      Mode   Ends    Mean difference   Range
-========== ====== ======= ================= =========================
-wagga_rif  func   3,839   -25.9 ps          -54.6 to +10.8 ps
-wagga_rif  shift  3,548   -2.0 ps           -66.1 to +30.7 ps
-rif_port   func   733     -5.2 ps           -30.6 to +2.3 ps
-rif_port   shift  4,758   -1.3 ps           -40.9 to +107.7 ps
-========== ====== ======= ================= =========================
+========== ======== ======= ================= =========================
+Level      Mode     Ends    Mean difference   Range
+========== ======== ======= ================= =========================
+wagga_rif  func     3,839   -25.9 ps          -54.6 to +10.8 ps
+wagga_rif  shift    3,548   -2.0 ps           -66.1 to +30.7 ps
+wagga_rif  capture  14,035  +21.5 ps          -66.1 to +47.8 ps
+rif_port   func     733     -5.2 ps           -30.6 to +2.3 ps
+rif_port   shift    4,758   -1.3 ps           -40.9 to +107.7 ps
+rif_port   capture  4,758   -1.8 ps           -40.9 to +1,937.6 ps
+========== ======== ======= ================= =========================
+
+The capture rows come from the release run release-1.1 (build r5, commit
+69d0f37), whose layouts equal b8's. Their large positive differences lie on
+the hold of ``scan_en``, which capture leaves free, where both read more
+than 1.4 ns of slack (at the top 9,901 of the ends that the flow reads over
+20 ps better).
 
 The flow no longer reads a hold miss on any port path. At the partition's
 worst input ends (``bc_data``, ``vrd_ready``, ``scan_en``) the two agree

@@ -2,9 +2,9 @@
 .. port-hold-02.rst : partition input hold repaired on extracted wires
 .. ===========================================================================
 
-=====================================================================
+======================================================================
 port-hold-02: partition input hold on extracted wires, delay cells, b8
-=====================================================================
+======================================================================
 
 1. Cause
 ========
@@ -96,7 +96,7 @@ Top ``hdrN_data`` to the partitions          381       564        945
 Top partition events to the slices           197       142        339
 Top ring inputs                              37        10         47
 Top registers to registers                   12        17         29
-Top ``vrd``/``cpl`` ready to the partitions  9        5          14
+Top ``vrd``/``cpl`` ready to the partitions  9         5          14
 ============================================ ========= ========== ======
 
 Every partition input buffer now serves a short path on extracted wires

@@ -28,3 +28,8 @@ port-hold-01,rif_port,final,86.8,0,7.0,,0,2363,12685,cad891e,hold repair only wh
 top-eco-02,wagga_rif,final,85.7,0,2.7,,,7063,42639,ffd4332,fifth skew attempt (record top-eco-01): ring measured again and topped up; scan_clk4 skew 41.8 to 30.0 ps SS; every own check passes; sign-off without drc passes (b8)
 release-1.0,rif_port,final,86.8,0,7.0,,0,2363,12685,52e0209,release run r4 from a clean checkout; SIGNOFF PASS under the release bars; record within 2%
 release-1.0,wagga_rif,final,85.7,0,2.7,,0,7063,42639,52e0209,release run r4; SIGNOFF PASS under the release bars; every own check passes; tree skew 30.0 ps SS; IR 0.94% with both levels
+port-hold-02,rif_port,final,90.7,0,6.2,,0,2344,12475,9d37291,input hold repaired at the ECO on extracted wires with delay cells; 447 hold cells (768); width 77.814 um from growth 1.12; utilization 54.04%; SIGNOFF PASS in three modes (b8)
+flow-reference-01,wagga_rif,final,5.5,0,4.1,,,7085,43017,9d37291,a mode for each mode and corner and the ECO reading its constraints again; flow reads port-path hold at FF from -54.6 to +10.8 ps of sign-off; ring outputs in shift +20.6 ps (flow) against +60.5 (sign-off) (b8)
+capture-signoff-01,wagga_rif,final,632.9,0,5.1,,,7085,43017,9d37291,capture mode at both levels; scan_en bound 11.7 ns met by 7.28 ns at SS; top func setup SS +5.5 ps; tree skew 37.6 ps SS (own miss); sign-off without drc passes (b8)
+release-1.1,rif_port,final,90.7,0,6.2,,0,2344,12475,69d0f37,release run r5 from a clean checkout; SIGNOFF PASS in func shift and capture under the release bars; record within 2%
+release-1.1,wagga_rif,final,5.5,0,4.1,,0,7085,43017,69d0f37,release run r5; SIGNOFF PASS in three modes under the release bars; own checks pass but the listed tree skew (37.6 ps SS); IR 0.92% with both levels
