@@ -18,10 +18,10 @@ logs, and a band of rows below them for the header port buffers. The ports,
 formats and register map are defined in *Wagga-RIF interface*, and the
 architecture in *Wagga-RIF specification*.
 
-Every figure in these notes comes from the release run ``release-1.0``
-(build ``r4``, commit 52e0209), which built both levels from a clean checkout
+Every figure in these notes comes from the release run ``release-1.1``
+(build ``r5``, commit 69d0f37), which built both levels from a clean checkout
 and ran the sign-off command on each, unless another run is named. The same
-run gives the figures of *Wagga-RIF release 1.0*, section 3. Figures that
+run gives the figures of *Wagga-RIF releases*, section 1.4. Figures that
 rest on the SRAM's typical-only view are estimates (section 8).
 
 2. Outline and pins
@@ -36,12 +36,12 @@ LEF view holds the outline, the pins and the blockages.
 ============================ ======================== ==========================
 Item                         Value                    Source
 ============================ ======================== ==========================
-die                          686.016 x 220.05 um      LEF view, build r4
-area                         0.1510 mm2, ratio 3.12:1 LEF view, build r4
-core                         683.86 x 217.89 um,      final figures, build r4
+die                          682.182 x 220.05 um      LEF view, build r5
+area                         0.1501 mm2, ratio 3.10:1 LEF view, build r5
+core                         680.02 x 217.89 um,      final figures, build r5
                              1.08 um inside the die
-partition                    78.624 x 190.62 um       LEF view, build r4
-channel between partitions   6.05 um                  own ``check-figures``, r4
+partition                    77.814 x 190.62 um       LEF view, build r5
+channel between partitions   6.43 um                  own ``check-figures``, r5
 routing layers               M1 to M7                 sign-off limits
 supply layers                M7 straps, M8 and M9     power grid stage
                              mesh, pins on M8 and M9
@@ -65,7 +65,7 @@ south  1,296 M5       ``hdr<p>_valid``, ``hdr<p>_data``, ``hdr<p>_ready``, 162 a
                       port, port 0 at the west end, each port under its partition
 north  2,146 M5       ``vrd<p>_`` and ``cpl<p>_``, 268 a port, in port order from the
                       west above each partition, and ``core_clk``, ``rst_core_n``
-                      at the centre (x = 340.1 to 340.2 um)
+                      at the centre (x = 338.2 to 338.3 um)
 west   181   M4, M6   ring, ``ring_clk`` and ``rst_ring_n`` beside the strip
                       (y = 199 to 219 um), then ``scan_clk0`` to ``scan_clk4``,
                       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -74,9 +74,10 @@ east   0
 ====== ===== ======== ===============================================================
 
 The pins of one port stand within the width of its partition, which repeats
-every 84.672 um. In build r4 the header pins of port ``p`` span about 20.0 um
-starting at x = 33.08 + 84.672 p um, and its verdict and completion pins about
-38.9 um starting at x = 27.13 + 84.672 p um. The pin placer orders the bits
+every 84.24 um. In build r5 the header pins of port ``p`` span about 17.1 um
+starting at x = 32.70 + 84.24 p um, and its verdict and completion pins about
+39.1 um starting at x = 26.65 + 84.24 p um, each within 0.05 um because the
+pins sit on the routing tracks. The pin placer orders the bits
 inside a port by the routes inside the block, not by bit number, so the
 chip's wiring takes each bit's position from the LEF view.
 
@@ -120,37 +121,40 @@ come from ``hdr<p>_valid`` and the ready inputs.
 Port  Header inputs Header inputs Ready and     Ready and     Clock gates  Clock gates
       SS            FF            results SS    results FF    SS           FF
 ===== ============= ============= ============= ============= ============ ============
-0     533 to 537    304 to 308    528 to 537    300 to 304    444 to 457   252 to 261
-1     531 to 535    303 to 306    526 to 535    298 to 303    442 to 455   250 to 260
-2     533 to 537    303 to 306    528 to 537    298 to 302    444 to 457   250 to 260
-3     537 to 541    303 to 306    532 to 541    298 to 302    448 to 460   250 to 259
-4     535 to 539    301 to 305    530 to 539    296 to 301    446 to 459   248 to 258
-5     519 to 523    284 to 288    514 to 523    279 to 284    430 to 442   231 to 241
-6     536 to 540    297 to 301    531 to 540    292 to 297    447 to 459   244 to 254
-7     535 to 539    297 to 300    530 to 539    292 to 296    446 to 459   244 to 253
+0     515 to 527    307 to 315    515 to 527    310 to 317    454 to 464   274 to 278
+1     514 to 526    306 to 314    514 to 526    309 to 316    452 to 463   273 to 277
+2     520 to 532    304 to 312    520 to 531    307 to 314    458 to 469   272 to 276
+3     476 to 488    279 to 287    476 to 488    282 to 289    414 to 425   246 to 250
+4     479 to 491    282 to 290    479 to 491    284 to 292    418 to 428   249 to 253
+5     512 to 524    302 to 310    512 to 524    305 to 312    451 to 461   269 to 274
+6     506 to 518    301 to 309    506 to 518    304 to 311    445 to 456   268 to 272
+7     507 to 519    302 to 310    508 to 519    304 to 312    446 to 457   269 to 273
 ===== ============= ============= ============= ============= ============ ============
 
 The valid and ready outputs of port ``p`` are also gated with the port's reset
 register in the strip (``u_slice<p>.port_rst_n``), which sees the clock
-at 511 to 531 ps at SS and 299 to 314 ps at FF. The ring ports are served by
-registers at 240 to 252 ps at SS and 132 to 140 ps at FF from the
-``ring_clk`` pin, with one clock gate at 190 ps and 104 ps.
+at 504 to 518 ps at SS and 295 to 301 ps at FF. The ring ports are served by
+registers at 249 to 257 ps at SS and 136 to 143 ps at FF from the
+``ring_clk`` pin, with one clock gate at 182 ps and 99 ps.
 
-The mean latency over every register on the clock is 528.4 ps at SS and
-298.2 ps at FF for ``core_clk``, and 243.9 ps and 135.1 ps for ``ring_clk``
-(own ``check-flat``, r4). The chip's clock tree balances the block as one sink
-with that insertion delay. The ports of one partition lie within 10 ps of one
-another, and the eight partitions spread over 27 ps at SS and 29 ps at FF,
-because the strip's trunk reaches them at different lengths. Port 5 sees the
-clock earliest, 12 to 20 ps before the others. The Liberty views carry these
-latencies in their arcs.
+The mean latency over every register on the clock is 514.5 ps at SS and
+303.8 ps at FF for ``core_clk``, and 254.2 ps and 140.2 ps for ``ring_clk``
+(own ``check-flat``, r5). The chip's clock tree balances the block as one sink
+with that insertion delay. The ports of one partition lie within 12 ps of one
+another, and the eight partitions spread over 56 ps at SS and 38 ps at FF,
+because the strip's trunk reaches them at different lengths. Ports 3 and 4,
+at the centre, see the clock earliest, 19 to 44 ps before the others. The
+skew over the port registers of the whole block is 38.8 ps at SS and 25.2 ps
+at FF (own ``check-figures``, r5). The Liberty views carry these latencies in
+their arcs.
 
 The figures were measured with ``checks/figures/port_latency.tcl`` on the
-netlists and SPEF that the flat timing check of build r4 copied from the
+netlists and SPEF that the flat timing check of build r5 copied from the
 final layouts (``build/checks/flat/inputs``), one session at SS and one at
-FF, each in about 13 s. The sessions ran in the layout tool that runs the
-flat timing check (``FLAT_EXE`` in the tools' make include), as given in the
-following example.
+FF, each in about 10 s. The sessions are not part of the release run. They
+ran after it from the checkout of commit 69d0f37, in the layout tool that
+runs the flat timing check (``FLAT_EXE`` in the tools' make include), as
+given in the following example.
 
 .. code-block:: sh
 
@@ -159,11 +163,12 @@ following example.
    $FLAT_EXE -no_splash -threads 2 -exit checks/figures/port_latency.tcl
 
 The script stops when a loaded net has no parasitics, because a latency over
-ideal wires reads short. It was seen to stop with the partition's SPEF read
-into ``u_port0`` alone (``LATENCY_SPEF_COPIES=u_port0``, 94,446 nets without
-parasitics). It stopped the same way in ``openroad`` 26Q2, whose
-hierarchical link left 4,948 of the top's nets without their parasitics from
-the same SPEF, so no figure was taken there.
+ideal wires reads short. It was seen to stop on build r5 with the
+partition's SPEF read into ``u_port0`` alone
+(``LATENCY_SPEF_COPIES=u_port0``, 88,225 nets without parasitics). On build
+r4 it stopped the same way in ``openroad`` 26Q2, whose hierarchical link
+left 4,948 of the top's nets without their parasitics from the same SPEF, so
+no figure was taken there.
 
 4. Port budgets
 ===============
@@ -199,12 +204,13 @@ and ready ANDed with the port's registered reset. ``ring_in_ready`` depends
 on ``ring_in_data`` within the cycle, because the address decides whether an
 access must wait.
 
-In build r4 the worst setup path of the whole block is a port path, from
-the port reset register of the strip (``u_slice1.port_rst_n``) to
-``cpl1_valid``, with 74.25 ps of slack at SS. Hold is met at FF with 6.07 ps
-on the worst path of the block, in shift, from the ring node's output
-register to ``ring_out_data[41]`` (own ``check-flat``, flat across both
-levels).
+In build r5 the worst setup path of the whole block is a port path, from
+``cpl1_ready`` to the read pointer of the outcome queue in ``u_port1``
+(``u_outcome_queue.read_ptr[2]``), with 0.74 ps of slack at SS. Hold is met
+at FF with 5.99 ps on the worst path of the block, inside a partition from
+``cmp_header[158]`` to ``verdict_data[158]`` in every mode. The worst hold
+between the levels is 7.32 ps at FF in func, from ``u_port4`` to the event
+register of its slice (own ``check-flat``, flat across both levels).
 
 5. Resets
 =========
@@ -250,7 +256,7 @@ all-zero row written into rows 0 to 255  256    every way of the partition
 ``hdr<p>_ready`` of every port therefore rises 261 core cycles after the
 release, or 262 when the first synchronizer flop resolves late, and the first
 header is taken on the edge after. The testbench measures this in every run
-of the top's sign-off and reported 261 cycles in release-1.0. The valid
+of the top's sign-off and reported 261 cycles in release-1.1. The valid
 outputs stay low until the first header's outcome. One edge after the last
 ``init_done`` the centre registers ``tables_ready``, which reaches STATUS[0]
 through a two-flop synchronizer in the ring domain. The core side neither
@@ -269,7 +275,7 @@ after release, but does not print them as figures.
 
 The block has one supply, VDD and VSS, and no power domains. The supply pins
 are the vertical M9 straps of the mesh, 1.6 um wide on a 10 um pitch for each
-rail, 69 for VDD and 68 for VSS in build r4, running from y = 1.07 to
+rail, 68 for VDD and 67 for VSS in build r5, running from y = 1.07 to
 218.98 um. The M8 mesh runs across them at the same width and pitch, and its
 straps (22 for VDD and 21 for VSS) are pin shapes of the LEF view too. M7
 straps of 0.544 um on a 5.4 um pitch carry the supply down to the partitions'
@@ -278,7 +284,7 @@ M6 straps and the rails of the strip and band.
 The IR results assume VDD and VSS bumps on a 50 um pitch for each rail over
 the whole outline. The two rails lie on one lattice of 25 um, VDD on the
 even sites and VSS on the odd ones in both directions, which gives 70 VDD and
-52 VSS bumps in build r4 (27 x 9 sites from x = 18.01 um, y = 10.03 um). Each
+52 VSS bumps in build r5 (27 x 9 sites from x = 16.09 um, y = 10.03 um). Each
 bump is a 16 um pad that feeds every M9 strap of its rail under it at five
 points. The feed points are kept in ``signoff/wagga_rif_power.toml``. The
 chip's bump map must match this grid over the block, and with fewer or offset
@@ -288,7 +294,7 @@ The static IR limit is 3% per rail, at 1.25 times the power of all eight
 ports taking a header every cycle with rule writes streaming, and in shift at
 random-fill activity. At the workload's own power this is 2.4%, divided
 into 1.9% for the top level and 0.5% for a partition. The results of the own ``check-ir`` on
-build r4 are given in the following table, as percentages of 0.63 V with both
+build r5 are given in the following table, as percentages of 0.63 V with both
 levels added. They are estimates, because the SRAMs are counted at fixed
 figures (2.5 mW active, 0.1 mW disabled) from a typical-only view.
 
@@ -296,13 +302,13 @@ figures (2.5 mW active, 0.1 mW disabled) from a typical-only view.
 Case  Scale Power     Rail       Top at its    Partition    Sum
                                  worst         own
 ===== ===== ========= ========== ============= ============ =====
-func  1.25  169.0 mW  VDD        0.387%        0.510%       0.90%
-func  1.25  169.0 mW  VSS        0.466%        0.472%       0.94%
-shift 1.0   14.8 mW   VDD        0.064%        0.101%       0.17%
-shift 1.0   14.8 mW   VSS        0.139%        0.126%       0.27%
+func  1.25  168.3 mW  VDD        0.421%        0.397%       0.82%
+func  1.25  168.3 mW  VSS        0.488%        0.428%       0.92%
+shift 1.0   14.8 mW   VDD        0.066%        0.093%       0.16%
+shift 1.0   14.8 mW   VSS        0.168%        0.089%       0.26%
 ===== ===== ========= ========== ============= ============ =====
 
-The block draws 135.2 mW at the workload at SS, of which the 32 SRAMs are
+The block draws 134.7 mW at the workload at SS, of which the 32 SRAMs are
 80 mW. The drop in the package and the bumps is not part of these figures.
 
 7. Test mode and scan
@@ -317,18 +323,18 @@ For a scan test the clock entries and resets are set as given in section
 The chains shift in five groups, one per tester clock pin, as given in the
 following table. Each shift clock has a 10 ns period with its falling edge
 5 ns after its rising edge. The chain lengths come from the own
-``check-scan-wagga_rif`` on build r4, and the latencies, the mean arrival at
-the group's registers, from the own ``check-flat`` on r4.
+``check-scan-wagga_rif`` on build r5, and the latencies, the mean arrival at
+the group's registers, from the own ``check-flat`` on r5.
 
 ========== ====== ========================= ======= ======================== =========== ==========
 Clock pin  Rising Scan group                Chains  Length                   Latency SS  Latency FF
 ========== ====== ========================= ======= ======================== =========== ==========
-scan_clk0  0 ns   ``u_port0``, ``u_port1``  0 to 3  1,976 1,924 2,072 2,012  364 ps      197 ps
-scan_clk1  2 ns   ``u_port2``, ``u_port3``  4 to 7  as chains 0 to 3         449 ps      257 ps
-scan_clk2  4 ns   ``u_port4``, ``u_port5``  8 to 11 as chains 0 to 3         564 ps      339 ps
-scan_clk3  6 ns   ``u_port6``, ``u_port7``  12 to   as chains 0 to 3         616 ps      367 ps
+scan_clk0  0 ns   ``u_port0``, ``u_port1``  0 to 3  1,976 1,924 2,072 2,012  366 ps      216 ps
+scan_clk1  2 ns   ``u_port2``, ``u_port3``  4 to 7  as chains 0 to 3         439 ps      268 ps
+scan_clk2  4 ns   ``u_port4``, ``u_port5``  8 to 11 as chains 0 to 3         578 ps      369 ps
+scan_clk3  6 ns   ``u_port6``, ``u_port7``  12 to   as chains 0 to 3         649 ps      411 ps
                                             15
-scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  612 ps      371 ps
+scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  586 ps      354 ps
                   registers                 19
 ========== ====== ========================= ======= ======================== =========== ==========
 
@@ -337,7 +343,7 @@ Chain ``4g + k`` runs from ``scan_in[4g+k]`` through chain ``k`` of
 crosses between groups, so each edge switches the flops of at most two
 partitions. A full load takes 2,610 shift cycles (26.1 us at 100 MHz). The
 scan flop has an inverted output only, so a chain with an odd count of
-inversions returns its input inverted. In build r4 that is chain 18. The
+inversions returns its input inverted. In build r5 that is chain 18. The
 chain order files give the length, polarity, group and lockup latches of
 every chain.
 
@@ -347,7 +353,7 @@ every chain.
 The tester changes every input 2 ns after the rising edge of its group's
 shift clock and strobes every output in the last 2 ns before the next rising
 edge of that clock. Both times count from the mean arrival at the group's
-registers, so at SS an input of group 0 changes about 2.36 ns after the edge
+registers, so at SS an input of group 0 changes about 2.37 ns after the edge
 at the pin. The times within the tester's 10 ns period, with ``scan_clk0``
 rising at 0, are given in the following table.
 
@@ -462,7 +468,10 @@ partition's share, pin to every end              4.85 ns
 ================================================ =====================================
 
 Sign-off checks the bound at both levels in ``capture`` as a maximum delay
-from the ``scan_en`` pin, without clock latency.
+from the ``scan_en`` pin, without clock latency. The Liberty views do not
+carry it. In build r5 the own flat check meets it with 7.28 ns of slack at
+SS and 8.47 ns at FF. At SS the latest end is a scan flop of ``u_port7``,
+reached 4.37 ns after the edge through its partition pin at 3.81 ns.
 
 7.5 Paths between groups
 ------------------------
@@ -574,13 +583,15 @@ mode's constraints written from the layout with its reference pins resolved,
 for timing the block's netlist with its SPEF. The chip times the block by its
 Liberty views.
 
-The views check compares the port arcs of every functional model with flat
-timing of the same build at SS and FF (header input setup and hold, ready,
-verdict and completion clock to output, strip and ring ports). In release-1.0
-no arc of either level is optimistic beyond the check's tolerance of
-0.005 ps. The largest difference is 16.5 ps at the top, the early clock to
-output of the verdict and completion outputs at SS, and 2.7 ps in the
-partition, the hold of ``vrd_ready`` at FF, both on the pessimistic side.
+The views check compares the port arcs of the timing models of every mode
+with flat timing of the same build at SS and FF (header input setup and
+hold, ready, verdict and completion clock to output, strip, ring and scan
+ports). In release-1.1 no arc of either level is optimistic beyond the
+check's tolerance of 0.005 ps. The largest difference is 58.9 ps at the top,
+the setup of ``scan_in[19]`` in shift and capture at SS, and 5.8 ps in the
+partition, the hold of the ready inputs at SS, both on the pessimistic side.
+In func the largest difference at the top is 12.6 ps, the early clock to
+output of ``hdr3_ready`` at SS.
 
 .. list-table::
    :header-rows: 1
@@ -593,88 +604,91 @@ partition, the hold of ``vrd_ready`` at FF, both on the pessimistic side.
    * - ``wagga_rif/final/wagga_rif.gds``, merged with the eight partitions
      - one
      - ``wagga_rif-final``
-     - sign-off DRC and LVS (release-1.0, r4)
+     - sign-off DRC and LVS (release-1.1, r5)
    * - ``rif_port/final/rif_port.gds``
      - one
      - ``rif_port-final``
-     - sign-off DRC and LVS (release-1.0, r4)
+     - sign-off DRC and LVS (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif.lef``
      - one
      - ``wagga_rif-views``
-     - views-check (release-1.0, r4)
+     - views-check (release-1.1, r5)
    * - ``rif_port/views/rif_port.lef``
      - one
      - ``rif_port-views``
-     - read by the top's layout and sign-off (release-1.0), views-check
-       (release-1.0, r4)
+     - read by the top's layout and sign-off (release-1.1), views-check
+       (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif_SS.lib``, ``_TT``, ``_FF``
      - func at SS, TT, FF
      - ``wagga_rif-views``
-     - views-check (release-1.0, r4)
+     - views-check (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif_shift_SS.lib``, ``_TT``, ``_FF``
      - shift at SS, TT, FF
      - ``wagga_rif-views``
-     - views-check (release-1.0, r4)
+     - views-check (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif_capture_SS.lib``, ``_TT``, ``_FF``
      - capture at SS, TT, FF
      - ``wagga_rif-views``
-     - views-check (release 1.1 run)
+     - views-check (release-1.1, r5)
    * - ``rif_port/views/rif_port_SS.lib``, ``rif_port_shift_SS.lib``, and
        each at TT and FF
      - func, shift at SS, TT, FF
      - ``rif_port-views``
-     - views-check (release-1.0, r4)
+     - views-check (release-1.1, r5)
    * - ``rif_port/views/rif_port_capture_SS.lib``, ``rif_port_all_SS.lib``,
        and each at TT and FF
      - capture, and all three modes in one view, at SS, TT, FF
      - ``rif_port-views``
      - the views of all modes time the top in its sign-off, views-check
-       (release 1.1 run)
+       (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif.v``, ``rif_port/views/rif_port.v``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
      - own scan shift and four-state reset simulations on the final netlists
-       of the same layouts (r4), views-check (release-1.0, r4)
+       of the same layouts (r5), views-check (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif.scan_chains``,
        ``rif_port/views/rif_port.scan_chains``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
      - own ``check-scan-wagga_rif``, all 20 chains, on the final chain file
-       of the same layout (r4)
+       of the same layout (r5)
    * - ``wagga_rif/views/wagga_rif.chain_order``,
        ``rif_port/views/rif_port.chain_order``
      - one
      - ``wagga_rif-views``, ``rif_port-views``
-     - views-check (release-1.0, r4)
+     - views-check (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif.capture_mask``, the masked flops' chain
        positions and the six masked outputs (section 7.6)
      - capture
      - ``wagga_rif-views``
-     - views-check against the chain order (release 1.1 run)
+     - views-check against the chain order (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif_SS.spef``, ``_TT``, ``_FF``, and
        ``rif_port/views/rif_port_SS.spef``, ``_TT``, ``_FF``
      - SS, TT, FF
      - ``wagga_rif-views``, ``rif_port-views``
-     - own ``check-flat`` on the final SPEF of the same layouts (r4),
-       views-check (release-1.0, r4)
+     - own ``check-flat`` on the final SPEF of the same layouts (r5),
+       views-check (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif_func.sdc``, ``_shift.sdc``, and
        ``rif_port/views/rif_port_func.sdc``, ``_shift.sdc``
      - func, shift
      - ``wagga_rif-views``, ``rif_port-views``
      - sign-off constraint checks on the source constraints
-       (release-1.0, both levels), views-check (release-1.0, r4)
+       (release-1.1, both levels), views-check (release-1.1, r5)
    * - ``wagga_rif/views/wagga_rif_capture.sdc``, and
        ``rif_port/views/rif_port_capture.sdc``
      - capture
      - ``wagga_rif-views``, ``rif_port-views``
-     - sign-off constraint checks on the source constraints (release 1.1
-       run, both levels)
+     - sign-off constraint checks on the source constraints
+       (release-1.1, both levels), views-check (release-1.1, r5)
    * - ``checks/ir/report.txt``
      - func at 1.25 times load, shift
      - ``check-ir``
-     - own ``check-ir`` (r4)
+     - own ``check-ir`` (r5)
 
-Both levels are signed off in release-1.0, where the sign-off command gave
-SIGNOFF PASS on each under the release bars, and every own check passed in
-the same run. The open items are listed in ``signoff/pending`` and in
-*Wagga-RIF release 1.0*, section 4.
+Both levels are signed off in release-1.1, where the sign-off command gave
+SIGNOFF PASS on each under the release bars in func, shift and capture.
+Every own check passed in the same run except ``check-figures``, which
+failed on the skew of the top's own registers against the flow's 30 ps tree
+bound (37.6 ps on ``core_clk`` in func and 37.7 ps on ``scan_clk4`` in
+shift, both at SS). The open items are listed in ``signoff/pending`` and in
+*Wagga-RIF releases*, section 1.5.

@@ -163,6 +163,10 @@ to 3 in capture              ``scan_clk4`` at sign-off      (``runs/capture-sign
 timing models                                               maximum delay out. The bound is signed off on the
                                                             layouts.
 capture coverage             not measured                   No stuck-at pattern generation was run.
+IR workload build under      one early failure in the       The IR check's workload simulator build stopped
+``make -j2``                 release run                    once early in the run (no build log yet) and was
+                                                            built again later in the same run, where IR
+                                                            passed. The make wiring was not changed.
 SRAM corners                 typical view only              Every SS and FF figure that involves an SRAM arc,
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
