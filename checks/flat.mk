@@ -164,10 +164,10 @@ FIGURES_TOP_ENV      = FIGURES_PARTITION_LEF=$(FLAT_INPUTS)/rif_port.lef
 FIGURES_PORT_NETLIST = $(FLAT_INPUTS)/rif_port/rif_port.v
 FIGURES_TOP_NETLIST  = $(FLAT_INPUTS)/wagga_rif/wagga_rif.v
 
-# $(call figures_report,REPORT,PORT_NETLIST,TOP_NETLIST,PORT_FIGURES,TOP_FIGURES,PORT_DEF,TOP_DEF)
+# $(call figures_report,REPORT,FLAT,PORT_NETLIST,TOP_NETLIST,PORT_FIGURES,TOP_FIGURES,PORT_DEF,TOP_DEF)
 define figures_report
-tclsh checks/figures/report.tcl $(1) $(FLAT_DIR) \
-  netlist:rif_port=$(2) netlist:wagga_rif=$(3) layout:rif_port=$(4) layout:wagga_rif=$(5) def:rif_port=$(6) def:wagga_rif=$(7)
+tclsh checks/figures/report.tcl $(1) $(2) \
+  netlist:rif_port=$(3) netlist:wagga_rif=$(4) layout:rif_port=$(5) layout:wagga_rif=$(6) def:rif_port=$(7) def:wagga_rif=$(8)
 endef
 
 FIGURES_PORT_DEF = $$(cat $(FLAT_INPUTS)/rif_port/layout.txt)
@@ -179,16 +179,28 @@ check-figures: $(FLAT_INPUTS)/manifest.txt
 	@rm -rf $(FIGURES_DIR)/layout && mkdir -p $(FIGURES_DIR)/layout
 	@$(call figures_layout,rif_port,$(FLAT_INPUTS)/rif_port/layout.def,$(FIGURES_DIR)/layout/rif_port.txt,)
 	@$(call figures_layout,wagga_rif,$(FLAT_INPUTS)/wagga_rif/layout.def,$(FIGURES_DIR)/layout/wagga_rif.txt,$(FIGURES_TOP_ENV))
-	$(call figures_report,$(FIGURES_DIR)/report.txt,$(FIGURES_PORT_NETLIST),$(FIGURES_TOP_NETLIST),$(FIGURES_DIR)/layout/rif_port.txt,$(FIGURES_DIR)/layout/wagga_rif.txt,$(FIGURES_PORT_DEF),$(FIGURES_TOP_DEF))
+	$(call figures_report,$(FIGURES_DIR)/report.txt,$(FLAT_DIR),$(FIGURES_PORT_NETLIST),$(FIGURES_TOP_NETLIST),$(FIGURES_DIR)/layout/rif_port.txt,$(FIGURES_DIR)/layout/wagga_rif.txt,$(FIGURES_PORT_DEF),$(FIGURES_TOP_DEF))
 
-# A partition netlist with 40% of its cells moved to SLVT, and a top layout
-# with one 14 um channel, must each fail their figure
-FIGURES_BAD := $(FIGURES_DIR)/negative
+# A partition netlist with 40% of its cells moved to SLVT, a top layout
+# with one 14 um channel, and flat results whose strip runs 40 ps ahead of
+# the partitions at SS and 40 ps behind them at FF must each fail their
+# figure
+FIGURES_BAD       := $(FIGURES_DIR)/negative
+FIGURES_BAD_FLAT  := $(FIGURES_BAD)/flat
+FIGURES_SESSIONS  := func_SS func_FF shift_SS shift_FF
+FIGURES_SUMMARIES := $(foreach session,$(FIGURES_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
 
 check-figures-negative: $(FLAT_INPUTS)/manifest.txt
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FIGURES_SUMMARIES)
 	@rm -rf $(FIGURES_BAD) && mkdir -p $(FIGURES_BAD)
 	tclsh tests/cases/figures_slvt_netlist.tcl $(FLAT_INPUTS)/rif_port/rif_port.v $(FIGURES_BAD)/rif_port.v 40
 	tclsh tests/cases/figures_wide_channel.tcl $(FLAT_INPUTS)/wagga_rif/layout.def $(FLAT_INPUTS)/rif_port.lef $(FIGURES_BAD)/wagga_rif.def 14
 	@$(call figures_layout,wagga_rif,$(FIGURES_BAD)/wagga_rif.def,$(FIGURES_BAD)/wagga_rif.txt,$(FIGURES_TOP_ENV))
-	! $(call figures_report,$(FIGURES_BAD)/report.txt,$(FIGURES_BAD)/rif_port.v,$(FIGURES_TOP_NETLIST),$(FIGURES_BAD)/none.txt,$(FIGURES_BAD)/wagga_rif.txt,none,$(FIGURES_BAD)/wagga_rif.def) > $(FIGURES_BAD)/report.log
+	@mkdir -p $(FIGURES_BAD_FLAT)/inputs $(addprefix $(FIGURES_BAD_FLAT)/,$(FIGURES_SESSIONS))
+	cp $(FLAT_INPUTS)/manifest.txt $(FIGURES_BAD_FLAT)/inputs/manifest.txt
+	@for session in $(FIGURES_SESSIONS); do cp $(FLAT_DIR)/$$session/summary.txt $(FIGURES_BAD_FLAT)/$$session/summary.txt; done
+	tclsh tests/cases/figures_strip_offset.tcl $(FLAT_DIR)/func_SS/summary.txt $(FIGURES_BAD_FLAT)/func_SS/summary.txt core_clk 40
+	tclsh tests/cases/figures_strip_offset.tcl $(FLAT_DIR)/func_FF/summary.txt $(FIGURES_BAD_FLAT)/func_FF/summary.txt core_clk -40
+	! $(call figures_report,$(FIGURES_BAD)/report.txt,$(FIGURES_BAD_FLAT),$(FIGURES_BAD)/rif_port.v,$(FIGURES_TOP_NETLIST),$(FIGURES_BAD)/none.txt,$(FIGURES_BAD)/wagga_rif.txt,none,$(FIGURES_BAD)/wagga_rif.def) > $(FIGURES_BAD)/report.log
 	$(call expect_failure,$(FIGURES_BAD)/report.txt,tests/cases/figures_bad_layout.expect)
+	$(call expect_failure,$(FIGURES_BAD)/report.txt,tests/cases/figures_strip_offset.expect)

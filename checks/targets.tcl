@@ -1,5 +1,5 @@
 # ============================================================================
-# targets.tcl : floorplan and scan targets the flow settings lack
+# targets.tcl : floorplan, scan and clock targets the flow settings lack
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -24,3 +24,9 @@ set ::target(die_aspect_tolerance)  0.3
 set ::target(top_scan_chains)       4
 set ::target(ports_per_scan_group)  2
 set ::target(top_power_layers)      {M8 M9}
+
+# The partitions' mean clock arrival may lie this far either side of the
+# strip's, timed flat on the routed and extracted top at SS and FF. The
+# specification derives the bound from the margin of the port budgets
+# (section 7.6, clock distribution).
+set ::target(clock_offset_ps)       10

@@ -4,10 +4,11 @@
 
 # Arguments: report path, flat timing folder, then LEVEL=FILE pairs for the
 # netlists (netlist:LEVEL) and layout figures (layout:LEVEL)
-set report_path [lindex $argv 0]
-set flat_folder [lindex $argv 1]
-set sessions    {func_SS func_FF shift_SS shift_FF}
-set inputs      [dict create]
+set report_path   [lindex $argv 0]
+set flat_folder   [lindex $argv 1]
+set sessions      {func_SS func_FF shift_SS shift_FF}
+set offset_clocks {func core_clk shift {}}
+set inputs        [dict create]
 foreach pair [lrange $argv 2 end] {
   if {![regexp {^([a-z]+:[a-z_]+)=(.+)$} $pair -> key path]} {
     error "figures: cannot read the argument $pair"
@@ -165,10 +166,14 @@ proc channels {} {
 # Clock figures from flat timing
 # ----------------------------------------------------------------------------
 # Latencies count from the top's clock port, flat, so a partition's figures
-# include the top's tree up to its clock pin.
+# include the top's tree up to its clock pin. The strip's tree and each
+# partition's tree are judged on their own spread. Their offset is the mean
+# arrival of every partition register after the strip's mean, both kept to
+# the 0.1 ps of the summaries so that the offset row adds up as printed.
 proc clock_figures {} {
   set skew_limit(top)       [setting wagga_rif clock_max_skew]
   set skew_limit(partition) [setting rif_port clock_max_skew]
+  set offset_limit          $::target(clock_offset_ps)
   foreach session $::sessions {
     set path $::flat_folder/$session/summary.txt
     set summary [read_figures $path]
@@ -176,26 +181,54 @@ proc clock_figures {} {
       judge 0 "clock figures $session" "no complete flat run" "" $path
       continue
     }
+    set clocks {}
     set levels [dict create]
     foreach entry [dict get $summary clock] {
       lassign $entry clock level count low mean high
       set group [expr {$level eq "top" ? "top" : "partition"}]
       dict lappend levels [list $clock $group] [list $level $count $low $mean $high]
+      if {$clock ni $clocks} {
+        lappend clocks $clock
+      }
     }
-    dict for {key rows} $levels {
-      lassign $key clock group
-      set low  [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]]
-      set high [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 4}]]
-      set count [tcl::mathop::+ {*}[lmap row $rows {lindex $row 1}]]
-      set weighted [tcl::mathop::+ {*}[lmap row $rows {expr {[lindex $row 1] * [lindex $row 3]}}]]
-      set mean [expr {$weighted / $count}]
-      set skew [tcl::mathfunc::max {*}[lmap row $rows {expr {[lindex $row 4] - [lindex $row 2]}}]]
-      set name [expr {$group eq "top" ? "top" : "each partition"}]
-      judge report "insertion $clock $group $session" \
-        [format "%.1f ps (%.1f to %.1f)" $mean $low $high] "none set" $path
-      judge [expr {$skew <= $skew_limit($group)}] "skew $clock $name $session" \
-        [format "%.1f ps, %d flops" $skew $count] "$skew_limit($group) ps, tree bound" $path
+
+    set offsets [dict create]
+    foreach clock $clocks {
+      set means [dict create]
+      foreach group {top partition} {
+        if {![dict exists $levels [list $clock $group]]} {
+          continue
+        }
+        set rows [dict get $levels [list $clock $group]]
+        set low  [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]]
+        set high [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 4}]]
+        set count [tcl::mathop::+ {*}[lmap row $rows {lindex $row 1}]]
+        set weighted [tcl::mathop::+ {*}[lmap row $rows {expr {[lindex $row 1] * [lindex $row 3]}}]]
+        set mean [expr {round(10.0 * $weighted / $count) / 10.0}]
+        set skew [tcl::mathfunc::max {*}[lmap row $rows {expr {[lindex $row 4] - [lindex $row 2]}}]]
+        set name [expr {$group eq "top" ? "top" : "each partition"}]
+        judge report "insertion $clock $group $session" \
+          [format "%.1f ps (%.1f to %.1f)" $mean $low $high] "none set" $path
+        judge [expr {$skew <= $skew_limit($group)}] "skew $clock $name $session" \
+          [format "%.1f ps, %d flops" $skew $count] "$skew_limit($group) ps, tree bound" $path
+        dict set means $group $mean
+      }
+      if {[dict size $means] == 2} {
+        set offset [expr {[dict get $means partition] - [dict get $means top]}]
+        judge [expr {abs($offset) <= $offset_limit}] "offset $clock partition - top $session" \
+          [format "%+.1f ps (%.1f - %.1f)" $offset [dict get $means partition] [dict get $means top]] \
+          [format "%g ps either way" $offset_limit] $path
+        dict set offsets $clock $offset
+      }
     }
+    set mode [lindex [split $session _] 0]
+    foreach clock [dict get $::offset_clocks $mode] {
+      if {![dict exists $offsets $clock]} {
+        judge 0 "offset $clock partition - top $session" "not measured" \
+          [format "%g ps either way" $offset_limit] $path
+      }
+    }
+
     if {![dict exists $summary clock_mean]} {
       judge 0 "port skew $session" "no clock measured" "" $path
       continue
