@@ -67,26 +67,40 @@ IR_BENCH      := $(shell python3 -c "import json; print(' '.join(json.load(open(
 IR_SIM_FILES  := $(shell python3 flow/lib/rtl_files.py wagga_rif rtl) sim/fakeram_256x128.sv \
                  sim/ICGx2_ASAP7_75t_R.sv $(IR_BENCH) checks/ir/ir_workload.sv
 
+# The build and the window runs hold a lock on the IR folder, so that a
+# second make on the same build folder (a check started by hand during a
+# run) waits instead of emptying the folder under a running build
+IR_LOCK := $(IR_DIR)/workload.lock
+
+define ir_lock
+exec 9> $(IR_LOCK); flock -n 9 || { echo "ir: waiting for another make in $(IR_DIR)"; flock 9; }
+endef
+
 $(IR_WORKLOAD)/obj/ir_workload: $(IR_SIM_FILES) design.json
-	@rm -rf $(IR_WORKLOAD) && mkdir -p $(IR_WORKLOAD)
+	@mkdir -p $(IR_DIR)
+	$(ir_lock); rm -rf $(IR_WORKLOAD) && mkdir -p $(IR_WORKLOAD); \
 	verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module ir_workload -j $(IR_BUILD_JOBS) --Mdir $(IR_WORKLOAD)/obj -o ir_workload \
-	  $(IR_SIM_FILES) > $(IR_WORKLOAD)/build.log 2>&1 || { grep -A3 '%Error' $(IR_WORKLOAD)/build.log | head -20; exit 1; }
+	  $(IR_SIM_FILES) > $(IR_WORKLOAD)/build.log 2>&1 || { if test -f $(IR_WORKLOAD)/build.log; \
+	  then grep -A3 '%Error' $(IR_WORKLOAD)/build.log | head -20; else echo "ir: $(IR_WORKLOAD) was removed during the build"; fi; exit 1; }
 
-$(IR_WINDOW): $(IR_WORKLOAD)/obj/ir_workload checks/ir/window.tcl checks/ir/activity.tcl
+$(IR_WINDOW): $(IR_WORKLOAD)/obj/ir_workload checks/ir/window.tcl checks/ir/activity.tcl checks/ir/settings.tcl
+	$(ir_lock); \
 	for edge in start end; do \
 	  timeout $(IR_TIMEOUT) $< +test=workload +period_ns=1 +stop=$$edge +trace=$(IR_WORKLOAD)/$$edge.saif \
 	    > $(IR_WORKLOAD)/$$edge.log 2>&1 || { tail -5 $(IR_WORKLOAD)/$$edge.log; exit 1; }; \
 	  grep -q "^ir workload: stopped at the window $$edge" $(IR_WORKLOAD)/$$edge.log \
 	    || { echo "ir: the workload never reached the window $$edge"; exit 1; }; \
-	done
+	done; \
 	tclsh checks/ir/window.tcl $(IR_WORKLOAD)/start.saif $(IR_WORKLOAD)/end.saif $@
 
-# The build runs alone, ahead of every session, to keep within the thread
-# budget
+# The inputs are copied first, so that a check without its layouts stops at
+# the copy and never starts the build. The build then runs alone, ahead of
+# every session, to keep within the thread budget.
 ifeq ($(IR_ACTIVITY),workload)
+$(IR_WORKLOAD)/obj/ir_workload: | $(IR_INPUTS)/manifest.txt
 $(IR_DIR)/rif_port_func/result.txt $(IR_DIR)/wagga_rif_func/result.txt: $(IR_WINDOW)
-$(IR_INPUTS)/manifest.txt: | $(IR_WINDOW)
+$(IR_DIR)/rif_port_shift/result.txt $(IR_DIR)/wagga_rif_shift/result.txt: | $(IR_WINDOW)
 endif
 
 # ----------------------------------------------------------------------------
