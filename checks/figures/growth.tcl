@@ -206,7 +206,10 @@ proc write_paths {db spef corner out} {
     set ::clock_tree_built 1
     load_scenes $stage $::modes [list $corner]
   }
+  # The port budgets' reference registers are picked on the extracted
+  # wires, as sign-off picks them, so the constraints are read again
   read_spef $spef
+  read_scenes_again
 
   set buffers [get_cells hold*]
   if {[llength $buffers] == 0} {

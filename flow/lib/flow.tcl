@@ -112,13 +112,18 @@ proc save_stage {stage} {
 }
 
 # The timer keeps its estimates until the extraction comes back through a
-# SPEF file, so every extraction is written and read again
+# SPEF file, so every extraction is written and read again. Each port
+# budget's reference register is picked on the parasitics that the timer
+# holds when the constraints are read, none where a stage reads them as it
+# loads, so the scenes then read their constraints again. Sign-off reads
+# its SPEF ahead of its constraints.
 proc extract_wires {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
   write_spef $spef.tmp
   file rename -force $spef.tmp $spef
   read_spef $spef
+  read_scenes_again
 }
 
 proc save_netlist {stage} {
@@ -169,13 +174,19 @@ proc read_modes {corners} {
 
 # Each scene's constraints are read again, so that its port budgets count
 # from the reference register of the tree as it now stands. A port delay
-# read again replaces the one before it.
+# read again replaces the one before it. The mode of commands is kept.
 proc read_scenes_again {} {
-  foreach scene [flow_scenes] {
+  set scenes [flow_scenes]
+  if {![llength $scenes]} {
+    return
+  }
+  set current [sta::cmd_mode_name]
+  foreach scene $scenes {
     set_mode $scene
     read_scene_sdc $scene [set ::[lindex [split $scene _] 0]_sdc]
     set_propagated_clock [all_clocks]
   }
+  set_mode $current
 }
 
 proc flow_scenes {} {
