@@ -468,10 +468,40 @@ partition's share, pin to every end              4.85 ns
 ================================================ =====================================
 
 Sign-off checks the bound at both levels in ``capture`` as a maximum delay
-from the ``scan_en`` pin, without clock latency. The Liberty views do not
-carry it. In build r5 the own flat check meets it with 7.28 ns of slack at
-SS and 8.47 ns at FF. At SS the latest end is a scan flop of ``u_port7``,
-reached 4.37 ns after the edge through its partition pin at 3.81 ns.
+from the ``scan_en`` pin, without clock latency. In build r5 the own flat
+check meets it with 7.28 ns of slack at SS and 8.47 ns at FF. At SS the
+latest end is a scan flop of ``u_port7``, reached 4.37 ns after the edge
+through its partition pin at 3.81 ns.
+
+The Liberty views cannot hold a maximum delay, so the bound is delivered in
+the SDC view of each mode beside them, as given in the following table. In
+the ``capture`` views it is the constraint ``set_max_delay 11700
+-ignore_clock_latency -from [get_ports scan_en]``, which replaces the
+one-period setup check from ``scan_en`` and leaves its hold check. At the
+top it counts from the edge of ``scan_clk4`` at the block's pin. In the
+partition it counts from the edge of the partition's ``scan_clk`` at its
+pin, which comes no later than the top's edge, and the top's share is the
+input delay of the partition's ``scan_en``. The ``func`` and ``shift``
+views state the bound in a comment with its reason, because a constraint
+there would be wrong.
+
+========================================= ============== =====================================
+SDC view                                  Bound given as Notes
+========================================= ============== =====================================
+``wagga_rif/views/wagga_rif_capture.sdc`` constraint     counts from the edge of ``scan_clk4``
+                                                         at the block's pin
+``rif_port/views/rif_port_capture.sdc``   constraint     counts from the edge of ``scan_clk``
+                                                         at the partition's pin
+``wagga_rif/views/wagga_rif_func.sdc``,   comment        ``scan_en`` is held at 0 and never
+``rif_port/views/rif_port_func.sdc``                     changes, so a maximum delay would
+                                                         allow it a change
+``wagga_rif/views/wagga_rif_shift.sdc``   comment        ``scan_en`` is held at 1, and its
+                                                         fall and rise around the capture
+                                                         cycle are timed in ``capture``
+``rif_port/views/rif_port_shift.sdc``     comment        ``scan_en`` is timed as a shift input
+                                                         against one period of ``scan_clk``,
+                                                         which a maximum delay would replace
+========================================= ============== =====================================
 
 7.5 Paths between groups
 ------------------------

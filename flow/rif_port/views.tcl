@@ -90,6 +90,52 @@ if {$mode eq "func"} {
 if {$corner eq $::setup_corner && $mode in {func shift capture}} {
   set sdc [file join $views ${::block}_$mode.sdc]
   write_sdc $sdc.tmp
+
+  # scan_en bound
+  # The timing models cannot hold the capture mode's maximum delay from
+  # scan_en, so each SDC states it with its reason, as a constraint only
+  # where it times a path.
+  set handle [open $::capture_sdc]
+  set found [regexp {set_max_delay\s+([0-9.]+)\s+-ignore_clock_latency\s+-from\s+\[get_ports scan_en\]} \
+    [read $handle] -> bound]
+  close $handle
+  if {!$found} {
+    error "views: no maximum delay from scan_en in $::capture_sdc"
+  }
+  set reasons {
+    func {
+# In capture, scan_en must settle at every scan flop, clock gate and SRAM
+# enable within BOUND ns of the top's scan_clk4 edge, counted without clock
+# latency, and the capture SDC carries that maximum delay. In this mode
+# scan_en is held at 0 by case analysis and never changes, so the bound has
+# nothing to time. A maximum delay here would allow scan_en a change that
+# this mode must not see, so the bound is stated as a comment only.}
+    shift {
+# In capture, scan_en must settle at every scan flop, clock gate and SRAM
+# enable within BOUND ns of the top's scan_clk4 edge, counted without clock
+# latency, and the capture SDC carries that maximum delay. In this mode
+# scan_en is timed as an input with the other scan inputs, so that the
+# shift paths and the capture after the last shift edge are both checked
+# against one period of scan_clk. A maximum delay from scan_en would
+# replace that check, so the bound is stated as a comment only.}
+    capture {
+# scan_en changes only in the idle periods around the capture cycle, after
+# the top's scan_clk4 edge, and must settle at every scan flop, clock gate
+# and SRAM enable within BOUND ns of that edge, counted without clock
+# latency. Here the bound counts from the edge of scan_clk at this pin,
+# which comes no later than the top's, and the input delay above is the
+# top's share. The maximum delay is the one written above from the mode's
+# constraints, given again with its reason because the timing models cannot
+# hold it. It replaces the one-period setup check from scan_en, and the hold
+# check stays.}
+  }
+  set handle [open $sdc.tmp a]
+  puts $handle "\n[string repeat # 79]\n# scan_en bound\n[string repeat # 79]"
+  puts $handle [string trim [string map [list BOUND [expr {$bound / 1000.0}]] [dict get $reasons $mode]]]
+  if {$mode eq "capture"} {
+    puts $handle "set_max_delay $bound -ignore_clock_latency -from \[get_ports scan_en\]"
+  }
+  close $handle
   move_into_place $sdc
 }
 
