@@ -102,9 +102,8 @@ define flat_session
   grep -E '^(Error|flat: .*(done|SPEF|cannot|copies|drivers))' $(3)/flat.log || true )
 endef
 
-# Capture is timed from a copy of its constraints in which pair 0's six
-# outputs alone stay masked, so that the strip's paths to the other pairs'
-# gated outputs, which sign-off leaves out, are timed here
+# Capture is timed from a copy of its constraints whose sourced files are
+# named from the source's folder, since the copy stands in the build tree
 FLAT_CAPTURE_SDC := $(FLAT_DIR)/capture.sdc
 
 $(FLAT_CAPTURE_SDC): constraints/wagga_rif_capture.sdc checks/flat/capture_sdc.tcl

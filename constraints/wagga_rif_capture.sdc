@@ -41,8 +41,17 @@ proc tester_budget {clock ports_in ports_out} {
     set_output_delay {*}$clock -min 0    $ports_out
 }
 
+# The partitions are macros at this level, so at_mean_arrival finds no
+# register of pairs 0 to 3 and leaves their budgets at the clock pin. The
+# pin is named as their reference, because sign-off would otherwise count
+# every budget of a pair from the strip's registers, which launch the gated
+# outputs of pairs 1 to 3 below. Flat timing finds the pairs' registers and
+# keeps their mean arrival.
 for {set group 0} {$group < 5} {incr group} {
     set clock($group) [at_mean_arrival scan_clk$group]
+    if {$group < 4 && "-reference_pin" ni $clock($group)} {
+        lappend clock($group) -reference_pin [get_ports scan_clk$group]
+    }
     set chains {}
     for {set k 0} {$k < 4} {incr k} { lappend chains [expr {4 * $group + $k}] }
     tester_budget $clock($group) \
@@ -69,13 +78,10 @@ tester_budget $clock(4) \
 # ready and valid outputs inside the partition (hdr_ready = ready_q & rst_n,
 # and likewise vrd_valid and cpl_valid). For slices 0 and 1 the edge at 8 ns
 # falls inside pair 0's strobe from 8 to 10 ns, so the tester masks those six
-# outputs in every pattern. The other pairs strobe theirs 1.4 ns or more
-# after that edge. Timed here, their paths would make the strip's registers
-# the reference of every port budget of pairs 1 to 3, which count from the
-# pairs' own registers, so no path from scan_clk4 to these outputs is timed
-# in this mode. The own flat timing check times the 18 outputs of pairs 1
-# to 3 from scan_clk4 without this exception.
-set gated_outputs [get_ports {hdr*_ready vrd*_valid cpl*_valid}]
+# outputs in every pattern and their paths from scan_clk4 are not timed. The
+# other pairs strobe theirs 1.4 ns or more after that edge, and their paths
+# from scan_clk4 are timed against the pair's clock pin.
+set gated_outputs [get_ports {hdr0_ready hdr1_ready vrd0_valid vrd1_valid cpl0_valid cpl1_valid}]
 set_false_path -from [get_clocks scan_clk4] -to $gated_outputs
 
 # ----------------------------------------------------------------------------

@@ -563,11 +563,14 @@ They are given in the following table.
 
 The six outputs are masked in shift as well (section 7.2). The strobes of
 pairs 1 to 3 lie 1.4 ns or more after the top's edge, so their 18 gated
-outputs can be compared. Sign-off leaves every path from ``scan_clk4`` to a
-gated output untimed in capture, because timed paths from the strip's
-registers would become the reference of every port budget of pairs 1 to 3.
-The own flat timing check times the 18 outputs of pairs 1 to 3 from
-``scan_clk4`` in capture at SS and FF.
+outputs can be compared. Their paths from ``scan_clk4`` are timed in
+capture at sign-off against the pair's clock pin, which the top's capture
+constraints name as the reference of pairs 0 to 3 (+619.2 ps at SS for
+``hdr2_ready`` on release 1.1's layout, build r5), and in the own flat
+timing check against the pair's registers (+1,046.4 ps at SS, build r5).
+At the top's sign-off the budgets of pairs 0 to 3 count from the edge at
+the pair's clock pin, since the partitions are macros there; the flat
+check counts them from the mean arrival at the pair's registers.
 
 In capture the SRAMs' ``ce_in`` follows the functional logic, so a way
 reads or writes on the capture pulse as its loaded state asks. Its
