@@ -188,6 +188,8 @@ $(PORT_VIEWS)/rif_port_capture.sdc: $(PORT_VIEWS)/rif_port_capture_SS.lib
 # Each SPEF comes with its corner's functional view. A pattern rule without
 # a recipe would cancel the rule, so the targets are listed.
 $(foreach corner,SS TT FF,$(PORT_VIEWS)/rif_port_$(corner).spef): $(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib ;
+# So does the mean clock latency behind the pin that the top's strip follows
+$(foreach corner,SS TT FF,$(PORT_VIEWS)/rif_port_$(corner).clock): $(PORT_VIEWS)/rif_port_%.clock: $(PORT_VIEWS)/rif_port_%.lib ;
 
 # Chain order with group, shift clock and lockup latches, traced afresh
 $(PORT_VIEWS)/rif_port.chain_order: $(PORT_VIEW_ODB) flow/lib/chain_order.tcl
@@ -195,7 +197,7 @@ $(PORT_VIEWS)/rif_port.chain_order: $(PORT_VIEW_ODB) flow/lib/chain_order.tcl
 
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,rif_port.lef rif_port.v rif_port.scan_chains rif_port.chain_order \
                      rif_port_func.sdc rif_port_shift.sdc rif_port_capture.sdc \
-                     $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_shift_$(corner).lib rif_port_capture_$(corner).lib rif_port_all_$(corner).lib \
+                     $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_$(corner).clock rif_port_shift_$(corner).lib rif_port_capture_$(corner).lib rif_port_all_$(corner).lib \
                        $(if $(PORT_VIEW_ROUTED),rif_port_$(corner).spef)))
 
 .PHONY: rif_port-views

@@ -78,6 +78,37 @@ if {$routed && $mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock latency behind the pin
+# ----------------------------------------------------------------------------
+# The top sets its strip's tree to the partitions' mean register latency
+# behind their core_clk pins. A timing view gives only the earliest and
+# latest clock path, so the functional session of each corner writes the
+# mean of its registers beside the view.
+if {$mode eq "func"} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp {\(core_clk \^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
+      lappend arrivals $late
+    }
+  }
+  if {![llength $arrivals]} {
+    error "views: no register arrival of core_clk"
+  }
+  set path [file join $views ${::block}_$corner.clock]
+  set file [open $path.tmp w]
+  puts $file "# mean, earliest and latest core_clk arrival at the registers behind the pin, ps, $corner, [llength $arrivals] registers"
+  puts $file [format "core_clk %.2f %.2f %.2f" \
+    [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $file
+  move_into_place $path
+}
+
+# ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {

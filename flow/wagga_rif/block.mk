@@ -60,7 +60,7 @@ wagga_rif-synth: $(TOP_NETLIST)
 # .odb and .def. Its stamp holds the sums of the scripts and of that input.
 TOP_SETUP := flow/wagga_rif/setup.tcl flow/wagga_rif/scan.tcl flow/lib/flow.tcl flow/lib/report.tcl flow/lib/eco.tcl \
              flow/lib/scan.tcl $(TOP_SDC) $(TOP_TOOLS_FILES) $(TOP_LEF) $(PARTITION_LIB)
-TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_ALL)
+TOP_MODE_VIEWS := $(PARTITION_LIB_FAST) $(PARTITION_ALL) $(PARTITION_VIEWS)/rif_port_SS.clock $(PARTITION_VIEWS)/rif_port_FF.clock
 TOP_ENV   := FLOW_BLOCK=wagga_rif FLOW_KIT=$(KIT) FLOW_WORK=$(TOP_DIR) THREADS=$(THREADS) \
              PARTITION_LEF=$(TOP_LEF) PARTITION_LIB=$(PARTITION_LIB) \
              PARTITION_LIB_FAST=$(PARTITION_LIB_FAST)
@@ -81,7 +81,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sum
 	$(call layout,flow/wagga_rif/place.tcl,$(TOP_DIR)/3_place.log,$(TOP_ENV))
 
 $(TOP_DIR)/4_cts.sum: $(TOP_DIR)/3_place.odb $(TOP_MODE_VIEWS) FORCE
-	$(call content_stamp,$(TOP_DIR)/3_place.odb flow/wagga_rif/clock.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
+	$(call content_stamp,$(TOP_DIR)/3_place.odb flow/wagga_rif/clock.tcl flow/wagga_rif/trunks.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.sum
 	$(call layout,flow/wagga_rif/clock.tcl,$(TOP_DIR)/4_cts.log,$(TOP_ENV))
 
@@ -93,7 +93,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sum
 # The ECO repairs what the routed database still misses on its extracted
 # wires, and routes again only the nets that it touched
 $(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_route.odb $(TOP_MODE_VIEWS) FORCE
-	$(call content_stamp,$(TOP_DIR)/5_route.odb flow/wagga_rif/eco.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
+	$(call content_stamp,$(TOP_DIR)/5_route.odb flow/wagga_rif/eco.tcl flow/wagga_rif/trunks.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
 	$(call layout,flow/wagga_rif/eco.tcl,$(TOP_DIR)/6_eco.log,$(TOP_ENV))
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/wagga_rif/setup.tcl
+source flow/wagga_rif/trunks.tcl
 source flow/lib/report.tcl
 
 load_scenes 3_place {func} $::corners
@@ -10,17 +11,48 @@ set_routing_layers -signal $::signal_layers -clock $::clock_layers
 flow_hook before_clock
 
 # ----------------------------------------------------------------------------
-# Functional trees
+# Trunks
 # ----------------------------------------------------------------------------
-# The partitions' clock pins are sinks of the core tree. The builder counts
-# the latency that their timing views give behind each pin, so the strip's
-# registers are clocked with the partitions' own. The ring tree drives only
-# the ring node and the ring side of the update engine.
+# Both trunks are fixed before legalization (flow/wagga_rif/trunks.tcl).
 set_mode func_$::setup_corner
+set core_mux_net [clock_mux_net core_clk]
+set ring_mux_net [clock_mux_net ring_clk]
+build_partition_trunk
+set strip_taps [build_strip_trunk $core_mux_net]
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Local trees
+# ----------------------------------------------------------------------------
+# The builder works behind every clock gate and every tap's free buffer
+# first, then below the strip's taps and behind the ring clock mux, and
+# leaves both trunks as they are. The second pass counts the latency of the
+# trees behind the gates and free buffers, which stand by then.
+set gated_nets [lmap net [concat [gated_clock_nets] $::free_nets] { $net getName }]
+puts "clock: trees behind [llength $gated_nets] clock gates and free buffers"
 clock_tree_synthesis \
   -buf_list $::clock_buffers \
   -root_buf $::clock_root_buffer \
-  -max_skew $::clock_builder_skew
+  -max_skew $::clock_builder_skew \
+  -clk_nets $gated_nets
+set local_nets [lmap net [concat $strip_taps [list $ring_mux_net]] { $net getName }]
+puts "clock: local trees on [llength $local_nets] nets"
+clock_tree_synthesis \
+  -buf_list $::clock_buffers \
+  -root_buf $::clock_root_buffer \
+  -max_skew $::clock_builder_skew \
+  -clk_nets $local_nets
+estimate_parasitics -placement
+report_trunk_arrivals local
+
+# The taps' local trees differ in latency, and the centre's tap stands
+# beside the root. Each tap is brought to the latest on placement
+# estimates, by whole buffers at its input in two rounds and then by the
+# size of its buffer; the ECO stage balances again on extracted wires.
+balance_taps $strip_taps func_$::setup_corner tap_balance \
+  $::balance_buffer $::tap_balance_first_step $::tap_sizes
+report_trunk_arrivals balanced
 
 # Port budgets count from the built tree from here on
 set ::clock_tree_built 1

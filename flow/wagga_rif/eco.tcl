@@ -5,6 +5,7 @@
 source flow/wagga_rif/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/wagga_rif/trunks.tcl
 
 set ::clock_tree_built 1
 load_scenes 5_route $::modes $::corners
@@ -22,39 +23,62 @@ proc mean {values} {
 # ----------------------------------------------------------------------------
 # Clock trees on extracted wires
 # ----------------------------------------------------------------------------
-# The tree builder balances on placement estimates, and global routes read
-# the strip's clock some 90 ps later than extraction does, so the trees are
-# balanced here. Each tree behind a clock mux is balanced once to its latest
-# register. A second round brought no gain (44.4 to 42.4 ps at SS with 100
-# more buffers), because each round leaves the latest register some 12 ps
-# later. The strip's registers are then held to the partitions' registers
-# and, in shift, the ring registers to the strip's.
+# The trunks and local trees were evened out on placement estimates, and the
+# routed wires move them again. Each round below measures on the extraction
+# that the round before left, and changes only what that can judge:
+# - balance: whole balance buffers at the clock input of each subtree of the
+#   strip (behind a clock gate or a tap's free buffer) up to the latest
+#   subtree, and the ring's tree to its latest register;
+# - settle: the subtrees' driving cells and balance buffers get their size,
+#   whole buffers go where sizes cannot reach, and whole buffers after the
+#   core clock mux bring the strip's mean to the partitions' mean; in shift
+#   the ring registers follow the strip's;
+# - fine: the subtrees are sized again, buffers after the core clock mux
+#   are added at the step that the settle round measured and sized to take
+#   up the rest of the offset, and the ring is topped up in shift.
+# A balance buffer in a chain, driving the next one, adds about 17 ps at SS
+# (16.4 and 17.5 ps a buffer after the core clock mux on builds b12 and
+# b10), against the nominal 27 ps of one driving a clock cell.
+set ::chain_step 17
+# The offset is brought within this of 0 at SS, in at most as many rounds
+set ::offset_aim    3
+set ::offset_rounds 4
 set_mode func_$::setup_corner
 set core_root [clock_mux_net core_clk]
 set ring_root [clock_mux_net ring_clk]
+set ::routed_session 1
+set roots [subtree_roots]
+# The partition trunk's last buffers, each with its partition's clock pin
+set pins {}
+foreach inst [$block getInsts] {
+  if {[string match partition_trunk_l3_* [$inst getName]]} {
+    lappend pins [[$inst findITerm Y] getNet]
+  }
+}
 
 begin_changes
-balance_branches $core_root core_clk func_$::setup_corner core_balance
+coarse_subtree_balance $roots func_$::setup_corner subtree_balance $::balance_buffer $::chain_step
 balance_branches $ring_root ring_clk func_$::setup_corner ring_balance
 route_changes balance
 
-begin_changes
-
-set strip {}
-dict for {pin time} [sink_arrivals core_clk func_$::setup_corner] {
-  if {![get_property [get_property [get_pins $pin] instance] is_macro]} {
-    lappend strip $time
+# The strip's and the partitions' mean arrivals
+proc strip_offset {} {
+  set strip {}
+  dict for {pin time} [sink_arrivals core_clk func_$::setup_corner] {
+    if {![get_property [get_property [get_pins $pin] instance] is_macro]} {
+      lappend strip $time
+    }
   }
+  set inside {}
+  foreach inst [partitions] {
+    set pin [get_pins [$inst getName]/core_clk]
+    lappend inside [expr {[late_core_arrival $pin] + [partition_mean_latency $::setup_corner [get_property $pin slew_max_rise]]}]
+  }
+  puts [format "clock: strip registers %.1f ps, partition registers %.1f ps (%.1f to %.1f), offset %.1f ps" \
+    [mean $strip] [mean $inside] [tcl::mathfunc::min {*}$inside] [tcl::mathfunc::max {*}$inside] \
+    [expr {[mean $inside] - [mean $strip]}]]
+  return [expr {[mean $inside] - [mean $strip]}]
 }
-set inside {}
-foreach inst [partitions] {
-  set pin [get_pins [$inst getName]/core_clk]
-  lappend inside [expr {[late_core_arrival $pin] + [view_clock_latency $::partition_lib [get_property $pin slew_max_rise]]}]
-}
-set count [expr {int(([mean $inside] - [mean $strip]) / $::balance_step + 0.5)}]
-puts [format "clock: strip registers %.1f ps, partition registers %.1f ps (%.1f to %.1f), %d buffers after the core clock mux" \
-  [mean $strip] [mean $inside] [tcl::mathfunc::min {*}$inside] [tcl::mathfunc::max {*}$inside] [expr {max(0, $count)}]]
-add_balance_buffers $core_root $count strip_balance
 
 # In shift, scan_clk4 reaches the core and the ring registers through both
 # muxes; ring_clk itself meets no other clock
@@ -72,21 +96,90 @@ proc ring_buffers_needed {ring_pins} {
   set count [expr {max(0, int(([mean $strip] - [mean $ring]) / $::balance_step + 0.5))}]
   puts [format "clock: scan_clk4 at strip registers %.1f ps, at ring registers %.1f ps, %d buffers after the ring clock mux" \
     [mean $strip] [mean $ring] $count]
+  set_mode func_$::setup_corner
   return $count
 }
 
+begin_changes
+size_subtree_balance $roots func_$::setup_corner subtree_balance
+coarse_subtree_balance $roots func_$::setup_corner subtree_balance $::balance_buffer $::chain_step
+# The routed partition trunk is evened out in the same way at its last
+# buffers, each of which drives one partition's clock pin
+coarse_subtree_balance $pins func_$::setup_corner partition_balance $::balance_buffer $::chain_step
+set offset [strip_offset]
+set count  [expr {max(0, int(floor($offset / $::chain_step + 0.5)))}]
+puts "clock: $count buffers after the core clock mux"
+add_balance_buffers $core_root $count strip_balance
 set ring_pins [sink_arrivals ring_clk func_$::setup_corner]
 add_balance_buffers $ring_root [ring_buffers_needed $ring_pins] ring_balance
-set_mode func_$::setup_corner
 route_changes settle
 
-# Buffers in series at the ring's root add less than a step each (in build
-# b7 two of them left the ring registers 23 ps ahead of the strip in shift),
-# so the ring is measured again on the new wires and topped up
+# The subtrees are sized once more on the new wires. Then the strip's mean
+# is brought to the partitions' in rounds, each judged on the extraction of
+# the round before: whole buffers after the core clock mux added or taken
+# out at the step that the last round measured, or, once less than half a
+# step is left, the sizes of those buffers, one after the other. The
+# trunk's own buffers keep their size, so that its edges stay as sharp at
+# SS as at FF.
 begin_changes
+size_subtree_balance $roots func_$::setup_corner subtree_balance
+size_subtree_balance $pins func_$::setup_corner partition_balance
 add_balance_buffers $ring_root [ring_buffers_needed $ring_pins] ring_topup
-set_mode func_$::setup_corner
-route_changes ring
+route_changes fine
+
+set step $::chain_step
+set last_offset $offset
+set last_count $count
+for {set round 1} {$round <= $::offset_rounds} {incr round} {
+  set offset [strip_offset]
+  if {$last_count != 0 && ($last_offset - $offset) / $last_count > 0.5 * $::chain_step} {
+    set step [expr {($last_offset - $offset) / $last_count}]
+  }
+  if {abs($offset) <= $::offset_aim} {
+    break
+  }
+  begin_changes
+  set count [expr {int(floor($offset / $step + 0.5))}]
+  set balance [lsort [lmap inst [$block getInsts] {
+    if {[string match strip_balance* [$inst getName]]} { $inst getName } else { continue }
+  }]]
+  if {$count > 0} {
+    puts [format "clock: offset round %d, %d buffers more after the core clock mux at %.1f ps each" $round $count $step]
+    add_balance_buffers $core_root $count strip_balance
+  } elseif {$count < 0 && [llength $balance]} {
+    set gone [lrange $balance 0 [expr {min(-$count, [llength $balance]) - 1}]]
+    puts [format "clock: offset round %d, %d buffers out after the core clock mux at %.1f ps each" $round [llength $gone] $step]
+    remove_buffers {*}$gone
+    set count [expr {-[llength $gone]}]
+  } else {
+    set count 0
+    set sample {}
+    foreach root $roots {
+      lappend sample {*}[tap_sample $root 4]
+    }
+    set aim [expr {[sample_mean $sample func_$::setup_corner] + $offset}]
+    foreach name $balance {
+      set cell [get_cells $name]
+      set best [get_property $cell ref_name]
+      set best_cost [expr {abs([sample_mean $sample func_$::setup_corner] - $aim)}]
+      foreach size [size_choices [$block findInst $name]] {
+        replace_cell $cell $size
+        set cost [expr {abs([sample_mean $sample func_$::setup_corner] - $aim)}]
+        if {$cost < $best_cost - 0.5} {
+          set best $size
+          set best_cost $cost
+        }
+      }
+      replace_cell $cell $best
+      puts [format "clock: offset round %d, %s sized to %s, %.1f ps from the aim on the sample" $round $name $best $best_cost]
+    }
+  }
+  set last_offset $offset
+  set last_count $count
+  route_changes offset$round
+}
+strip_offset
+report_trunk_arrivals eco
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -122,7 +122,6 @@ set ::clock_max_skew     30
 # held to the 30 ps above.
 set ::clock_builder_skew 95
 set ::shift_clock_ports  {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
-set ::cts_setup_margin   10
 set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set ::plain_buffers      {BUFx*_ASAP7_75t_*}
 
@@ -130,6 +129,11 @@ set ::plain_buffers      {BUFx*_ASAP7_75t_*}
 # branches, up to four a branch. One buffer driving one clock cell adds 27 ps
 # at SS on extracted wires (21 to 32 ps). A branch gets one when it has 16 ps
 # of room, so that a buffer overshoots the tree's latest by 11 ps at most.
+# The clock stage evens out the strip's taps on placement estimates, where
+# a balance buffer reads about 40 ps, then sizes each tap's buffer
+set ::tap_balance_first_step 40
+set ::tap_sizes {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                 BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set ::balance_buffer       BUFx6f_ASAP7_75t_R
 set ::balance_step         27
 set ::balance_least        0.6
@@ -139,8 +143,13 @@ set ::balance_limit        4
 # Routing
 # ----------------------------------------------------------------------------
 set ::route_adjustment   0.25
-set ::route_setup_margin 20
-set ::eco_setup_margin   15
+# The top's setup slack at SS is held to 5% of the period (50 ps) at
+# sign-off and flat, so repair after the tree works to that and 10 ps more
+# (build b12 stopped at +19.9 ps on a broadcast net left with an INVx1 and
+# six BUFx2 and BUFx3 repeaters under the 15 ps margin of before)
+set ::cts_setup_margin   60
+set ::route_setup_margin 60
+set ::eco_setup_margin   60
 # Hold is repaired once, in the ECO stage, and only at ends under this
 # margin, which covers the flow's extraction against sign-off's
 set ::eco_hold_margin    8
@@ -215,6 +224,20 @@ proc view_clock_latency {lib slew} {
   return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
 }
 
+# The partitions' registers on average: the mean latency behind the pin
+# that the partition's own session wrote beside its view, moved by the
+# view's change of latency between an ideal edge and the pin's slew
+proc partition_mean_latency {corner slew} {
+  set path [file join $::partition_views rif_port_$corner.clock]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^core_clk ([0-9.]+) } $text -> mean]} {
+    error "clock: no mean latency in $path"
+  }
+  return [expr {$mean + [view_clock_latency $::partition_lib $slew] - [view_clock_latency $::partition_lib 0]}]
+}
+
 proc late_core_arrival {pin} {
   with_output_to_variable text { report_arrival -scene func_$::setup_corner -digits 3 $pin }
   if {![regexp {\(core_clk \^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
@@ -239,7 +262,7 @@ proc strip_tree_gap {} {
   foreach inst $partitions {
     set pin [get_pins [$inst getName]/core_clk]
     set slew [get_property $pin slew_max_rise]
-    set total [expr {$total + [late_core_arrival $pin] + [view_clock_latency $::partition_lib $slew]}]
+    set total [expr {$total + [late_core_arrival $pin] + [partition_mean_latency $::setup_corner $slew]}]
   }
   set inside [expr {$total / [llength $partitions]}]
   puts [format "clock: strip registers %.1f ps, partition registers %.1f ps, %d strip registers" $strip $inside $count]
@@ -300,7 +323,7 @@ proc read_branches {net} {
 proc sink_arrivals {clock scene} {
   set arrivals [dict create]
   set pattern "\\($clock \\^\\) r \[0-9.-\]+:(\[0-9.-\]+)"
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     if {[regexp $pattern $text -> late]} {
       dict set arrivals [get_full_name $pin] $late
