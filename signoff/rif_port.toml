@@ -58,11 +58,14 @@ model = ["sim/fakeram_256x128.sv"]
 # ----------------------------------------------------------------------------
 # Port budgets, derived from the top's
 # ----------------------------------------------------------------------------
+# The minimum delays in func are derived from the top's shortest paths at FF
+# (specification, section 7.9), and each entry's first figure is the one
+# that the partition's constraints give.
 [[timing.port]]
 name      = "hdr_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.42]
-output_ns = [0.0, 0.36]
+input_ns  = [-0.003, 0.42]
+output_ns = [-0.002, 0.36]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
@@ -70,7 +73,7 @@ load_ff   = 10
 name      = "vrd_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.52]
-output_ns = [0.0, 0.52]
+output_ns = [-0.002, 0.52]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
@@ -78,14 +81,35 @@ load_ff   = 10
 name      = "cpl_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.52]
-output_ns = [0.0, 0.52]
+output_ns = [-0.002, 0.52]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.2]
+input_ns  = [0.027, 0.2]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "bc_*"
+modes     = ["func"]
+input_ns  = [0.033, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ev_*"
+modes     = ["func"]
+output_ns = [-0.015, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "init_done"
+modes     = ["func"]
+output_ns = [-0.015, 0.45]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
