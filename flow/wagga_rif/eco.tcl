@@ -178,6 +178,98 @@ for {set round 1} {$round <= $::offset_rounds} {incr round} {
   set last_count $count
   route_changes offset$round
 }
+
+# In shift the ring registers follow the strip's: the buffers after the ring
+# clock mux take, one after the other, the size that brings a sample of the
+# ring's registers nearest a sample of the strip's, on the last extraction
+proc shift_sample_mean {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene shift_$::setup_corner -digits 3 [get_pins $pin] }
+    if {[regexp {\(scan_clk4 \^\) r [0-9.-]+:([0-9.-]+)} $text -> late]} {
+      set total [expr {$total + $late}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "clock: no scan_clk4 arrival at the sample"
+  }
+  return [expr {$total / $count}]
+}
+
+set ring_sample {}
+set strip_sample {}
+set i 0
+dict for {pin time} [sink_arrivals core_clk func_$::setup_corner] {
+  if {[incr i] % 40 == 0 && ![get_property [get_property [get_pins $pin] instance] is_macro]} {
+    lappend strip_sample $pin
+  }
+}
+set i 0
+foreach pin [dict keys $ring_pins] {
+  if {[incr i] % 4 == 0} {
+    lappend ring_sample $pin
+  }
+}
+# The balance buffers stand in a chain at the ring clock mux's output, on
+# either side of the net that was its output before them
+set chain {}
+set net $ring_root
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^ring_(balance|topup)} [[$driver getInst] getName]]} {
+    break
+  }
+  set chain [linsert $chain 0 [$driver getInst]]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set net $ring_root
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^ring_(balance|topup)} [$inst getName]]} {
+      set next $inst
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+begin_changes
+set_mode shift_$::setup_corner
+set aim [shift_sample_mean $strip_sample]
+set late [expr {[shift_sample_mean $ring_sample] - $aim}]
+set out [expr {min([llength $chain], int(floor($late / $::chain_step + 0.5)))}]
+if {$out > 0} {
+  # The ring is later than the strip by a whole buffer or more: the last
+  # buffers of the chain come out, and the rest keep their size
+  set gone [lmap inst [lrange $chain end-[expr {$out - 1}] end] { $inst getName }]
+  puts [format "clock: ring %.1f ps after the strip on the sample in shift, %d buffers out" $late $out]
+  remove_buffers {*}$gone
+  set chain {}
+}
+foreach inst $chain {
+  set cell [get_cells [$inst getName]]
+  set best [get_property $cell ref_name]
+  set best_cost [expr {abs([shift_sample_mean $ring_sample] - $aim)}]
+  foreach size [size_choices $inst] {
+    replace_cell $cell $size
+    set cost [expr {abs([shift_sample_mean $ring_sample] - $aim)}]
+    if {$cost < $best_cost - 0.5} {
+      set best $size
+      set best_cost $cost
+    }
+  }
+  replace_cell $cell $best
+  puts [format "clock: %s sized to %s, ring %.1f ps from the strip on the sample in shift" [$inst getName] $best $best_cost]
+}
+set_mode func_$::setup_corner
+route_changes ring
+ring_buffers_needed $ring_pins
 strip_offset
 report_trunk_arrivals eco
 
