@@ -19,6 +19,10 @@ set core_mux_net [clock_mux_net core_clk]
 set ring_mux_net [clock_mux_net ring_clk]
 build_partition_trunk
 set strip_taps [build_strip_trunk $core_mux_net]
+# ring_clk meets only its clock mux, and no tree is built from its port
+# now that the builder works on the local trees alone, so a buffer at the
+# port keeps the port off the mux (release run r7 failed port_buffers)
+insert_buffer -net ring_clk -buffer_cell $::trunk_buffer -buffer_name ring_clk_port -net_name ring_clk_port
 detailed_placement
 global_connect
 

@@ -285,6 +285,13 @@ repair_design_with_test_inputs
 repair_timing -setup -setup_margin $::eco_setup_margin
 repair_hold $::eco_hold_margin
 route_changes repair
+
+# The repair round's own wires are checked once more for slew and
+# capacitance (release run r7 found the core clock mux's test_mode input at
+# 327 ps against 320, behind a BUFx2 that the repair round had put there)
+begin_changes
+repair_design_with_test_inputs
+route_changes drv
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
