@@ -18,6 +18,11 @@ from that review. S1 to S3 come from a second reading of the plan against the
 requirements, also before design work. C1 to C5 come from a review of the
 plan of release 1.1 (the ``capture`` mode, the hold repair and the flow's
 timing reference) against the requirements and the released design.
+D1 to D5 come from a reading of the plan of release 1.2 (the top's clock
+structure and the hold budgets at the partition boundary) against the
+requirements and the released design. The first version of that plan
+clocked every partition register that takes an input port from an early
+tap, as the SRAMs are clocked, and D1 to D3 show why that tap was dropped.
 
 Each finding is listed in the following table. A testbench run is named by its
 plusarg (``+workload``, ``+rule_latency`` and so on). A flow run is named by
@@ -265,6 +270,99 @@ its level and stage. The status column gives the state at the last landing. Runs
      - *Wagga-RIF specification*, section 8.5 as amended, and the frozen
        check in the release 1.1 run.
      - closed: the frozen check passes in release-1.1
+   * - D1
+     - An early clock grows about 1.7 times from FF to SS, as the SRAM
+       clocks show (30 to 32 ps ahead at FF, 51 to 61 ps at SS). Clearing
+       the header inputs' 23 ps hold deficit at FF and the 8 ps hold
+       uncertainty takes about 31 ps of advance at FF, which becomes about
+       52 ps at SS. The early registers then leave sign-off's window about
+       the mean arrival for registers on port paths (50 ps if read as 5% of
+       the period, 30 ps by the command's other figure) before any spread
+       is counted. An advance that stays inside the window at SS clears
+       only part of the hold at FF.
+     - serious
+     - No register takes an early tap. Hold at the inputs is met by minimum
+       delays derived at the boundary and by a top clock structure whose
+       offset from the partitions is bounded (*Wagga-RIF specification*,
+       sections 7.6 and 7.9).
+     - Sign-off's ``clocks`` check at both levels, and the own port skew
+       figure at SS and FF (release 1.2 run).
+     - fixed in the plan; open until the release 1.2 run
+       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+   * - D2
+     - ``hash_header <= in_header`` and ``hash_valid <= in_valid`` copy the
+       input registers into balanced registers with no logic between, and
+       these paths are already among the shortest of the released design
+       (+6.0 ps in flat timing at FF). Launched 31 to 52 ps early, the 161
+       copies in each partition miss hold by about 16 to 46 ps, 1,288
+       failing ends over the eight partitions, where the tap was meant to
+       remove 199 header hold cells from each. The broadcast register drives every SRAM
+       ``wd_in`` directly, and an early clock on it takes back the SRAM
+       clock's own advance, so the bare hold of +53.9 ps falls to +2 to
+       +23 ps.
+     - serious
+     - Port registers stay on the balanced tree.
+     - Hold cells counted by class (``make report-growth``) before and
+       after the change (release 1.2 run).
+     - fixed in the plan; open until the release 1.2 run
+       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+   * - D3
+     - In the outcome queue, ``vrd_valid`` and ``cpl_valid`` load under a
+       term that depends on ``vrd_ready`` and ``cpl_ready``, and the
+       264 output data bits sit behind a clock gate enabled by the same
+       term. Clocked early with the ready registers, these 266 output
+       registers would need about 59 ps from clock to pin at FF to meet a
+       minimum output delay of 0, where they have about 30 ps. Kept
+       balanced while ``read_ptr`` moves early, the top's worst setup path
+       (``cpl1_ready`` to ``read_ptr[2]``, +0.7 ps in flat timing at SS in
+       release-1.1) loses the whole advance.
+     - serious
+     - The ready registers stay balanced. The ready inputs get a derived
+       minimum input delay, and the partition repairs their hold on the
+       branch that fails and not on the pin's net, so the ready's setup
+       path into ``read_ptr`` carries no delay cell.
+     - The top's setup slack at SS in ``func``, at sign-off and in flat
+       timing, +50 ps or more. The partition's hold repair report on
+       ``vrd_ready`` and ``cpl_ready`` (release 1.2 run).
+     - fixed in the plan; open until the release 1.2 run
+       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+   * - D4
+     - Each partition's ``core_clk`` pin takes the raw clock, while the
+       strip's registers run on ``top_core_clk`` behind
+       ``u_core_clock_mux``. Strip taps hung on the partition trunk would
+       bypass the multiplexer, so chains 16 to 19 would not shift while
+       ``core_clk`` is held at 0, and the netlist would no longer equal the
+       RTL. A single trunk after the multiplexer would instead bring
+       ``scan_clk4`` to the partitions' ``core_clk`` pins.
+     - serious
+     - Two trunks leave the centre, the raw one matched to the eight
+       partition pins and the multiplexed one to the strip's taps. OCV acts
+       on their unshared latency (about 500 ps at SS), and the margins are
+       shown with it.
+     - Equivalence of the final netlists with the RTL, the scan shift
+       simulation through all 20 chains, and flat timing in ``func`` at SS
+       (release 1.2 run).
+     - fixed in the plan; open until the release 1.2 run
+       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+   * - D5
+     - One skew figure over the registers of both levels fails even the
+       tree of release 1.0. At SS the top's registers spanned 503.5 to
+       533.5 ps and the partitions' 509.3 to 546.1 ps, 42.6 ps together
+       against 30 ps. Each partition alone spans 18.8 ps, which would
+       leave about 11 ps for the mismatch of the trunks, the strip's local
+       trees and their offset.
+     - serious
+     - The strip's own tree is judged against 30 ps as before. The offset
+       of the partitions' mean arrival from the strip's gets a bound of
+       its own, 10 ps either way, derived from the margin of the port
+       budgets (*Wagga-RIF specification*, section 7.6).
+     - The own figures check at SS and FF, with the strip's tree skew
+       against 30 ps and the row ``offset core_clk partition - top``
+       against the bound. A bad-input case moves the strip's tree to an
+       offset of +40 ps at SS and -40 ps at FF and must fail both rows
+       (``tests/cases/figures_strip_offset``).
+     - fixed in the plan; open until the release 1.2 run
+       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

@@ -108,53 +108,68 @@ every signal between them crosses through a synchronizer inside the block.
 3.2 Latency at the port registers
 ---------------------------------
 
-The clock latency from the ``core_clk`` pin to the registers that take or
-drive a port is given per port in the following table. Each figure is the
-rising-edge arrival midway between early and late, through the built trees of
-both levels with extracted wires, in ps. The ready and result columns cover
-the registers behind ``vrd<p>_ready``, ``cpl<p>_ready``, ``hdr<p>_ready``,
-``vrd<p>_`` and ``cpl<p>_``. The clock gate column covers the gate at the
-partition's input register and the gate of its outcome queue, whose enables
-come from ``hdr<p>_valid`` and the ready inputs.
+The clock latency from the block's pin of each clock to the registers that
+take or drive a port is given in the following table, as the range over the
+eight ports in release-1.2 (build r8). Each figure is the rising-edge arrival
+midway between early and late, through the built trees of both levels with
+extracted wires, in ps. The ready and result row covers the registers behind
+``vrd<p>_ready``, ``cpl<p>_ready``, ``hdr<p>_ready``, ``vrd<p>_`` and
+``cpl<p>_``. The clock gate row covers the gate at the partition's input
+register and the gate of its outcome queue, whose enables come from
+``hdr<p>_valid`` and the ready inputs. The valid and ready outputs of port
+``p`` are also gated with the port's reset register in the strip
+(``u_slice<p>.port_rst_n``).
 
-===== ============= ============= ============= ============= ============ ============
-Port  Header inputs Header inputs Ready and     Ready and     Clock gates  Clock gates
-      SS            FF            results SS    results FF    SS           FF
-===== ============= ============= ============= ============= ============ ============
-0     515 to 527    307 to 315    515 to 527    310 to 317    454 to 464   274 to 278
-1     514 to 526    306 to 314    514 to 526    309 to 316    452 to 463   273 to 277
-2     520 to 532    304 to 312    520 to 531    307 to 314    458 to 469   272 to 276
-3     476 to 488    279 to 287    476 to 488    282 to 289    414 to 425   246 to 250
-4     479 to 491    282 to 290    479 to 491    284 to 292    418 to 428   249 to 253
-5     512 to 524    302 to 310    512 to 524    305 to 312    451 to 461   269 to 274
-6     506 to 518    301 to 309    506 to 518    304 to 311    445 to 456   268 to 272
-7     507 to 519    302 to 310    508 to 519    304 to 312    446 to 457   269 to 273
-===== ============= ============= ============= ============= ============ ============
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
 
-The valid and ready outputs of port ``p`` are also gated with the port's reset
-register in the strip (``u_slice<p>.port_rst_n``), which sees the clock
-at 504 to 518 ps at SS and 295 to 301 ps at FF. The ring ports are served by
-registers at 249 to 257 ps at SS and 136 to 143 ps at FF from the
-``ring_clk`` pin, with one clock gate at 182 ps and 99 ps.
+   * - Registers
+     - Clock
+     - SS
+     - FF
+   * - header inputs
+     - ``core_clk``
+     - not measured
+     - not measured
+   * - ready and results
+     - ``core_clk``
+     - not measured
+     - not measured
+   * - clock gates
+     - ``core_clk``
+     - not measured
+     - not measured
+   * - port reset registers in the strip
+     - ``core_clk``
+     - not measured
+     - not measured
+   * - ring port registers
+     - ``ring_clk``
+     - not measured
+     - not measured
+   * - clock gate of the ring ports
+     - ``ring_clk``
+     - not measured
+     - not measured
 
-The mean latency over every register on the clock is 514.5 ps at SS and
-303.8 ps at FF for ``core_clk``, and 254.2 ps and 140.2 ps for ``ring_clk``
-(own ``check-flat``, r5). The chip's clock tree balances the block as one sink
-with that insertion delay. The ports of one partition lie within 12 ps of one
-another, and the eight partitions spread over 56 ps at SS and 38 ps at FF,
-because the strip's trunk reaches them at different lengths. Ports 3 and 4,
-at the centre, see the clock earliest, 19 to 44 ps before the others. The
-skew over the port registers of the whole block is 38.8 ps at SS and 25.2 ps
-at FF (own ``check-figures``, r5). The Liberty views carry these latencies in
-their arcs.
+The mean latency over every register on the clock in release-1.2 (build r8)
+is 556.7 ps at SS and 316.0 ps at FF for ``core_clk``, and 271.5 ps and
+151.5 ps for ``ring_clk`` (own ``check-flat``). The chip's clock tree
+balances the block as one sink with that insertion delay. The partitions'
+pins hang from one matched trunk and the strip's registers are held to the
+partitions' mean (section 3.5), so a port's latency does not grow with its
+distance from the clock pin. In release-1.2 (build r8) the skew over the
+port registers of the whole block is 24.7 ps at SS and 14.6 ps at FF (own
+``check-figures``). The Liberty views carry these latencies in their arcs.
 
-The figures were measured with ``checks/figures/port_latency.tcl`` on the
-netlists and SPEF that the flat timing check of build r5 copied from the
-final layouts (``build/checks/flat/inputs``), one session at SS and one at
-FF, each in about 10 s. The sessions are not part of the release run. They
-ran after it from the checkout of commit 69d0f37, in the layout tool that
-runs the flat timing check (``FLAT_EXE`` in the tools' make include), as
-given in the following example.
+The figures are measured with ``checks/figures/port_latency.tcl`` on the
+netlists and SPEF that the flat timing check copies from the final layouts
+(``build/checks/flat/inputs``), one session at SS and one at FF, each of
+about 10 s on build r5. The sessions are not part of the release run. They
+run after it from the same checkout, in the layout tool that runs the flat
+timing check (``FLAT_EXE`` in the tools' make include), as given in the
+following example.
 
 .. code-block:: sh
 
@@ -170,8 +185,181 @@ r4 it stopped the same way in ``openroad`` 26Q2, whose hierarchical link
 left 4,948 of the top's nets without their parasitics from the same SPEF, so
 no figure was taken there.
 
+3.3 Clock structure
+-------------------
+
+``core_clk`` enters at the centre of the north edge and splits at once into
+two trunks of fixed ``BUFx12f_ASAP7_75t_R`` buffers. The partition trunk
+carries the raw clock to the eight partitions' ``core_clk`` pins, and each
+partition's own tree starts at the clock multiplexer behind its pin. The
+strip trunk starts behind ``u_core_clock_mux`` and carries the clock of the
+strip's registers. The multiplexer passes ``scan_clk4`` in test, so
+``scan_clk4`` reaches the strip through the same multiplexer and trunk.
+Each trunk is a binary tree in the strip's free rows. A script in the clock
+stage places every trunk buffer at the midpoint of the pins or taps that it
+serves and fixes it before legalization, so every branch of a trunk has the
+same buffers and the same length of wire. The trunks are given in the
+following table.
+
+========== ===================== ======================= ================================================
+Trunk      Source                Buffers                 Ends
+========== ===================== ======================= ================================================
+partition  ``core_clk`` pin      root, then 2, 4 and 8   ``core_clk`` pins of ``u_port0`` to
+                                                         ``u_port7``, one last buffer each
+strip      ``u_core_clock_mux``  root, then 2, 4 and 8,  one tap a slice, at the centroid of the slice's
+                                 and a chain of three    registers, and a centre tap for the units at
+                                 from the root           the centre, each behind four buffers
+========== ===================== ======================= ================================================
+
+Each tap drives the clock gates of its unit directly, and its free
+registers, those behind no gate, through one buffer of their own at their
+centroid (``strip_free_<tap>``). Every register of the strip therefore sits
+behind one clock gate or one free buffer. Sinks of no unit, such as the
+lockup latches at the ends of the strip's chains, join the nearest tap.
+
+The tree builder builds only the local trees and leaves both trunks as they
+are. It works first behind every clock gate and free buffer, and then below
+the taps and behind ``u_ring_clock_mux``, so that the second pass counts the
+latency of the first. The taps are then evened out on placement estimates
+by balance buffers at their inputs and by the sizes of the tap buffers. On
+the routed and extracted top, the following are balanced in measured
+rounds, each judged on the extraction that the round before left:
+
+- the subtrees behind the strip's clock gates and free buffers, against the
+  latest of them, by balance buffers at their clock inputs and then by
+  sizes,
+- the partition trunk's eight last buffers, one for each pin, in the same
+  way,
+- the strip's mean arrival against the partitions' mean register arrival,
+  by buffers after ``u_core_clock_mux`` and then by their sizes.
+
+A partition's mean register arrival is the late arrival at its pin plus the
+mean latency behind the pin from the partition's clock latency file
+(section 3.4). The trunk buffers keep their size in every round, so that
+their edges stay as sharp at SS as at FF and the offset does not move
+between the corners. After the balance in release-1.2 (build r8) the eight
+partition pins see ``core_clk`` within 6.2 ps of one another at SS.
+
+In ``func`` the ring's tree is balanced to its latest register. In shift,
+buffers after ``u_ring_clock_mux`` bring the ring registers to the strip's
+arrival of ``scan_clk4``, so that the ring registers shift with the strip's.
+``scan_clk0`` to ``scan_clk3`` each reach the ``scan_clk`` pins of one pair
+of partitions through a tree of the builder. Hold is repaired once, after
+the balance.
+
+3.4 Partition clock latency file
+--------------------------------
+
+The partition's timing views give only the earliest and latest clock path
+behind its ``core_clk`` pin, while the top's balance needs the mean of its
+registers. The partition's functional timing session of each corner
+therefore writes ``rif_port/views/rif_port_<corner>.clock`` beside the view,
+for SS, TT and FF. The file belongs to the hand-off. A top balanced against
+the partition's views needs it, and this block's top level reads the SS and
+FF files. It holds one comment line and one line of figures, as in the
+following template.
+
+.. code-block:: text
+
+   # mean, earliest and latest core_clk arrival at the registers behind the pin, ps, <corner>, <count> registers
+   core_clk <mean> <earliest> <latest>
+
+The fields of the figure line are separated by single spaces and are given
+in the following table.
+
+===== ============== ================================================
+Field Value          Content
+===== ============== ================================================
+1     ``core_clk``   the clock
+2     ps, 2 decimals mean of the registers' late arrivals
+3     ps, 2 decimals least of the late arrivals
+4     ps, 2 decimals greatest of the late arrivals
+===== ============== ================================================
+
+Each arrival is the late rising-edge arrival at the clock pin of an
+edge-triggered register on ``core_clk``, on the partition's final layout
+with its extracted wires and the 5% derate of its constraints. The SRAMs are
+left out, because their clocks are taken ahead of the registers on purpose
+(*Wagga-RIF specification*, section 7.6). The arrivals count from an ideal
+edge at the pin, since the views are written without a port driver. A top
+therefore moves the mean by the view's change of clock tree latency
+(``max_clock_tree_path`` of ``core_clk``) from an ideal edge to the slew at
+its pin, and adds the result to the late arrival at the pin. The file is
+rebuilt with its corner's timing view (``rif_port-views``).
+
+3.5 Clock rules for a top
+-------------------------
+
+The budgets of both levels count from the mean clock arrival at the
+registers of their own level, so they add up only while the strip's
+registers and the partitions' registers see ``core_clk`` at the same mean
+time. The designed offset between them is 0 ps. A top built on the
+partition's views must keep the rules of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - Bound
+   * - Each partition's ``core_clk`` pin takes the raw ``core_clk`` from a
+       trunk matched over the eight pins, never through the top's clock
+       multiplexer.
+     - the same buffers and length of wire on every branch
+   * - The strip's registers are held to the partitions' mean register
+       latency behind their pins, from ``rif_port_<corner>.clock``.
+     - offset within 10 ps either way, at SS and FF
+   * - The strip's own tree is bounded, as the spread of its ``core_clk``
+       registers in ``func`` and of its ``scan_clk4`` registers in shift.
+     - 30 ps
+   * - The top's margins at the boundary are timed with OCV over the two
+       trunks' unshared latency.
+     - the 5% derate on the whole latency from the clock port
+
+The trunks share only the clock port, so no common path credit applies
+below it, and OCV acts on about 500 ps of latency at SS from the port to the
+registers on either side of a path between the strip and a partition
+(*Wagga-RIF specification*, section 7.6). The offset bound is the share
+that the partitions' minimum delays keep for it (section 4.2), and the
+maximum budgets cover it as well. Each partition's own spread is the
+partition's figure, judged against the partition's own 30 ps bound, and is
+not added to the top's.
+
+The figures of release-1.2 (build r8) are given in the following table, from
+the rows of the own ``check-figures`` on flat timing. Latencies count from
+the top's clock port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Row of ``check-figures``
+     - Bound
+     - SS
+     - FF
+   * - ``skew core_clk top`` in ``func``, the strip's own tree
+     - 30 ps
+     - 31.8 ps
+     - 33.9 ps
+   * - ``skew scan_clk4 top`` in shift
+     - 30 ps
+     - 31.8 ps
+     - 33.9 ps
+   * - ``offset core_clk partition - top`` in ``func``, the partitions'
+       mean arrival less the strip's
+     - 10 ps either way
+     - -10.9 ps
+     - -3.0 ps
+   * - ``skew core_clk each partition`` in ``func``
+     - 30 ps
+     - 27.2 ps
+     - 19.6 ps
+
 4. Port budgets
 ===============
+
+4.1 Block ports
+---------------
 
 The delays that the chip must meet at the block's ports are given in the
 following table. They are maximum delays at SS, 0.63 V, 100 C with 5% OCV.
@@ -204,13 +392,93 @@ and ready ANDed with the port's registered reset. ``ring_in_ready`` depends
 on ``ring_in_data`` within the cycle, because the address decides whether an
 access must wait.
 
-In build r5 the worst setup path of the whole block is a port path, from
+In release-1.2 (build r8) the worst setup slack of the block at SS in
+``func`` is 68.20 ps at sign-off and 72.01 ps in flat timing. Hold is met at
+FF with 7.80 ps on the worst path of the block, and the worst hold between
+the levels is 11.10 ps at FF (own ``check-flat``, flat across both
+levels). In release 1.1 (build r5) the worst setup path ran from
 ``cpl1_ready`` to the read pointer of the outcome queue in ``u_port1``
-(``u_outcome_queue.read_ptr[2]``), with 0.74 ps of slack at SS. Hold is met
-at FF with 5.99 ps on the worst path of the block, inside a partition from
-``cmp_header[158]`` to ``verdict_data[158]`` in every mode. The worst hold
-between the levels is 7.32 ps at FF in func, from ``u_port4`` to the event
-register of its slice (own ``check-flat``, flat across both levels).
+(``u_outcome_queue.read_ptr[2]``), with 0.74 ps of slack at SS in flat
+timing, because the top padded the ready on its pin's net for the
+partition's hold. Section 4.2 gives the budgets that take that delay off
+the path.
+
+4.2 Partition port budgets
+--------------------------
+
+The partition ``rif_port`` is timed in ``func`` against the budgets of the
+following table, which its SDC view and timing views carry. Their derivation
+is given in *Wagga-RIF specification*, section 7.9. Every budget counts from
+the partition's mean clock arrival at its own registers. The maximum delays
+of the stream pins follow from the block's budgets of section 4.1 and the
+top's port buffers and wires, and those toward the strip from the strip's
+own paths. Each minimum delay is the top's shortest path outside the
+partition at FF, less the designed offset of the partitions' mean arrival
+after the strip's (0 ps), less its bound (10 ps) and less the top's hold
+margin (8 ps), so it can be negative. Toward the slice registers the margin
+is left to the top, and the event outputs take the bound alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 12 12 40
+
+   * - Partition pins
+     - Dir
+     - Maximum
+     - Minimum
+     - Shortest path outside, at FF
+   * - ``hdr_valid``, ``hdr_data``
+     - in
+     - 420 ps
+     - -3 ps
+     - port buffer and wire
+   * - ``vrd_ready``, ``cpl_ready``
+     - in
+     - 520 ps
+     - 0 ps
+     - port buffer and wire
+   * - ``bc_valid``, ``bc_data``
+     - in
+     - 450 ps
+     - 33 ps
+     - broadcast register and wire
+   * - ``rst_n``
+     - in
+     - 200 ps
+     - 27 ps
+     - slice reset register and wire
+   * - ``hdr_ready``
+     - out
+     - 360 ps
+     - -2 ps
+     - wire and port buffer to the output port
+   * - ``vrd_valid``, ``vrd_data``, ``cpl_valid``, ``cpl_data``
+     - out
+     - 520 ps
+     - -2 ps
+     - wire and port buffer to the output port
+   * - ``ev_valid``, ``ev_data``, ``init_done``
+     - out
+     - 450 ps
+     - -15 ps
+     - wire to the slice register, less its hold, without the margin
+
+The minimum delays are valid only while the top keeps the offset of section
+3.5 within 10 ps and repairs its own hold with a margin of 8 ps. A top that
+keeps another bound or margin must derive them again. In shift and capture
+the partition's minimum delays stay at 0, except that of ``scan_en`` in
+capture, which is the 2 ns after the top's edge at which the tester changes
+it (section 7.4).
+
+Each level repairs the hold that it owns. The partition repairs the hold of
+its own paths against these budgets, on the branch that fails and never on a
+pin's net, so the setup path from ``vrd_ready`` and ``cpl_ready`` into
+``read_ptr`` of the outcome queue carries no delay. The top repairs what its
+own tree and wires add beyond the paths of the derivation, with its 8 ps
+margin. That includes the lag of a capture register that sees the clock
+after the strip's mean arrival. The top repairs hold once, on extracted
+wires after the clock balance, and flat timing across both levels (own
+``check-flat``) checks every boundary path at the end.
 
 5. Resets
 =========

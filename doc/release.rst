@@ -6,6 +6,40 @@
 Wagga-RIF releases
 ==================
 
+0. Release 1.2, not completed
+=============================
+
+Release 1.2 was run once from a clean checkout (commit 87c588c, run
+``release-1.2``, build r8, ``make -k -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=8``) and is not signed off. What changed from 1.1, each with its
+record:
+
+- the top's clock by structure: a partition trunk matched to the eight
+  clock pins, a strip trunk behind the core clock mux with a tap per slice,
+  free registers behind one buffer like the gated ones, the builder on the
+  local trees alone, and measured balance rounds on the routed top
+  (*runs/clock-structure-01*);
+- the partition's minimum port delays derived from the top's shortest paths
+  (specification, section 7.9), and the partition's sign-off entries
+  carrying them;
+- the flow's extraction reading the constraints again, so that the port
+  budgets' reference registers are picked on extracted wires (header inputs
+  from 10.7 ps to within 3.5 ps of sign-off on release 1.1's layout);
+- the 18 gated outputs of pairs 1 to 3 timed at sign-off in capture;
+- the IR workload build ordered under ``make -j2``; the ``scan_en`` bound
+  in each mode's view SDC;
+- findings D1 to D5 in the review table.
+
+Figures of the run: ``rif_port`` SIGNOFF PASS (30 checks);
+``wagga_rif`` 30 checks passed, ``record`` failed (its file holds release
+1.1's figures); top setup SS +68.2 ps at sign-off, +72.0 ps flat; hold FF
++4.0 ps at sign-off, +7.8 ps flat; strip tree 31.8 ps SS and 33.9 ps FF;
+offset -10.9 ps SS and -3.0 ps FF; port skew 24.7 ps SS. Open: the record
+file, the strip's skew and offset bounds, and one views-check arc, each a row
+of ``signoff/pending``. The hold cell count by class was not measured on the
+release build (build b12: 1,263 top cells after the ECO, 485 in each
+partition).
+
 1. Release 1.1
 ==============
 

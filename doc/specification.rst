@@ -154,17 +154,18 @@ with their reasons.
        scan flop, clock gate and SRAM enable before the next edge of pair 0,
        less 300 ps of tester skew. The bound replaces the one-period setup
        check, and the hold check stays.
-   * - false path from ``scan_clk4`` to every ``hdrN_ready``,
-       ``vrdN_valid`` and ``cplN_valid``
+   * - false path from ``scan_clk4`` to ``hdr0_ready``, ``hdr1_ready``,
+       ``vrd0_valid``, ``vrd1_valid``, ``cpl0_valid`` and ``cpl1_valid``
      - ``wagga_rif``
-     - These outputs are gated by the port reset registers of the slices.
-       For slices 0 and 1 the edge at 8 ns lies inside pair 0's strobe from
-       8 to 10 ns, and the tester masks those six outputs in every pattern,
-       as in shift. Pairs 1 to 3 strobe theirs 1.4 ns or more after that
-       edge. Timed at sign-off, these paths would make the strip's
-       registers the reference of every port budget of pairs 1 to 3, so the
-       own flat timing check times them instead, with only pair 0's six
-       left out.
+     - These outputs are gated by the port reset registers of slices 0 and
+       1, whose edge at 8 ns lies inside pair 0's strobe from 8 to 10 ns,
+       and the tester masks them in every pattern, as in shift. The 18
+       gated outputs of pairs 1 to 3 are strobed 1.4 ns or more after that
+       edge and are timed. At the top the partitions are macros, so the
+       mean arrival of ``scan_clk0`` to ``scan_clk3`` finds no register,
+       and the constraints name each pair's clock pin as the reference of
+       its budgets. Without it sign-off counted every budget of pairs 1 to
+       3 from the strip's registers that launch the 18 outputs.
    * - false path from ``rst_n`` to ``hdr_ready``, ``vrd_valid``,
        ``cpl_valid`` and ``ev_valid``
      - ``rif_port``
@@ -633,29 +634,126 @@ top west                  181    235 um   ring, ring clock and reset, test
 7.6 Clock distribution
 ----------------------
 
-``core_clk`` enters at the centre of the north edge, so the trunk along the
-690 um strip is half as long as from a corner. It reaches each partition's
-clock pin on its north edge, and the partition's own tree starts at the clock
-multiplexer behind that pin. ``ring_clk`` drives only the ring node and the
-ring side of the update engine, both at the west end.
+``core_clk`` enters at the centre of the north edge and splits at once into
+two trunks, so the longest branch of each runs half the 690 um strip. The
+partition trunk carries the raw clock to the eight partitions' ``core_clk``
+pins, and each partition's own tree starts at the clock multiplexer behind
+its pin. The strip trunk starts behind ``u_core_clock_mux`` and carries
+``top_core_clk`` to the strip's registers. The multiplexer passes
+``scan_clk4`` in test, so ``scan_clk4`` reaches the strip through the same
+multiplexer and trunk. The two cannot be one trunk, because strip registers
+on the partition trunk would bypass the multiplexer and a single trunk after
+it would bring ``scan_clk4`` to the partitions' pins. ``ring_clk`` drives
+only the ring node and the ring side of the update engine, both at the west
+end.
 
-The tree builder balances the strip's registers against the partitions'
-registers, each partition counted at its clock pin plus the latency that its
-timing model gives behind the pin. The builder works on placement estimates,
-and global routes read the strip's clock about 90 ps later than extraction
-does, so the trees are balanced on the routed and extracted top, in the ECO
-stage. Each tree behind a clock multiplexer is balanced to its latest
-register by buffers of about 27 ps at the inputs of branches that lie a
-buffer or more ahead of it. Buffers after the core clock multiplexer then
-bring the strip's mean arrival to the partitions' mean, and buffers after
-the ring clock multiplexer bring the ring registers to the strip's in shift
-mode, where ``scan_clk4`` reaches both through the multiplexers. Buffers in
-series at a multiplexer add less than 27 ps each, so the ring is measured
-again on the new wires and topped up. Hold is repaired once, after this
-balance. The tree builder is given a skew limit of
-95 ps, because its limit includes a reserve of about 84 ps for legalizing
-and routing, while the routed tree is judged against 30 ps by the project's own
-figures check.
+Both trunks are binary trees of fixed ``BUFx12f`` buffers in the strip's
+free rows. A script in the clock stage finds their loads by query and places
+the buffers before legalization, each at the midpoint of the pins that it
+serves, so every branch of a trunk has the same buffers and about the same
+wire. The trunks are given in the following table.
+
+========== ===================== ========================= ==============================================
+Trunk      Source                Levels                    Loads
+========== ===================== ========================= ==============================================
+partition  ``core_clk`` port     root, then 2, 4 and 8     ``core_clk`` pins of ``u_port0`` to
+                                 taps                      ``u_port7``
+strip      ``u_core_clock_mux``  root, then 2, 4 and 8     one tap a slice, at the centroid of the
+                                 taps, and a centre tap    slice's registers, and the centre tap for the
+                                 behind as many buffers    units at the centre
+========== ===================== ========================= ==============================================
+
+Sinks of no unit, such as the strip's lockup latches, are taken by the
+nearest tap.
+
+The tree builder builds only the local trees and leaves both trunks as
+they are. It works first behind every clock gate, and then below the
+strip's taps and behind the ring clock multiplexer, so that the second pass
+counts the latency of the gated trees. The builder keeps a skew limit of
+95 ps, because its limit holds a reserve of about 84 ps for legalizing and
+routing. The routed trees are judged by the figures below, not by that
+limit.
+
+The local trees differ in latency, and the centre tap stands next to the
+root. Each tap drives its slice's clock gates directly and its free
+registers behind one buffer of their own, so every register of the strip
+sits behind one cell and one local tree. The taps are evened out on
+placement estimates in the clock stage, by whole buffers at the inputs of
+the tap buffers and then by the tap buffers' size. Routing moves the trees
+again, so the balance is made once more on the routed and extracted top in
+the ECO stage, in rounds that each judge the extraction of the round
+before:
+
+- the subtrees behind each clock gate and free buffer are brought to the
+  latest by whole buffers at their clock inputs and then by the sizes of
+  their driving cells and of those buffers, and the partition trunk's last
+  buffers, one a pin, in the same way;
+- buffers after the core clock multiplexer, counted at the step that the
+  round before measured, taken out where the strip overshoots, and then
+  sized, set the strip's mean arrival at SS to the partitions' mean
+  register latency. For each partition, that is the arrival at its pin
+  plus the mean latency of its registers behind the pin. The partition's
+  functional timing session of each corner writes this mean beside its
+  timing view (``rif_port_<corner>.clock``), and the top moves it by the
+  view's own change of latency with the slew at the pin;
+- in shift mode, buffers after the ring clock multiplexer bring the ring
+  registers to the strip's arrival of ``scan_clk4``, measured again on the
+  new wires, shortened where the ring comes late and sized where it comes
+  early.
+
+No clock cell is sized below ``BUFx4f`` or ``ICGx2``, and the trunks'
+buffers keep their size: a slow edge costs far more at SS than at FF and
+would move the strip against the partitions between the corners. Hold is
+repaired once, after this balance.
+
+The trunks share only the clock port, so OCV acts on their unshared
+latency, about 500 ps at SS from the port to the registers on either side
+of a path between the strip and a partition. The top's margins are timed
+with it. Its setup slack at SS in ``func`` must be +50 ps (5% of the period)
+or more, and is +68.2 ps at sign-off and +72.0 ps in flat timing in
+release-1.2 (build r8). Its hold slack at FF is +4.0 ps at sign-off and
++7.8 ps flat (build r8).
+
+The trees are judged on the routed and extracted top at SS and FF by the
+two figures of the following table, which the project's figures check
+reports from flat timing. Latencies count from the top's clock port. The
+strip's tree of ``scan_clk4`` in shift is held to the same 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Figure
+     - Bound
+     - SS
+     - FF
+   * - strip's own tree, the spread of the strip's ``core_clk`` registers
+       (``skew core_clk top``)
+     - 30 ps
+     - 31.8 ps, miss (build r8)
+     - 33.9 ps, miss (build r8)
+   * - offset, the partitions' mean arrival less the strip's
+       (``offset core_clk partition - top``)
+     - 10 ps either way
+     - -10.9 ps, miss (build r8)
+     - -3.0 ps (build r8)
+
+The designed offset is 0 ps, and its bound of 10 ps is the share that the
+minimum delays of section 7.9 keep for it, so hold at the boundary holds
+for any offset up to the bound. The maximum budgets must cover it too. A
+partition whose mean arrival is early takes setup time from its inputs, and
+one whose mean arrival is late takes it from its outputs. The partition's
+maximum budgets of section 7.9 keep a margin of 20 ps over the top's
+external delay and the estimated port buffer and wire, 10 ps on
+``hdr_ready``, and the pins toward the strip keep far more (about 165 ps on
+the broadcast inputs). The top's constraints keep the external delays of
+the requirement. The bound therefore fits in every margin, with nothing to
+spare on ``hdr_ready``. The least setup slack at the top on a path through
+a partition pin was not extracted from the release run (build r8).
+
+Each partition's own spread (about 20 ps at SS in release-1.1, build
+``r5``) is the partition's figure, judged against the partition's own
+30 ps bound, and is not added to the top's.
 
 SRAM clocks are taken ahead of the register tree by about 50 ps. The SRAM
 inputs need 50 ps of hold, and the advance meets it without long buffer chains
@@ -740,6 +838,87 @@ Partition pin                  Dir  Path outside the partition             Parti
 ``init_done``                  out  AND of eight at the centre             output 450 ps
 ============================== ==== ====================================== ================
 
+The minimum delays of the functional budgets are derived from the top's
+shortest paths at FF. A minimum input delay is the top's shortest path outside the
+partition, counted from the strip's mean clock arrival through the port
+buffer and wire or from the strip register and wire. From it are taken the
+designed offset of the partitions' mean arrival after the strip's, which is
+0 ps, the bound on that offset, 10 ps (section 7.6), and the 8 ps hold
+margin that the top's repair keeps for the difference between the flow's
+extraction and sign-off's. The result can be negative. A minimum output
+delay is the top's shortest path from the pin to its capture, less the
+capture's hold time and less the same bound and margin, except toward the
+slice registers, where the margin is left to the top: ``rst_n`` reaches
+``ev_valid`` through two gates, and that path would take the input's and
+the output's margins at once. At an
+output port of the top the capture's hold time is the port's minimum delay
+of 0. A capture register that is clocked after the strip's mean arrival
+lags on the top's tree, and the hold that the lag costs is the top's to
+repair. The shortest input paths were measured on the routed top of the present
+clock structure (build ``b10``, stage ``6_eco``, ``func`` at FF), and the
+output paths on release 1.1's routed top (build ``r5``, stage ``5_route``,
+``func`` at FF). Each result was rounded down, as given in the following
+table. The budgets took four builds (*runs/clock-structure-01*):
+
+- ``b9``: the top's margin left out (2, 3, 40, 20, 5 and -15 ps in the order
+  of the table). The top then padded ``vrd_ready`` and ``cpl_ready`` on their
+  pin nets to reach its own 8 ps, which cost the ready's setup path into
+  ``read_ptr`` 42.6 ps at SS (+40.4 ps of slack in the flow).
+- ``b10`` and ``b11``: the margin in, with the input paths of release 1.1's
+  top. ``rst_n`` got 15 ps from a 34.0 ps path, and the partition padded it
+  on its pin net with 90 ps of delay cells at SS, which cut ``ev_valid``'s
+  setup slack to +25.7 ps through the two gates between them.
+- ``b12`` on: the input paths of ``b10``'s routed top, as in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 36 14 14
+
+   * - Partition pin
+     - Dir
+     - Shortest path outside, at FF
+     - Less offset (0 ps), bound (10 ps) and top margin (8 ps)
+     - Minimum delay
+   * - ``hdr_valid``, ``hdr_data``
+     - in
+     - port buffer and wire, 15.5 ps
+     - -2.5 ps
+     - input -3 ps
+   * - ``vrd_ready``, ``cpl_ready``
+     - in
+     - port buffer and wire, 18.7 ps
+     - 0.7 ps
+     - input 0 ps
+   * - ``bc_valid``, ``bc_data``
+     - in
+     - broadcast register and wire, 51.9 ps
+     - 33.9 ps
+     - input 33 ps
+   * - ``rst_n``
+     - in
+     - slice reset register and wire, 45.6 ps
+     - 27.6 ps
+     - input 27 ps
+   * - ``hdr_ready``, ``vrd_valid``, ``vrd_data``, ``cpl_valid``,
+       ``cpl_data``
+     - out
+     - wire and port buffer to the output port, 16.2 ps, less a hold of
+       0 ps
+     - -1.8 ps
+     - output -2 ps
+   * - ``ev_valid``, ``ev_data``, ``init_done``
+     - out
+     - wire to the slice register, 0.8 ps, less its hold of 5.3 ps
+     - -14.5 ps (bound only)
+     - output -15 ps
+
+Each level repairs the share of hold that it owns. The partition repairs
+hold inside against these budgets, on the branch that fails. Its repair
+inserts delay before the failing loads only and never on the pin's net, so
+the setup path from ``vrd_ready`` and ``cpl_ready`` into ``read_ptr`` of the
+outcome queue carries no delay. The top repairs what its own tree and wires
+add beyond these paths.
+
 In shift mode every partition port is budgeted 2.0 ns each way against
 ``scan_clk``, because the top drives and samples each of them from registers
 or lockup latches on the same shift clock. ``scan_en`` is timed as an input
@@ -765,20 +944,28 @@ Partition pin                  Dir  Budget           Derivation
                                                      goes to the top's wires
 ============================== ==== ================ ==================================================
 
+The minimum delays of shift and capture stay at 0, because those budgets
+count from tester edges 2 ns apart. The one exception is ``scan_en`` in
+capture, whose minimum is the 2 ns after the top's edge at which the tester
+changes it.
+
 The partition is delivered with a timing model of each mode and corner, and
 with one model of each corner that holds the arcs of all three modes
 (``rif_port_all``), timed against ``core_clk`` and against ``scan_clk``.
 The two clocks never meet in a path, because the clock entry passes one of
 them. The top is timed in every mode by that model, so that the scan hop
-from one partition to the next is timed at the top in shift mode.
+from one partition to the next is timed at the top in shift mode. Beside
+the models of each corner stands the mean latency of the partition's
+registers behind its clock pin, which the top's clock balance reads
+(section 7.6).
 
 Every budget counts from the mean clock arrival at the registers of its own
 level, as sign-off measures port budgets. The budgets of the two levels add up
 only if the top's own registers and the partitions' registers see the clock
-at the same mean time. The top's clock tree is therefore balanced against the
-partitions' insertion delay from their timing model, and the margin covers
-what remains. Flat timing across the hierarchy checks every boundary path in
-the end.
+at the same mean time. The strip's mean arrival is therefore set to the
+partitions' mean register latency, and the margins of the maximum and the
+minimum delays cover an offset up to the bound of section 7.6. Flat timing
+across the hierarchy checks every boundary path in the end.
 
 8. Sizing and budgets
 =====================
