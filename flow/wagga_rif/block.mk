@@ -93,7 +93,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sum
 # The ECO repairs what the routed database still misses on its extracted
 # wires, and routes again only the nets that it touched
 $(TOP_DIR)/6_eco.sum: $(TOP_DIR)/5_route.odb $(TOP_MODE_VIEWS) FORCE
-	$(call content_stamp,$(TOP_DIR)/5_route.odb flow/wagga_rif/eco.tcl flow/wagga_rif/trunks.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
+	$(call content_stamp,$(TOP_DIR)/5_route.odb flow/wagga_rif/eco.tcl flow/wagga_rif/balance.tcl flow/wagga_rif/trunks.tcl $(TOP_SETUP) $(TOP_MODE_VIEWS))
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sum
 	$(call layout,flow/wagga_rif/eco.tcl,$(TOP_DIR)/6_eco.log,$(TOP_ENV))
 

@@ -6,6 +6,7 @@ source flow/wagga_rif/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
 source flow/wagga_rif/trunks.tcl
+source flow/wagga_rif/balance.tcl
 
 set ::clock_tree_built 1
 load_scenes 5_route $::modes $::corners
@@ -27,20 +28,32 @@ proc mean {values} {
 # routed wires move them again. Each round below measures on the extraction
 # that the round before left, and changes only what that can judge:
 # - balance: whole balance buffers at the clock input of each subtree of the
-#   strip (behind a clock gate or a tap's free buffer) up to the latest
-#   subtree, and the ring's tree to its latest register;
+#   strip (behind a clock gate or a tap's free buffer), to the aim that
+#   leaves the largest miss smallest within the sizes' reach
+#   (flow/wagga_rif/balance.tcl), and the ring's tree to its latest
+#   register;
 # - settle: the subtrees' driving cells and balance buffers get their size,
-#   whole buffers go where sizes cannot reach, and whole buffers after the
-#   core clock mux bring the strip's mean to the partitions' mean; in shift
-#   the ring registers follow the strip's;
-# - fine: the subtrees are sized again, buffers after the core clock mux
-#   are added at the step that the settle round measured and sized to take
-#   up the rest of the offset, and the ring is topped up in shift.
+#   whole buffers go in or out where sizes cannot reach, the partition
+#   trunk's last buffers are evened out alike, and whole buffers after the
+#   core clock mux bring the strip's mean near the partitions' mean; in
+#   shift the ring registers follow the strip's;
+# - fine: the subtrees are sized again, and the ring is topped up in shift;
+# - offset rounds: whole buffers after the core clock mux in or out, or
+#   their sizes, to the offset's target.
 # A balance buffer in a chain, driving the next one, adds about 17 ps at SS
 # (16.4 and 17.5 ps a buffer after the core clock mux on builds b12 and
 # b10), against the nominal 27 ps of one driving a clock cell.
 set ::chain_step 17
-# The offset is brought within this of 0 at SS, in at most as many rounds
+# The offset is brought within this of its target at SS, in at most as
+# many rounds. The flow's offset read 5.3 and 6.3 ps above the flat check's
+# at SS on runs r8 and r6, and the flat check's at FF lay 6.1 to 7.8 ps
+# above its SS one, so a target of +2 ps puts both corners' flat figures
+# about 3.5 ps either side of 0. The flow reads the partitions' registers
+# from the view session's mean, and the flat check from the netlist with
+# the same SPEF, which it reads about 2.5% shorter behind the pin (326.6
+# against 334.4 ps at SS on r8's partition; sign-off's own extraction,
+# read on the database, gives 331.8 ps).
+set ::offset_target 2.0
 set ::offset_aim    3
 set ::offset_rounds 4
 set_mode func_$::setup_corner
@@ -107,7 +120,7 @@ coarse_subtree_balance $roots func_$::setup_corner subtree_balance $::balance_bu
 # buffers, each of which drives one partition's clock pin
 coarse_subtree_balance $pins func_$::setup_corner partition_balance $::balance_buffer $::chain_step
 set offset [strip_offset]
-set count  [expr {max(0, int(floor($offset / $::chain_step + 0.5)))}]
+set count  [expr {max(0, int(floor(($offset - $::offset_target) / $::chain_step + 0.5)))}]
 puts "clock: $count buffers after the core clock mux"
 add_balance_buffers $core_root $count strip_balance
 set ring_pins [sink_arrivals ring_clk func_$::setup_corner]
@@ -116,11 +129,14 @@ route_changes settle
 
 # The subtrees are sized once more on the new wires. Then the strip's mean
 # is brought to the partitions' in rounds, each judged on the extraction of
-# the round before: whole buffers after the core clock mux added or taken
-# out at the step that the last round measured, or, once less than half a
-# step is left, the sizes of those buffers, one after the other. The
-# trunk's own buffers keep their size, so that its edges stay as sharp at
-# SS as at FF.
+# the round before. Each round reads how far the sizes of the buffers after
+# the core clock mux reach either way, and takes whole buffers in or out,
+# at the step that the last round measured, only where the sizes of the
+# chain that results cannot reach the target; otherwise it sizes those
+# buffers, one after the other, and stops once no size changes. Before, a
+# round that could only size repeated the same sizes and left the offset at
+# -5.6 ps (run r8). The trunk's own buffers keep their size, so that its
+# edges stay as sharp at SS as at FF.
 begin_changes
 size_subtree_balance $roots func_$::setup_corner subtree_balance
 size_subtree_balance $pins func_$::setup_corner partition_balance
@@ -135,29 +151,59 @@ for {set round 1} {$round <= $::offset_rounds} {incr round} {
   if {$last_count != 0 && ($last_offset - $offset) / $last_count > 0.5 * $::chain_step} {
     set step [expr {($last_offset - $offset) / $last_count}]
   }
-  if {abs($offset) <= $::offset_aim} {
+  if {abs($offset - $::offset_target) <= $::offset_aim} {
     break
   }
-  begin_changes
-  set count [expr {int(floor($offset / $step + 0.5))}]
   set balance [lsort [lmap inst [$block getInsts] {
     if {[string match strip_balance* [$inst getName]]} { $inst getName } else { continue }
   }]]
-  if {$count > 0} {
-    puts [format "clock: offset round %d, %d buffers more after the core clock mux at %.1f ps each" $round $count $step]
-    add_balance_buffers $core_root $count strip_balance
-  } elseif {$count < 0 && [llength $balance]} {
-    set gone [lrange $balance 0 [expr {min(-$count, [llength $balance]) - 1}]]
-    puts [format "clock: offset round %d, %d buffers out after the core clock mux at %.1f ps each" $round [llength $gone] $step]
-    remove_buffers {*}$gone
-    set count [expr {-[llength $gone]}]
-  } else {
-    set count 0
-    set sample {}
-    foreach root $roots {
-      lappend sample {*}[tap_sample $root 4]
+  set sample {}
+  foreach root $roots {
+    lappend sample {*}[tap_sample $root 4]
+  }
+  set base [sample_mean $sample func_$::setup_corner]
+  # The strip's mean with every buffer of the chain at the largest and at
+  # the smallest size, each buffer then put back; the two give the reach of
+  # the chain's sizes, whichever is quicker
+  set originals [lmap name $balance {get_property [get_cells $name] ref_name}]
+  set reach {}
+  foreach size [list [lindex $::buffer_sizes end] [lindex $::buffer_sizes 0]] {
+    foreach name $balance {
+      replace_cell [get_cells $name] [regsub {^BUF[^_]*} [get_property [get_cells $name] ref_name] $size]
     }
-    set aim [expr {[sample_mean $sample func_$::setup_corner] + $offset}]
+    lappend reach [expr {[llength $balance] ? [sample_mean $sample func_$::setup_corner] - $base : 0.0}]
+  }
+  foreach name $balance original $originals {
+    replace_cell [get_cells $name] $original
+  }
+  set quick [tcl::mathfunc::min {*}$reach]
+  set slow  [tcl::mathfunc::max {*}$reach]
+  # Whole buffers in or out, each at the measured step, where the sizes of
+  # the chain that results cannot reach the target; the sizes' reach is
+  # taken to follow the chain's length
+  set pick 0
+  set pick_cost Inf
+  set chain [llength $balance]
+  for {set count [expr {-$chain}]} {$count <= 3} {incr count} {
+    set share [expr {$chain ? double($chain + $count) / $chain : 0.0}]
+    set high [expr {$offset - $count * $step - $quick * $share}]
+    set low  [expr {$offset - $count * $step - $slow * $share}]
+    set miss [expr {$::offset_target < $low ? $low - $::offset_target : ($::offset_target > $high ? $::offset_target - $high : 0.0)}]
+    set cost [expr {$miss + 0.5 * abs($count)}]
+    if {$cost < $pick_cost} {
+      set pick $count
+      set pick_cost $cost
+    }
+  }
+  puts [format "clock: offset round %d, %.1f ps, %d buffers after the core clock mux reach %+.1f to %+.1f ps by size, %+d at %.1f ps each" \
+    $round $offset $chain $quick $slow $pick $step]
+  set count $pick
+  # Sizes are tried one buffer after the other, each keeping the best of
+  # those before it, and the whole chain is put back until the round's
+  # changes begin
+  set sizes {}
+  if {$count == 0} {
+    set aim [expr {$base + $offset - $::offset_target}]
     foreach name $balance {
       set cell [get_cells $name]
       set best [get_property $cell ref_name]
@@ -171,7 +217,25 @@ for {set round 1} {$round <= $::offset_rounds} {incr round} {
         }
       }
       replace_cell $cell $best
+      lappend sizes $best
       puts [format "clock: offset round %d, %s sized to %s, %.1f ps from the aim on the sample" $round $name $best $best_cost]
+    }
+    foreach name $balance original $originals {
+      replace_cell [get_cells $name] $original
+    }
+    if {$sizes eq $originals} {
+      puts "clock: offset round $round changes no size, the offset stays"
+      break
+    }
+  }
+  begin_changes
+  if {$count > 0} {
+    add_balance_buffers $core_root $count strip_balance
+  } elseif {$count < 0} {
+    remove_balance_buffers [lrange $balance 0 [expr {-$count - 1}]]
+  } else {
+    foreach name $balance size $sizes {
+      replace_cell [get_cells $name] $size
     }
   }
   set last_offset $offset
@@ -249,7 +313,7 @@ if {$out > 0} {
   # buffers of the chain come out, and the rest keep their size
   set gone [lmap inst [lrange $chain end-[expr {$out - 1}] end] { $inst getName }]
   puts [format "clock: ring %.1f ps after the strip on the sample in shift, %d buffers out" $late $out]
-  remove_buffers {*}$gone
+  remove_balance_buffers $gone
   set chain {}
 }
 foreach inst $chain {
