@@ -136,9 +136,11 @@ set_timing_derate -early 0.5 -net_delay $input_nets
 
 # The scan outputs cross the top from a partition's view to the west edge.
 # Their early tables came out up to 0.7 ps late against flat timing at SS
-# (release 1.0 layout), so the margin is 1 ps.
+# on release 1.0's layout, and up to 1.49 ps late (scan_out[7]) on run r8
+# of release 1.2's, where the same 1 ps margin left the views check 0.49 ps
+# optimistic; the margin is now 2 ps.
 write_timing_model -library_name $library -cell_name wagga_rif [file join $views $library.lib.tmp]
-early_margin [file join $views $library.lib.tmp] 1.0
+early_margin [file join $views $library.lib.tmp] 2.0
 move_into_place [file join $views $library.lib]
 
 # ----------------------------------------------------------------------------
