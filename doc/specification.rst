@@ -684,18 +684,27 @@ again, so the balance is made once more on the routed and extracted top in
 the ECO stage, in rounds that each judge the extraction of the round
 before:
 
-- the subtrees behind each clock gate and free buffer are brought to the
-  latest by whole buffers at their clock inputs and then by the sizes of
-  their driving cells and of those buffers, and the partition trunk's last
-  buffers, one a pin, in the same way;
-- buffers after the core clock multiplexer, counted at the step that the
-  round before measured, taken out where the strip overshoots, and then
-  sized, set the strip's mean arrival at SS to the partitions' mean
-  register latency. For each partition, that is the arrival at its pin
+- the subtrees behind each clock gate and free buffer are brought to one
+  aim by whole buffers at their clock inputs and then by the sizes of their
+  driving cells and of those buffers. Each subtree's reach by size is read
+  first. The aim is the time that leaves the largest miss smallest when
+  each subtree takes the count of buffers, in or out, whose reach lies
+  nearest it. The partition trunk's last buffers, one a pin, are balanced
+  the same way;
+- buffers after the core clock multiplexer set the strip's mean arrival at
+  SS against the partitions' mean register latency. They are counted at the
+  step that the round before measured and sized within the reach that each
+  round reads, and whole buffers go in or out only where sizes cannot reach.
+  For each partition, the mean register latency is the arrival at its pin
   plus the mean latency of its registers behind the pin. The partition's
   functional timing session of each corner writes this mean beside its
   timing view (``rif_port_<corner>.clock``), and the top moves it by the
-  view's own change of latency with the slew at the pin;
+  view's own change of latency with the slew at the pin. The flow's session
+  reads the offset about 6 ps higher at SS than flat timing, which reads
+  the partitions' registers from the netlist, and flat timing at FF reads
+  6 to 8 ps above its SS figure. The flow therefore takes its own reading
+  to +2 ps, which puts both corners of flat timing about equally either
+  side of the designed 0 ps (*runs/clock-structure-01*, section 6);
 - in shift mode, buffers after the ring clock multiplexer bring the ring
   registers to the strip's arrival of ``scan_clk4``, measured again on the
   new wires, shortened where the ring comes late and sized where it comes
