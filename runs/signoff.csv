@@ -22,16 +22,16 @@ wagga_rif,bench_rule_latency_max,7
 wagga_rif,bench_verdict_latency_max,7
 wagga_rif,bench_workload_end_ns,12458
 wagga_rif,bench_workload_start_ns,4458
-wagga_rif,cell_area_um2,7085.09
+wagga_rif,cell_area_um2,7044.04
 wagga_rif,core_area_um2,148170
 wagga_rif,die_area_um2,150114
-wagga_rif,excepted_endpoints,11003
+wagga_rif,excepted_endpoints,10985
 wagga_rif,exceptions,27
-wagga_rif,hold_slack_ns,0.004095
+wagga_rif,hold_slack_ns,0.00187
 wagga_rif,max_delays_ns,12.7
 wagga_rif,period_ns,1
-wagga_rif,power_mw,139.412
-wagga_rif,setup_slack_ns,0.005484
-wagga_rif,synth_cells,34575
+wagga_rif,power_mw,139.655
+wagga_rif,setup_slack_ns,0.057503
+wagga_rif,synth_cells,34686
 wagga_rif,timed_endpoints,87291
-wagga_rif,wire_length_um,465101
+wagga_rif,wire_length_um,473282
