@@ -3,9 +3,9 @@
 ..                          hold budgets
 .. ===========================================================================
 
-=========================================================================
+===========================================================================
 clock-structure-01: two trunks, local trees and derived hold budgets, b9-r9
-=========================================================================
+===========================================================================
 
 1. Cause
 ========

@@ -33,3 +33,6 @@ flow-reference-01,wagga_rif,final,5.5,0,4.1,,,7085,43017,9d37291,a mode for each
 capture-signoff-01,wagga_rif,final,632.9,0,5.1,,,7085,43017,9d37291,capture mode at both levels; scan_en bound 11.7 ns met by 7.28 ns at SS; top func setup SS +5.5 ps; tree skew 37.6 ps SS (own miss); sign-off without drc passes (b8)
 release-1.1,rif_port,final,90.7,0,6.2,,0,2344,12475,69d0f37,release run r5 from a clean checkout; SIGNOFF PASS in func shift and capture under the release bars; record within 2%
 release-1.1,wagga_rif,final,5.5,0,4.1,,0,7085,43017,69d0f37,release run r5; SIGNOFF PASS in three modes under the release bars; own checks pass but the listed tree skew (37.6 ps SS); IR 0.92% with both levels
+clock-structure-01,wagga_rif,final,57.5,0,1.9,,0,7044,42866,0e5faf7,two trunks from the north centre; subtrees to a planned aim within the sizes' reach and offset rounds that read it (b13 on r8's routed top): strip 17.9 ps SS 22.8 FF; offset -2.5/+2.3 ps; flat setup +65.7 ps; top recorded
+release-1.2,rif_port,final,82.7,0,7.6,,0,2340,12458,0e40d73,release run r9 from a clean checkout; SIGNOFF PASS in func shift and capture under the release bars; record within 2%; layout equal to r8's
+release-1.2,wagga_rif,final,57.5,0,1.9,,0,7044,42866,0e40d73,release run r9; SIGNOFF PASS in three modes under the release bars; every own check passes; strip tree 17.9 ps SS; offset -2.5 ps SS; 874 hold cells; IR 0.97% with both levels
