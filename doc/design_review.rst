@@ -287,8 +287,9 @@ its level and stage. The status column gives the state at the last landing. Runs
        sections 7.6 and 7.9).
      - Sign-off's ``clocks`` check at both levels, and the own port skew
        figure at SS and FF (release 1.2 run).
-     - fixed in the plan; open until the release 1.2 run
-       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+     - fixed (release-1.2, build r9): sign-off's ``clocks`` check passes
+       at both levels, and the port skew is 22.2 ps at SS and 13.0 ps at
+       FF against 50 ps (own ``check-figures``)
    * - D2
      - ``hash_header <= in_header`` and ``hash_valid <= in_valid`` copy the
        input registers into balanced registers with no logic between, and
@@ -304,8 +305,12 @@ its level and stage. The status column gives the state at the last landing. Runs
      - Port registers stay on the balanced tree.
      - Hold cells counted by class (``make report-growth``) before and
        after the change (release 1.2 run).
-     - fixed in the plan; open until the release 1.2 run
-       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+     - fixed (release-1.2, build r9): every register stays on the
+       balanced tree. ``make report-growth`` on the release build counts
+       468 hold cells in each partition, 212 of them on the header inputs
+       (356 in release-1.1), and 874 at the top, 787 of them on the event
+       outputs into the slices and none on the header inputs (945 in
+       release-1.1)
    * - D3
      - In the outcome queue, ``vrd_valid`` and ``cpl_valid`` load under a
        term that depends on ``vrd_ready`` and ``cpl_ready``, and the
@@ -324,8 +329,12 @@ its level and stage. The status column gives the state at the last landing. Runs
      - The top's setup slack at SS in ``func``, at sign-off and in flat
        timing, +50 ps or more. The partition's hold repair report on
        ``vrd_ready`` and ``cpl_ready`` (release 1.2 run).
-     - fixed in the plan; open until the release 1.2 run
-       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+     - fixed at the partition; partly at the top (release-1.2, build r9):
+       the top's setup slack at SS in ``func`` is +57.5 ps at sign-off and
+       +65.7 ps flat. The top still puts hold cells on the ready inputs'
+       paths (eight on ``vrd_ready``, six on ``cpl_ready``, ``make
+       report-growth``) for its own 8 ps margin, and its worst setup path
+       runs from ``vrd7_ready`` through two of them into ``u_port7``
    * - D4
      - Each partition's ``core_clk`` pin takes the raw clock, while the
        strip's registers run on ``top_core_clk`` behind
@@ -342,8 +351,10 @@ its level and stage. The status column gives the state at the last landing. Runs
      - Equivalence of the final netlists with the RTL, the scan shift
        simulation through all 20 chains, and flat timing in ``func`` at SS
        (release 1.2 run).
-     - fixed in the plan; open until the release 1.2 run
-       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+     - fixed (release-1.2, build r9): sign-off's ``equiv`` check passes at
+       both levels, the scan shift passes all 20 chains (own
+       ``check-scan-wagga_rif``), and flat timing in ``func`` at SS is met
+       by +65.7 ps
    * - D5
      - One skew figure over the registers of both levels fails even the
        tree of release 1.0. At SS the top's registers spanned 503.5 to
@@ -361,8 +372,10 @@ its level and stage. The status column gives the state at the last landing. Runs
        against the bound. A bad-input case moves the strip's tree to an
        offset of +40 ps at SS and -40 ps at FF and must fail both rows
        (``tests/cases/figures_strip_offset``).
-     - fixed in the plan; open until the release 1.2 run
-       (release-1.2 (build r8): top setup +68.2 ps SS at sign-off and +72.0 ps flat; the strip tree (31.8 ps SS, 33.9 ps FF) and the SS offset (-10.9 ps) miss their own bounds, listed in signoff/pending)
+     - fixed (release-1.2, build r9): the strip's tree is 17.9 ps at SS
+       and 22.8 ps at FF against 30 ps, the offset -2.5 ps at SS and
+       +2.3 ps at FF against 10 ps, and the bad-input case fails both rows
+       (own ``check-figures`` and its negative case in the release run)
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

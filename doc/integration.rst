@@ -21,7 +21,7 @@ architecture in *Wagga-RIF specification*.
 Every figure in these notes comes from the release run ``release-1.1``
 (build ``r5``, commit 69d0f37), which built both levels from a clean checkout
 and ran the sign-off command on each, unless another run is named. The same
-run gives the figures of *Wagga-RIF releases*, section 1.4. Figures that
+run gives the figures of *Wagga-RIF releases*, section 2.4. Figures that
 rest on the SRAM's typical-only view are estimates (section 8).
 
 2. Outline and pins
@@ -110,7 +110,7 @@ every signal between them crosses through a synchronizer inside the block.
 
 The clock latency from the block's pin of each clock to the registers that
 take or drive a port is given in the following table, as the range over the
-eight ports in release-1.2 (build r8). Each figure is the rising-edge arrival
+eight ports in release-1.2 (build r9). Each figure is the rising-edge arrival
 midway between early and late, through the built trees of both levels with
 extracted wires, in ps. The ready and result row covers the registers behind
 ``vrd<p>_ready``, ``cpl<p>_ready``, ``hdr<p>_ready``, ``vrd<p>_`` and
@@ -130,44 +130,44 @@ register and the gate of its outcome queue, whose enables come from
      - FF
    * - header inputs
      - ``core_clk``
-     - not measured
-     - not measured
+     - 547.8 to 563.1 ps
+     - 313.7 to 322.8 ps
    * - ready and results
      - ``core_clk``
-     - not measured
-     - not measured
+     - 531.8 to 560.4 ps
+     - 301.3 to 316.2 ps
    * - clock gates
      - ``core_clk``
-     - not measured
-     - not measured
+     - 463.8 to 477.7 ps
+     - 266.8 to 274.1 ps
    * - port reset registers in the strip
      - ``core_clk``
-     - not measured
-     - not measured
+     - 553.4 to 563.3 ps
+     - 309.2 to 320.0 ps
    * - ring port registers
      - ``ring_clk``
-     - not measured
-     - not measured
+     - 261.1 to 268.6 ps
+     - 144.2 to 152.6 ps
    * - clock gate of the ring ports
      - ``ring_clk``
-     - not measured
-     - not measured
+     - 188.9 ps
+     - 104.8 ps
 
-The mean latency over every register on the clock in release-1.2 (build r8)
-is 556.7 ps at SS and 316.0 ps at FF for ``core_clk``, and 271.5 ps and
-151.5 ps for ``ring_clk`` (own ``check-flat``). The chip's clock tree
+The mean latency over every register on the clock in release-1.2 (build r9)
+is 554.0 ps at SS and 314.3 ps at FF for ``core_clk``, and 263.7 ps and
+147.6 ps for ``ring_clk`` (own ``check-flat``). The chip's clock tree
 balances the block as one sink with that insertion delay. The partitions'
 pins hang from one matched trunk and the strip's registers are held to the
 partitions' mean (section 3.5), so a port's latency does not grow with its
-distance from the clock pin. In release-1.2 (build r8) the skew over the
-port registers of the whole block is 24.7 ps at SS and 14.6 ps at FF (own
+distance from the clock pin. In release-1.2 (build r9) the skew over the
+port registers of the whole block is 22.2 ps at SS and 13.0 ps at FF (own
 ``check-figures``). The Liberty views carry these latencies in their arcs.
 
 The figures are measured with ``checks/figures/port_latency.tcl`` on the
 netlists and SPEF that the flat timing check copies from the final layouts
 (``build/checks/flat/inputs``), one session at SS and one at FF, each of
 about 10 s on build r5. The sessions are not part of the release run. They
-run after it from the same checkout, in the layout tool that runs the flat
+ran after it (build r9) from the same checkout, in the layout tool that runs the flat
 timing check (``FLAT_EXE`` in the tools' make include), as given in the
 following example.
 
@@ -225,20 +225,24 @@ by balance buffers at their inputs and by the sizes of the tap buffers. On
 the routed and extracted top, the following are balanced in measured
 rounds, each judged on the extraction that the round before left:
 
-- the subtrees behind the strip's clock gates and free buffers, against the
-  latest of them, by balance buffers at their clock inputs and then by
-  sizes,
+- the subtrees behind the strip's clock gates and free buffers, to one aim
+  within their reach by size, by balance buffers at their clock inputs and
+  then by sizes,
 - the partition trunk's eight last buffers, one for each pin, in the same
   way,
 - the strip's mean arrival against the partitions' mean register arrival,
-  by buffers after ``u_core_clock_mux`` and then by their sizes.
+  by buffers after ``u_core_clock_mux`` and by their sizes. The flow aims
+  its own reading of the offset at +2 ps, which puts flat timing at SS and
+  FF about equally either side of 0 (*runs/clock-structure-01*,
+  section 6).
 
 A partition's mean register arrival is the late arrival at its pin plus the
 mean latency behind the pin from the partition's clock latency file
 (section 3.4). The trunk buffers keep their size in every round, so that
 their edges stay as sharp at SS as at FF and the offset does not move
-between the corners. After the balance in release-1.2 (build r8) the eight
-partition pins see ``core_clk`` within 6.2 ps of one another at SS.
+between the corners. After the balance in release-1.2 (build r9) the eight
+partition pins see ``core_clk`` within 5.1 ps of one another at SS (the
+flow's reading).
 
 In ``func`` the ring's tree is balanced to its latest register. In shift,
 buffers after ``u_ring_clock_mux`` bring the ring registers to the strip's
@@ -325,7 +329,7 @@ maximum budgets cover it as well. Each partition's own spread is the
 partition's figure, judged against the partition's own 30 ps bound, and is
 not added to the top's.
 
-The figures of release-1.2 (build r8) are given in the following table, from
+The figures of release-1.2 (build r9) are given in the following table, from
 the rows of the own ``check-figures`` on flat timing. Latencies count from
 the top's clock port.
 
@@ -339,17 +343,17 @@ the top's clock port.
      - FF
    * - ``skew core_clk top`` in ``func``, the strip's own tree
      - 30 ps
-     - 31.8 ps
-     - 33.9 ps
+     - 17.9 ps
+     - 22.8 ps
    * - ``skew scan_clk4 top`` in shift
      - 30 ps
-     - 31.8 ps
-     - 33.9 ps
+     - 17.9 ps
+     - 23.0 ps
    * - ``offset core_clk partition - top`` in ``func``, the partitions'
        mean arrival less the strip's
      - 10 ps either way
-     - -10.9 ps
-     - -3.0 ps
+     - -2.5 ps
+     - +2.3 ps
    * - ``skew core_clk each partition`` in ``func``
      - 30 ps
      - 27.2 ps
@@ -392,11 +396,13 @@ and ready ANDed with the port's registered reset. ``ring_in_ready`` depends
 on ``ring_in_data`` within the cycle, because the address decides whether an
 access must wait.
 
-In release-1.2 (build r8) the worst setup slack of the block at SS in
-``func`` is 68.20 ps at sign-off and 72.01 ps in flat timing. Hold is met at
-FF with 7.80 ps on the worst path of the block, and the worst hold between
-the levels is 11.10 ps at FF (own ``check-flat``, flat across both
-levels). In release 1.1 (build r5) the worst setup path ran from
+In release-1.2 (build r9) the worst setup slack of the block at SS in
+``func`` is 57.50 ps at sign-off and 65.65 ps in flat timing, on
+``vrd7_ready`` into the clock gate of ``u_port7``'s outcome queue. Hold is
+met at FF with 1.87 ps at sign-off, on the header inputs of ``u_port1``,
+and with 7.80 ps on the worst path of the block in flat timing, where the
+worst hold between the levels is 11.41 ps at FF (own ``check-flat``, flat
+across both levels). In release 1.1 (build r5) the worst setup path ran from
 ``cpl1_ready`` to the read pointer of the outcome queue in ``u_port1``
 (``u_outcome_queue.read_ptr[2]``), with 0.74 ps of slack at SS in flat
 timing, because the top padded the ready on its pin's net for the
@@ -991,5 +997,12 @@ SIGNOFF PASS on each under the release bars in func, shift and capture.
 Every own check passed in the same run except ``check-figures``, which
 failed on the skew of the top's own registers against the flow's 30 ps tree
 bound (37.6 ps on ``core_clk`` in func and 37.7 ps on ``scan_clk4`` in
-shift, both at SS). The open items are listed in ``signoff/pending`` and in
-*Wagga-RIF releases*, section 1.5.
+shift, both at SS). The open items of release 1.1 are listed in *Wagga-RIF
+releases*, section 2.5.
+
+In release-1.2 (build r9, commit 0e40d73) the sign-off command gave
+SIGNOFF PASS on each level under the release bars in func, shift and
+capture, and every own check passed in the same run. The clock structure, the port budgets and the figures of
+sections 3 and 4 that name build r9 come from that run. The open items of
+release 1.2 are listed in ``signoff/pending`` and in *Wagga-RIF releases*,
+section 1.4.

@@ -6,44 +6,203 @@
 Wagga-RIF releases
 ==================
 
-0. Release 1.2, not completed
-=============================
-
-Release 1.2 was run once from a clean checkout (commit 87c588c, run
-``release-1.2``, build r8, ``make -k -j2 signoff SIGNOFF_FLAGS=--release
-THREADS=8``) and is not signed off. What changed from 1.1, each with its
-record:
-
-- the top's clock by structure: a partition trunk matched to the eight
-  clock pins, a strip trunk behind the core clock mux with a tap per slice,
-  free registers behind one buffer like the gated ones, the builder on the
-  local trees alone, and measured balance rounds on the routed top
-  (*runs/clock-structure-01*);
-- the partition's minimum port delays derived from the top's shortest paths
-  (specification, section 7.9), and the partition's sign-off entries
-  carrying them;
-- the flow's extraction reading the constraints again, so that the port
-  budgets' reference registers are picked on extracted wires (header inputs
-  from 10.7 ps to within 3.5 ps of sign-off on release 1.1's layout);
-- the 18 gated outputs of pairs 1 to 3 timed at sign-off in capture;
-- the IR workload build ordered under ``make -j2``; the ``scan_en`` bound
-  in each mode's view SDC;
-- findings D1 to D5 in the review table.
-
-Figures of the run: ``rif_port`` SIGNOFF PASS (30 checks);
-``wagga_rif`` 30 checks passed, ``record`` failed (its file holds release
-1.1's figures); top setup SS +68.2 ps at sign-off, +72.0 ps flat; hold FF
-+4.0 ps at sign-off, +7.8 ps flat; strip tree 31.8 ps SS and 33.9 ps FF;
-offset -10.9 ps SS and -3.0 ps FF; port skew 24.7 ps SS. Open: the record
-file, the strip's skew and offset bounds, and one views-check arc, each a row
-of ``signoff/pending``. The hold cell count by class was not measured on the
-release build (build b12: 1,263 top cells after the ECO, 485 in each
-partition).
-
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 gives the top a clock built by structure and derives the hold
+budgets at the partition's boundary, to win back the setup margin that
+release 1.1 gave up and to bring the top's tree within the flow's own
+bound. The RTL is unchanged from the freeze at 8dbed5d, and the locked
+limits and the top's constraints are unchanged. In the release run the
+sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
+``wagga_rif`` under the release bars, in ``func``, ``shift`` and
+``capture``, and every own check and its bad-input case passed in the same
+run.
+
+1.2 Changes from release 1.1
+----------------------------
+
+The changes are given in the following table, each with its reason and the
+record that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Reason
+     - Record
+   * - two trunks of fixed ``BUFx12f`` buffers from the north centre: one
+       matched to the eight partition clock pins, one behind the core clock
+       mux to a tap per slice and one for the centre units; each tap's free
+       registers behind one buffer like the gated ones; the tree builder on
+       the local trees alone
+     - release 1.1's tree came from the builder with a 95 ps limit and was
+       balanced afterwards; six attempts gave 30.0 to 60.4 ps, and the
+       partitions' registers were clocked 30 to 37 ps after the strip's mean
+     - clock-structure-01, sections 2 and 3
+   * - the partitions' mean register latency behind the pin written beside
+       each corner's timing view (``rif_port_<corner>.clock``), and the
+       strip's mean set against it on the routed top
+     - a timing view gives only the earliest and latest clock path
+     - clock-structure-01, section 2
+   * - balance rounds on the routed top: the subtrees and the partition
+       trunk's last buffers to a planned aim within the sizes' reach, the
+       strip-to-partition offset in rounds that read the sizes' reach, the
+       ring in shift
+     - routed wires move the trees; aiming at the latest subtree left
+       subtrees up to 29 ps apart at the smallest gate size, and the offset
+       rounds stalled at -5.6 ps (r8)
+     - clock-structure-01, sections 3 and 6
+   * - the partition's minimum input and output delays derived from the
+       top's shortest paths at FF (specification, section 7.9), and the
+       partition's sign-off entries carrying them
+     - every minimum was 0, so the partition padded inputs for a minimum
+       that its pins never see, and the top padded the ready inputs on the
+       pin nets (finding D3)
+     - clock-structure-01, section 4
+   * - every extraction reads the scenes' constraints again
+     - the port budgets' reference registers were picked on the wires of
+       the stage before; header-input hold at FF read up to 10.7 ps better
+       than sign-off
+     - clock-structure-01, section 1; flow-reference-01
+   * - pairs 0 to 3 take their clock pin as the reference in capture, and
+       only pair 0's six gated outputs stay masked
+     - the 18 gated outputs of pairs 1 to 3 can be timed at sign-off
+     - capture-signoff-01
+   * - the IR workload build waits for its inputs and locks its folder
+     - release 1.1's run started it once before its inputs existed
+     - release-1.2
+   * - the ``scan_en`` bound in each mode's view SDC
+     - the timing models leave the bound out
+     - integration notes, section 9
+   * - the top's early clock-to-output tables 2 ps earlier, in place of 1 ps
+     - ``scan_out[7]`` read 1.49 ps late against flat timing (r8)
+     - clock-structure-01, section 6
+
+1.3 Builds and figures
+----------------------
+
+The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean checkout of commit 0e40d73 into an empty build
+tree (``r9``). Its figures are given in the following table. SRAM arcs,
+power and IR rest on the SRAM's typical-only view and are estimates.
+
+================================= ============== ============================ =================================
+Figure                            Target         Release 1.2                  Source in release-1.2
+================================= ============== ============================ =================================
+sign-off, ``rif_port``            PASS           SIGNOFF PASS, three modes    sign-off command, release bars
+sign-off, ``wagga_rif``           PASS           SIGNOFF PASS, three modes    sign-off command, release bars
+partition setup SS, hold FF,      0 ps           +82.7, +7.6 ps (estimate)    sign-off ``slack``
+func
+partition setup SS, hold FF,      0 ps           +321.1, +7.6 ps              sign-off ``slack``
+capture
+top setup SS, func                +50 ps         +57.5 ps (1.1: +5.5)         sign-off ``slack``
+top hold FF, func                 0 ps           +1.9 ps (1.1: +4.1)          sign-off ``slack``
+top setup SS, hold FF, shift      0 ps           +446.3, +5.7 ps              sign-off ``slack``
+top setup SS, hold FF, capture    0 ps           +446.3, +5.7 ps              sign-off ``slack``
+``scan_en`` bound, capture        11.7 ns        7.46 ns to spare SS,         own ``check-flat``
+                                                 8.59 ns FF
+flat timing, worst of three modes +50 ps setup   +65.7 ps setup (func SS),    own ``check-flat``
+                                  at SS, 0 ps    +7.8 ps hold (FF)
+                                  hold
+equivalence in capture            proved         proved, 5.3 s partition,     own ``check-equiv-capture``
+                                                 17.2 s top
+hold cells, partition and top     none           468 and 874 (447 and 1,374   ``make report-growth``
+                                                 in release 1.1)
+partition utilization             54.0% +- 0.5   54.01%                       own ``check-figures``
+strip tree, ``core_clk``,         30 ps          17.9, 17.9 ps SS,            own ``check-figures``
+``scan_clk4``                                    22.8, 23.0 ps FF
+offset, partitions less strip     10 ps either   -2.5 ps SS, +2.3 ps FF       own ``check-figures``
+                                  way
+insertion, strip and partitions'  none           555.9 and 553.4 ps SS,       own ``check-figures``
+registers, ``core_clk``                          312.6 and 314.9 ps FF
+                                                 (1.1: 509.7 and 516.0 SS,
+                                                 298.1 and 305.6 FF)
+port skew, ``core_clk``           50 ps          22.2 ps SS, 13.0 ps FF       own ``check-figures``
+partition outline                 15,125 um2     77.814 x 190.62 um,          sign-off ``placement``
+                                                 14,833 um2
+die                               153,000 um2,   682.182 x 220.05 um,         sign-off ``goals``
+                                  about 3:1      150,114 um2, 3.10:1
+IR at 1.25 times load, both       3%             0.97% VSS, 0.81% VDD         own ``check-ir``
+levels                                           (estimate)
+power at the workload, SS         none           139.7 mW (estimate)          sign-off ``power``
+cells, final                      184,000        142,530 (77%)                12,458 x 8 + 42,866
+================================= ============== ============================ =================================
+
+The benches, coverage, mutants, scan shift, reset, channels and SLVT share
+of the same run are given in the README's table. The hold cells were counted by
+``make report-growth`` on the release build after the run. In each
+partition 212 of the 468 sit on the header inputs (356 in release 1.1). At
+the top none sits on the header inputs (945 in release 1.1), 787 sit on the
+partitions' event outputs into the slices, and 14 on the ready inputs.
+
+Two earlier runs of release 1.2's scripts did not pass: r7 (commit
+3b474c2) failed the top's ``electrical`` check (``ring_clk`` port
+unbuffered, ``test_mode`` at the core clock mux 327 ps against 320), and r8
+(commit 87c588c) failed the top's ``record`` check and missed the strip's
+skew and offset bounds (*runs/clock-structure-01*, section 5).
+
+1.4 Open items
+--------------
+
+The items that stand open in release 1.2 are listed in the following
+table. The first is the one row of ``signoff/pending``.
+
+============================ ============================== ==================================================
+Item                         Figure                         Cause and state
+============================ ============================== ==================================================
+locked cell limits           42,000 partition and 32,000    The locked limits are twice the specification's
+(``limits-cells``)           top, against 21,000 and        sizes. The size check passes under either.
+                             16,000
+top hold at FF in ``func``   +1.9 ps at sign-off, +7.8 ps   Met. The flow's own reading is +7.9 ps, within its
+                             flat                           8 ps margin of sign-off's; the header inputs of
+                                                            ``u_port1`` are the worst ends.
+ready inputs at the top      14 hold cells, worst setup     The top pads ``vrd_ready`` and ``cpl_ready`` for
+                             path through two of them       its own 8 ps hold margin; setup stays +57.5 ps at
+                                                            sign-off (finding D3, partly fixed).
+offset read three ways       flow +3.3 ps, flat -2.5 ps     The flat check reads the partitions' registers
+                             at SS                          from the netlist, about 2.5% shorter behind the
+                                                            pin than a database session; the flow aims at
+                                                            +2 ps to allow for it (*runs/clock-structure-01*,
+                                                            section 6).
+balance judged at SS         strip tree 22.8 ps at FF       FF follows from the like structure; the flow does
+                             against 17.9 ps at SS          not balance at FF.
+gated outputs of pair 0 in   six outputs untimed from       Slices 0 and 1 gate them at 8 ns, inside pair 0's
+capture                      ``scan_clk4``                  strobe, so the tester masks them in every pattern
+                                                            (``constraints/wagga_rif_capture.sdc``).
+capture coverage             not measured                   No stuck-at pattern generation was run.
+SRAM corners                 typical view only              Every SS and FF figure that involves an SRAM arc,
+                                                            the power and the IR drop are estimates.
+thread count                 two jobs of eight threads      The release run used ``make -j2`` with
+                             on 15 cores                    ``THREADS=8``, as releases 1.0 and 1.1, so it
+                                                            could ask for 16 threads at once.
+============================ ============================== ==================================================
+
+1.5 Reproducing the releases
+----------------------------
+
+Each release is repeated from its commit with ``build`` a link to an empty
+folder outside the checkout, as given in the following commands. Releases
+1.1 and 1.0 build from their own commits with their own scripts and
+``runs/signoff.csv``.
+
+.. code-block:: sh
+
+   git checkout 0e40d73     # release 1.2
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+   git checkout 69d0f37     # release 1.1
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+   git checkout 52e0209     # release 1.0
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 adds the capture cycle of a scan pattern to sign-off, as a third
@@ -53,9 +212,9 @@ changed, each change with its reason in a run record. In the release run
 the sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
 ``wagga_rif`` under the release bars, in ``func``, ``shift`` and
 ``capture``. One own check fails as a listed miss, the top's tree skew
-against the flow's own 30 ps bound (section 1.5).
+against the flow's own 30 ps bound (section 2.5).
 
-1.2 Changes from release 1.0
+2.2 Changes from release 1.0
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -111,15 +270,15 @@ record that shows it.
        layout script changes (finding C5)
      - this section
 
-1.3 Contents
+2.3 Contents
 ------------
 
-Release 1.1 holds the items of section 2.2, with the capture views,
+Release 1.1 holds the items of section 3.2, with the capture views,
 ``rif_port_all_CORNER.lib`` in place of ``rif_port_both_CORNER.lib``, and
 ``wagga_rif.capture_mask`` among the hand-off files (*Wagga-RIF
 integration notes*, section 9).
 
-1.4 Builds and figures
+2.4 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -169,7 +328,7 @@ The benches, coverage, mutants, scan shift, reset, channels and SLVT share
 of the same run are given in the README's table. The hold cells were counted
 by ``make report-growth`` on the release build after the run.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 The items that stand open in release 1.1 are listed in the following
@@ -205,7 +364,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-1.6 Reproducing the releases
+2.6 Reproducing the releases
 ----------------------------
 
 Each release is repeated from its commit with ``build`` a link to an empty
@@ -219,10 +378,10 @@ builds from its own commit with its own scripts and ``runs/signoff.csv``.
    git checkout 52e0209      # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 delivers Wagga-RIF, the requester ID filter of an eight-port PCIe
@@ -235,9 +394,9 @@ Both levels are signed off. In the release run the sign-off command gave
 SIGNOFF PASS on ``rif_port`` and then on ``wagga_rif``, each under the
 release bars, where nothing may stand open, and every check of the
 project's own passed in the same run. The items that stay open are listed in
-section 2.4.
+section 3.4.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release holds the items of the following table. Paths of built files
@@ -263,16 +422,16 @@ sign-off excerpts                  the verdict of every check of each level's
 run records                        the table of runs (``runs/runs.csv``), the
                                    sign-off figures (``runs/signoff.csv``) and
                                    one record of each run that decided something
-open items                         ``signoff/pending`` and section 2.4
+open items                         ``signoff/pending`` and section 3.4
 ================================== =================================================
 
 The source is the repository at the release commit. It builds every file
 above from a clean checkout with the installed tools (``tools/README.rst``).
 
-2.3 Builds and figures
+3.3 Builds and figures
 ----------------------
 
-2.3.1 Source
+3.3.1 Source
 ~~~~~~~~~~~~
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -294,7 +453,7 @@ RTL           frozen    8dbed5d                      *Wagga-RIF specification*,
 Every own check, the IR document, every bad-input case, the views and their
 check passed in the same run, and the make target ended without error.
 
-2.3.2 Figures
+3.3.2 Figures
 ~~~~~~~~~~~~~
 
 The targets and the release run's figures are given in the following table.
@@ -350,7 +509,7 @@ notes*, section 3.2. The scan, reset, flat timing, figures and IR checks are
 the project's own checks, and their reports are excerpted in
 ``runs/excerpts/release-1.0-own-checks.txt``.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items that stand open in release 1.0 are listed in the following table.
@@ -384,7 +543,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-2.5 Reproducing the release
+3.5 Reproducing the release
 ---------------------------
 
 The release run is repeated with the following commands, with ``build`` a

@@ -719,9 +719,9 @@ The trunks share only the clock port, so OCV acts on their unshared
 latency, about 500 ps at SS from the port to the registers on either side
 of a path between the strip and a partition. The top's margins are timed
 with it. Its setup slack at SS in ``func`` must be +50 ps (5% of the period)
-or more, and is +68.2 ps at sign-off and +72.0 ps in flat timing in
-release-1.2 (build r8). Its hold slack at FF is +4.0 ps at sign-off and
-+7.8 ps flat (build r8).
+or more, and is +57.5 ps at sign-off and +65.7 ps in flat timing in
+release-1.2 (build r9). Its hold slack at FF is +1.9 ps at sign-off and
++7.8 ps flat (build r9).
 
 The trees are judged on the routed and extracted top at SS and FF by the
 two figures of the following table, which the project's figures check
@@ -739,13 +739,13 @@ strip's tree of ``scan_clk4`` in shift is held to the same 30 ps.
    * - strip's own tree, the spread of the strip's ``core_clk`` registers
        (``skew core_clk top``)
      - 30 ps
-     - 31.8 ps, miss (build r8)
-     - 33.9 ps, miss (build r8)
+     - 17.9 ps (build r9)
+     - 22.8 ps (build r9)
    * - offset, the partitions' mean arrival less the strip's
        (``offset core_clk partition - top``)
      - 10 ps either way
-     - -10.9 ps, miss (build r8)
-     - -3.0 ps (build r8)
+     - -2.5 ps (build r9)
+     - +2.3 ps (build r9)
 
 The designed offset is 0 ps, and its bound of 10 ps is the share that the
 minimum delays of section 7.9 keep for it, so hold at the boundary holds
@@ -757,12 +757,15 @@ external delay and the estimated port buffer and wire, 10 ps on
 ``hdr_ready``, and the pins toward the strip keep far more (about 165 ps on
 the broadcast inputs). The top's constraints keep the external delays of
 the requirement. The bound therefore fits in every margin, with nothing to
-spare on ``hdr_ready``. The least setup slack at the top on a path through
-a partition pin was not extracted from the release run (build r8).
+spare on ``hdr_ready``. The least setup slack on a path through a
+partition pin is +65.7 ps at SS in flat timing, from ``vrd7_ready`` into
+``u_port7`` (build r9), against the worst of the whole block at the same
+figure.
 
-Each partition's own spread (about 20 ps at SS in release-1.1, build
-``r5``) is the partition's figure, judged against the partition's own
-30 ps bound, and is not added to the top's.
+Each partition's own spread (27.2 ps at SS and 19.6 ps at FF in
+release-1.2, build r9, counted from the top's clock port) is the
+partition's figure, judged against the partition's own 30 ps bound, and is
+not added to the top's.
 
 SRAM clocks are taken ahead of the register tree by about 50 ps. The SRAM
 inputs need 50 ps of hold, and the advance meets it without long buffer chains
