@@ -132,6 +132,7 @@ include $(sort $(wildcard flow/*/block.mk))
 include $(sort $(wildcard checks/*.mk))
 include ci.mk
 include signoff.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -326,8 +326,11 @@ Offset   Name           Type  Contents
 0x02     MULTI          RO    headers with several hitting ways
 0x03     CORRECTED      RO    headers with a corrected row in any way
 0x04     UNCORRECTABLE  RO    headers with an uncorrectable row in any way
+0x05     LOG_STATUS     RO    [3:0] valid bits of entries 0 to 3,
+                              [4] lost (release 1.3)
 0x06     COUNTER_CLEAR  W     [4:0] counters to clear, bit n for offset n
-0x07     LOG_FREE       W     [3:0] log entries to free
+0x07     LOG_FREE       W     [3:0] log entries to free, [4] 1 clears the
+                              losses that LOG_STATUS has returned (1.3)
 0x08+8e  LOG<e>_0       RO    [31] valid, [30:28] reason, [20] privileged,
                               [19:0] PASID; a read snapshots entry e
 0x09+8e  LOG<e>_1       RO    [31:16] requester ID, [15:8] Fmt and Type
@@ -380,6 +383,23 @@ snapshot of the whole entry, and words 1 to 4 are read from that snapshot.
 Each port has one snapshot, so words 1 to 4 of an entry read 0 unless the
 last word-0 read of that port was of the same entry and found it valid. An
 entry that is not valid reads 0 in every word.
+
+From release 1.3, LOG_STATUS tells software which entries are valid and
+whether a denial was lost. A denial is lost at an edge where it arrives and
+no entry is free once that edge's LOG_FREE has been applied. An entry freed
+on the denial's edge takes the denial, and nothing is lost. Each loss sets
+``lost`` (LOG_STATUS[4]) and is also held as not yet read. A read of
+LOG_STATUS returns the register as it stood before the read's edge, takes no
+snapshot and marks every loss before that edge as read. A write of LOG_FREE
+with bit 4 set clears ``lost`` only if no loss is still unread, that is, if
+no loss came after the last LOG_STATUS read or on the clearing edge. Bits 3
+to 0 of the same write free their entries as before. A core reset clears
+``lost`` and the unread losses with the log. A ring reset alone leaves both.
+
+The typical sequence is: read LOG_STATUS, read the valid entries, then write
+LOG_FREE with the entries read and bit 4 set. A denial lost at any time after
+that LOG_STATUS read keeps ``lost`` at 1 after the write, so it is reported
+by the next LOG_STATUS read.
 The timestamp is a 32-bit free-running count of core cycles that starts at 0
 on the first edge after a core reset, equal in every port.
 
@@ -456,7 +476,14 @@ Two broadcasts back to back                      applied in commit order, each a
 Ring read and counter increment in one cycle     the read returns the value before the
                                                  increment; the increment is kept
 Counter clear and increment in one cycle         the increment is kept
-Denial when the log is full                      counted, not logged
+Denial when the log is full                      counted, not logged; sets ``lost``
+Denial and LOG_FREE of an entry in one cycle     the freed entry takes the denial; no loss
+Loss and LOG_FREE bit 4 in one cycle             ``lost`` stays 1
+Loss and LOG_STATUS read in one cycle            the read returns the value before the
+                                                 loss; the loss stays unread, so a later
+                                                 LOG_FREE bit 4 leaves ``lost`` at 1
+LOG_STATUS read and LOG_FREE in one cycle        cannot meet: the ring has one access in
+                                                 flight
 Commit during the table clear                    held until the tables are ready
 Commit outstanding at a core reset               cancelled, STATUS[2] set
 Read waiting across a core reset                 answered with the error bit

@@ -427,6 +427,18 @@ in each slice, and every slice leaves reset on the same edge, so timestamps
 are equal across ports. The exact register behaviour is given in *Wagga-RIF
 interface*, section 6.4.
 
+From release 1.3 each slice also records lost denials. A denial that finds
+no free entry, after the frees of its own edge, sets ``lost`` and also a
+second register of losses not yet read. A read of LOG_STATUS (offset 0x05)
+returns the four valid bits and ``lost`` and clears the unread losses, except
+one on its own edge. LOG_FREE bit 4 clears ``lost`` only when no loss is
+unread, so the clear follows the counters' rule: nothing is removed that
+software has not read. Each slice holds three new registers (``lost``,
+``unread`` and the registered clear ``status_clear``, decoded like the other
+write masks). The read-return register takes LOG_STATUS as one more OR term,
+since every other read returns 0 at offset 0x05. The change is made as an
+ECO on the routed top of release 1.2 (section 9).
+
 Ring reads of core-domain registers are sent as a read request broadcast along
 the strip and answered on a pipelined 32-bit read-return chain to the centre.
 The result crosses to the ring domain as held data with a synchronized toggle.
@@ -445,6 +457,7 @@ Item                         Core reset alone                      Ring reset al
 rule tables                  cleared with the all-zero row         kept, lookups go on
 epochs, completer IDs        cleared                               kept
 counters, log, timestamp     cleared                               kept
+lost, unread losses (1.3)    cleared                               kept
 staged rule, injection mask  kept                                  cleared
 STATUS                       [3] set, [0] low until the clear ends cleared
 ready outputs                ``hdr<p>_ready`` low, and low for the ``ring_in_ready`` low
