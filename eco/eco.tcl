@@ -93,7 +93,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
   patch_slice $slice $chains
 }
 puts "eco: [llength $::eco_cells] cells added"
-route_changes patch
+eco_route patch
 
 # ----------------------------------------------------------------------------
 # Clock trees on the new wires
@@ -115,6 +115,8 @@ puts [format "eco: subtree means moved %+.1f to %+.1f ps, %d by more than 1 ps" 
   [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts] [llength $moved]]
 set offset [strip_offset patched]
 
+# These two rounds resize clock cells to other footprints, and their
+# legalization may move a neighbour, which the frozen check would show
 if {[llength $moved]} {
   begin_changes
   size_subtree_balance $roots func_$::setup_corner subtree_balance
@@ -151,7 +153,7 @@ if {abs($offset - $::offset_target) > $::offset_aim} {
     replace_cell $cell $best
     puts [format "eco: %s sized to %s, %.1f ps from the aim on the sample" $name $best $best_cost]
   }
-  route_changes offset
+  eco_route offset
   set offset [strip_offset sized]
 }
 report_trunk_arrivals eco
@@ -161,12 +163,27 @@ report_trunk_arrivals eco
 # ----------------------------------------------------------------------------
 # The constraints are read again, since the port budgets count from the
 # registers that the tree now gives. Hold is repaired to the flow's margin.
+# Every repair keeps the footprint of a cell that it resizes, so that no
+# cell of the base moves: in the first run, two event registers of
+# u_slice1 were made larger for setup and moved aside. Setup is repaired
+# to the ECO's own goal of +50 ps and not to the flow's 60 ps: the base
+# left 19 ends between the two, which took 139 buffers in the second run.
+# The router moves the repaired wires again, so hold gets a second round.
+set ::eco_setup_goal 50
 read_scenes_again
 begin_changes
-repair_design_with_test_inputs
-repair_timing -setup -setup_margin $::eco_setup_margin
+set_mode func_$::setup_corner
+unset_case_analysis [get_ports $::test_inputs]
+repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin -match_cell_footprint
+set_case_analysis 0 [get_ports $::test_inputs]
+repair_timing -setup -setup_margin $::eco_setup_goal -match_cell_footprint -skip_cell_moves -skip_gate_cloning
+lappend ::hold_repair_options -match_cell_footprint
 repair_hold $::eco_hold_margin
-route_changes repair
+eco_route repair
+
+begin_changes
+repair_hold $::eco_hold_margin
+eco_route hold
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -95,8 +95,13 @@ proc literal {net inverted point} {
       set other_distance $distance
     }
   }
-  if {$best ne ""} {
-    if {$best_distance > [dbu 40]} {
+  # A net of the right sense that ends far away is often a register's own
+  # output with few loads, which a long wire would slow beyond the slew
+  # limit (0.34 ns at one gate in the first run): a near net of the other
+  # sense and an inverter serve then
+  set reach [dbu 40]
+  if {$best ne "" && ($best_distance <= $reach || $other eq "" || $other_distance >= $best_distance)} {
+    if {$best_distance > $reach} {
       puts [format "eco: %s taken %.1f um away" [$best getName] [microns $best_distance]]
     }
     return $best
@@ -321,4 +326,53 @@ proc patch_slice {slice chains} {
     $pin connect [add_gate AO21x1 [list A1 $strobe A2 $value B $before] $at]
   }
   puts "eco: $p patched, $::eco_count gates"
+}
+
+# ----------------------------------------------------------------------------
+# Rounds of change
+# ----------------------------------------------------------------------------
+# As the flow's rounds, but every cell of the base stays where it stands,
+# resized or not: the repairs keep each cell's footprint, so only new cells
+# are legalized. Nets of new, resized and rewired cells are routed again.
+proc eco_route {round} {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::places_before $name]} {
+      if {[dict get $::places_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        lappend changed $inst
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $round, [llength $changed] cells new or changed, [dict size $touched] nets rerouted"
+
+  global_route -end_incremental
+  detailed_route -output_drc [stage_path 1_eco $round.drc.rpt] -verbose 0
+  global_connect
+  extract_wires [stage_path 1_eco $round.spef]
 }
