@@ -133,6 +133,7 @@ include $(sort $(wildcard checks/*.mk))
 include ci.mk
 include signoff.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -14,9 +14,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # bars, where nothing may stand open
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative own-checks-all views
+.PHONY: signoff signoff-rif_port signoff-wagga_rif signoff-wagga_rif_eco own-checks own-checks-negative own-checks-all views
 
-signoff: signoff-wagga_rif own-checks-all views views-check views-check-negative
+signoff: signoff-wagga_rif own-checks-all views views-check views-check-negative \
+         signoff-wagga_rif_eco own-checks-eco-all eco-views eco-views-check
 
 # The view checks read the views and never build them
 views-check: views
@@ -33,6 +34,17 @@ signoff-rif_port: rif_port-final rif_port-views
 signoff-wagga_rif: signoff-rif_port wagga_rif-final
 	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif $(SIGNOFF_FLAGS)
 
+# The ECO is judged against the base's final database
+signoff-wagga_rif_eco: signoff-rif_port eco-final eco-synth eco-sources
+	signoff run signoff/wagga_rif_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif_eco $(SIGNOFF_FLAGS)
+
+# The view checks of the base, run again with the ECO's top views in a
+# folder of their own
+.PHONY: eco-views-check
+eco-views-check: views eco-final eco-views
+	$(MAKE) --no-print-directory VIEWS_DIR=$(BUILD)/checks/eco/views VIEWS_TOP=$(ECO_VIEWS) VIEWS_TOP_FINAL=$(ECO_FINAL) \
+	  views-check views-check-negative
+
 # The final netlists with their chain orders: the partition's as its views
 # hold it, the top's as its final stage wrote it
 FINAL_CHECK_ENV := CHECK_PORT_NET=$(PORT_VIEWS)/rif_port.v \
@@ -47,18 +59,19 @@ FINAL_CHECK_ENV := CHECK_PORT_NET=$(PORT_VIEWS)/rif_port.v \
 # runs, and the target fails if any of them failed.
 OWN_CHECKS          := check-floorplan-rif_port check-floorplan-wagga_rif check-scan-rif_port \
                        check-scan-wagga_rif check-xreset check-xreset-netlist check-flat \
-                       check-figures check-ir check-equiv-capture
+                       check-flat-setup-goal check-figures check-ir check-equiv-capture
 OWN_CHECKS_NEGATIVE := check-floorplan-negative check-scan-negative check-xreset-negative \
-                       check-flat-negative check-figures-negative check-ir-negative \
-                       check-equiv-capture-negative
+                       check-xreset-netlist-negative check-flat-negative check-flat-setup-goal-negative \
+                       check-figures-negative check-ir-negative check-equiv-capture-negative
 
+# $(call run_checks,CHECKS[,ENV,NAME]): ENV and NAME default to the base's
 define run_checks
 	@failed=""; \
 	for check in $(1); do \
-	  $(MAKE) --no-print-directory $(FINAL_CHECK_ENV) $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $(or $(2),$(FINAL_CHECK_ENV)) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: $(strip $(1))"
+	if [ -n "$$failed" ]; then echo "$(or $(3),own checks) failed:$$failed"; exit 1; fi; \
+	echo "$(or $(3),own checks) passed: $(strip $(1))"
 endef
 
 own-checks: rif_port-final rif_port-views wagga_rif-final

@@ -106,7 +106,8 @@ check-scan-negative: $(CHECK_CELLS)/models.f
 # The RTL runs with the project's SRAM and clock gate models. The netlist
 # run joins the top's synthesized netlist to the partition's netlist and
 # takes the clock gate from the kit's cell models.
-XRESET_RTL := $(shell python3 flow/lib/rtl_files.py wagga_rif rtl)
+XRESET_SOURCE ?= rtl
+XRESET_RTL    := $(shell python3 flow/lib/rtl_files.py wagga_rif $(XRESET_SOURCE))
 
 # $(call xreset,FILES,WORK_DIR,FLAGS), one shell command
 define xreset
@@ -125,9 +126,10 @@ check-xreset:
 check-xreset-netlist: $(CHECK_CELLS)/models.f
 	$(call xreset,$$(cat $(CHECK_CELLS)/models.f) sim/fakeram_256x128.sv $(CHECK_TOP_NET) $(CHECK_PORT_NET),$(CHECKS_DIR)/xreset_netlist,$(NETLIST_SIM_FLAGS))
 
-XRESET_BAD := $(CHECKS_DIR)/negative/xreset_source/rif_outcome_queue.sv
+XRESET_QUEUE := $(XRESET_SOURCE)/rif_outcome_queue.sv
+XRESET_BAD   := $(CHECKS_DIR)/negative/xreset_source/rif_outcome_queue.sv
 
 check-xreset-negative:
-	tclsh tests/cases/xreset_unreset_valid.tcl rtl/rif_outcome_queue.sv $(XRESET_BAD)
-	! $(call xreset,$(filter-out rtl/rif_outcome_queue.sv,$(XRESET_RTL)) $(XRESET_BAD) sim/fakeram_256x128.sv sim/ICGx2_ASAP7_75t_R.sv,$(CHECKS_DIR)/negative/xreset_rtl)
+	tclsh tests/cases/xreset_unreset_valid.tcl $(XRESET_QUEUE) $(XRESET_BAD)
+	! $(call xreset,$(filter-out $(XRESET_QUEUE),$(XRESET_RTL)) $(XRESET_BAD) sim/fakeram_256x128.sv sim/ICGx2_ASAP7_75t_R.sv,$(CHECKS_DIR)/negative/xreset_rtl)
 	$(call expect_failure,$(CHECKS_DIR)/negative/xreset_rtl/sim.log,tests/cases/xreset_unreset_valid.expect)

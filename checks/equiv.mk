@@ -7,6 +7,8 @@ EQUIV_THREADS      ?= 4
 EQUIV_CAPTURE_WALL ?= 900
 EQUIV_PORT_NETLIST ?= $(PORT_VIEWS)/rif_port.v
 EQUIV_TOP_NETLIST  ?= $(TOP_FINAL)/wagga_rif.v
+EQUIV_TOP_RTL      ?= $(TOP_RTL)
+EQUIV_TOP_STAGES   ?= $(TOP_DIR)/synth/stages
 
 # ----------------------------------------------------------------------------
 # Capture cycle
@@ -26,7 +28,7 @@ check-equiv-capture check-equiv-capture-negative: EQUIV_WALL_S = $(EQUIV_CAPTURE
 
 check-equiv-capture: | kit
 	$(call equivalence_job,rif_port,$(PORT_RTL),$(EQUIV_PORT_NETLIST),$(PORT_DIR)/synth/stages,$(EQUIV_DIR)/rif_port,scan_clk,$(EQUIV_PORT_HELD),scan_out)
-	$(call equivalence_job,wagga_rif,$(TOP_RTL),$(EQUIV_TOP_NETLIST),$(TOP_DIR)/synth/stages,$(EQUIV_DIR)/wagga_rif,$(EQUIV_TOP_CLOCKS),$(EQUIV_TOP_HELD),scan_out,rif_port)
+	$(call equivalence_job,wagga_rif,$(EQUIV_TOP_RTL),$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_DIR)/wagga_rif,$(EQUIV_TOP_CLOCKS),$(EQUIV_TOP_HELD),scan_out,rif_port)
 	@status=0; \
 	  $(call equivalence_proof,$(EQUIV_DIR)/rif_port) > /dev/null || status=1; \
 	  $(call equivalence_proof,$(EQUIV_DIR)/wagga_rif) > /dev/null || status=1; \

@@ -32,14 +32,17 @@ FLAT_TOP_DEF   ?= $(firstword $(wildcard $(BUILD)/wagga_rif/final/wagga_rif.def 
                     $(BUILD)/wagga_rif/4_cts.def) $(BUILD)/wagga_rif/3_place.def)
 FLAT_PARTITION_LEF ?= $(PARTITION_LEF)
 FLAT_PARTITION_LIB ?= $(PARTITION_LIB)
+FLAT_PORT_FINAL    ?= $(BUILD)/rif_port/final
+FLAT_TOP_FINAL     ?= $(BUILD)/wagga_rif/final
 
 # $(call flat_final,LEVEL): the final netlist and each corner's SPEF, or
 # nothing unless all of them exist. One SPEF may serve both corners, since
 # the kit has one set of extraction rules.
-flat_final_spef = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1)_$(2).spef $(BUILD)/$(1)/final/$(1).$(2).spef \
-                    $(BUILD)/$(1)/final/$(1).spef))
-flat_final = $(if $(and $(wildcard $(BUILD)/$(1)/final/$(1).v),$(call flat_final_spef,$(1),SS),$(call flat_final_spef,$(1),FF)),\
-  $(BUILD)/$(1)/final/$(1).v $(call flat_final_spef,$(1),SS) $(call flat_final_spef,$(1),FF))
+flat_final_dir  = $(if $(filter rif_port,$(1)),$(FLAT_PORT_FINAL),$(FLAT_TOP_FINAL))
+flat_final_spef = $(firstword $(wildcard $(call flat_final_dir,$(1))/$(1)_$(2).spef $(call flat_final_dir,$(1))/$(1).$(2).spef \
+                    $(call flat_final_dir,$(1))/$(1).spef))
+flat_final = $(if $(and $(wildcard $(call flat_final_dir,$(1))/$(1).v),$(call flat_final_spef,$(1),SS),$(call flat_final_spef,$(1),FF)),\
+  $(call flat_final_dir,$(1))/$(1).v $(call flat_final_spef,$(1),SS) $(call flat_final_spef,$(1),FF))
 
 # $(call flat_level,LEVEL,DEF,ENV), one shell command: a copy of the
 # level's layout, its netlist and a SPEF for each corner, and its line of

@@ -63,8 +63,10 @@ IR_ACTIVITY   ?= workload
 IR_BUILD_JOBS ?= 4
 IR_WORKLOAD   := $(IR_DIR)/workload
 IR_WINDOW     := $(IR_WORKLOAD)/window.txt
-IR_BENCH      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-IR_SIM_FILES  := $(shell python3 flow/lib/rtl_files.py wagga_rif rtl) sim/fakeram_256x128.sv \
+IR_RTL        ?= rtl
+IR_DESIGN     ?= design.json
+IR_BENCH      := $(shell python3 -c "import json; print(' '.join(json.load(open('$(IR_DESIGN)'))['bench']['files']))")
+IR_SIM_FILES  := $(shell python3 flow/lib/rtl_files.py wagga_rif $(IR_RTL)) sim/fakeram_256x128.sv \
                  sim/ICGx2_ASAP7_75t_R.sv $(IR_BENCH) checks/ir/ir_workload.sv
 
 # The build and the window runs hold a lock on the IR folder, so that a
@@ -76,7 +78,7 @@ define ir_lock
 exec 9> $(IR_LOCK); flock -n 9 || { echo "ir: waiting for another make in $(IR_DIR)"; flock 9; }
 endef
 
-$(IR_WORKLOAD)/obj/ir_workload: $(IR_SIM_FILES) design.json
+$(IR_WORKLOAD)/obj/ir_workload: $(IR_SIM_FILES) $(IR_DESIGN)
 	@mkdir -p $(IR_DIR)
 	$(ir_lock); rm -rf $(IR_WORKLOAD) && mkdir -p $(IR_WORKLOAD); \
 	verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \

@@ -90,8 +90,9 @@ $(ECO_FINAL_ODB): $(ECO_FINAL)/wagga_rif.sum
 	$(call layout,flow/wagga_rif/final.tcl,$(ECO_FINAL)/final.log,$(ECO_ENV) FLOW_SOURCE=1_eco)
 $(ECO_FINAL)/wagga_rif.def $(ECO_FINAL)/wagga_rif.v $(ECO_FINAL)/wagga_rif.scan_chains: $(ECO_FINAL_ODB)
 
-$(ECO_FINAL)/wagga_rif.streamed.gds: $(ECO_FINAL)/wagga_rif.def $(PARTITION_GDS) flow/lib/stream.py
-	$(STREAM_PYTHON) flow/lib/stream.py --def $< --tech $(KIT_LYT) --pins $(KIT_PIN_DATATYPES) \
+# The DEF is written with the database, so the database stands for both
+$(ECO_FINAL)/wagga_rif.streamed.gds: $(ECO_FINAL_ODB) $(PARTITION_GDS) flow/lib/stream.py
+	$(STREAM_PYTHON) flow/lib/stream.py --def $(ECO_FINAL)/wagga_rif.def --tech $(KIT_LYT) --pins $(KIT_PIN_DATATYPES) \
 	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_LEF),--lef $(lef)) \
 	  $(foreach gds,$(KIT_CELL_GDS) $(PARTITION_GDS),--gds $(gds)) --empty 'fakeram_*' \
 	  --out $@ > $(ECO_FINAL)/stream.log 2>&1 || { tail -20 $(ECO_FINAL)/stream.log; exit 1; }
@@ -100,9 +101,9 @@ $(ECO_FINAL)/wagga_rif.streamed.gds: $(ECO_FINAL)/wagga_rif.def $(PARTITION_GDS)
 $(ECO_GDS): $(ECO_FINAL)/wagga_rif.streamed.gds flow/wagga_rif/fold_cells.py
 	$(STREAM_PYTHON) flow/wagga_rif/fold_cells.py $< $@
 
-$(ECO_FINAL)/wagga_rif.png: $(ECO_FINAL)/wagga_rif.def flow/wagga_rif/image.tcl
+$(ECO_FINAL)/wagga_rif.png: $(ECO_FINAL_ODB) flow/wagga_rif/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-picture FLOW_KIT=$(KIT) PARTITION_LEF=$(TOP_LEF) \
-	  PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  PICTURE_DEF=$(ECO_FINAL)/wagga_rif.def PICTURE_PNG=$(abspath $@) \
 	  $(PICTURE_EXE) -no_splash -exit flow/wagga_rif/image.tcl > $(ECO_FINAL)/image.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL)/image.log; exit 1; }
 	@test -s $@
