@@ -292,15 +292,19 @@ proc patch_slice {slice chains} {
                                    E [register_output $p.offset\[5\]]] $at_select]
   set strobe [add_gate AND2x2 [list A $found B $zeros] $at_select]
 
-  # A denial with every entry kept, from the registers' inverted outputs
-  set absent [add_gate OR5x1 [list A [register_output $p.event_valid] \
-                                   B [register_output $p.entry_valid\[0\]] \
-                                   C [register_output $p.entry_valid\[1\]] \
-                                   D [register_output $p.entry_valid\[2\]] \
-                                   E [register_output $p.entry_valid\[3\]]] $at_log]
-  set allowed [add_gate AND2x2 [list A [register_output $p.event_data\[0\]] \
-                                     B [register_output $p.event_data\[1\]]] $at_log]
-  set denied [add_gate NOR2x1 [list A $absent B $allowed] $at_log]
+  # A denial with every entry kept, from the registers' inverted outputs.
+  # The event registers start the counters' adders, the top's longest
+  # paths, so their one new load stands beside them: with it 29 um away,
+  # flat timing at SS fell to +50.6 ps on u_slice1's count[0].
+  set at_event [inst_point [register $p.event_valid]]
+  set quiet  [add_gate AO21x1 [list A1 [register_output $p.event_data\[0\]] \
+                                    A2 [register_output $p.event_data\[1\]] \
+                                    B  [register_output $p.event_valid]] $at_event]
+  set absent [add_gate OR4x1 [list A [register_output $p.entry_valid\[0\]] \
+                                   B [register_output $p.entry_valid\[1\]] \
+                                   C [register_output $p.entry_valid\[2\]] \
+                                   D [register_output $p.entry_valid\[3\]]] $at_log]
+  set denied [add_gate NOR2x1 [list A $absent B $quiet] $at_log]
   set loss [add_gate AND5x1 [list A $denied \
                                   B [register_output $p.log_free\[0\]] \
                                   C [register_output $p.log_free\[1\]] \
