@@ -20,7 +20,9 @@ plan of release 1.1 (the ``capture`` mode, the hold repair and the flow's
 timing reference) against the requirements and the released design.
 D1 to D5 come from a reading of the plan of release 1.2 (the top's clock
 structure and the hold budgets at the partition boundary) against the
-requirements and the released design. The first version of that plan
+requirements and the released design. E1 to E5 come from a reading of the plan of release 1.3 (a
+functional ECO on the released top) against the requirements, the
+released RTL and the sign-off command's ECO checks. The first version of that plan
 clocked every partition register that takes an input port from an early
 tap, as the SRAMs are clocked, and D1 to D3 show why that tap was dropped.
 
@@ -376,6 +378,65 @@ its level and stage. The status column gives the state at the last landing. Runs
        and 22.8 ps at FF against 30 ps, the offset -2.5 ps at SS and
        +2.3 ps at FF against 10 ps, and the bad-input case fails both rows
        (own ``check-figures`` and its negative case in the release run)
+   * - E1
+     - Port 2's log is full and LOG_STATUS reads 0x0F. While the driver
+       reads the four entries (about 600 core cycles), a denied write is
+       lost at about cycle 200 and sets ``lost``. The driver then writes
+       LOG_FREE 0x1F, and two edges later ``lost`` is 0, so the loss is
+       never reported.
+     - serious
+     - Each slice holds a second register of the losses not yet read.
+       Every loss sets it, and a LOG_STATUS read clears what it returns.
+       LOG_FREE bit 4 clears ``lost`` only when that register is clear.
+     - ``lost``: the loss between the read and LOG_FREE 0x1F, with ``lost``
+       1 afterwards; a loss swept around the clearing edge and around the
+       read's edge, each outcome checked against the value that the read
+       returned.
+     - passes (patched RTL and both netlists, sign-off ``bench`` and
+       ``gatesim``, eco-lost-01)
+   * - E2
+     - Incremental routing moves neighbouring wires and the clock trunks
+       too. The top holds +57.5 ps of setup at SS with its worst path
+       through ``u_port7``'s pin arrival, and +1.9 ps of hold at FF.
+     - minor
+     - The ECO measures the partition pins, the strip's subtrees and the
+       offset again on extracted wires, rebalances where they moved,
+       repairs hold to 8 ps, and lists the clock nets whose wires changed.
+     - Own ``check-figures`` and ``check-flat`` on the ECO's layout, and
+       the list of changed clock nets.
+     - subtrees moved -0.1 to +0.5 ps, offset +4.1 ps, 28 clock nets
+       listed (eco-lost-01)
+   * - E3
+     - A new free-tree register stitched beside a gated entry register by
+       nearest neighbour splits that gate's walk into two hops across
+       subtrees, where shift hold at FF has 23.0 ps of tree spread against
+       it.
+     - minor
+     - Each slice's three registers go behind the last flop of the group
+       of free registers that holds its ``log_free`` register, on that
+       flop's own leaf clock net.
+     - Own scan shift through all 20 chains of the ECO's netlist, and
+       shift hold at FF at sign-off.
+     - passes, 20 chains; shift hold +5.6 ps at FF (eco-lost-01)
+   * - E4
+     - ``runs/signoff.csv`` had no row for ``wagga_rif_eco``, so ``record``
+       could not run and failed under ``--release``.
+     - minor
+     - The ECO's figures are recorded once from build b14, with pinned
+       threads, before the release run.
+     - ``record`` in the release run of the ECO.
+     - recorded (b14)
+   * - E5
+     - The cones of ``return_out_data[4:0]`` take in the counter
+       multiplexer, the snapshot words, the head multiplexer and the
+       return chain. Copying the resynthesized cones would add far more
+       than the planned gates and remove hundreds of start cells.
+     - minor
+     - A gate-level patch written by hand: one OR term at each of the five
+       D pins, since the base multiplexer returns 0 at offset 0x05.
+     - Sign-off ``frozen`` figures and ``equiv`` against the resynthesized
+       patched RTL.
+     - 240 cells added, 0 removed, 0 moved; ``equiv`` passes (eco-lost-01)
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

@@ -609,8 +609,17 @@ scan_clk2  4 ns   ``u_port4``, ``u_port5``  8 to 11 as chains 0 to 3         578
 scan_clk3  6 ns   ``u_port6``, ``u_port7``  12 to   as chains 0 to 3         649 ps      411 ps
                                             15
 scan_clk4  8 ns   top, core and ring        16 to   2,610 2,606 2,609 2,604  586 ps      354 ps
-                  registers                 19
+                  registers                 19      (1.3: 2,616 2,612
+                                                    2,615 2,610)
 ========== ====== ========================= ======= ======================== =========== ==========
+
+The release 1.3 ECO adds three registers to each slice (``lost``,
+``unread`` and ``status_clear``). Each slice's three are stitched in a row
+behind the last flop of the group of free registers that holds its
+``log_free`` register, so no new hop crosses between clock subtrees, and
+each of chains 16 to 19 grows by six flops. The count added to each chain
+is even, so every chain keeps its polarity. A full load of the release 1.3
+top takes 2,616 shift cycles.
 
 Chain ``4g + k`` runs from ``scan_in[4g+k]`` through chain ``k`` of
 ``u_port(2g)`` and then of ``u_port(2g+1)`` to ``scan_out[4g+k]``. No chain
