@@ -11,7 +11,7 @@ eco-lost-01: the LOG_STATUS ECO on the released top
 
 Build b14 made release 1.2's two levels from the committed scripts on a new
 machine and then ran the ECO stage (``eco/eco.tcl``) on the top's final
-database four times, with 8 threads. The base repeated release run r9: the
+database five times, with 8 threads. The base repeated release run r9: the
 partition's sign-off gave +82.7 ps of setup at SS and +7.6 ps of hold at
 FF, as r9 did, and the top's flow figures equal r9's. The ECO adds, in each
 of the eight slices, three scan registers and 22 gates written by hand
@@ -55,10 +55,18 @@ These ends are release 1.2's own, and the ECO's goal is +50 ps, so setup is
 now repaired to +50 ps. The router moves the repaired nets again, so a
 second hold round follows.
 
+The fourth run added 240 cells and resized 95, with no cell moved. Its
+flat timing at SS in ``func`` read +50.6 ps, 0.6 ps above the goal, on the
+counter path from ``u_slice1.event_data[0]``. The register's inverted
+output, 137 ps slew on 10.3 fF, now also fed the new denial gates 29 um
+away beside the log registers. The event registers' one new load is now
+an AO21 of drop, UR and ``event_valid`` placed beside them, and flat timing
+went back to +67.5 ps.
+
 3. Result
 =========
 
-The fourth run is the ECO as committed. Its rounds are given in the
+The fifth run is the ECO as committed. Its rounds are given in the
 following table.
 
 ====================== =========================================================
@@ -66,31 +74,35 @@ Round                  Change
 ====================== =========================================================
 patch                  232 cells added (24 registers, 160 gates, 48 inverters),
                        324 nets routed again
-subtrees, offset       subtree means moved -0.1 to +0.5 ps, none by 1 ps, so
-                       no balance round ran; offset +3.4 ps against a target
-                       of +2 +- 3 ps, so no offset round ran
-repair                 4 buffers and 3 resized cells for slew, 5 threshold
-                       swaps for setup (7 ends under +50 ps), 34 cells resized
-                       for hold
-hold                   4 hold cells and 53 cells resized
+subtrees, offset       subtree means moved 0.0 to +0.7 ps, none by 1 ps, so no
+                       balance round ran; offset +3.3 ps against a target of
+                       +2 +- 3 ps, so no offset round ran
+repair                 2 buffers and 2 resized cells for slew, no setup end
+                       under +50 ps, 2 hold cells and 5 cells resized for hold
+hold                   no end left under the 8 ps margin
 ====================== =========================================================
 
-Sign-off's frozen figures on b14 are 240 cells added, 95 resized, 0 moved
-and 0 removed, and 935 nets routed again. The figures before and after the
+Sign-off's frozen figures on b14 are 236 cells added, 7 resized, 0 moved
+and 0 removed, and 831 nets routed again. The figures before and after the
 ECO are given in the following table. Sign-off figures come from the
-command's run on b14, and flow figures from the stage's final report.
+command's recording run on b14, flat and level figures from the own checks
+on b14, and flow figures from the stage's final report.
 
 ===================================== ================ ================
-Figure                                Base (b14, r9)   ECO (b14)
+Figure                                Base (r9, b14)   ECO (b14)
 ===================================== ================ ================
-Setup, SS, func, sign-off             +57.5 ps         +57.3 ps
-Hold, FF, func, sign-off              +1.9 ps          +1.5 ps
-Setup, SS, shift and capture          +446.3 ps        +444.3 ps
-Hold, FF, shift and capture           +5.7 ps          +5.6 ps
-Setup, SS, func, flow                 +50.7 ps         +51.8 ps
-Hold, FF, func, flow                  +7.9 ps          +8.1 ps
-Strip's mean arrival, SS, flow        600.4 ps         600.5 ps
-Offset, partitions less strip, flow   +3.3 ps          +4.1 ps
+Sign-off                              SIGNOFF PASS     SIGNOFF PASS
+Setup, SS, func, sign-off             +57.5 ps         +57.0 ps
+Hold, FF, func, sign-off              +1.9 ps          +2.0 ps
+Setup, SS, shift and capture          +446.3 ps        +445.5 ps
+Hold, FF, shift and capture           +5.7 ps          +5.5 ps
+Setup, SS, func, flat                 +65.7 ps         +67.5 ps
+Hold, FF, flat                        +7.8 ps          +7.8 ps
+Strip tree, core_clk, SS and FF       17.9, 22.8 ps    18.0, 22.9 ps
+Offset, partitions less strip, flat   -2.5, +2.3 ps    -2.5, +2.2 ps
+Port skew, core_clk, SS and FF        22.2, 13.0 ps    22.4, 13.0 ps
+Setup, SS, func, flow                 +50.7 ps         +51.2 ps
+IR at 1.25 x load, VSS and VDD        0.97%, 0.81%     0.98%, 0.81%
 Power at the workload (estimate)      139.7 mW         139.6 mW
 Chains 16 to 19                       2,610 2,606      2,616 2,612
                                       2,609 2,604      2,615 2,610
@@ -100,19 +112,18 @@ Chains 16 to 19                       2,610 2,606      2,616 2,612
 =============
 
 The stage lists every clock net whose wires changed
-(``1_eco.clock_nets.txt``). Of 28 nets, eight are the leaf nets of the
-slices' free subtrees that took the three new registers each, and grew by
--1.2 to +6.8 um. The other 20 kept their sinks and were moved by the
-router: the leaf and root nets of the other subtrees by -0.3 to +2.8 um,
-four nets of the strip trunk's last level by 0.1 um or less, four balance
-buffer nets by 0.2 um or less, and the root of ``scan_clk2`` by 0.5 um. The
-partitions' clock pins moved by up to 1.0 ps at SS, which the offset of
-+4.1 ps includes.
+(``1_eco.clock_nets.txt``). Of 27 nets, eight are the leaf nets of the
+slices' free subtrees that took the three new registers each, and their
+wires changed by -1.2 to +6.8 um. The other 19 kept their sinks and were
+moved by the router: the root and leaf nets of other subtrees by 0.4 um or
+less, six nets of the strip trunk's last level by 0.13 um or less, four
+balance buffer nets by 0.22 um or less, and the free buffer net of slice 6
+by 0.02 um. The partitions' mean register arrival in the flow moved by
+0.3 ps at SS.
 
 5. Not checked here
 ===================
 
-The own checks on the ECO's layout and the release bars are judged in the
-release run of release 1.3. The balance and offset rounds were not needed
-on this layout, so their legalization, which may move a neighbour of a
-resized clock cell, was not exercised.
+The release bars are judged in the release run of release 1.3. The balance
+and offset rounds were not needed on this layout, so their legalization,
+which may move a neighbour of a resized clock cell, was not exercised.
