@@ -21,7 +21,7 @@ architecture in *Wagga-RIF specification*.
 Every figure in these notes comes from the release run ``release-1.1``
 (build ``r5``, commit 69d0f37), which built both levels from a clean checkout
 and ran the sign-off command on each, unless another run is named. The same
-run gives the figures of *Wagga-RIF releases*, section 2.4. Figures that
+run gives the figures of *Wagga-RIF releases*, section 3.4. Figures that
 rest on the SRAM's typical-only view are estimates (section 8).
 
 2. Outline and pins
@@ -1007,11 +1007,21 @@ Every own check passed in the same run except ``check-figures``, which
 failed on the skew of the top's own registers against the flow's 30 ps tree
 bound (37.6 ps on ``core_clk`` in func and 37.7 ps on ``scan_clk4`` in
 shift, both at SS). The open items of release 1.1 are listed in *Wagga-RIF
-releases*, section 2.5.
+releases*, section 3.5.
 
 In release-1.2 (build r9, commit 0e40d73) the sign-off command gave
 SIGNOFF PASS on each level under the release bars in func, shift and
 capture, and every own check passed in the same run. The clock structure, the port budgets and the figures of
 sections 3 and 4 that name build r9 come from that run. The open items of
 release 1.2 are listed in ``signoff/pending`` and in *Wagga-RIF releases*,
-section 1.4.
+section 2.4.
+
+Release 1.3 is release 1.2 with an ECO on the top (*Wagga-RIF releases*,
+section 1). The partition and its views are release 1.2's. The top's
+views of release 1.3 have the same names and contents as the base's, under
+``wagga_rif_eco/final`` and ``wagga_rif_eco/views`` in place of
+``wagga_rif/final`` and ``wagga_rif/views``, and are built by ``make
+eco-final eco-views``. Their netlist and chain files hold the 24 new
+registers (section 7.1). The views check runs on them as on the base's
+(``make eco-views-check``), and every own check of the top runs on the
+ECO's layout (``make own-checks-eco-all``).

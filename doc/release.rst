@@ -6,10 +6,136 @@
 Wagga-RIF releases
 ==================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 is release 1.2 with one functional change, made as an ECO on
+the released top's routed database. Each port gets ``LOG_STATUS`` at offset
+0x05 (the log's valid bits and a sticky ``lost`` bit) and ``LOG_FREE`` bit
+4, which clears ``lost`` only for losses that a ``LOG_STATUS`` read has
+returned (*Wagga-RIF interface*, sections 6.2, 6.4 and 9). Before it, a
+denial that found the log full was counted but left no trace that software
+could tie to the log. The released RTL, testbench, model and flow scripts
+of release 1.2 are unchanged, so the same checkout builds and signs off
+release 1.2 and proves the ECO against it. In the release run the
+sign-off command gave SIGNOFF PASS on ``rif_port``, ``wagga_rif`` (the
+base) and ``wagga_rif_eco`` under the release bars, in ``func``, ``shift``
+and ``capture``, and every own check and its bad-input case passed on both
+top layouts in the same run.
+
+1.2 Changes from release 1.2
+----------------------------
+
+The changes are given in the following table, each with its reason and the
+record that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Reason
+     - Record
+   * - ``eco/rif_slice.patch``: three registers a slice (``lost``, the
+       losses not yet read, and the registered clear) and one OR term at
+       each of ``return_out_data[4:0]``; make applies it to a copy, which is
+       synthesized for the top alone as the ECO's reference netlist
+     - a lost denial left no trace, and LOG_FREE bit 4 must not erase a
+       loss that software never read (finding E1)
+     - design review, E1
+   * - ``eco/wagga_rif_tb.patch`` and ``eco/rif_model.patch``: the model
+       tracks the valid bits, ``lost`` and the unread losses; run ``lost``
+       and checks in ``workload``, ``log``, ``reset_core`` and
+       ``reset_ring``
+     - the new register's cases, its same-edge outcomes and each reset
+       alone; the released bench and model stay locked
+     - design review, E1
+   * - ``eco/eco.tcl`` and ``eco/patch.tcl``: the gate-level patch on the
+       base's final database, no base cell moved, new registers behind
+       the last flop of each slice's log-register group, incremental
+       routing, subtrees, pins and offset measured again, hold to 8 ps,
+       changed clock nets listed
+     - an all-layer ECO that moves no start cell, since the base has no
+       spare cells (findings E2, E3, E5)
+     - eco-lost-01
+   * - ``signoff/wagga_rif_eco.toml``: the top's locked limits, a
+       ``[frozen]`` table against the base's final DEF (pins, pin order,
+       outline, placement) and the ECO's goals
+     - the ECO's own sign-off, with the base's limits
+     - eco-lost-01
+   * - own checks of the top run on the ECO's layout too, in a folder of
+       their own, with bad-input cases on the ECO's top; the flat check's
+       +50 ps setup goal at both tops
+     - every own check on both top layouts
+     - release-1.3
+   * - CI runs the ECO's lock, design, bench, coverage and mutants on the
+       patched copies
+     - the patched bench is checked on every landing
+     - release-1.3
+
+The ECO is an all-layer ECO: the base has no spare cells, so new cells
+take free sites and every layer may carry new wires. No start cell is
+moved or removed. Spare cells for a metal-only change are left for a later
+derivative.
+
+1.3 Builds and figures
+----------------------
+
+The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean checkout of commit f3646be into an empty build
+tree (``r10``). Its figures are given in the following table, the ECO's
+beside the base's where they differ. SRAM arcs, power and IR rest on the
+SRAM's typical-only view and are estimates.
+
+RELEASE_TABLE
+
+1.4 Open items
+--------------
+
+The items that stand open in release 1.3 are listed in the following
+table. The first is the one row of ``signoff/pending``. The open items of
+release 1.2 in section 2.4 stand for both tops unless the table says
+otherwise.
+
+============================ ============================== ==================================================
+Item                         Figure                         Cause and state
+============================ ============================== ==================================================
+locked cell limits           42,000 partition and 32,000    The locked limits are twice the specification's
+(``limits-cells``)           top, against 21,000 and        sizes. The size check passes under either.
+                             16,000
+ECO's top hold at FF         +2.0 ps at sign-off, +7.8 ps   Met. As in release 1.2 it is the smallest margin,
+in ``func``                  flat                           on the partitions' header inputs.
+balance and offset rounds    not exercised                  Subtrees moved 0.7 ps at most and the offset
+of the ECO                                                  stayed within its aim, so the ECO resized no clock
+                                                            cell. Those rounds may move a neighbour of a
+                                                            resized cell, which the frozen check would show.
+unread losses at a core      not visible at the ports       The bench cannot see the unread losses apart from
+reset                                                       ``lost``, which the same reset clears. Equivalence
+                                                            with the patched RTL covers the reset.
+LOG_STATUS read in the       error bit, data 0              A read in the first cycle after a core reset is
+first cycle after a core                                    answered with the error bit (interface, section
+reset                                                       6.1), so the value 0 is checked by later reads.
+capture coverage             not measured                   No stuck-at pattern generation was run.
+============================ ============================== ==================================================
+
+1.5 Reproducing the releases
+----------------------------
+
+Release 1.3 is repeated from its commit with ``build`` a link to an empty
+folder outside the checkout. The same run rebuilds release 1.2 as the base.
+
+.. code-block:: sh
+
+   git checkout f3646be     # release 1.3, with release 1.2 as its base
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 gives the top a clock built by structure and derives the hold
@@ -22,7 +148,7 @@ sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
 ``capture``, and every own check and its bad-input case passed in the same
 run.
 
-1.2 Changes from release 1.1
+2.2 Changes from release 1.1
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -83,7 +209,7 @@ record that shows it.
      - ``scan_out[7]`` read 1.49 ps late against flat timing (r8)
      - clock-structure-01, section 6
 
-1.3 Builds and figures
+2.3 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -146,7 +272,7 @@ unbuffered, ``test_mode`` at the core clock mux 327 ps against 320), and r8
 (commit 87c588c) failed the top's ``record`` check and missed the strip's
 skew and offset bounds (*runs/clock-structure-01*, section 5).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items that stand open in release 1.2 are listed in the following
@@ -182,7 +308,7 @@ thread count                 two jobs of eight threads      The release run used
                                                             could ask for 16 threads at once.
 ============================ ============================== ==================================================
 
-1.5 Reproducing the releases
+2.5 Reproducing the releases
 ----------------------------
 
 Each release is repeated from its commit with ``build`` a link to an empty
@@ -199,10 +325,10 @@ folder outside the checkout, as given in the following commands. Releases
    git checkout 52e0209     # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 adds the capture cycle of a scan pattern to sign-off, as a third
@@ -212,9 +338,9 @@ changed, each change with its reason in a run record. In the release run
 the sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
 ``wagga_rif`` under the release bars, in ``func``, ``shift`` and
 ``capture``. One own check fails as a listed miss, the top's tree skew
-against the flow's own 30 ps bound (section 2.5).
+against the flow's own 30 ps bound (section 3.5).
 
-2.2 Changes from release 1.0
+3.2 Changes from release 1.0
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -270,7 +396,7 @@ record that shows it.
        layout script changes (finding C5)
      - this section
 
-2.3 Contents
+3.3 Contents
 ------------
 
 Release 1.1 holds the items of section 3.2, with the capture views,
@@ -278,7 +404,7 @@ Release 1.1 holds the items of section 3.2, with the capture views,
 ``wagga_rif.capture_mask`` among the hand-off files (*Wagga-RIF
 integration notes*, section 9).
 
-2.4 Builds and figures
+3.4 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -328,7 +454,7 @@ The benches, coverage, mutants, scan shift, reset, channels and SLVT share
 of the same run are given in the README's table. The hold cells were counted
 by ``make report-growth`` on the release build after the run.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 The items that stand open in release 1.1 are listed in the following
@@ -364,7 +490,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-2.6 Reproducing the releases
+3.6 Reproducing the releases
 ----------------------------
 
 Each release is repeated from its commit with ``build`` a link to an empty
@@ -378,10 +504,10 @@ builds from its own commit with its own scripts and ``runs/signoff.csv``.
    git checkout 52e0209      # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 delivers Wagga-RIF, the requester ID filter of an eight-port PCIe
@@ -396,7 +522,7 @@ release bars, where nothing may stand open, and every check of the
 project's own passed in the same run. The items that stay open are listed in
 section 3.4.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release holds the items of the following table. Paths of built files
@@ -428,10 +554,10 @@ open items                         ``signoff/pending`` and section 3.4
 The source is the repository at the release commit. It builds every file
 above from a clean checkout with the installed tools (``tools/README.rst``).
 
-3.3 Builds and figures
+4.3 Builds and figures
 ----------------------
 
-3.3.1 Source
+4.3.1 Source
 ~~~~~~~~~~~~
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -453,7 +579,7 @@ RTL           frozen    8dbed5d                      *Wagga-RIF specification*,
 Every own check, the IR document, every bad-input case, the views and their
 check passed in the same run, and the make target ended without error.
 
-3.3.2 Figures
+4.3.2 Figures
 ~~~~~~~~~~~~~
 
 The targets and the release run's figures are given in the following table.
@@ -509,7 +635,7 @@ notes*, section 3.2. The scan, reset, flat timing, figures and IR checks are
 the project's own checks, and their reports are excerpted in
 ``runs/excerpts/release-1.0-own-checks.txt``.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items that stand open in release 1.0 are listed in the following table.
@@ -543,7 +669,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-3.5 Reproducing the release
+4.5 Reproducing the release
 ---------------------------
 
 The release run is repeated with the following commands, with ``build`` a

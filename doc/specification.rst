@@ -1161,3 +1161,40 @@ takes the partition's utilization outside 54.0% +- 0.5, its outline is
 derived again as in section 7.1 and the top follows. Sign-off's frozen
 check still compares each build's final database with the routed database
 of the same build, so it holds wherever the scripts rebuild that database.
+
+9. Release 1.3 ECO
+==================
+
+The ``LOG_STATUS`` change of section 4.4 is made as the ECO that section
+8.5 calls for. The RTL patch (``eco/rif_slice.patch``) is applied to a copy
+of the frozen RTL, and the copy is synthesized for the top alone. That
+netlist is not laid out. It is the reference against which sign-off proves
+the patched layout equal. The testbench and model are patched in copies
+the same way, so the locked bench of release 1.2 still runs on the frozen
+RTL.
+
+The layout ECO starts from the base top's final database and removes its
+fill. Each slice gets three scan registers and 22 gates written by hand,
+with an inverter where a signal's right sense runs only far away. The base
+read multiplexer returns 0 at offset 0x05, so one AO21 at each D pin of
+``return_out_data[4:0]`` adds the status term exactly, and no gate of the
+base is removed. Each new cell stands beside the registers that it reads,
+and the event registers, which start the counters' adders, take one new
+load beside them. The registers join the leaf clock net of the last flop of
+their slice's log-register group and are stitched behind that flop, so
+that no scan hop crosses between clock subtrees.
+
+Every cell of the base keeps its place. New cells are legalized with the
+others locked, and the repairs keep each resized cell's footprint. The
+changed nets are routed incrementally. Because the router also moves
+neighbouring wires, the subtrees' mean arrivals, the partition pins and
+the offset of section 7.6 are measured again on extracted wires, a subtree
+that moved by more than 1 ps is sized again, and the offset is brought
+back within 3 ps of its +2 ps target. Setup is repaired to the ECO's goal
+of +50 ps at SS, hold to the flow's 8 ps margin, and the clock nets whose
+wires changed are listed. Fill and the base's final stage follow.
+
+The ECO's sign-off configuration includes the top's locked limits and
+compares the result with the base's final DEF: pins, pin order, outline
+and placement must be unchanged. Its own goals are at most 400 cells added,
+none removed or moved, and setup at SS in ``func`` of +50 ps or more.
