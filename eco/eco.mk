@@ -108,8 +108,18 @@ $(ECO_FINAL)/wagga_rif.png: $(ECO_FINAL_ODB) flow/wagga_rif/image.tcl
 	  || { tail -20 $(ECO_FINAL)/image.log; exit 1; }
 	@test -s $@
 
+# The new cells highlighted over the strip above slices 1 to 3. The
+# highlight is drawn only with the picture tool's window, so it runs with
+# one off screen.
+$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL_ODB) eco/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-picture FLOW_KIT=$(KIT) PARTITION_LEF=$(TOP_LEF) \
+	  PICTURE_DEF=$(ECO_FINAL)/wagga_rif.def PICTURE_PNG=$(abspath $@) \
+	  $(PICTURE_EXE) -gui -no_splash eco/image.tcl > $(ECO_FINAL)/eco_cells.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL)/eco_cells.log; exit 1; }
+	@test -s $@
+
 .PHONY: eco-final
-eco-final: $(ECO_FINAL_ODB) $(ECO_GDS) $(ECO_FINAL)/wagga_rif.png
+eco-final: $(ECO_FINAL_ODB) $(ECO_GDS) $(ECO_FINAL)/wagga_rif.png $(ECO_FINAL)/eco_cells.png
 
 # ----------------------------------------------------------------------------
 # Views
