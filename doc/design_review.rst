@@ -393,7 +393,7 @@ its level and stage. The status column gives the state at the last landing. Runs
        read's edge, each outcome checked against the value that the read
        returned.
      - passes (patched RTL and both netlists, sign-off ``bench`` and
-       ``gatesim``, eco-lost-01)
+       ``gatesim``, release-1.3, build r10)
    * - E2
      - Incremental routing moves neighbouring wires and the clock trunks
        too. The top holds +57.5 ps of setup at SS with its worst path
@@ -404,8 +404,10 @@ its level and stage. The status column gives the state at the last landing. Runs
        repairs hold to 8 ps, and lists the clock nets whose wires changed.
      - Own ``check-figures`` and ``check-flat`` on the ECO's layout, and
        the list of changed clock nets.
-     - subtrees moved -0.1 to +0.5 ps, offset +4.1 ps, 28 clock nets
-       listed (eco-lost-01)
+     - fixed (release-1.3, build r10): subtrees moved 0.7 ps at most,
+       flow offset +3.3 ps, flat offset -2.5 ps SS and +2.2 ps FF, strip
+       tree 18.0 ps SS, flat setup +67.5 ps; 27 clock nets listed in
+       eco-lost-01
    * - E3
      - A new free-tree register stitched beside a gated entry register by
        nearest neighbour splits that gate's walk into two hops across
@@ -417,7 +419,8 @@ its level and stage. The status column gives the state at the last landing. Runs
        flop's own leaf clock net.
      - Own scan shift through all 20 chains of the ECO's netlist, and
        shift hold at FF at sign-off.
-     - passes, 20 chains; shift hold +5.6 ps at FF (eco-lost-01)
+     - passes (release-1.3, build r10): 20 chains shift; shift hold
+       +5.5 ps at FF at sign-off
    * - E4
      - ``runs/signoff.csv`` had no row for ``wagga_rif_eco``, so ``record``
        could not run and failed under ``--release``.
@@ -425,7 +428,8 @@ its level and stage. The status column gives the state at the last landing. Runs
      - The ECO's figures are recorded once from build b14, with pinned
        threads, before the release run.
      - ``record`` in the release run of the ECO.
-     - recorded (b14)
+     - fixed: recorded from build b14 (commit 5183f53); ``record``
+       passes in release-1.3
    * - E5
      - The cones of ``return_out_data[4:0]`` take in the counter
        multiplexer, the snapshot words, the head multiplexer and the
@@ -436,7 +440,8 @@ its level and stage. The status column gives the state at the last landing. Runs
        D pins, since the base multiplexer returns 0 at offset 0x05.
      - Sign-off ``frozen`` figures and ``equiv`` against the resynthesized
        patched RTL.
-     - 240 cells added, 0 removed, 0 moved; ``equiv`` passes (eco-lost-01)
+     - fixed (release-1.3, build r10): 236 cells added, 0 removed, 0
+       moved, 7 resized; ``equiv`` passes
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

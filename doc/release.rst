@@ -81,6 +81,12 @@ take free sites and every layer may carry new wires. No start cell is
 moved or removed. Spare cells for a metal-only change are left for a later
 derivative.
 
+The new cells of slices 1 to 3 are shown highlighted in the strip in the
+following picture (``make eco-final``, from the release build).
+
+.. image:: images/wagga_rif_eco_cells.png
+   :width: 600
+
 1.3 Builds and figures
 ----------------------
 
@@ -90,7 +96,39 @@ tree (``r10``). Its figures are given in the following table, the ECO's
 beside the base's where they differ. SRAM arcs, power and IR rest on the
 SRAM's typical-only view and are estimates.
 
-RELEASE_TABLE
+================================= ============== ============================ =================================
+Figure                            Target         Base / ECO                   Source in release-1.3
+================================= ============== ============================ =================================
+sign-off, ``rif_port``            PASS           SIGNOFF PASS, three modes    sign-off command, release bars
+sign-off, ``wagga_rif``,          PASS           SIGNOFF PASS / SIGNOFF       sign-off command, release bars
+``wagga_rif_eco``                                PASS, three modes
+ECO cells added, removed, moved   400, 0, 0      236, 0, 0 (7 resized, 831    sign-off ``frozen``, ``goals``
+                                                 nets routed again)
+pins, pin order, outline,         unchanged      unchanged                    sign-off ``frozen``
+placement of the base
+top setup SS, func                +50 ps         +57.5 / +57.0 ps             sign-off ``slack``
+top hold FF, func                 0 ps           +1.9 / +2.0 ps               sign-off ``slack``
+top setup SS, hold FF, shift      0 ps           +446.3 / +445.5 ps,          sign-off ``slack``
+and capture                                      +5.7 / +5.5 ps
+flat timing, func SS setup,       +50 ps, 0 ps   +65.7 / +67.5 ps,            own ``check-flat``,
+worst hold                                       +7.8 / +7.8 ps               ``check-flat-setup-goal``
+strip tree, ``core_clk``          30 ps          17.9 / 18.0 ps SS,           own ``check-figures``
+                                                 22.8 / 22.9 ps FF
+offset, partitions less strip     10 ps either   -2.5 / -2.5 ps SS,           own ``check-figures``
+                                  way            +2.3 / +2.2 ps FF
+scan shift, chains 16 to 19       no lost bit    2,610 2,606 2,609 2,604 /    own ``check-scan-wagga_rif``
+                                                 2,616 2,612 2,615 2,610,
+                                                 20 of 20 chains pass
+IR at 1.25 times load, both       3%             0.97 / 0.98% VSS,            own ``check-ir``
+levels                                           0.81 / 0.81% VDD (estimate)
+power at the workload, SS         none           139.7 / 139.6 mW (estimate)  sign-off ``power``
+cells, final                      184,000        142,530 / 142,766            12,458 x 8 + 42,866 / 43,102
+================================= ============== ============================ =================================
+
+The partition's figures, the benches' rates and latencies, coverage,
+mutants, the die and the partition outline are those of release 1.2
+(section 2.3) and are the same on both tops. The ECO's development runs
+and its figures before and after are in *runs/eco-lost-01*.
 
 1.4 Open items
 --------------

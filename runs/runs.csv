@@ -36,3 +36,7 @@ release-1.1,wagga_rif,final,5.5,0,4.1,,0,7085,43017,69d0f37,release run r5; SIGN
 clock-structure-01,wagga_rif,final,57.5,0,1.9,,0,7044,42866,0e5faf7,two trunks from the north centre; subtrees to a planned aim within the sizes' reach and offset rounds that read it (b13 on r8's routed top): strip 17.9 ps SS 22.8 FF; offset -2.5/+2.3 ps; flat setup +65.7 ps; top recorded
 release-1.2,rif_port,final,82.7,0,7.6,,0,2340,12458,0e40d73,release run r9 from a clean checkout; SIGNOFF PASS in func shift and capture under the release bars; record within 2%; layout equal to r8's
 release-1.2,wagga_rif,final,57.5,0,1.9,,0,7044,42866,0e40d73,release run r9; SIGNOFF PASS in three modes under the release bars; every own check passes; strip tree 17.9 ps SS; offset -2.5 ps SS; 874 hold cells; IR 0.97% with both levels
+eco-lost-01,wagga_rif_eco,final,57.0,0,2.0,,0,7071,43102,5183f53,LOG_STATUS ECO on release 1.2's routed top (b14); five runs; 236 cells added 7 resized 0 moved; flat setup +67.5 ps; recorded
+release-1.3,rif_port,final,82.7,0,7.6,,0,2340,12458,f3646be,release run r10 from a clean checkout; SIGNOFF PASS under the release bars; equal to r9
+release-1.3,wagga_rif,final,57.5,0,1.9,,0,7044,42866,f3646be,release run r10; base top SIGNOFF PASS under the release bars; equal to r9; every own check passes
+release-1.3,wagga_rif_eco,final,57.0,0,2.0,,0,7071,43102,f3646be,release run r10; ECO top SIGNOFF PASS under the release bars with frozen and record; every own check passes on its layout; 82 minutes
