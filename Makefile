@@ -132,8 +132,6 @@ include $(sort $(wildcard flow/*/block.mk))
 include $(sort $(wildcard checks/*.mk))
 include ci.mk
 include signoff.mk
-include eco/eco.mk
-include eco/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

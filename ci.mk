@@ -16,13 +16,10 @@ ci-steps: ci-function ci-flow ci-early ci-checks
 # ----------------------------------------------------------------------------
 # Testbench, coverage, mutants and lock
 # ----------------------------------------------------------------------------
-# Coverage is checked on every landing since the RTL freeze at 8dbed5d. The
-# release 1.3 ECO's checks run on the patched copies of the RTL and bench.
+# Coverage is checked on every landing since the RTL freeze at 8dbed5d.
 ci-function:
 	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/wagga_rif
 	signoff run signoff/rif_port.toml -D build=$(BUILD) --only lock,design,bench,coverage --out $(CI_DIR)/rif_port
-	$(MAKE) eco-sources
-	signoff run signoff/wagga_rif_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/wagga_rif_eco
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing

@@ -97,7 +97,8 @@
    "+test=log",
    "+test=reset_core",
    "+test=reset_ring",
-   "+test=scan"
+   "+test=scan",
+   "+test=lost"
   ]
  },
  "spec": "doc/specification.rst",

@@ -14,10 +14,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # bars, where nothing may stand open
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-rif_port signoff-wagga_rif signoff-wagga_rif_eco own-checks own-checks-negative own-checks-all views
+.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative own-checks-all views
 
-signoff: signoff-wagga_rif own-checks-all views views-check views-check-negative \
-         signoff-wagga_rif_eco own-checks-eco-all eco-views eco-views-check
+signoff: signoff-wagga_rif own-checks-all views views-check views-check-negative
 
 # The view checks read the views and never build them
 views-check: views
@@ -33,17 +32,6 @@ signoff-rif_port: rif_port-final rif_port-views
 
 signoff-wagga_rif: signoff-rif_port wagga_rif-final
 	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif $(SIGNOFF_FLAGS)
-
-# The ECO is judged against the base's final database
-signoff-wagga_rif_eco: signoff-rif_port eco-final eco-synth eco-sources
-	signoff run signoff/wagga_rif_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif_eco $(SIGNOFF_FLAGS)
-
-# The view checks of the base, run again with the ECO's top views in a
-# folder of their own
-.PHONY: eco-views-check
-eco-views-check: views eco-final eco-views
-	$(MAKE) --no-print-directory VIEWS_DIR=$(BUILD)/checks/eco/views VIEWS_TOP=$(ECO_VIEWS) VIEWS_TOP_FINAL=$(ECO_FINAL) \
-	  views-check views-check-negative
 
 # The final netlists with their chain orders: the partition's as its views
 # hold it, the top's as its final stage wrote it

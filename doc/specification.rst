@@ -1162,11 +1162,20 @@ derived again as in section 7.1 and the top follows. Sign-off's frozen
 check still compares each build's final database with the routed database
 of the same build, so it holds wherever the scripts rebuild that database.
 
+Release 2.0 changes the frozen RTL once, after freeze: release 1.3's ECO
+(section 9) is folded into ``rtl/rif_slice.sv`` as the RTL patch that the
+ECO applied to a copy, and the testbench and model are the patched copies
+that sign-off's lock holds. The reason is the released ECO, whose change of
+function every later spin must carry. A new freeze point follows once the
+changes of the 1.2 GHz grade, if any, are in (section 10).
+
 9. Release 1.3 ECO
 ==================
 
 The ``LOG_STATUS`` change of section 4.4 is made as the ECO that section
-8.5 calls for. The RTL patch (``eco/rif_slice.patch``) is applied to a copy
+8.5 calls for. This section describes release 1.3, whose scripts and
+patches are in its commit, 4ffc709; from release 2.0 on the change is part
+of the RTL. The RTL patch is applied to a copy
 of the frozen RTL, and the copy is synthesized for the top alone. That
 netlist is not laid out. It is the reference against which sign-off proves
 the patched layout equal. The testbench and model are patched in copies

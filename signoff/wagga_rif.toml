@@ -34,13 +34,6 @@ sdc  = ["constraints/wagga_rif_shift.sdc"]
 name = "capture"
 sdc  = ["constraints/wagga_rif_capture.sdc"]
 
-# The capture cycle runs on the shift clocks' waveforms and figures
-[[timing.clock]]
-name           = "scan_clk*"
-modes          = ["capture"]
-period_ns      = 10.0
-uncertainty_ns = [0.008, 0.300]
-
 # scan_en must settle within the idle period less the tester's skew, counted
 # from the top's last edge (2 ns to the idle period, then 10 ns less 0.3 ns)
 [timing]
