@@ -8,6 +8,14 @@ SHELL       := /bin/bash
 
 BUILD    := build
 THREADS  ?= 8
+
+# The core clock's speed grade in MHz. The layout of both levels is built
+# against the 1.2 GHz grade, and every tool reads the grade's period and
+# budgets from the functional constraints (constraints/grade.tcl).
+GRADE    ?= 1200
+GRADES   := 1000 1200
+GRADE_FILES := constraints/grade.tcl constraints/grade_$(GRADE).tcl
+export RIF_GRADE := $(GRADE)
 KIT_HOME ?= $(FLOW_HOME)/platforms/asap7
 KIT      := $(BUILD)/kit
 

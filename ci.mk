@@ -18,19 +18,24 @@ ci-steps: ci-function ci-flow ci-early ci-checks
 # ----------------------------------------------------------------------------
 # Coverage is checked on every landing since the RTL freeze at 8dbed5d.
 ci-function:
+	python3 designs/grade.py --check
 	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/wagga_rif
 	signoff run signoff/rif_port.toml -D build=$(BUILD) --only lock,design,bench,coverage --out $(CI_DIR)/rif_port
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing
 # ----------------------------------------------------------------------------
-# CI places only the partition, so the top is judged on its synthesized
-# netlist, read against partition views written from the placed partition.
+# CI places only the partition, at the build's grade (1.2 GHz), so the top
+# is judged on its synthesized netlist, read against partition views written
+# from the placed partition. Each configuration of both grades gets its
+# early run.
 ci-early: $(PORT_DIR)/3_place.odb
 	signoff run signoff/rif_port.toml -D build=$(BUILD) --early $(PORT_DIR)/3_place.def --out $(CI_DIR)/rif_port.early
+	signoff run signoff/rif_port_1200.toml -D build=$(BUILD) --early $(PORT_DIR)/3_place.def --out $(CI_DIR)/rif_port_1200.early
 	$(MAKE) rif_port-views PORT_VIEW_SOURCE=$(or $(CI_VIEW_SOURCE),3_place)
 	$(MAKE) wagga_rif-synth
 	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --early $(TOP_NETLIST) --out $(CI_DIR)/wagga_rif.early
+	signoff run signoff/wagga_rif_1200.toml -D build=$(BUILD) --early $(TOP_NETLIST) --out $(CI_DIR)/wagga_rif_1200.early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -14,9 +14,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # bars, where nothing may stand open
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-rif_port signoff-wagga_rif own-checks own-checks-negative own-checks-all views
+.PHONY: signoff signoff-rif_port signoff-rif_port_1200 signoff-wagga_rif signoff-wagga_rif_1200 own-checks own-checks-negative own-checks-all views
 
-signoff: signoff-wagga_rif own-checks-all views views-check views-check-negative
+signoff: signoff-wagga_rif signoff-wagga_rif_1200 own-checks-all views views-check views-check-negative
 
 # The view checks read the views and never build them
 views-check: views
@@ -27,11 +27,18 @@ views-check-negative: views-check
 # top's capture mask
 views: rif_port-final rif_port-views wagga_rif-final wagga_rif-views
 
-signoff-rif_port: rif_port-final rif_port-views
-	signoff run signoff/rif_port.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/rif_port $(SIGNOFF_FLAGS)
+# One layout of each level, built at 1.2 GHz, is signed off at both grades.
+# Each top configuration reads the partition's report of its own grade.
+SIGNOFF_PORTS := rif_port rif_port_1200
+SIGNOFF_TOPS  := wagga_rif wagga_rif_1200
+
+$(addprefix signoff-,$(SIGNOFF_PORTS)): signoff-%: rif_port-final rif_port-views
+	signoff run signoff/$*.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 signoff-wagga_rif: signoff-rif_port wagga_rif-final
-	signoff run signoff/wagga_rif.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/wagga_rif $(SIGNOFF_FLAGS)
+signoff-wagga_rif_1200: signoff-rif_port_1200 wagga_rif-final
+$(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%:
+	signoff run signoff/$*.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 # The final netlists with their chain orders: the partition's as its views
 # hold it, the top's as its final stage wrote it

@@ -6,7 +6,8 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1000  [get_ports core_clk]
+source [file join [file dirname [info script]] grade.tcl]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30  [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]

@@ -6,7 +6,10 @@
 # ----------------------------------------------------------------------------
 # core_clk
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The grade sets the period and the maximum delays of the pins
+source [file join [file dirname [info script]] grade.tcl]
+
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
@@ -69,44 +72,44 @@ set min_port_out    -2
 set min_strip_out   -15
 
 set header_in [get_ports {hdr_valid hdr_data[*]}]
-set_input_delay  {*}$outside -max 420 $header_in
+set_input_delay  {*}$outside -max $::port_header_in $header_in
 set_input_delay  {*}$outside -min $min_header_in $header_in
-set_output_delay {*}$outside -max 360 [get_ports hdr_ready]
+set_output_delay {*}$outside -max $::port_header_out [get_ports hdr_ready]
 set_output_delay {*}$outside -min $min_port_out [get_ports hdr_ready]
 
 # ----------------------------------------------------------------------------
 # Verdict and completion outputs (north edge)
 # ----------------------------------------------------------------------------
 set verdict_out [get_ports {vrd_valid vrd_data[*] cpl_valid cpl_data[*]}]
-set_output_delay {*}$outside -max 520 $verdict_out
+set_output_delay {*}$outside -max $::port_result_out $verdict_out
 set_output_delay {*}$outside -min $min_port_out $verdict_out
 
 set verdict_ready [get_ports {vrd_ready cpl_ready}]
-set_input_delay {*}$outside -max 520 $verdict_ready
+set_input_delay {*}$outside -max $::port_result_in $verdict_ready
 set_input_delay {*}$outside -min $min_ready_in $verdict_ready
 
 # ----------------------------------------------------------------------------
 # Top strip: broadcast, events, reset (north edge)
 # ----------------------------------------------------------------------------
 set strip_in [get_ports {bc_valid bc_data[*]}]
-set_input_delay {*}$outside -max 450 $strip_in
+set_input_delay {*}$outside -max $::port_strip_in $strip_in
 set_input_delay {*}$outside -min $min_strip_in $strip_in
 
 set strip_out [get_ports {ev_valid ev_data[*] init_done}]
-set_output_delay {*}$outside -max 450 $strip_out
+set_output_delay {*}$outside -max $::port_strip_out $strip_out
 set_output_delay {*}$outside -min $min_strip_out $strip_out
 
 # rst_n comes from a register in the slice right above the partition, and
 # it gates the ready and valid outputs, so its budget is kept short
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -max $::port_reset_in [get_ports rst_n]
 set_input_delay {*}$outside -min $min_reset_in [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -max $::port_scan [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $::port_scan [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
 # scan_en is held low in this mode, so the next partition's first scan flop

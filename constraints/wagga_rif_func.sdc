@@ -5,7 +5,10 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The grade sets the core period and the core-clock port budgets
+source [file join [file dirname [info script]] grade.tcl]
+
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30  [get_clocks core_clk]
@@ -36,14 +39,14 @@ set hdr_out   [get_ports {hdr*_ready}]
 set result_out [get_ports {vrd*_valid vrd*_data[*] cpl*_valid cpl*_data[*]}]
 set result_in [get_ports {vrd*_ready cpl*_ready}]
 
-set_input_delay  {*}$core -max 350 $hdr_in
+set_input_delay  {*}$core -max $::top_header_in $hdr_in
 set_input_delay  {*}$core -min 0   $hdr_in
-set_output_delay {*}$core -max 300 $hdr_out
+set_output_delay {*}$core -max $::top_header_out $hdr_out
 set_output_delay {*}$core -min 0   $hdr_out
 
-set_output_delay {*}$core -max 450 $result_out
+set_output_delay {*}$core -max $::top_result_out $result_out
 set_output_delay {*}$core -min 0   $result_out
-set_input_delay  {*}$core -max 450 $result_in
+set_input_delay  {*}$core -max $::top_result_in $result_in
 set_input_delay  {*}$core -min 0   $result_in
 
 # ----------------------------------------------------------------------------
@@ -104,9 +107,9 @@ set in [expr {[llength [get_cells -quiet u_update_core]] ? "/" : "."}]
 # bits of one word arrive within a cycle of each other.
 set ring_to_core_first [get_cells "u_update_core${in}u_commit_sync.meta* u_core_access${in}u_request_sync.meta* u_core_reset_cross.u_remote_sync.*"]
 set ring_held [get_cells "u_update_ring${in}commit_data* u_update_ring${in}commit_ports* u_ring_node${in}request_write* u_ring_node${in}request_address* u_ring_node${in}request_data*"]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_first
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_first
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_first
-set_max_delay 1000 -ignore_clock_latency -from $ring_held -to [get_clocks core_clk]
+set_max_delay $::core_period -ignore_clock_latency -from $ring_held -to [get_clocks core_clk]
 set_false_path -hold -from $ring_held -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
@@ -117,7 +120,7 @@ set_false_path -hold -from $ring_held -to [get_clocks core_clk]
 # until the next request, which waits for the answer toggle.
 set core_to_ring_first [get_cells "u_ring_node${in}u_answer_sync.meta* u_update_ring${in}u_sync.meta* u_ring_reset_cross.u_remote_sync.*"]
 set core_held [get_cells "u_core_access${in}answer_data*"]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring_first
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring_first
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_first
-set_max_delay 1000 -ignore_clock_latency -from $core_held -to [get_clocks ring_clk]
+set_max_delay $::core_period -ignore_clock_latency -from $core_held -to [get_clocks ring_clk]
 set_false_path -hold -from $core_held -to [get_clocks ring_clk]

@@ -6,18 +6,20 @@ PORT_DIR  := $(BUILD)/rif_port
 PORT_RTL  := $(shell python3 flow/lib/rtl_files.py rif_port rtl)
 PORT_FUNC := constraints/rif_port_func.sdc
 PORT_SDC  := $(PORT_FUNC) constraints/rif_port_shift.sdc constraints/rif_port_capture.sdc constraints/rif_port_all.sdc \
-             constraints/rif_port_common.sdc
+             constraints/rif_port_common.sdc $(GRADE_FILES)
 
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 # LVT is the first threshold, so it gives the flops and the clock buffers.
+# Synthesis maps logic to RVT and LVT; SLVT comes only from the repair on
+# global routes.
 # DFFHQx4 has no scan twin and the falling-edge, reset and latch cells have
 # no place in this design, so synthesis maps every register to DFFHQN.
 PORT_LIBS_SS := $(foreach vt,L R SL,$(foreach group,$(LIB_GROUPS),$(KIT)/lib/$(group)_$(vt)_SS.lib)) \
                 $(KIT_SRAM_LIB)
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
-                 DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+                 DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL *_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -122,6 +122,25 @@ figure port_skew_pin      $worst_pin
 figure func_setup_ps [format %.1f [sta::worst_slack -max]]
 figure func_hold_ps  [format %.1f [sta::worst_slack -min]]
 
+# The worst setup slack from each group of inputs and to each group of
+# outputs, against which flat timing gives the top's share of each budget
+# (specification, section 10.2)
+foreach {group names side} {
+  hdr_in     {hdr_valid hdr_data[*]}                      -from
+  hdr_ready  {hdr_ready}                                  -to
+  result_out {vrd_valid vrd_data[*] cpl_valid cpl_data[*]} -to
+  ready_in   {vrd_ready cpl_ready}                        -from
+  strip_in   {bc_valid bc_data[*]}                        -from
+  strip_out  {ev_valid ev_data[*] init_done}              -to
+  reset_in   {rst_n}                                      -from
+} {
+  set ends [find_timing_paths -path_delay max $side [get_ports $names] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "figures: no setup path of group $group"
+  }
+  figure port_setup_${group}_ps [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
 set_mode shift
 read_sdc $::shift_sdc
 set_propagated_clock [all_clocks]

@@ -20,7 +20,10 @@ set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
 global_route -congestion_report_file [stage_path 5_route congestion.rpt]
 
 estimate_parasitics -global_routing
+unset_dont_use $::slvt_cells
+set_dont_use $::sequential_dont_use
 repair_timing -setup -setup_margin $::route_setup_margin
+set_dont_use $::dont_use
 repair_hold $::cts_hold_margin
 detailed_placement
 global_connect

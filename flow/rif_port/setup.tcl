@@ -19,9 +19,15 @@ set ::clock_rc_layer M5
 
 # Flops, latches and clock gates stay on the first threshold (LVT), so that
 # repair keeps them on the Vt that the clock tree is built for
-set ::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+set ::sequential_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
                 SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
                 ICG*_ASAP7_75t_SL}
+
+# Logic takes RVT and LVT until routing. The repair on global routes may
+# then also take SLVT, on the paths that LVT could not close (threshold
+# order RVT, LVT, SLVT; specification, section 10.3).
+set ::slvt_cells {*_ASAP7_75t_SL}
+set ::dont_use [concat $::sequential_dont_use $::slvt_cells]
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -7,7 +7,8 @@ include tools/wagga_rif.mk
 TOP_DIR   := $(BUILD)/wagga_rif
 TOP_RTL   := $(shell python3 flow/lib/rtl_files.py wagga_rif rtl)
 TOP_FUNC  := constraints/wagga_rif_func.sdc
-TOP_SDC   := $(TOP_FUNC) constraints/wagga_rif_shift.sdc constraints/wagga_rif_capture.sdc constraints/wagga_rif_common.sdc
+TOP_SDC   := $(TOP_FUNC) constraints/wagga_rif_shift.sdc constraints/wagga_rif_capture.sdc constraints/wagga_rif_common.sdc \
+             $(GRADE_FILES)
 
 # ----------------------------------------------------------------------------
 # Partition views

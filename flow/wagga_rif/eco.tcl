@@ -346,7 +346,10 @@ report_trunk_arrivals eco
 read_scenes_again
 begin_changes
 repair_design_with_test_inputs
+unset_dont_use $::slvt_cells
+set_dont_use $::sequential_dont_use
 repair_timing -setup -setup_margin $::eco_setup_margin
+set_dont_use $::dont_use
 repair_hold $::eco_hold_margin
 route_changes repair
 

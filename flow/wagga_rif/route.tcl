@@ -21,7 +21,10 @@ set_mode func_$::setup_corner
 
 # Hold waits for the ECO stage's extracted wires, since global routes read
 # the clock up to 90 ps late and would pad paths that meet hold
+unset_dont_use $::slvt_cells
+set_dont_use $::sequential_dont_use
 repair_timing -setup -setup_margin $::route_setup_margin
+set_dont_use $::dont_use
 detailed_placement
 global_connect
 global_route -congestion_report_file [stage_path 5_route congestion.rpt]

@@ -7,7 +7,7 @@ source flow/lib/flow.tcl
 # ----------------------------------------------------------------------------
 # Views and corners
 # ----------------------------------------------------------------------------
-set ::vts             {R L}
+set ::vts             {R L SL}
 set ::macro_views     {}
 set ::setup_corner    SS
 set ::hold_corner     FF
@@ -22,7 +22,14 @@ set ::partition_cell  rif_port
 # Clock wires are estimated on M5, where the tree is routed
 set ::clock_rc_layer  M5
 
-set ::dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL*}
+# Flops stay on the clock tree's threshold (RVT) and clock gates off SLVT.
+# Logic takes RVT and LVT until routing, and the repair on global routes may
+# then also take SLVT (threshold order RVT, LVT, SLVT).
+set ::sequential_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
+                           SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+                           ICG*_ASAP7_75t_SL}
+set ::slvt_cells {*_ASAP7_75t_SL}
+set ::dont_use [concat $::sequential_dont_use $::slvt_cells]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -143,13 +150,15 @@ set ::balance_limit        4
 # Routing
 # ----------------------------------------------------------------------------
 set ::route_adjustment   0.25
-# The top's setup slack at SS is held to 5% of the period (50 ps) at
-# sign-off and flat, so repair after the tree works to that and 10 ps more
-# (build b12 stopped at +19.9 ps on a broadcast net left with an INVx1 and
-# six BUFx2 and BUFx3 repeaters under the 15 ps margin of before)
-set ::cts_setup_margin   60
-set ::route_setup_margin 60
-set ::eco_setup_margin   60
+# The top's setup slack at SS is held to 5% of the period (50 ps at 1 GHz,
+# 42 ps at 1.2 GHz) at sign-off and flat, so repair after the tree works to
+# that and 10 ps more (build b12 stopped at +19.9 ps on a broadcast net left
+# with an INVx1 and six BUFx2 and BUFx3 repeaters under the 15 ps margin of
+# before)
+set ::setup_goal         [dict get {1000 50 1200 42} $::env(RIF_GRADE)]
+set ::cts_setup_margin   [expr {$::setup_goal + 10}]
+set ::route_setup_margin [expr {$::setup_goal + 10}]
+set ::eco_setup_margin   [expr {$::setup_goal + 10}]
 # Hold is repaired once, in the ECO stage, and only at ends under this
 # margin, which covers the flow's extraction against sign-off's
 set ::eco_hold_margin    8
