@@ -20,7 +20,7 @@ CHECK_TOP_CHAINS  ?= $(BUILD)/wagga_rif/scan_chains.txt
 
 .PHONY: checks checks-negative
 checks: check-floorplan-rif_port check-scan-rif_port check-xreset check-xreset-netlist
-checks-negative: check-floorplan-negative check-scan-negative check-xreset-negative
+checks-negative: check-floorplan-negative check-scan-negative check-xreset-negative check-xreset-netlist-negative
 
 # $(call expect_failure,LOG,EXPECTED): passes only when the check failed and
 # printed every line pattern of EXPECTED
@@ -119,7 +119,7 @@ define xreset
   test $$status -eq 0 && grep -qE '^xreset: [0-9]+ groups, 0 failed' $(2)/sim.log )
 endef
 
-.PHONY: check-xreset check-xreset-netlist check-xreset-negative
+.PHONY: check-xreset check-xreset-netlist check-xreset-negative check-xreset-netlist-negative
 check-xreset:
 	$(call xreset,$(XRESET_RTL) sim/fakeram_256x128.sv sim/ICGx2_ASAP7_75t_R.sv,$(CHECKS_DIR)/xreset_rtl)
 
@@ -133,3 +133,12 @@ check-xreset-negative:
 	tclsh tests/cases/xreset_unreset_valid.tcl $(XRESET_QUEUE) $(XRESET_BAD)
 	! $(call xreset,$(filter-out $(XRESET_QUEUE),$(XRESET_RTL)) $(XRESET_BAD) sim/fakeram_256x128.sv sim/ICGx2_ASAP7_75t_R.sv,$(CHECKS_DIR)/negative/xreset_rtl)
 	$(call expect_failure,$(CHECKS_DIR)/negative/xreset_rtl/sim.log,tests/cases/xreset_unreset_valid.expect)
+
+# The top's netlist with the buffer of ring_out_valid fed an unknown
+XRESET_NET_BAD := $(CHECKS_DIR)/negative/xreset_unknown_output.v
+
+check-xreset-netlist-negative: $(CHECK_CELLS)/models.f
+	@mkdir -p $(dir $(XRESET_NET_BAD))
+	tclsh tests/cases/xreset_unknown_output.tcl $(CHECK_TOP_NET) $(XRESET_NET_BAD) ring_out_valid
+	! $(call xreset,$$(cat $(CHECK_CELLS)/models.f) sim/fakeram_256x128.sv $(XRESET_NET_BAD) $(CHECK_PORT_NET),$(CHECKS_DIR)/negative/xreset_netlist,$(NETLIST_SIM_FLAGS))
+	$(call expect_failure,$(CHECKS_DIR)/negative/xreset_netlist/sim.log,tests/cases/xreset_unknown_output.expect)

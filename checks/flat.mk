@@ -12,12 +12,23 @@ FLAT_LAYOUT_EXE ?= openroad
 FLAT_JOBS       ?= 4
 FLAT_TIMEOUT    ?= 3600
 
+# Every session runs at both grades, in a folder named for its grade. Only
+# the functional constraints depend on the grade, and the test modes are
+# timed again at each so that every grade has a full set.
+FLAT_GRADES     ?= $(GRADES)
 FLAT_MODES      := func shift capture
 FLAT_CORNERS    := SS FF
-FLAT_SESSIONS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_SESSIONS   := $(foreach grade,$(FLAT_GRADES),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+                     $(grade)/$(mode)_$(corner))))
 FLAT_SCRIPTS    := checks/flat/flat.tcl checks/flat/parasitics.tcl checks/flat/report.tcl \
                    constraints/wagga_rif_func.sdc constraints/wagga_rif_shift.sdc \
-                   constraints/wagga_rif_capture.sdc constraints/wagga_rif_common.sdc
+                   constraints/wagga_rif_capture.sdc constraints/wagga_rif_common.sdc \
+                   constraints/grade.tcl $(foreach grade,$(GRADES),constraints/grade_$(grade).tcl)
+
+# $(call flat_grade,SESSION), $(call flat_mode,SESSION), $(call flat_corner,SESSION)
+flat_grade  = $(firstword $(subst /, ,$(1)))
+flat_mode   = $(firstword $(subst _, ,$(lastword $(subst /, ,$(1)))))
+flat_corner = $(lastword $(subst _, ,$(1)))
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -95,14 +106,15 @@ FLAT_ENV = FLAT_KIT=$(KIT) FLAT_TOP=wagga_rif FLAT_PARTITION_CELL=rif_port FLAT_
   FLAT_UNANNOTATED_LIMIT=0 \
   FLAT_TOP_NETLIST=$(FLAT_INPUTS)/wagga_rif/wagga_rif.v FLAT_PARTITION_NETLIST=$(FLAT_INPUTS)/rif_port/rif_port.v
 
-# $(call flat_session,MODE,CORNER,OUT,ENV), one shell command
+# $(call flat_session,GRADE,MODE,CORNER,OUT,ENV), one shell command. The
+# grade in the session's environment overrides the build's.
 define flat_session
-( rm -rf $(3) && mkdir -p $(3); status=0; cp $(FLAT_INPUTS)/manifest.txt $(3)/manifest.txt; \
-  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) $(FLAT_ENV) \
-  FLAT_TOP_SPEF=$(FLAT_INPUTS)/wagga_rif/wagga_rif_$(2).spef FLAT_PARTITION_SPEF=$(FLAT_INPUTS)/rif_port/rif_port_$(2).spef \
-  $(4) timeout $(FLAT_TIMEOUT) $(call flat_timer,checks/flat/flat.tcl,$(3)/flat.log) || status=$$?; \
-  echo $$status > $(3)/status; \
-  grep -E '^(Error|flat: .*(done|SPEF|cannot|copies|drivers))' $(3)/flat.log || true )
+( rm -rf $(4) && mkdir -p $(4); status=0; cp $(FLAT_INPUTS)/manifest.txt $(4)/manifest.txt; \
+  RIF_GRADE=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) $(FLAT_ENV) \
+  FLAT_TOP_SPEF=$(FLAT_INPUTS)/wagga_rif/wagga_rif_$(3).spef FLAT_PARTITION_SPEF=$(FLAT_INPUTS)/rif_port/rif_port_$(3).spef \
+  $(5) timeout $(FLAT_TIMEOUT) $(call flat_timer,checks/flat/flat.tcl,$(4)/flat.log) || status=$$?; \
+  echo $$status > $(4)/status; \
+  grep -E '^(Error|flat: .*(done|SPEF|cannot|copies|drivers))' $(4)/flat.log | sed 's|^|$(1) |' || true )
 endef
 
 # Capture is timed from a copy of its constraints whose sourced files are
@@ -116,7 +128,8 @@ $(FLAT_CAPTURE_SDC): constraints/wagga_rif_capture.sdc checks/flat/capture_sdc.t
 flat_sdc = $(if $(filter capture,$(1)),FLAT_SDC=$(FLAT_CAPTURE_SDC))
 
 $(FLAT_DIR)/%/summary.txt: $(FLAT_INPUTS)/manifest.txt $(FLAT_SCRIPTS) $(FLAT_CAPTURE_SDC)
-	@$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_DIR)/$*,$(call flat_sdc,$(firstword $(subst _, ,$*))))
+	@$(call flat_session,$(call flat_grade,$*),$(call flat_mode,$*),$(call flat_corner,$*),$(FLAT_DIR)/$*,\
+	  $(call flat_sdc,$(call flat_mode,$*)))
 
 .PHONY: check-flat check-flat-negative flat-sessions
 flat-sessions: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
@@ -131,6 +144,8 @@ check-flat: $(FLAT_INPUTS)/manifest.txt
 # A SPEF path that names no copy of the partition must stop the session.
 # Capture constraints that time pair 0's masked outputs must fail setup
 # there, and a masked output list that names no port must fail the session.
+# A functional session that read the other grade's constraints must fail.
+# The capture constraints have no grade, so their cases run at the build's.
 FLAT_BAD := $(FLAT_DIR)/negative
 
 # $(call flat_capture_fault,FAULT): a capture session at SS on a faulty copy
@@ -139,17 +154,61 @@ define flat_capture_fault
 	@rm -rf $(FLAT_BAD)/$(1) && mkdir -p $(FLAT_BAD)/$(1)/inputs
 	cp $(FLAT_INPUTS)/manifest.txt $(FLAT_BAD)/$(1)/inputs/manifest.txt
 	tclsh tests/cases/flat_capture_sdc.tcl $(FLAT_CAPTURE_SDC) $(FLAT_BAD)/$(1)/capture.sdc $(1)
-	@$(call flat_session,capture,SS,$(FLAT_BAD)/$(1)/capture_SS,FLAT_SDC=$(FLAT_BAD)/$(1)/capture.sdc)
-	! tclsh checks/flat/report.tcl $(FLAT_BAD)/$(1) $(FLAT_BAD)/$(1)/report.txt capture_SS > $(FLAT_BAD)/$(1)/report.log
+	@$(call flat_session,$(GRADE),capture,SS,$(FLAT_BAD)/$(1)/$(GRADE)/capture_SS,FLAT_SDC=$(FLAT_BAD)/$(1)/capture.sdc)
+	! tclsh checks/flat/report.tcl $(FLAT_BAD)/$(1) $(FLAT_BAD)/$(1)/report.txt $(GRADE)/capture_SS > $(FLAT_BAD)/$(1)/report.log
 	$(call expect_failure,$(FLAT_BAD)/$(1)/report.txt,tests/cases/flat_capture_$(1).expect)
 endef
 
-check-flat-negative: $(FLAT_INPUTS)/manifest.txt $(FLAT_CAPTURE_SDC)
-	@$(call flat_session,func,SS,$(FLAT_BAD)/spef_path,FLAT_SPEF_PATHS="$$(cat tests/cases/flat_spef_path.txt)")
+# The other grade's functional summary under this grade's name
+FLAT_OTHER_GRADE = $(firstword $(filter-out $(GRADE),$(FLAT_GRADES)))
+
+check-flat-negative: $(FLAT_INPUTS)/manifest.txt $(FLAT_CAPTURE_SDC) $(FLAT_DIR)/$(FLAT_OTHER_GRADE)/func_SS/summary.txt
+	@$(call flat_session,$(GRADE),func,SS,$(FLAT_BAD)/spef_path,FLAT_SPEF_PATHS="$$(cat tests/cases/flat_spef_path.txt)")
 	test "$$(cat $(FLAT_BAD)/spef_path/status)" != 0
 	$(call expect_failure,$(FLAT_BAD)/spef_path/flat.log,tests/cases/flat_spef_path.expect)
 	$(call flat_capture_fault,unmasked)
 	$(call flat_capture_fault,misnamed)
+	@rm -rf $(FLAT_BAD)/grade && mkdir -p $(FLAT_BAD)/grade/inputs $(FLAT_BAD)/grade/$(GRADE)
+	cp $(FLAT_INPUTS)/manifest.txt $(FLAT_BAD)/grade/inputs/manifest.txt
+	cp -r $(FLAT_DIR)/$(FLAT_OTHER_GRADE)/func_SS $(FLAT_BAD)/grade/$(GRADE)/func_SS
+	! tclsh checks/flat/report.tcl $(FLAT_BAD)/grade $(FLAT_BAD)/grade/report.txt $(GRADE)/func_SS > $(FLAT_BAD)/grade/report.log
+	$(call expect_failure,$(FLAT_BAD)/grade/report.txt,tests/cases/flat_wrong_grade.expect)
+
+# ----------------------------------------------------------------------------
+# Setup goal
+# ----------------------------------------------------------------------------
+# The top keeps 5% of the period as setup margin at SS in func, on its own
+# paths and on every path through a partition pin, at each grade
+FLAT_SETUP_GOAL_1000 := 50
+FLAT_SETUP_GOAL_1200 := 42
+
+FLAT_SETUP_GOALS = $(foreach grade,$(FLAT_GRADES),$(grade):$(FLAT_SETUP_GOAL_$(grade)))
+FLAT_GOAL_SUMMARIES = $(foreach grade,$(FLAT_GRADES),$(FLAT_DIR)/$(grade)/func_SS/summary.txt)
+
+.PHONY: check-flat-setup-goal check-flat-setup-goal-negative
+
+check-flat-setup-goal: $(FLAT_GOAL_SUMMARIES)
+	@rm -f $(FLAT_DIR)/setup_goal.txt; status=0; \
+	for pair in $(FLAT_SETUP_GOALS); do \
+	  grade=$${pair%%:*}; \
+	  tclsh checks/flat/setup_goal.tcl $$grade "$${pair#*:}" $(FLAT_DIR)/$$grade/func_SS >> $(FLAT_DIR)/setup_goal.txt || status=1; \
+	done; \
+	cat $(FLAT_DIR)/setup_goal.txt; exit $$status
+
+# Each grade's func SS summary with its goal paths 0.01 ps short of the goal
+check-flat-setup-goal-negative: $(FLAT_GOAL_SUMMARIES)
+	@rm -rf $(FLAT_BAD)/setup_goal && mkdir -p $(FLAT_BAD)/setup_goal
+	@for pair in $(FLAT_SETUP_GOALS); do \
+	  grade=$${pair%%:*}; goal=$${pair#*:}; bad=$(FLAT_BAD)/setup_goal/$$grade; \
+	  mkdir -p $$bad && cp $(FLAT_DIR)/$$grade/func_SS/status $$bad/status; \
+	  awk -F'\t' -v OFS='\t' -v short="$$goal" \
+	    '$$1 == "top_setup" || $$1 == "boundary_setup" { $$2 = sprintf("%.2f", short - 0.01) } 1' \
+	    $(FLAT_DIR)/$$grade/func_SS/summary.txt > $$bad/summary.txt; \
+	  if tclsh checks/flat/setup_goal.tcl $$grade "$$goal" $$bad >> $(FLAT_BAD)/setup_goal/report.txt; then \
+	    echo "negative: the setup goal at $$grade passed 0.01 ps short"; exit 1; \
+	  fi; \
+	done
+	$(call expect_failure,$(FLAT_BAD)/setup_goal/report.txt,tests/cases/flat_setup_goal.expect)
 
 # ----------------------------------------------------------------------------
 # Level figures
@@ -166,9 +225,13 @@ FIGURES_TOP_ENV      = FIGURES_PARTITION_LEF=$(FLAT_INPUTS)/rif_port.lef
 FIGURES_PORT_NETLIST = $(FLAT_INPUTS)/rif_port/rif_port.v
 FIGURES_TOP_NETLIST  = $(FLAT_INPUTS)/wagga_rif/wagga_rif.v
 
+# The clock figures come from the flat sessions at the grade that the
+# layout is built for
+FIGURES_GRADE ?= 1200
+
 # $(call figures_report,REPORT,FLAT,PORT_NETLIST,TOP_NETLIST,PORT_FIGURES,TOP_FIGURES,PORT_DEF,TOP_DEF)
 define figures_report
-tclsh checks/figures/report.tcl $(1) $(2) \
+tclsh checks/figures/report.tcl $(1) $(2) $(FIGURES_GRADE) \
   netlist:rif_port=$(3) netlist:wagga_rif=$(4) layout:rif_port=$(5) layout:wagga_rif=$(6) def:rif_port=$(7) def:wagga_rif=$(8)
 endef
 
@@ -177,7 +240,7 @@ FIGURES_TOP_DEF  = $$(cat $(FLAT_INPUTS)/wagga_rif/layout.txt)
 
 .PHONY: check-figures check-figures-negative
 check-figures: $(FLAT_INPUTS)/manifest.txt
-	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-sessions
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FIGURES_SUMMARIES)
 	@rm -rf $(FIGURES_DIR)/layout && mkdir -p $(FIGURES_DIR)/layout
 	@$(call figures_layout,rif_port,$(FLAT_INPUTS)/rif_port/layout.def,$(FIGURES_DIR)/layout/rif_port.txt,)
 	@$(call figures_layout,wagga_rif,$(FLAT_INPUTS)/wagga_rif/layout.def,$(FIGURES_DIR)/layout/wagga_rif.txt,$(FIGURES_TOP_ENV))
@@ -190,7 +253,9 @@ check-figures: $(FLAT_INPUTS)/manifest.txt
 FIGURES_BAD       := $(FIGURES_DIR)/negative
 FIGURES_BAD_FLAT  := $(FIGURES_BAD)/flat
 FIGURES_SESSIONS  := func_SS func_FF shift_SS shift_FF
-FIGURES_SUMMARIES := $(foreach session,$(FIGURES_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+FIGURES_FLAT      := $(FLAT_DIR)/$(FIGURES_GRADE)
+FIGURES_BAD_GRADE := $(FIGURES_BAD_FLAT)/$(FIGURES_GRADE)
+FIGURES_SUMMARIES := $(foreach session,$(FIGURES_SESSIONS),$(FIGURES_FLAT)/$(session)/summary.txt)
 
 check-figures-negative: $(FLAT_INPUTS)/manifest.txt
 	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FIGURES_SUMMARIES)
@@ -198,11 +263,11 @@ check-figures-negative: $(FLAT_INPUTS)/manifest.txt
 	tclsh tests/cases/figures_slvt_netlist.tcl $(FLAT_INPUTS)/rif_port/rif_port.v $(FIGURES_BAD)/rif_port.v 40
 	tclsh tests/cases/figures_wide_channel.tcl $(FLAT_INPUTS)/wagga_rif/layout.def $(FLAT_INPUTS)/rif_port.lef $(FIGURES_BAD)/wagga_rif.def 14
 	@$(call figures_layout,wagga_rif,$(FIGURES_BAD)/wagga_rif.def,$(FIGURES_BAD)/wagga_rif.txt,$(FIGURES_TOP_ENV))
-	@mkdir -p $(FIGURES_BAD_FLAT)/inputs $(addprefix $(FIGURES_BAD_FLAT)/,$(FIGURES_SESSIONS))
+	@mkdir -p $(FIGURES_BAD_FLAT)/inputs $(addprefix $(FIGURES_BAD_GRADE)/,$(FIGURES_SESSIONS))
 	cp $(FLAT_INPUTS)/manifest.txt $(FIGURES_BAD_FLAT)/inputs/manifest.txt
-	@for session in $(FIGURES_SESSIONS); do cp $(FLAT_DIR)/$$session/summary.txt $(FIGURES_BAD_FLAT)/$$session/summary.txt; done
-	tclsh tests/cases/figures_strip_offset.tcl $(FLAT_DIR)/func_SS/summary.txt $(FIGURES_BAD_FLAT)/func_SS/summary.txt core_clk 40
-	tclsh tests/cases/figures_strip_offset.tcl $(FLAT_DIR)/func_FF/summary.txt $(FIGURES_BAD_FLAT)/func_FF/summary.txt core_clk -40
+	@for session in $(FIGURES_SESSIONS); do cp $(FIGURES_FLAT)/$$session/summary.txt $(FIGURES_BAD_GRADE)/$$session/summary.txt; done
+	tclsh tests/cases/figures_strip_offset.tcl $(FIGURES_FLAT)/func_SS/summary.txt $(FIGURES_BAD_GRADE)/func_SS/summary.txt core_clk 40
+	tclsh tests/cases/figures_strip_offset.tcl $(FIGURES_FLAT)/func_FF/summary.txt $(FIGURES_BAD_GRADE)/func_FF/summary.txt core_clk -40
 	! $(call figures_report,$(FIGURES_BAD)/report.txt,$(FIGURES_BAD_FLAT),$(FIGURES_BAD)/rif_port.v,$(FIGURES_TOP_NETLIST),$(FIGURES_BAD)/none.txt,$(FIGURES_BAD)/wagga_rif.txt,none,$(FIGURES_BAD)/wagga_rif.def) > $(FIGURES_BAD)/report.log
 	$(call expect_failure,$(FIGURES_BAD)/report.txt,tests/cases/figures_bad_layout.expect)
 	$(call expect_failure,$(FIGURES_BAD)/report.txt,tests/cases/figures_strip_offset.expect)

@@ -2,14 +2,17 @@
 # report.tcl : level figures against their limits
 # ============================================================================
 
-# Arguments: report path, flat timing folder, then LEVEL=FILE pairs for the
-# netlists (netlist:LEVEL) and layout figures (layout:LEVEL)
+# Arguments: report path, flat timing folder, the grade whose sessions give
+# the clock figures, then LEVEL=FILE pairs for the netlists (netlist:LEVEL)
+# and layout figures (layout:LEVEL)
 set report_path   [lindex $argv 0]
-set flat_folder   [lindex $argv 1]
+set flat_root     [lindex $argv 1]
+set flat_grade    [lindex $argv 2]
+set flat_folder   [file join $flat_root $flat_grade]
 set sessions      {func_SS func_FF shift_SS shift_FF}
 set offset_clocks {func core_clk shift {}}
 set inputs        [dict create]
-foreach pair [lrange $argv 2 end] {
+foreach pair [lrange $argv 3 end] {
   if {![regexp {^([a-z]+:[a-z_]+)=(.+)$} $pair -> key path]} {
     error "figures: cannot read the argument $pair"
   }
@@ -63,8 +66,8 @@ proc setting {level name} {
 
 emit "Level figures of wagga_rif"
 emit ""
-emit "Clock figures come from the flat timing runs in $flat_folder, which read:"
-set manifest $flat_folder/inputs/manifest.txt
+emit "Clock figures come from the flat timing runs at grade $flat_grade in $flat_folder, which read:"
+set manifest $flat_root/inputs/manifest.txt
 if {[file readable $manifest]} {
   set text [open $manifest]
   while {[gets $text line] >= 0} {
@@ -179,6 +182,11 @@ proc clock_figures {} {
     set summary [read_figures $path]
     if {![dict exists $summary done]} {
       judge 0 "clock figures $session" "no complete flat run" "" $path
+      continue
+    }
+    set grade [expr {[dict exists $summary grade] ? [lindex [dict get $summary grade] 0 0] : "none"}]
+    if {$grade ne $::flat_grade} {
+      judge 0 "clock figures $session" "grade $grade" "grade $::flat_grade" $path
       continue
     }
     set clocks {}

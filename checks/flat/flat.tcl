@@ -71,6 +71,16 @@ if {[llength $copies] != $expected || [llength $unlinked]} {
 }
 record copies {*}$copies
 
+# The copy that holds an instance or pin, or top
+proc level_of {name} {
+  foreach copy $::copies {
+    if {[string first "$copy/" $name] == 0} {
+      return $copy
+    }
+  }
+  return top
+}
+
 # No leaf cell but the physical ones may stay without a timing view
 set physical {TAPCELL* FILLER* DECAP*}
 set masters [dict create]
@@ -158,6 +168,16 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The functional constraints take the grade's period and budgets. The test
+# modes have no grade, and the session's environment names it for them.
+if {[info exists ::rif_grade]} {
+  record grade $::rif_grade
+} elseif {[info exists ::env(RIF_GRADE)]} {
+  record grade $::env(RIF_GRADE)
+} else {
+  record grade none
+}
+
 # The SRAMs have a typical view only. The partition's own constraints give
 # them twice the cell derate, and the top's constraints never see them.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
@@ -215,6 +235,48 @@ set boundary [get_pins -of_objects $copy_cells]
 worst_path boundary_setup max $out/boundary_setup.rpt -through $boundary
 worst_path boundary_hold  min $out/boundary_hold.rpt -through $boundary
 
+# The top's own paths end at a register, a clock gate or an output of the
+# top. With the boundary paths they are every path that is not wholly inside
+# a partition. The register data pins leave out the clock gates' enables.
+step "top paths"
+set top_ends [get_ports -quiet [all_outputs]]
+foreach pin [all_registers -data_pins] {
+  if {[level_of [get_full_name $pin]] eq "top"} {
+    lappend top_ends $pin
+  }
+}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  if {[level_of [get_full_name $cell]] eq "top"} {
+    lappend top_ends {*}[get_pins -of_objects $cell -filter "direction == input && name != CLK"]
+  }
+}
+worst_path top_setup max $out/top_setup.rpt -to $top_ends
+
+# The worst setup path through each group of partition pins, which the
+# derivation of the partition's budgets reads (specification, section 10.2)
+step "pin groups"
+set pin_groups {
+  hdr_in     {hdr_valid hdr_data[*]}
+  hdr_ready  {hdr_ready}
+  result_out {vrd_valid vrd_data[*] cpl_valid cpl_data[*]}
+  ready_in   {vrd_ready cpl_ready}
+  strip_in   {bc_valid bc_data[*]}
+  strip_out  {ev_valid ev_data[*] init_done}
+  reset_in   {rst_n}
+}
+foreach {group names} $pin_groups {
+  set pins {}
+  foreach copy $copies {
+    foreach name $names {
+      lappend pins {*}[get_pins -quiet $copy/$name]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "flat: no partition pins in group $group"
+  }
+  worst_path pin_setup_$group max $out/pin_setup_$group.rpt -through $pins
+}
+
 # scan_en is timed only where a mode leaves it free, as capture does
 step "scan_en paths"
 worst_path scan_en_setup max $out/scan_en_setup.rpt -from [get_ports scan_en]
@@ -236,15 +298,6 @@ proc arrival {pin clock} {
     return ""
   }
   return [expr {($early + $late) / 2.0}]
-}
-
-proc level_of {name} {
-  foreach copy $::copies {
-    if {[string first "$copy/" $name] == 0} {
-      return $copy
-    }
-  }
-  return top
 }
 
 # Port registers take or give data straight at a port of the top. A reset

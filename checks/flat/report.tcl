@@ -71,7 +71,8 @@ foreach session $sessions {
   set base    $folder/$session
   set summary [read_summary $base/summary.txt]
   set status  [expr {[file readable $base/status] ? [string trim [read [open $base/status]]] : "none"}]
-  lassign [split $session _] mode corner
+  lassign [split $session /] grade name
+  lassign [split $name _] mode corner
   set problems {}
   if {$status ne "0"} {
     lappend problems "session ended with status $status"
@@ -82,6 +83,12 @@ foreach session $sessions {
   if {![file readable $base/manifest.txt] || ![file readable $manifest] ||
       [read [open $base/manifest.txt]] ne [read [open $manifest]]} {
     lappend problems "ran on other inputs than the manifest"
+  }
+
+  # The folder names the grade, and the constraints must have read it
+  set read_grade [field $summary grade 0]
+  if {$read_grade ne $grade} {
+    lappend problems "constraints of grade [expr {$read_grade eq "" ? "none" : $read_grade}] in a session of grade $grade"
   }
 
   set wns  [field $summary setup 0]
@@ -120,7 +127,7 @@ foreach session $sessions {
   if {[llength $problems]} {
     incr fails
   }
-  emit [format "%s  mode %s, corner %s (%s)" $verdict $mode $corner $base]
+  emit [format "%s  grade %s, mode %s, corner %s (%s)" $verdict $grade $mode $corner $base]
   emit [format "  %-24s %s" "setup WNS, TNS" [expr {$wns eq "" ? "missing" : "$wns ps, $tns ps"}]]
   emit [format "  %-24s %s" "hold WNS" [expr {$hold eq "" ? "missing" : "$hold ps"}]]
   emit [format "  %-24s %s" "failing endpoints" [expr {[dict exists $summary failing] ? "[field $summary failing 0] setup, [field $summary failing 1] hold" : "missing"}]]
@@ -128,6 +135,10 @@ foreach session $sessions {
   emit [format "  %-24s %s" "worst hold" [path_text $summary worst_hold]]
   emit [format "  %-24s %s" "boundary setup" [path_text $summary boundary_setup]]
   emit [format "  %-24s %s" "boundary hold" [path_text $summary boundary_hold]]
+  emit [format "  %-24s %s" "top setup" [path_text $summary top_setup]]
+  foreach key [lsort [dict keys $summary pin_setup_*]] {
+    emit [format "  %-24s %s" "pins [string range $key 10 end]" [path_text $summary $key]]
+  }
   emit [format "  %-24s %s" "scan_en setup" [path_text $summary scan_en_setup]]
   emit [format "  %-24s %s" "scan_en hold" [path_text $summary scan_en_hold]]
   emit [format "  %-24s %s" "unannotated drivers" [expr {[dict exists $summary unannotated] ? [field $summary unannotated 0] : "missing"}]]

@@ -4,6 +4,7 @@
 
 set level  $::env(IR_LEVEL)
 set case   $::env(IR_CASE)
+set grade  $::env(IR_GRADE)
 set def    $::env(IR_DEF)
 set kit    $::env(IR_KIT)
 set out    $::env(IR_OUT)
@@ -14,6 +15,12 @@ proc fail {message} {
   puts "ir: FAIL $::level $::case: $message"
   exit 1
 }
+
+# The functional constraints read the grade from the environment
+if {$grade ni $ir(grades)} {
+  fail "unknown grade '$grade'"
+}
+set ::env(RIF_GRADE) $grade
 
 proc require_file {path} {
   if {$path eq "" || ![file readable $path]} {
@@ -169,12 +176,24 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 source checks/ir/activity.tcl
 set case_clock core_clk
+set core_clock [get_clocks -quiet core_clk]
+set period_ps [expr {[llength $core_clock] ? [format %.1f [get_property $core_clock period]] : "none"}]
 if {$case eq "func" && $::env(IR_ACTIVITY) eq "workload"} {
   require_file $::env(IR_WINDOW)
   if {[catch {read_window $::env(IR_WINDOW)} found]} {
     fail $found
   }
   lassign $found window duration
+
+  # The workload must have run at the period of the constraints
+  set period_file [file join [file dirname $::env(IR_WINDOW)] period.txt]
+  require_file $period_file
+  set handle [open $period_file]
+  set found [regexp {^period_ns ([0-9.]+)} [read $handle] -> workload_ns]
+  close $handle
+  if {!$found || abs($workload_ns * 1000.0 - $period_ps) > 0.5} {
+    fail "the workload ran at [expr {$found ? "$workload_ns ns" : "no period"}], the constraints give $period_ps ps"
+  }
 
   # The partition takes the bits of its busiest copy, the top all bits
   set busiest ""
@@ -249,7 +268,7 @@ append activity ", $capped outputs held to $ir(max_toggle) a cycle"
 # currents are those of the case. SRAMs and partitions take fixed figures.
 set scene   [sta::cmd_scene]
 set scale   $ir($case,scale)
-set sram_w  [expr {$ir($case,sram_mw) / 1000.0}]
+set sram_w  [expr {$ir($case,sram_mw,$grade) / 1000.0}]
 set cells_w 0.0
 set srams   0
 set copies  0
@@ -397,6 +416,8 @@ if {![info exists ::env(IR_MAPS)] || $::env(IR_MAPS)} {
 set result [open [file join $out result.txt] w]
 puts $result [format "%-16s %s" level $level]
 puts $result [format "%-16s %s" case $case]
+puts $result [format "%-16s %s" grade $grade]
+puts $result [format "%-16s %s" period_ps $period_ps]
 puts $result [format "%-16s %s" def $def]
 puts $result [format "%-16s %s" routed [expr {$routed ? "yes" : "no"}]]
 puts $result [format "%-16s %s" parasitics $parasitics]

@@ -3,8 +3,12 @@
 # ============================================================================
 
 lassign $argv dir report_path
+set grades [lrange $argv 2 end]
 source checks/ir/settings.tcl
 set problems {}
+if {[llength $grades] == 0} {
+  lappend problems "no grade named"
+}
 
 proc read_result {path} {
   set values [dict create]
@@ -34,12 +38,16 @@ proc text_field {values key} {
   return [expr {[dict exists $values $key] ? [dict get $values $key] : "missing"}]
 }
 
-foreach level {rif_port wagga_rif} {
-  foreach case {func shift} {
-    set name ${level}_$case
-    set result($name) [read_result [file join $dir $name result.txt]]
-    if {[dict size $result($name)] == 0} {
-      lappend problems "$name has no result"
+foreach grade $grades {
+  foreach level {rif_port wagga_rif} {
+    foreach case {func shift} {
+      set name $grade/${level}_$case
+      set result($name) [read_result [file join $dir $name result.txt]]
+      if {[dict size $result($name)] == 0} {
+        lappend problems "$name has no result"
+      } elseif {![dict exists $result($name) grade] || [dict get $result($name) grade] ne $grade} {
+        lappend problems "$name was run at grade [expr {[dict exists $result($name) grade] ? [dict get $result($name) grade] : "none"}]"
+      }
     }
   }
 }
@@ -52,25 +60,30 @@ lappend lines "Static IR drop of Wagga-RIF, top and partition added, in % of $ir
 lappend lines ""
 lappend lines "The sum adds the worst drop of each level. The top's drop at the partitions' pins is shown beside it."
 lappend lines ""
-lappend lines [format "%-6s %-6s %-5s %8s %8s %10s %8s %8s  %s" case scale rail top "at pins" partition sum limit result]
+lappend lines [format "%-6s %-6s %-6s %-5s %8s %8s %10s %8s %8s  %s" grade case scale rail top "at pins" partition sum limit result]
 set failed 0
-foreach case {func shift} {
-  foreach rail {VDD VSS} {
-    set top  [figure wagga_rif_$case $result(wagga_rif_$case) ${rail}_drop_pct]
-    set port [figure rif_port_$case $result(rif_port_$case) ${rail}_drop_pct]
-    set pins [figure wagga_rif_$case $result(wagga_rif_$case) ${rail}_pins_pct]
-    if {$top eq "" || $port eq "" || $pins eq ""} {
-      lappend lines [format "%-6s %-6s %-5s %8s %8s %10s %8s %8.1f  %s" $case $ir($case,scale) $rail - - - - $ir(limit_pct) FAIL]
-      set failed 1
-      continue
+foreach grade $grades {
+  foreach case {func shift} {
+    set top_name  $grade/wagga_rif_$case
+    set port_name $grade/rif_port_$case
+    foreach rail {VDD VSS} {
+      set top  [figure $top_name $result($top_name) ${rail}_drop_pct]
+      set port [figure $port_name $result($port_name) ${rail}_drop_pct]
+      set pins [figure $top_name $result($top_name) ${rail}_pins_pct]
+      if {$top eq "" || $port eq "" || $pins eq ""} {
+        lappend lines [format "%-6s %-6s %-6s %-5s %8s %8s %10s %8s %8.1f  %s" \
+          $grade $case $ir($case,scale) $rail - - - - $ir(limit_pct) FAIL]
+        set failed 1
+        continue
+      }
+      set sum [expr {$top + $port}]
+      set verdict [expr {$sum <= $ir(limit_pct) ? "PASS" : "FAIL"}]
+      if {$verdict eq "FAIL"} {
+        set failed 1
+      }
+      lappend lines [format "%-6s %-6s %-6s %-5s %8.3f %8.3f %10.3f %8.3f %8.1f  %s" \
+        $grade $case $ir($case,scale) $rail $top $pins $port $sum $ir(limit_pct) $verdict]
     }
-    set sum [expr {$top + $port}]
-    set verdict [expr {$sum <= $ir(limit_pct) ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-      set failed 1
-    }
-    lappend lines [format "%-6s %-6s %-5s %8.3f %8.3f %10.3f %8.3f %8.1f  %s" \
-      $case $ir($case,scale) $rail $top $pins $port $sum $ir(limit_pct) $verdict]
   }
 }
 
@@ -90,22 +103,25 @@ if {[file readable $manifest]} {
   lappend problems "no input manifest"
 }
 
-foreach level {rif_port wagga_rif} {
-  foreach case {func shift} {
-    set values $result(${level}_$case)
-    lappend lines ""
-    lappend lines "${level} $case"
-    lappend lines [format "  %-12s %s" routed [text_field $values routed]]
-    lappend lines [format "  %-12s %s" parasitics [text_field $values parasitics]]
-    lappend lines [format "  %-12s %s" activity [text_field $values activity]]
-    lappend lines [format "  %-12s %s mW, %s mW after scaling by %s" power \
-      [text_field $values power_mw] [text_field $values scaled_mw] [text_field $values scale]]
-    foreach rail {VDD VSS} {
-      set line [format "  %-12s %s mV, worst at %s" $rail [text_field $values ${rail}_drop_mv] [text_field $values ${rail}_worst]]
-      if {[dict exists $values ${rail}_pins_pct]} {
-        append line [format ", %s %% at the partitions' pins" [dict get $values ${rail}_pins_pct]]
+foreach grade $grades {
+  foreach level {rif_port wagga_rif} {
+    foreach case {func shift} {
+      set values $result($grade/${level}_$case)
+      lappend lines ""
+      set period [text_field $values period_ps]
+      lappend lines "${level} $case at grade $grade[expr {$period eq "none" ? ", shift clocks only" : ", core_clk period $period ps"}]"
+      lappend lines [format "  %-12s %s" routed [text_field $values routed]]
+      lappend lines [format "  %-12s %s" parasitics [text_field $values parasitics]]
+      lappend lines [format "  %-12s %s" activity [text_field $values activity]]
+      lappend lines [format "  %-12s %s mW, %s mW after scaling by %s, SRAMs %s mW" power \
+        [text_field $values power_mw] [text_field $values scaled_mw] [text_field $values scale] [text_field $values sram_mw]]
+      foreach rail {VDD VSS} {
+        set line [format "  %-12s %s mV, worst at %s" $rail [text_field $values ${rail}_drop_mv] [text_field $values ${rail}_worst]]
+        if {[dict exists $values ${rail}_pins_pct]} {
+          append line [format ", %s %% at the partitions' pins" [dict get $values ${rail}_pins_pct]]
+        }
+        lappend lines $line
       }
-      lappend lines $line
     }
   }
 }
@@ -114,7 +130,9 @@ foreach level {rif_port wagga_rif} {
 # Basis
 # ----------------------------------------------------------------------------
 lappend lines ""
-lappend lines "Each SRAM draws $ir(func,sram_mw) mW in func and $ir(shift,sram_mw) mW in shift, where every SRAM is disabled."
+foreach grade $grades {
+  lappend lines "At grade $grade each SRAM draws $ir(func,sram_mw,$grade) mW in func and $ir(shift,sram_mw,$grade) mW in shift, where every SRAM is disabled."
+}
 lappend lines "The kit's SRAM model is typical-only, so the figures are estimates; they are also estimates wherever 'routed' is no."
 lappend lines "Each partition copy draws its own level's power, scaled, at its supply pins."
 lappend lines "Rates propagated through the logic are held to one transition a cycle, the most that zero-delay logic makes."

@@ -256,6 +256,14 @@ def git_state(paths):
     return head.stdout.strip(), files
 
 
+def disabled_text(settings, grades):
+    powers = {grade: float(settings[f"shift,sram_mw,{grade}"]) for grade in grades}
+    if len(set(powers.values())) == 1:
+        return f"Disabled (shift), each draws {powers[grades[0]]:g} mW at either grade."
+    return "Disabled (shift), each draws " + " and ".join(
+        f"{power:g} mW at {int(grade) / 1000:g} GHz" for grade, power in powers.items()) + "."
+
+
 def sha_prefix(path):
     with open(path, "rb") as data:
         return hashlib.sha256(data.read()).hexdigest()[:16]
@@ -272,31 +280,42 @@ def main():
     parser.add_argument("--settings", default="checks/ir/settings.tcl")
     parser.add_argument("--out", required=True, help="document to write")
     parser.add_argument("--images", required=True, help="folder of the drop maps")
+    parser.add_argument("--grade", action="append", required=True, help="grade in MHz, once for each")
+    parser.add_argument("--map-grade", required=True, help="grade whose drop maps the document shows")
     parser.add_argument("--target", default="ir-report")
     args = parser.parse_args()
+    grades = args.grade
+    if args.map_grade not in grades:
+        raise ReportError(f"the map grade {args.map_grade} is not among the grades {', '.join(grades)}")
 
     settings = read_settings(args.settings)
-    for key in ("supply_volts", "limit_pct", "func,scale", "shift,scale", "func,sram_mw", "shift,sram_mw",
+    for key in ("supply_volts", "limit_pct", "func,scale", "shift,scale",
                 "m8_res", "m9_res", "max_toggle", "shift,toggle", "map,rif_port,bin", "map,wagga_rif,bin",
                 "map,rif_port,layers", "map,wagga_rif,layers", "source_size", "budget,wagga_rif",
-                "budget,rif_port"):
+                "budget,rif_port") + tuple(f"{case},sram_mw,{grade}" for case in CASES for grade in grades):
         if key not in settings:
             raise ReportError(f"{args.settings} has no setting {key}")
     supply = float(settings["supply_volts"])
     limit = float(settings["limit_pct"])
 
     results = {}
-    for level in LEVELS:
-        for case in CASES:
-            name = f"{level}_{case}"
-            results[level, case] = read_result(os.path.join(args.dir, name, "result.txt"))
-            for key in ("power_mw", "scaled_mw", "scale", "clock_mw", "register_mw", "logic_mw", "leakage_mw",
-                        "sram_mw", "copies_mw", "budget_pct", "srams", "partitions") + \
-                       tuple(f"{rail}_{item}" for rail in RAILS for item in ("drop_mv", "drop_pct")):
-                number(results[level, case], key, name)
-            for key in ("routed", "parasitics", "activity") + tuple(f"{rail}_worst" for rail in RAILS):
-                if key not in results[level, case]:
-                    raise ReportError(f"{name} has no entry {key}")
+    for grade in grades:
+        for level in LEVELS:
+            for case in CASES:
+                name = f"{grade}/{level}_{case}"
+                values = read_result(os.path.join(args.dir, name, "result.txt"))
+                for key in ("power_mw", "scaled_mw", "scale", "clock_mw", "register_mw", "logic_mw", "leakage_mw",
+                            "sram_mw", "copies_mw", "budget_pct", "srams", "partitions") + \
+                           tuple(f"{rail}_{item}" for rail in RAILS for item in ("drop_mv", "drop_pct")):
+                    number(values, key, name)
+                for key in ("routed", "parasitics", "activity", "grade", "period_ps") + \
+                           tuple(f"{rail}_worst" for rail in RAILS):
+                    if key not in values:
+                        raise ReportError(f"{name} has no entry {key}")
+                if values["grade"] != grade:
+                    raise ReportError(f"{name} was run at grade {values['grade']}")
+                results[grade, level, case] = values
+    periods = {grade: results[grade, "wagga_rif", "func"]["period_ps"] for grade in grades}
 
     manifest = read_manifest(os.path.join(args.dir, "inputs", "manifest.txt"))
     sources = {copy: source for copy, _, source in manifest}
@@ -330,7 +349,7 @@ def main():
         for case in CASES:
             for rail in RAILS:
                 for layer in settings[f"map,{level},layers"].split():
-                    source = os.path.join(args.dir, f"{level}_{case}", f"{rail}_{layer}.png")
+                    source = os.path.join(args.dir, args.map_grade, f"{level}_{case}", f"{rail}_{layer}.png")
                     if not os.path.isfile(source) or os.path.getsize(source) == 0:
                         raise ReportError(f"{source} is missing")
                     if os.path.getsize(source) > IMAGE_LIMIT:
@@ -358,6 +377,10 @@ def main():
         "supply pins. The top ``wagga_rif`` is fed at its bumps, and each of its eight partition copies draws",
         "the partition's power at its supply pins. The drops of the two levels add, so the top's worst drop",
         f"and the partition's worst drop are summed and held to {limit:g}% per rail.",
+        "One layout of each level serves both speed grades of the core clock,",
+        " and ".join(f"{int(grade) / 1000:g} GHz ({float(periods[grade]):g} ps)" for grade in grades) + ".",
+        "Each grade is solved on its own, with the workload run at its period and the constraints of that",
+        "grade, so the functional power and drop differ between the grades and the shift case does not.",
     )
     run_text = f"The IR check ran at commit {run_commit}"
     if run_changed:
@@ -376,9 +399,11 @@ def main():
     lines += paragraph(
         "The kit's SRAM has a typical-only view, whose pin loads enter the partition's power. Every drop",
         "rests on that power, so every drop and every power figure of the partition is an estimate, and so",
-        "are the top's totals, which hold the partitions. The SRAMs themselves are counted at the stated",
-        f"{float(settings['func,sram_mw']):g} mW each when active (func) and",
-        f"{float(settings['shift,sram_mw']):g} mW when disabled (shift).",
+        "are the top's totals, which hold the partitions. The SRAMs themselves are counted at stated",
+        "figures. When active (func) each draws",
+        " and ".join(f"{float(settings[f'func,sram_mw,{grade}']):g} mW at {int(grade) / 1000:g} GHz" for grade in grades)
+        + ", the same energy per access at either clock.",
+        disabled_text(settings, grades),
     )
 
     # ------------------------------------------------------------------------
@@ -394,21 +419,22 @@ def main():
         "the shares add to the limit at 1.25 times load. All figures are estimates.",
     )
     rows = []
-    for case in CASES:
-        top = results["wagga_rif", case]
-        port = results["rif_port", case]
-        for rail in RAILS:
-            top_pct = number(top, f"{rail}_drop_pct", "wagga_rif")
-            port_pct = number(port, f"{rail}_drop_pct", "rif_port")
-            total = top_pct + port_pct
-            rows.append([
-                case, f"{float(top['scale']):g}", rail,
-                f"{top_pct:.3f}", f"{number(top, 'budget_pct', 'wagga_rif'):.3f}",
-                f"{port_pct:.3f}", f"{number(port, 'budget_pct', 'rif_port'):.3f}",
-                f"{total:.3f}", f"{limit:.1f}", "met" if total <= limit else "missed",
-            ])
-    lines += table(["Case", "Scale", "Rail", "Top %", "Share %", "Partition %", "Share %", "Sum %", "Limit %",
-                    "Limit"], rows)
+    for grade in grades:
+        for case in CASES:
+            top = results[grade, "wagga_rif", case]
+            port = results[grade, "rif_port", case]
+            for rail in RAILS:
+                top_pct = number(top, f"{rail}_drop_pct", "wagga_rif")
+                port_pct = number(port, f"{rail}_drop_pct", "rif_port")
+                total = top_pct + port_pct
+                rows.append([
+                    grade, case, f"{float(top['scale']):g}", rail,
+                    f"{top_pct:.3f}", f"{number(top, 'budget_pct', 'wagga_rif'):.3f}",
+                    f"{port_pct:.3f}", f"{number(port, 'budget_pct', 'rif_port'):.3f}",
+                    f"{total:.3f}", f"{limit:.1f}", "met" if total <= limit else "missed",
+                ])
+    lines += table(["Grade MHz", "Case", "Scale", "Rail", "Top %", "Share %", "Partition %", "Share %", "Sum %",
+                    "Limit %", "Limit"], rows)
     lines += [""]
     lines += paragraph(
         "The worst node of each run is given in the following table with the build that its layout came",
@@ -416,16 +442,18 @@ def main():
         "named as the worst node stands for its supply pins.",
     )
     rows = []
-    for level in reversed(LEVELS):
-        for case in CASES:
-            values = results[level, case]
-            for rail in RAILS:
-                worst = values[f"{rail}_worst"].replace(" at ", " (") + ")"
-                pins = f"{number(values, rail + '_pins_pct', level):.3f}" if f"{rail}_pins_pct" in values else ""
-                rows.append([f"``{level}``", case, rail, f"{number(values, rail + '_drop_mv', level):.3f}",
-                             f"{number(values, rail + '_drop_pct', level):.3f}", pins, worst,
-                             layout_build[level]])
-    lines += table(["Level", "Case", "Rail", "Drop mV", "Drop %", "At pins %", "Worst node (x, y in um)", "Build"], rows)
+    for grade in grades:
+        for level in reversed(LEVELS):
+            for case in CASES:
+                values = results[grade, level, case]
+                for rail in RAILS:
+                    worst = values[f"{rail}_worst"].replace(" at ", " (") + ")"
+                    pins = f"{number(values, rail + '_pins_pct', level):.3f}" if f"{rail}_pins_pct" in values else ""
+                    rows.append([grade, f"``{level}``", case, rail, f"{number(values, rail + '_drop_mv', level):.3f}",
+                                 f"{number(values, rail + '_drop_pct', level):.3f}", pins, worst,
+                                 layout_build[level]])
+    lines += table(["Grade MHz", "Level", "Case", "Rail", "Drop mV", "Drop %", "At pins %", "Worst node (x, y in um)",
+                    "Build"], rows)
     lines += [""]
 
     # ------------------------------------------------------------------------
@@ -440,24 +468,27 @@ def main():
         "total is the power that the grid was solved with.",
     )
     rows = []
-    for level in reversed(LEVELS):
-        for case in CASES:
-            values = results[level, case]
-            rows.append([
-                f"``{level}``", case,
-                *(f"{number(values, key, level):.3f}" for key in ("clock_mw", "register_mw", "logic_mw", "leakage_mw")),
-                f"{number(values, 'sram_mw', level):.3f}" if int(number(values, "srams", level)) else "",
-                f"{number(values, 'copies_mw', level):.3f}" if int(number(values, "partitions", level)) else "",
-                f"{number(values, 'power_mw', level):.3f}",
-                f"{number(values, 'scaled_mw', level):.3f}",
-                layout_build[level],
-            ])
-    lines += table(["Level", "Case", "Clock", "Registers", "Logic", "Leakage", "SRAMs", "Partitions", "Total",
-                    "Scaled", "Build"], rows)
+    for grade in grades:
+        for level in reversed(LEVELS):
+            for case in CASES:
+                values = results[grade, level, case]
+                rows.append([
+                    grade, f"``{level}``", case,
+                    *(f"{number(values, key, level):.3f}" for key in ("clock_mw", "register_mw", "logic_mw",
+                                                                      "leakage_mw")),
+                    f"{number(values, 'sram_mw', level):.3f}" if int(number(values, "srams", level)) else "",
+                    f"{number(values, 'copies_mw', level):.3f}" if int(number(values, "partitions", level)) else "",
+                    f"{number(values, 'power_mw', level):.3f}",
+                    f"{number(values, 'scaled_mw', level):.3f}",
+                    layout_build[level],
+                ])
+    lines += table(["Grade MHz", "Level", "Case", "Clock", "Registers", "Logic", "Leakage", "SRAMs", "Partitions",
+                    "Total", "Scaled", "Build"], rows)
     lines += [""]
     lines += paragraph(
         "The func case takes the testbench's workload, in which all eight ports take a header every cycle",
-        "with rule writes streaming, traced in the simulator over its measured window. Register outputs",
+        "with rule writes streaming, run at the grade's core period and traced in the simulator over its",
+        "measured window. Register outputs",
         "and inputs take their traced rates, and the partition takes those of its busiest copy. The shift",
         "case takes random fill, in which every register output, ``scan_en`` and ``scan_in`` toggle with",
         f"probability {float(settings['shift,toggle']):g} on each shift edge. In both cases the rates are",
@@ -465,10 +496,12 @@ def main():
         f"{float(settings['max_toggle']):g} transition a cycle, and clocks run at their full rate. The",
         "sources of each run are listed below.",
     )
-    for level in reversed(LEVELS):
-        for case in CASES:
-            activity = results[level, case]["activity"]
-            lines += textwrap.wrap(f"* ``{level}`` {case}, {activity}.", width=78, subsequent_indent="  ")
+    for grade in grades:
+        for level in reversed(LEVELS):
+            for case in CASES:
+                activity = results[grade, level, case]["activity"]
+                lines += textwrap.wrap(f"* ``{level}`` {case} at {int(grade) / 1000:g} GHz, {activity}.", width=78,
+                                       subsequent_indent="  ")
     lines += [""]
 
     # ------------------------------------------------------------------------
@@ -514,7 +547,8 @@ def main():
     lines += paragraph(
         "The maps are OpenROAD's IR drop heat maps of the solved grids, drawn without a window in the",
         "sessions of the IR check. Each bin is coloured by the drop of the nodes of one layer in it, and",
-        "each legend runs from zero to the worst drop of the net in that run.",
+        "each legend runs from zero to the worst drop of the net in that run. The maps shown are those",
+        f"of the {int(args.map_grade) / 1000:g} GHz grade, whose func case draws the most power.",
         f"The top is drawn in bins of {float(settings['map,wagga_rif,bin']):g} um on M7, which crosses the",
         "partitions and feeds their pins, and on M1, where its own cells sit in the strip and the south",
         "band. The partitions are drawn as outlines, since the top sees them as blocks. The partition is",
@@ -524,7 +558,7 @@ def main():
     maps.sort(key=lambda entry: (LEVELS.index(entry[0]) * -1, CASES.index(entry[1]), order.get(entry[3], 9),
                                  RAILS.index(entry[2])))
     for index, (level, case, rail, layer, image) in enumerate(maps, 1):
-        values = results[level, case]
+        values = results[args.map_grade, level, case]
         lines += paragraph(
             f"Figure {index} shows ``{level}`` in {case} on {rail}, layer {layer}. The worst drop of the run is",
             f"{number(values, rail + '_drop_mv', level):.3f} mV (estimate, build {layout_build[level]}).",

@@ -27,11 +27,18 @@ set ir(m9_res)        0.01
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
-# Power scale over the case's own power, and the power of one SRAM in mW
+# Speed grades of the core clock in MHz, whose periods the constraints give
+set ir(grades)        {1000 1200}
+
+# Power scale over the case's own power, and the power of one SRAM in mW at
+# each grade. An active SRAM takes the same energy per access at either
+# grade, so its power scales with the clock. Every SRAM is disabled in shift.
 set ir(func,scale)    1.25
-set ir(func,sram_mw)  2.5
 set ir(shift,scale)   1.0
-set ir(shift,sram_mw) 0.1
+set ir(func,sram_mw,1000)  2.5
+set ir(func,sram_mw,1200)  3.0
+set ir(shift,sram_mw,1000) 0.1
+set ir(shift,sram_mw,1200) 0.1
 
 # The functional case takes the testbench workload's window, traced in the
 # simulator. Its registers must name nearly all of the layout's registers.

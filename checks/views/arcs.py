@@ -276,14 +276,14 @@ def margin(check, model, flat):
     return flat - model if check == 'early' else model - flat
 
 
-def compare(level, mode, corner, model_path, flat_path):
+def compare(level, mode, corner, grade, model_path, flat_path):
     arc_classes = classes(level, mode)
     arcs, capacitances = model_arcs(model_path, level, arc_classes)
     rows, slews, falls = read_flat(flat_path)
     results = []
     faults = []
     notes = []
-    where = f'{level} {mode} {corner}'
+    where = f'{level} {mode} {corner} {grade}'
     for port, conditions in sorted(rows.items()):
         checks = arcs.get(port, {})
         first = next(iter(conditions.values()))
@@ -342,11 +342,11 @@ def run_compare(args):
     all_faults = []
     all_notes = []
     table = []
-    for level, mode, corner, model_path, flat_path in args.run:
+    for level, mode, corner, grade, model_path, flat_path in args.run:
         try:
-            results, faults, notes = compare(level, mode, corner, model_path, flat_path)
+            results, faults, notes = compare(level, mode, corner, grade, model_path, flat_path)
         except (OSError, ValueError, KeyError) as error:
-            all_faults.append(f'{level} {mode} {corner}: {error}')
+            all_faults.append(f'{level} {mode} {corner} {grade}: {error}')
             continue
         all_faults += faults
         all_notes += notes
@@ -356,16 +356,16 @@ def run_compare(args):
         for (cls, check), entries in groups.items():
             largest = max(entries)
             worst = min(entries, key=lambda entry: entry[1])
-            table.append((level, mode, corner, cls, CHECK_NAMES[check], len(entries), largest[0],
+            table.append((level, mode, corner, grade, cls, CHECK_NAMES[check], len(entries), largest[0],
                           worst[1], f'{worst[2]} {worst[3]}'))
         if not results:
-            all_faults.append(f'{level} {mode} {corner}: no arc compared')
+            all_faults.append(f'{level} {mode} {corner} {grade}: no arc compared')
 
     names = list(dict.fromkeys([name for name, *_ in FUNCTIONAL] + [name for name, *_ in TEST]))
     modes = ['func', 'shift', 'capture']
     check_order = list(CHECK_NAMES.values())
-    table.sort(key=lambda row: (row[0], modes.index(row[1]) if row[1] in modes else len(modes), row[2],
-                                names.index(row[3]), check_order.index(row[4])))
+    table.sort(key=lambda row: (row[0], modes.index(row[1]) if row[1] in modes else len(modes), row[2], row[3],
+                                names.index(row[4]), check_order.index(row[5])))
     lines.append('Timing models against flat timing of the same build')
     lines.append(f'Model read at its own grid points nearest {CLOCK_SLEW:g} ps clock and data slew '
                  f'and {LOAD:g} fF load, tolerance {TOLERANCE} ps.')
@@ -374,12 +374,12 @@ def run_compare(args):
     lines.append(f'Clock-to-output arcs derated by {DERATES["early"]:g} early and {DERATES["late"]:g} late '
                  'as the level above derates them. Margin is positive where the model is pessimistic.')
     lines.append('')
-    header = (f'{"level":10} {"mode":7} {"corner":6} {"class":15} {"check":23} {"arcs":>5} '
+    header = (f'{"level":10} {"mode":7} {"corner":6} {"grade":5} {"class":15} {"check":23} {"arcs":>5} '
               f'{"largest diff":>12} {"worst margin":>12}  worst arc')
     lines.append(header)
     lines.append('-' * len(header))
-    for level, mode, corner, cls, check, count, largest, worst, where in table:
-        lines.append(f'{level:10} {mode:7} {corner:6} {cls:15} {check:23} {count:5d} {largest:12.2f} '
+    for level, mode, corner, grade, cls, check, count, largest, worst, where in table:
+        lines.append(f'{level:10} {mode:7} {corner:6} {grade:5} {cls:15} {check:23} {count:5d} {largest:12.2f} '
                      f'{worst:12.2f}  {where}')
     lines.append('')
     lines.append(f'{len(all_notes)} model arcs without a flat path')
@@ -450,8 +450,8 @@ def main():
     compared = commands.add_parser('compare')
     compared.add_argument('--report', required=True)
     compared.add_argument('--derate', nargs=2, type=float, default=[1.0, 1.0], metavar=('EARLY', 'LATE'))
-    compared.add_argument('--run', nargs=5, action='append', required=True,
-                          metavar=('LEVEL', 'MODE', 'CORNER', 'MODEL', 'FLAT'))
+    compared.add_argument('--run', nargs=6, action='append', required=True,
+                          metavar=('LEVEL', 'MODE', 'CORNER', 'GRADE', 'MODEL', 'FLAT'))
     bad = commands.add_parser('optimistic')
     bad.add_argument('model')
     bad.add_argument('port')

@@ -421,6 +421,18 @@ if {$what eq "lef"} {
   } else {
     pass "[file tail $sdc]: clocks $clocks"
   }
+
+  # The functional constraints of a grade carry its core period
+  set period [expr {[info exists ::env(VIEWS_PERIOD)] ? $::env(VIEWS_PERIOD) : ""}]
+  if {$period ne ""} {
+    set core [get_clocks -quiet core_clk]
+    set found [expr {[llength $core] ? [get_property $core period] : "none"}]
+    if {![string is double -strict $found] || abs($found - $period) > 0.05} {
+      fail "[file tail $sdc]: core_clk period $found ps, $period ps expected"
+    } else {
+      pass "[file tail $sdc]: core_clk period $found ps"
+    }
+  }
 } else {
   error "views: no check named $what"
 }

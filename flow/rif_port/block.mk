@@ -166,11 +166,13 @@ rif_port-figures: $(PORT_FINAL)/figures.txt
 # Views
 # ----------------------------------------------------------------------------
 # Liberty of each mode and corner, each from a session of its own with one
-# corner loaded. The functional SS session also writes the abstract, the
-# netlist and its chain order, and every functional session the SPEF of its
-# corner when the source is routed. The view of both modes holds the arcs of
-# core_clk and of scan_clk together, for a top that is timed in both modes
-# by one view of each corner.
+# corner loaded, at the build's grade. The functional SS session also writes
+# the abstract, the netlist and its chain order, and every functional
+# session the SPEF of its corner when the source is routed. The view of all
+# modes holds the arcs of core_clk and of scan_clk together, for a top that
+# is timed in every mode by one view of each corner. The constraints of each
+# mode and grade come from a session of their own with that grade's
+# constraints.
 PORT_VIEW_SOURCE ?= final/rif_port
 PORT_VIEWS       := $(PORT_DIR)/views
 PORT_VIEW_ODB    := $(PORT_DIR)/$(PORT_VIEW_SOURCE).odb
@@ -183,10 +185,14 @@ $(PORT_VIEWS)/rif_port_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(PORT_VIEW_ODB
 endef
 $(foreach mode,func shift capture all,$(foreach corner,SS TT FF,$(eval $(call port_view_rule,$(mode),$(corner)))))
 
-$(PORT_VIEWS)/rif_port.lef $(PORT_VIEWS)/rif_port.v $(PORT_VIEWS)/rif_port.scan_chains \
-  $(PORT_VIEWS)/rif_port_func.sdc: $(PORT_VIEWS)/rif_port_SS.lib
-$(PORT_VIEWS)/rif_port_shift.sdc: $(PORT_VIEWS)/rif_port_shift_SS.lib
-$(PORT_VIEWS)/rif_port_capture.sdc: $(PORT_VIEWS)/rif_port_capture_SS.lib
+define port_sdc_rule
+$(PORT_VIEWS)/rif_port_$(1)_$(2).sdc: $(PORT_VIEW_ODB) flow/rif_port/views.tcl $(PORT_SETUP) constraints/grade_$(2).tcl
+	$$(call layout,flow/rif_port/views.tcl,$(PORT_VIEWS)/views_sdc_$(1)_$(2).log,\
+	  $(PORT_ENV) RIF_GRADE=$(2) FLOW_VIEW=sdc FLOW_MODE=$(1) FLOW_CORNER=SS FLOW_SOURCE=$(PORT_VIEW_SOURCE))
+endef
+$(foreach mode,func shift capture,$(foreach grade,$(GRADES),$(eval $(call port_sdc_rule,$(mode),$(grade)))))
+
+$(PORT_VIEWS)/rif_port.lef $(PORT_VIEWS)/rif_port.v $(PORT_VIEWS)/rif_port.scan_chains: $(PORT_VIEWS)/rif_port_SS.lib
 # Each SPEF comes with its corner's functional view. A pattern rule without
 # a recipe would cancel the rule, so the targets are listed.
 $(foreach corner,SS TT FF,$(PORT_VIEWS)/rif_port_$(corner).spef): $(PORT_VIEWS)/rif_port_%.spef: $(PORT_VIEWS)/rif_port_%.lib ;
@@ -198,9 +204,23 @@ $(PORT_VIEWS)/rif_port.chain_order: $(PORT_VIEW_ODB) flow/lib/chain_order.tcl
 	$(call layout,flow/lib/chain_order.tcl,$(PORT_VIEWS)/chain_order.log,CHAIN_SOURCE=$(PORT_VIEW_ODB) CHAIN_ORDER=$@)
 
 PORT_VIEW_FILES := $(addprefix $(PORT_VIEWS)/,rif_port.lef rif_port.v rif_port.scan_chains rif_port.chain_order \
-                     rif_port_func.sdc rif_port_shift.sdc rif_port_capture.sdc \
+                     $(foreach mode,func shift capture,$(foreach grade,$(GRADES),rif_port_$(mode)_$(grade).sdc)) \
                      $(foreach corner,SS TT FF,rif_port_$(corner).lib rif_port_$(corner).clock rif_port_shift_$(corner).lib rif_port_capture_$(corner).lib rif_port_all_$(corner).lib \
                        $(if $(PORT_VIEW_ROUTED),rif_port_$(corner).spef)))
 
 .PHONY: rif_port-views
 rif_port-views: $(PORT_VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Stage slack
+# ----------------------------------------------------------------------------
+# The worst setup slack of each pipeline stage on a saved stage, for the run
+# records (make rif_port-stages STAGES_FROM=3_place)
+STAGES_FROM ?= 3_place
+
+$(PORT_DIR)/$(STAGES_FROM).stages.txt: $(PORT_DIR)/$(STAGES_FROM).odb flow/rif_port/stages.tcl $(PORT_SETUP)
+	$(call layout,flow/rif_port/stages.tcl,$(PORT_DIR)/$(STAGES_FROM).stages.log,$(PORT_ENV) FLOW_STAGE=$(STAGES_FROM) STAGES_OUT=$@)
+	@cat $@
+
+.PHONY: rif_port-stages
+rif_port-stages: $(PORT_DIR)/$(STAGES_FROM).stages.txt

@@ -9,6 +9,7 @@ source flow/lib/scan.tcl
 set corner $::env(FLOW_CORNER)
 set mode   $::env(FLOW_MODE)
 set source $::env(FLOW_SOURCE)
+set view   [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : "timing"}]
 set views  [file join $::work views]
 file mkdir $views
 
@@ -61,6 +62,73 @@ set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc [set ::${mode}_sdc]
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode and grade
+# ----------------------------------------------------------------------------
+# A session of its own for each mode and grade writes the constraints as
+# read, without the model's own derates. The timing views are written at
+# the build's grade alone, since their arcs do not depend on the period.
+if {$view eq "sdc"} {
+  if {![info exists ::env(RIF_GRADE)] || $corner ne $::setup_corner || $mode ni {func shift capture}} {
+    error "views: constraints are written at $::setup_corner in func, shift or capture, with RIF_GRADE set"
+  }
+  set grade $::env(RIF_GRADE)
+  if {[info exists ::rif_grade] && $::rif_grade ne $grade} {
+    error "views: the constraints read grade $::rif_grade, not $grade"
+  }
+  set sdc [file join $views ${::block}_${mode}_$grade.sdc]
+  write_sdc $sdc.tmp
+
+  # scan_en bound
+  # The timing models cannot hold the capture mode's maximum delay from
+  # scan_en, so each SDC states it with its reason, as a constraint only
+  # where it times a path.
+  set handle [open $::capture_sdc]
+  set found [regexp {set_max_delay\s+([0-9.]+)\s+-ignore_clock_latency\s+-from\s+\[get_ports scan_en\]} \
+    [read $handle] -> bound]
+  close $handle
+  if {!$found} {
+    error "views: no maximum delay from scan_en in $::capture_sdc"
+  }
+  set reasons {
+    func {
+# In capture, scan_en must settle at every scan flop, clock gate and SRAM
+# enable within BOUND ns of the top's scan_clk4 edge, counted without clock
+# latency, and the capture SDC carries that maximum delay. In this mode
+# scan_en is held at 0 by case analysis and never changes, so the bound has
+# nothing to time. A maximum delay here would allow scan_en a change that
+# this mode must not see, so the bound is stated as a comment only.}
+    shift {
+# In capture, scan_en must settle at every scan flop, clock gate and SRAM
+# enable within BOUND ns of the top's scan_clk4 edge, counted without clock
+# latency, and the capture SDC carries that maximum delay. In this mode
+# scan_en is timed as an input with the other scan inputs, so that the
+# shift paths and the capture after the last shift edge are both checked
+# against one period of scan_clk. A maximum delay from scan_en would
+# replace that check, so the bound is stated as a comment only.}
+    capture {
+# scan_en changes only in the idle periods around the capture cycle, after
+# the top's scan_clk4 edge, and must settle at every scan flop, clock gate
+# and SRAM enable within BOUND ns of that edge, counted without clock
+# latency. Here the bound counts from the edge of scan_clk at this pin,
+# which comes no later than the top's, and the input delay above is the
+# top's share. The maximum delay is the one written above from the mode's
+# constraints, given again with its reason because the timing models cannot
+# hold it. It replaces the one-period setup check from scan_en, and the hold
+# check stays.}
+  }
+  set handle [open $sdc.tmp a]
+  puts $handle "\n[string repeat # 79]\n# scan_en bound\n[string repeat # 79]"
+  puts $handle [string trim [string map [list BOUND [expr {$bound / 1000.0}]] [dict get $reasons $mode]]]
+  if {$mode eq "capture"} {
+    puts $handle "set_max_delay $bound -ignore_clock_latency -from \[get_ports scan_en\]"
+  }
+  close $handle
+  move_into_place $sdc
+  puts "flow: constraints of $source in $mode at grade $grade"
+  exit
+}
 
 # Only the functional session hands its extraction over. The other modes
 # extract the same wires into a scratch file, which goes once it is read.
@@ -116,60 +184,6 @@ if {$mode eq "func"} {
 } else {
   set library ${::block}_${mode}_$corner
 }
-# Constraints as read, without the model's own derates. The view of every
-# mode serves timing alone and has no constraints of its own.
-if {$corner eq $::setup_corner && $mode in {func shift capture}} {
-  set sdc [file join $views ${::block}_$mode.sdc]
-  write_sdc $sdc.tmp
-
-  # scan_en bound
-  # The timing models cannot hold the capture mode's maximum delay from
-  # scan_en, so each SDC states it with its reason, as a constraint only
-  # where it times a path.
-  set handle [open $::capture_sdc]
-  set found [regexp {set_max_delay\s+([0-9.]+)\s+-ignore_clock_latency\s+-from\s+\[get_ports scan_en\]} \
-    [read $handle] -> bound]
-  close $handle
-  if {!$found} {
-    error "views: no maximum delay from scan_en in $::capture_sdc"
-  }
-  set reasons {
-    func {
-# In capture, scan_en must settle at every scan flop, clock gate and SRAM
-# enable within BOUND ns of the top's scan_clk4 edge, counted without clock
-# latency, and the capture SDC carries that maximum delay. In this mode
-# scan_en is held at 0 by case analysis and never changes, so the bound has
-# nothing to time. A maximum delay here would allow scan_en a change that
-# this mode must not see, so the bound is stated as a comment only.}
-    shift {
-# In capture, scan_en must settle at every scan flop, clock gate and SRAM
-# enable within BOUND ns of the top's scan_clk4 edge, counted without clock
-# latency, and the capture SDC carries that maximum delay. In this mode
-# scan_en is timed as an input with the other scan inputs, so that the
-# shift paths and the capture after the last shift edge are both checked
-# against one period of scan_clk. A maximum delay from scan_en would
-# replace that check, so the bound is stated as a comment only.}
-    capture {
-# scan_en changes only in the idle periods around the capture cycle, after
-# the top's scan_clk4 edge, and must settle at every scan flop, clock gate
-# and SRAM enable within BOUND ns of that edge, counted without clock
-# latency. Here the bound counts from the edge of scan_clk at this pin,
-# which comes no later than the top's, and the input delay above is the
-# top's share. The maximum delay is the one written above from the mode's
-# constraints, given again with its reason because the timing models cannot
-# hold it. It replaces the one-period setup check from scan_en, and the hold
-# check stays.}
-  }
-  set handle [open $sdc.tmp a]
-  puts $handle "\n[string repeat # 79]\n# scan_en bound\n[string repeat # 79]"
-  puts $handle [string trim [string map [list BOUND [expr {$bound / 1000.0}]] [dict get $reasons $mode]]]
-  if {$mode eq "capture"} {
-    puts $handle "set_max_delay $bound -ignore_clock_latency -from \[get_ports scan_en\]"
-  }
-  close $handle
-  move_into_place $sdc
-}
-
 # The model leaves out part of the wire between a data input pin and its
 # first cell, about a third of its delay, so those nets get a wider derate
 # while the model is written. This costs about half the wire's delay.

@@ -160,9 +160,11 @@ clean-wagga_rif:
 # Views
 # ----------------------------------------------------------------------------
 # Liberty of each mode and corner, each from a session of its own with one
-# corner of the top and the partition's view of every mode at that corner.
-# The functional SS session also writes the abstract, the netlist and its
-# scan chains, and every functional session the SPEF of its corner.
+# corner of the top and the partition's view of every mode at that corner,
+# at the build's grade. The functional SS session also writes the abstract,
+# the netlist and its scan chains, and every functional session the SPEF of
+# its corner. The constraints of each mode and grade come from a session of
+# their own with that grade's constraints.
 TOP_VIEWS := $(TOP_DIR)/views
 
 define top_view_rule
@@ -173,10 +175,15 @@ $(TOP_VIEWS)/wagga_rif_$(if $(filter func,$(1)),,$(1)_)$(2).lib: $(TOP_FINAL_ODB
 endef
 $(foreach mode,func shift capture,$(foreach corner,SS TT FF,$(eval $(call top_view_rule,$(mode),$(corner)))))
 
-$(TOP_VIEWS)/wagga_rif.lef $(TOP_VIEWS)/wagga_rif.v $(TOP_VIEWS)/wagga_rif.scan_chains \
-  $(TOP_VIEWS)/wagga_rif_func.sdc: $(TOP_VIEWS)/wagga_rif_SS.lib
-$(TOP_VIEWS)/wagga_rif_shift.sdc: $(TOP_VIEWS)/wagga_rif_shift_SS.lib
-$(TOP_VIEWS)/wagga_rif_capture.sdc: $(TOP_VIEWS)/wagga_rif_capture_SS.lib
+define top_sdc_rule
+$(TOP_VIEWS)/wagga_rif_$(1)_$(2).sdc: $(TOP_FINAL_ODB) flow/wagga_rif/views.tcl $(TOP_SETUP) constraints/grade_$(2).tcl \
+    $(PARTITION_VIEWS)/rif_port_all_SS.lib
+	$$(call layout,flow/wagga_rif/views.tcl,$(TOP_VIEWS)/views_sdc_$(1)_$(2).log,\
+	  $(TOP_ENV) RIF_GRADE=$(2) FLOW_VIEW=sdc FLOW_MODE=$(1) FLOW_CORNER=SS)
+endef
+$(foreach mode,func shift capture,$(foreach grade,$(GRADES),$(eval $(call top_sdc_rule,$(mode),$(grade)))))
+
+$(TOP_VIEWS)/wagga_rif.lef $(TOP_VIEWS)/wagga_rif.v $(TOP_VIEWS)/wagga_rif.scan_chains: $(TOP_VIEWS)/wagga_rif_SS.lib
 # Each SPEF comes with its corner's functional view. A pattern rule without
 # a recipe would cancel the rule, so the targets are listed.
 $(foreach corner,SS TT FF,$(TOP_VIEWS)/wagga_rif_$(corner).spef): $(TOP_VIEWS)/wagga_rif_%.spef: $(TOP_VIEWS)/wagga_rif_%.lib ;
@@ -192,7 +199,7 @@ $(TOP_VIEWS)/wagga_rif.capture_mask: $(TOP_VIEWS)/wagga_rif.chain_order flow/wag
 
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,wagga_rif.lef wagga_rif.v wagga_rif.scan_chains wagga_rif.chain_order \
                     wagga_rif.capture_mask \
-                    wagga_rif_func.sdc wagga_rif_shift.sdc wagga_rif_capture.sdc \
+                    $(foreach mode,func shift capture,$(foreach grade,$(GRADES),wagga_rif_$(mode)_$(grade).sdc)) \
                     $(foreach corner,SS TT FF,wagga_rif_$(corner).lib wagga_rif_shift_$(corner).lib wagga_rif_capture_$(corner).lib wagga_rif_$(corner).spef))
 
 .PHONY: wagga_rif-views

@@ -7,6 +7,7 @@ source flow/wagga_rif/scan.tcl
 
 set corner $::env(FLOW_CORNER)
 set mode   $::env(FLOW_MODE)
+set view   [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : "timing"}]
 set views  [file join $::work views]
 file mkdir $views
 
@@ -56,28 +57,33 @@ set ::timing_views 1
 set ::clock_tree_built 1
 load_scenes final/wagga_rif [list $mode] [list $corner]
 
-# Only the functional session hands its extraction over. The other modes
-# extract the same wires into a scratch file, which goes once it is read.
-if {$mode eq "func"} {
+# Only the functional timing session hands its extraction over. The other
+# sessions extract the same wires into a scratch file, which goes once it
+# is read, since the constraints take their reference registers from it.
+if {$mode eq "func" && $view ne "sdc"} {
   set spef [file join $views wagga_rif_$corner.spef]
   extract_wires $spef
 } else {
-  set spef [file join $::work views_${mode}_$corner.spef]
+  set spef [file join $::work views_${view}_${mode}_$corner.spef]
   extract_wires $spef
   file delete $spef
 }
 
 # ----------------------------------------------------------------------------
-# Timing view
+# Constraints of one mode and grade
 # ----------------------------------------------------------------------------
-if {$mode eq "func"} {
-  set library wagga_rif_$corner
-} else {
-  set library wagga_rif_${mode}_$corner
-}
-# Constraints as read, without the model's own derates
-if {$corner eq $::setup_corner} {
-  set sdc [file join $views wagga_rif_$mode.sdc]
+# A session of its own for each mode and grade writes the constraints as
+# read, without the model's own derates. The timing views are written at
+# the build's grade alone, since their arcs do not depend on the period.
+if {$view eq "sdc"} {
+  if {![info exists ::env(RIF_GRADE)] || $corner ne $::setup_corner} {
+    error "views: constraints are written at $::setup_corner with RIF_GRADE set"
+  }
+  set grade $::env(RIF_GRADE)
+  if {[info exists ::rif_grade] && $::rif_grade ne $grade} {
+    error "views: the constraints read grade $::rif_grade, not $grade"
+  }
+  set sdc [file join $views wagga_rif_${mode}_$grade.sdc]
   write_sdc $sdc.tmp
 
   # scan_en bound
@@ -125,8 +131,18 @@ if {$corner eq $::setup_corner} {
   }
   close $handle
   move_into_place $sdc
+  puts "flow: constraints of final/wagga_rif in $mode at grade $grade"
+  exit
 }
 
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+if {$mode eq "func"} {
+  set library wagga_rif_$corner
+} else {
+  set library wagga_rif_${mode}_$corner
+}
 # The model leaves out part of the wire between a data input pin and its
 # first cell, about a third of its delay, so those nets get a wider derate
 # while the model is written. This costs about half the wire's delay.
