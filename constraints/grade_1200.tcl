@@ -21,13 +21,14 @@ set ::top_result_in   375
 # ----------------------------------------------------------------------------
 # Each maximum delay is the top's share of the path at the pin, as flat
 # timing measures it with the trunks' OCV and the offset in it, plus the
-# top's setup goal of 42 ps (specification, section 10.2, which gives the
-# runs that measured each share).
-set ::port_header_in  422
-set ::port_header_out 352
+# top's setup goal of 42 ps, rounded up to 5 ps (specification, section
+# 10.2, from build b15). rst_n and the valid outputs that it gates share
+# one path and keep the first estimate, whose sum the flat path meets.
+set ::port_header_in  400
+set ::port_header_out 365
 set ::port_result_out 487
-set ::port_result_in  545
-set ::port_strip_in   450
-set ::port_strip_out  350
+set ::port_result_in  495
+set ::port_strip_in   550
+set ::port_strip_out  280
 set ::port_reset_in   150
 set ::port_scan       450

@@ -80,6 +80,20 @@ set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
+# Some chains pass between a core register and a ring register. scan_en is
+# held low, so no register takes its scan input, but the scan inputs are
+# still checked, and at 1.2 GHz the edges of the two clocks come within 8 ps
+# of each other. The hops are timed in shift.
+foreach {launch capture} {core_clk ring_clk ring_clk core_clk} {
+  set scan_inputs {}
+  foreach cell [all_registers -clock $capture -cells -edge_triggered] {
+    lappend scan_inputs {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SI"]
+  }
+  if {[llength $scan_inputs]} {
+    set_false_path -from [get_clocks $launch] -to $scan_inputs
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

@@ -32,15 +32,15 @@ sdc  = ["constraints/rif_port_capture.sdc"]
 [[timing.port]]
 name      = "hdr_*"
 modes     = ["func"]
-input_ns  = [-0.003, 0.422]
-output_ns = [-0.002, 0.352]
+input_ns  = [-0.003, 0.4]
+output_ns = [-0.002, 0.365]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "vrd_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.0, 0.495]
 output_ns = [-0.002, 0.487]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -48,7 +48,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "cpl_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.0, 0.495]
 output_ns = [-0.002, 0.487]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -63,21 +63,21 @@ load_ff   = 10
 [[timing.port]]
 name      = "bc_*"
 modes     = ["func"]
-input_ns  = [0.033, 0.45]
+input_ns  = [0.033, 0.55]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "ev_*"
 modes     = ["func"]
-output_ns = [-0.015, 0.35]
+output_ns = [-0.015, 0.28]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "init_done"
 modes     = ["func"]
-output_ns = [-0.015, 0.35]
+output_ns = [-0.015, 0.28]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

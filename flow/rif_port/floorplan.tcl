@@ -66,6 +66,12 @@ set least_w [expr {2 * $sram_w + $::channel_min}]
 if {$core_w < $least_w} {
   set core_w [expr {ceil($least_w / $site_w) * $site_w}]
 }
+# The outline is locked from release 1.2 on, and the derived width is only
+# reported beside it
+if {[info exists ::core_width]} {
+  puts [format "floorplan: derived width %.3f um, locked width %.3f um" $core_w $::core_width]
+  set core_w $::core_width
+}
 set core_w [format %.3f $core_w]
 set core_h [format %.3f $core_h]
 

@@ -18,10 +18,13 @@ set ::all_sdc      constraints/rif_port_all.sdc
 set ::clock_rc_layer M5
 
 # Flops, latches and clock gates stay on the first threshold (LVT), so that
-# repair keeps them on the Vt that the clock tree is built for
+# repair keeps them on the Vt that the clock tree is built for. The DC clock
+# gates take about 80 ps of enable setup at SS against 45 ps for ICGx2 to
+# ICGx5, which the ready inputs' gate of the outcome queue cannot spare at
+# 1.2 GHz (build b15: -19.1 ps at sign-off behind an ICGx8DC).
 set ::sequential_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
                 SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
-                ICG*_ASAP7_75t_SL}
+                ICG*_ASAP7_75t_SL ICGx*DC_ASAP7_75t_*}
 
 # Logic takes RVT and LVT until routing. The repair on global routes may
 # then also take SLVT, on the paths that LVT could not close (threshold
@@ -41,6 +44,10 @@ set ::utilization    0.54
 # um2, port-hold-02). The tree, hold repair at the fast corner and routing
 # repair make up the growth.
 set ::cell_growth    1.12
+
+# The outline of release 1.2 (14,833 um2 of core), which the 1.2 GHz grade
+# keeps, so that the top's die, channels and pins stay
+set ::core_width     77.814
 
 # Rows above and below the SRAM columns: input and hash stages south, the
 # outcome queue and output registers north
@@ -150,7 +157,10 @@ set ::plain_buffers      {BUFx*_ASAP7_75t_*}
 # Routing
 # ----------------------------------------------------------------------------
 set ::route_adjustment   0.25
-set ::route_setup_margin 5
+# Sign-off read the ready inputs' path 4 ps worse than the routed flow, and
+# hold repair in the ECO stage takes some setup slack, so the repair on
+# global routes keeps 15 ps in hand
+set ::route_setup_margin 15
 # Fill of every threshold, since a gap takes the implant of its neighbours
 set ::fill_cells         {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                           DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -346,10 +346,22 @@ report_trunk_arrivals eco
 read_scenes_again
 begin_changes
 repair_design_with_test_inputs
+
+# Flat timing counts the top's outputs from the register nearest the mean
+# clock arrival, which may sit behind a partition's trunk. The valid
+# outputs, which the strip's port reset gates inside each partition, then
+# carry the OCV of both unshared trunks, which the top's own timing, counted
+# from a strip register, leaves out. Their repair works to the flat figure,
+# and the budget is set back after it.
+set_mode func_$::setup_corner
+set reference [at_mean_arrival core_clk]
+set gated_outputs [get_ports {vrd*_valid cpl*_valid}]
+set_output_delay {*}$reference -max [expr {$::top_result_out + $::trunk_ocv}] $gated_outputs
 unset_dont_use $::slvt_cells
 set_dont_use $::sequential_dont_use
 repair_timing -setup -setup_margin $::eco_setup_margin
 set_dont_use $::dont_use
+set_output_delay {*}$reference -max $::top_result_out $gated_outputs
 repair_hold $::eco_hold_margin
 route_changes repair
 

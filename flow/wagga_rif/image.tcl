@@ -5,7 +5,7 @@
 set kit $::env(FLOW_KIT)
 
 read_lef $kit/lef/asap7_tech_1x.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $kit/lef/asap7sc7p5t_$vt.lef
 }
 read_lef $::env(PARTITION_LEF)

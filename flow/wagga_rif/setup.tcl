@@ -129,7 +129,11 @@ set ::clock_max_skew     30
 # held to the 30 ps above.
 set ::clock_builder_skew 95
 set ::shift_clock_ports  {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
-set ::hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# BUFx2 serves as the smallest step of hold delay. At 1.2 GHz the ready
+# inputs of four partitions missed the 8 ps hold margin by about 4 ps, and
+# an HB1 there cost 45 ps of setup at SS on the top's worst paths (build
+# b15: +24.8 ps against the 42 ps goal)
+set ::hold_cells         {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set ::plain_buffers      {BUFx*_ASAP7_75t_*}
 
 # On the routed top the trees are balanced by buffers at the inputs of early
@@ -159,6 +163,10 @@ set ::setup_goal         [dict get {1000 50 1200 42} $::env(RIF_GRADE)]
 set ::cts_setup_margin   [expr {$::setup_goal + 10}]
 set ::route_setup_margin [expr {$::setup_goal + 10}]
 set ::eco_setup_margin   [expr {$::setup_goal + 10}]
+# OCV of the two unshared trunks at SS, which flat timing puts on the valid
+# outputs and the top's own timing does not (build b15: 18.7 ps flat against
+# 57.0 ps in the flow on vrd7_valid)
+set ::trunk_ocv          40
 # Hold is repaired once, in the ECO stage, and only at ends under this
 # margin, which covers the flow's extraction against sign-off's
 set ::eco_hold_margin    8
