@@ -1207,3 +1207,121 @@ The ECO's sign-off configuration includes the top's locked limits and
 compares the result with the base's final DEF: pins, pin order, outline
 and placement must be unchanged. Its own goals are at most 400 cells added,
 none removed or moved, and setup at SS in ``func`` of +50 ps or more.
+
+10. The 1.2 GHz grade
+=====================
+
+Release 2.0 carries release 1.3's change in its RTL and is hardened for a
+second speed grade, ``core_clk`` at 1.2 GHz (0.832 ns), on the same
+microarchitecture, floorplan and outline. One layout of each level is built
+against the 1.2 GHz grade and signed off at both grades. The period is
+0.832 ns and not 0.833 ns, so that the testbench's half period is exact at
+its 1 ps step.
+
+10.1 Grades and constraints
+---------------------------
+
+Each mode has one SDC file. The functional constraints of both levels read
+the grade from ``RIF_GRADE`` (1000 or 1200) and take the core period and the
+maximum delay of every core-clock port from the grade's file
+(``constraints/grade_1000.tcl``, ``constraints/grade_1200.tcl``), so the two
+grades differ in nothing else. The crossings between the core and ring
+domains are bounded to one core period of the grade. Shift and capture do
+not depend on the grade. A design file per grade gives the testbench its
+period (``designs/grade.py`` writes the 1.2 GHz files from the 1 GHz ones).
+
+Uncertainty, OCV, the ring's budgets, the test modes, utilization, channels,
+layers, IR shares and the SLVT limit are those of the 1 GHz grade. The
+top's core-clock budgets keep their share of the period, rounded up to the
+next picosecond, as given in the following table.
+
+=============================================== ========== ========== =====
+Ports                                           1 GHz      1.2 GHz    Share
+=============================================== ========== ========== =====
+``hdr<p>_valid``, ``hdr<p>_data`` in            350 ps     292 ps     35%
+``hdr<p>_ready`` out                            300 ps     250 ps     30%
+``vrd<p>_*``, ``cpl<p>_*`` out                  450 ps     375 ps     45%
+``vrd<p>_ready``, ``cpl<p>_ready`` in           450 ps     375 ps     45%
+=============================================== ========== ========== =====
+
+The top keeps 5% of the period as setup margin at SS in ``func``: +50 ps at
+1 GHz and +42 ps at 1.2 GHz, at sign-off and in flat timing, on the top's
+own paths and on every path through a partition pin. Partition-internal
+paths need 0 ps, and hold at FF needs 0 ps in every mode at both grades.
+
+10.2 Partition budgets at 1.2 GHz
+---------------------------------
+
+The partition repairs its side of a boundary path only to 0 ps, so a
+boundary path keeps the top's margin only if the partition's budget leaves
+it. At 1.2 GHz each maximum budget is therefore the top's share of the path
+at the pin plus the 42 ps goal, rounded up to 5 ps. The top's share is
+measured in flat timing, where it holds the trunks' OCV and the offset of
+the layout, as the partition's budget plus the partition's own slack on the
+worst path through the pin group less the flat slack of the same path. The
+shares were measured on build b15 with the first estimate of the budgets,
+as given in the following table.
+
+============================== ==== ======= ========== ========= ========= ========
+Partition pins                 Dir  1 GHz   First      Partition Flat      1.2 GHz
+                                            estimate   slack     slack
+============================== ==== ======= ========== ========= ========= ========
+``hdr_valid``, ``hdr_data``    in   420 ps  422 ps     +95.1 ps  +160.4 ps 400 ps
+``vrd_ready``, ``cpl_ready``   in   520 ps  545 ps     -25.9 ps  +69.3 ps  495 ps
+``bc_valid``, ``bc_data``      in   450 ps  450 ps     +110.3 ps +56.0 ps  550 ps
+``ev_*``, ``init_done``        out  450 ps  350 ps     +131.9 ps +247.8 ps 280 ps
+``hdr_ready``                  out  360 ps  352 ps     +82.9 ps  +113.6 ps 365 ps
+``rst_n``                      in   200 ps  150 ps     +5.5 ps   +45.3 ps  150 ps
+``vrd_valid``, ``vrd_data``,   out  520 ps  487 ps     +5.5 ps   +45.3 ps  487 ps
+``cpl_valid``, ``cpl_data``
+============================== ==== ======= ========== ========= ========= ========
+
+The first estimate took release 1.3's flat timing at 1 GHz and moved each
+stream pin by the change of the top's external delay. It put the ready
+inputs 50 ps too late, because release 1.3 padded them for hold at the top,
+and the broadcast 100 ps too early. The worst path through ``rst_n`` runs
+on through the partition to a valid output, so the two pins share one path.
+Their budgets keep the first estimate, whose sum the flat path meets with
++45.3 ps. The scan pins keep 450 ps, since no path reaches them in
+``func``. The minimum budgets do not depend on the grade and stay those of
+section 7.9.
+
+The offset bound of section 7.6 stays at 10 ps. The minimum budgets, one set
+for both grades, keep it for hold. On the setup side the shares above hold
+the offset of the measured layout (-4.6 ps at SS), so an offset anywhere
+within the bound moves a boundary path by at most 14.6 ps. The least flat
+boundary margin over the 42 ps goal must therefore be 14.6 ps or more for
+the bound to hold without a further check, and the own flat check judges
+the goal on the layout as built.
+
+10.3 Thresholds
+---------------
+
+Flops, latches and clock gates stay on the clock tree's threshold (LVT in
+the partition, RVT for the top's flops). Synthesis and the layout up to
+global routing take RVT and LVT for logic. The repair on global routes, and
+at the top the ECO stage's setup repair, may then also take SLVT, so logic
+moves from RVT to LVT and then to SLVT only on the paths that need it. The
+partition's DC clock gates are barred, because their enable setup at SS is
+about 80 ps against 45 ps for ``ICGx2`` to ``ICGx5``. The shares, leakage
+at SS and hold at FF of each level are given in the release notes of
+release 2.0.
+
+10.4 Area
+---------
+
+The partition's outline stays at release 1.2's 77.814 x 190.62 um, whose
+die of 15,125 um2 is locked. The first synthesis at 0.832 ns gave 10,476
+cells and 7,352.8 um2 with the SRAMs, against 10,448 cells and 7,343.7 um2
+at 1.0 ns, so the grade took 9 um2 of the about 150 um2 that the outline
+leaves. The final utilization is 54.06% (build b15).
+
+10.5 Pipeline and clock
+-----------------------
+
+No stage is added, and the syndrome stays in ECC: on the first placement at
+1.2 GHz, HASH had +92.5 ps and ECC +96.9 ps (*runs/grade-place-01*). The
+broadcast stays one cycle from the centre to every ``bc_`` register. The
+clock structure of release 1.2 is kept, with both trunks unchanged.
+Outline, partition placement, channels, pins, SRAM columns, densities and
+bands are those of release 1.3.
