@@ -83,14 +83,17 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Some chains pass between a core register and a ring register. scan_en is
 # held low, so no register takes its scan input, but the scan inputs are
 # still checked, and at 1.2 GHz the edges of the two clocks come within 8 ps
-# of each other. The hops are timed in shift.
+# of each other. These hops are bounded like the other crossings, by one
+# core period without clock latency, and their setup and hold are checked in
+# shift. A false path here would leave the crossing without a bound.
 foreach {launch capture} {core_clk ring_clk ring_clk core_clk} {
   set scan_inputs {}
   foreach cell [all_registers -clock $capture -cells -edge_triggered] {
     lappend scan_inputs {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SI"]
   }
   if {[llength $scan_inputs]} {
-    set_false_path -from [get_clocks $launch] -to $scan_inputs
+    set_max_delay $::core_period -ignore_clock_latency -from [get_clocks $launch] -to $scan_inputs
+    set_false_path -hold -from [get_clocks $launch] -to $scan_inputs
   }
 }
 

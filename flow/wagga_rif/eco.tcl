@@ -340,6 +340,69 @@ report_trunk_arrivals eco
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Worst slack of the paths through a pin over the scenes given, in ps, or
+# an empty string where no scene times a path through it
+proc path_slack {pin kind scenes} {
+  set worst {}
+  foreach scene $scenes {
+    with_output_to_variable text {
+      report_checks -path_delay $kind -scenes $scene -through $pin -digits 2
+    }
+    foreach {- value} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# The hold repair chooses its delay cell by its own measure and not by the
+# setup that the cell costs. At 1.2 GHz it put an HB1 (about 45 ps at SS)
+# on the ready inputs of ports 0 to 3, which missed the hold margin by about
+# 4 ps, and left those paths 2.3 ps under the setup goal in flat timing
+# (build b15). Each new hold cell on a path under the setup margin in func
+# at SS takes the cell of least delay in the list of hold cells that still
+# keeps the hold margin on every path through it in every mode and corner,
+# and only where that gains setup.
+proc trim_hold_cells {before} {
+  set setup_scenes [list func_$::setup_corner shift_$::setup_corner capture_$::setup_corner]
+  set hold_scenes [flow_scenes]
+  set trimmed 0
+  set looked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set rank [lsearch -exact $::hold_cells $master]
+    if {[dict exists $before $name] || $rank <= 0} {
+      continue
+    }
+    incr looked
+    set pin [get_pins $name/Y]
+    set setup [path_slack $pin max [list func_$::setup_corner]]
+    if {$setup eq "" || $setup >= $::eco_setup_margin} {
+      continue
+    }
+    set cell [get_cells $name]
+    set setup [path_slack $pin max $setup_scenes]
+    set best $master
+    foreach choice [lrange $::hold_cells 0 [expr {$rank - 1}]] {
+      replace_cell $cell $choice
+      set hold [path_slack $pin min $hold_scenes]
+      set gain [path_slack $pin max $setup_scenes]
+      if {$hold ne "" && $hold >= $::eco_hold_margin && $gain ne "" && $gain > $setup} {
+        set best $choice
+        puts [format "eco: hold cell %s from %s to %s, setup %.1f to %.1f ps, hold %.1f ps" \
+          $name $master $choice $setup $gain $hold]
+        incr trimmed
+        break
+      }
+    }
+    replace_cell $cell $best
+  }
+  puts "eco: $trimmed of $looked new hold cells on paths under the setup margin took a smaller delay cell"
+}
+
 # Hold is repaired here alone, on extracted wires and balanced trees. The
 # constraints are read again first, because the balance buffers move the
 # registers that the port budgets count from, and each corner takes its own.
@@ -362,7 +425,12 @@ set_dont_use $::sequential_dont_use
 repair_timing -setup -setup_margin $::eco_setup_margin
 set_dont_use $::dont_use
 set_output_delay {*}$reference -max $::top_result_out $gated_outputs
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_hold $::eco_hold_margin
+trim_hold_cells $before_hold
 route_changes repair
 
 # The repair round's own wires are checked once more for slew and

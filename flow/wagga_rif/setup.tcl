@@ -132,7 +132,8 @@ set ::shift_clock_ports  {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
 # BUFx2 serves as the smallest step of hold delay. At 1.2 GHz the ready
 # inputs of four partitions missed the 8 ps hold margin by about 4 ps, and
 # an HB1 there cost 45 ps of setup at SS on the top's worst paths (build
-# b15: +24.8 ps against the 42 ps goal)
+# b15: +24.8 ps against the 42 ps goal). The list runs from the least delay
+# to the most, which the ECO stage's trim of hold cells relies on.
 set ::hold_cells         {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set ::plain_buffers      {BUFx*_ASAP7_75t_*}
 
