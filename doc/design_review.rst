@@ -20,11 +20,15 @@ plan of release 1.1 (the ``capture`` mode, the hold repair and the flow's
 timing reference) against the requirements and the released design.
 D1 to D5 come from a reading of the plan of release 1.2 (the top's clock
 structure and the hold budgets at the partition boundary) against the
-requirements and the released design. E1 to E5 come from a reading of the plan of release 1.3 (a
-functional ECO on the released top) against the requirements, the
-released RTL and the sign-off command's ECO checks. The first version of that plan
+requirements and the released design. The first version of that plan
 clocked every partition register that takes an input port from an early
 tap, as the SRAMs are clocked, and D1 to D3 show why that tap was dropped.
+E1 to E5 come from a reading of the plan of release 1.3 (a functional ECO
+on the released top) against the requirements, the released RTL and the
+sign-off command's ECO checks. F1 to F5 come from a reading of the plan of
+release 2.0 (the next spin, with release 1.3 in its RTL, hardened for a
+1.2 GHz grade and signed off at both grades) and of the grade's limits
+against the requirements and the released figures.
 
 Each finding is listed in the following table. A testbench run is named by its
 plusarg (``+workload``, ``+rule_latency`` and so on). A flow run is named by
@@ -442,6 +446,104 @@ its level and stage. The status column gives the state at the last landing. Runs
        patched RTL.
      - fixed (release-1.3, build r10): 236 cells added, 0 removed, 0
        moved, 7 resized; ``equiv`` passes
+   * - F1
+     - Release 1.2's worst top path, ``vrd7_ready`` into ``u_port7``'s
+       outcome queue, had +57.5 ps at sign-off. At 1.2 GHz it loses 168 ps
+       of period and gains 75 ps as its input delay falls from 450 to
+       375 ps, which leaves about -34 ps. With the partition's budgets
+       derived as at 1 GHz, the partition repairs its side only to 0 ps,
+       and the top owns a port buffer and about 20 um of wire, so the path
+       stays near -25 ps against the +42 ps goal.
+     - serious
+     - At 1.2 GHz each maximum budget of the partition is the top's
+       arrival at the pin in flat timing, with the trunks' OCV and the
+       offset in it, plus the 42 ps goal (*Wagga-RIF specification*,
+       section 10.2). The ready cones gain the difference inside the
+       partition.
+     - The ``wagga_rif_1200`` goal on setup at SS in ``func`` at sign-off,
+       and the own ``check-flat-setup-goal`` at 1.2 GHz on the top's own
+       paths and every path through a partition pin. A bad-input case
+       0.01 ps short of the goal must fail
+       (``tests/cases/flat_setup_goal``).
+     - open (build b15): the derived budgets are in the constraints
+       (commit e6ba950), and the partition signs off at 1.2 GHz against
+       them with +13.9 ps. Flat setup is +39.7 ps against +42 ps on
+       ``vrd1_ready`` into ``u_port1``'s outcome queue gate, behind a top
+       hold buffer, while every other pin group and the top's own paths
+       keep +70.8 ps or more. The flow reads +21.3 ps, and the top's
+       sign-off at 1.2 GHz has not been run. The miss is listed in
+       ``signoff/pending``
+   * - F2
+     - With an eighth pipeline stage, the testbench finds no outcome seven
+       cycles after the first header and fails every run. The queue then
+       needs a ninth entry to keep full rate, and the stage and entry cost
+       about 300 um2 against the about 150 um2 that the locked partition
+       outline leaves, so utilization leaves 54.0% +- 0.5.
+     - serious
+     - No stage is added. If ECC cannot close by threshold and sizing, the
+       syndrome moves into READ (32 registers, masked in ``capture`` like
+       ``read_row``, with READ's margin an estimate on the SRAM's typical
+       view).
+     - The locked testbench's runs at both grades, which fail any outcome
+       not taken by t + 7 while both readies are high (``FIGURE
+       verdict_latency_max``). Setup by stage on the first placement at
+       1.2 GHz (``make rif_port-stages``, run record grade-place-01). The
+       partition utilization row of the own ``check-figures``.
+     - fixed (build b15): no stage is added and the syndrome stays in ECC,
+       with HASH at +92.5 ps and ECC at +96.9 ps on the first placement.
+       ``bench`` passes in the partition's sign-off at both grades with a
+       verdict latency of 7, and utilization is 54.06%. The move into READ
+       was not needed and is not built
+   * - F3
+     - A rule governs headers 7 edges after the commit, or 8 when the first
+       synchronizer flip-flop resolves late. A register added on the
+       broadcast makes that 8 and 9, and simulation, which never resolves
+       late, would still read 8.
+     - minor
+     - The broadcast stays one cycle from the centre to every ``bc_``
+       register.
+     - ``rule_latency`` with the ring phase swept, which fails unless the
+       first header judged by the new rule is accepted at e7 exactly
+       (``FIGURE rule_latency_max``), and flat timing of the broadcast into
+       the partitions at 1.2 GHz.
+     - passes (build b15): the broadcast's RTL is unchanged.
+       ``rule_latency`` passes in the partition's sign-off at both grades
+       with 7 cycles, and the broadcast into the partitions meets setup at
+       SS in ``func`` at 1.2 GHz by +76.4 ps in flat timing (own
+       ``check-flat``)
+   * - F4
+     - Shortening the strip trunk by 160 ps saves 8 ps of OCV but moves the
+       offset by 160 ps against its 10 ps bound, which costs setup on the
+       partitions' outputs into the strip and hold on the broadcast inputs.
+     - minor
+     - OCV is lowered only by shortening both trunks together, and two
+       unshared trunks carry about 50 ps of it, not 25 ps. The clock
+       structure of release 1.2 stays, and the ECO stage repairs the valid
+       outputs against the 40 ps of trunk OCV that flat timing puts on them
+       (``trunk_ocv``).
+     - The own ``check-figures`` at 1.2 GHz at SS and FF, with the strip's
+       tree against 30 ps and the offset against 10 ps. Its bad-input case
+       moves the strip's tree to an offset of +40 ps at SS and -40 ps at FF
+       and must fail both rows (``tests/cases/figures_strip_offset``).
+     - passes (build b15): both trunks are those of release 1.2. The
+       strip's tree is 21.8 ps at SS and 24.3 ps at FF against 30 ps, the
+       offset -3.0 ps at SS and +0.2 ps at FF against 10 ps, and the
+       bad-input case fails both offset rows. ``check-figures-negative``
+       itself failed on b15, on the expected text of its SLVT case
+   * - F5
+     - The locked ``scan_clk`` entries named ``shift`` only, so the capture
+       mode's 10 ns period and its 300 ps and 8 ps uncertainty were held
+       only by the project's own configuration, which could set them
+       kinder.
+     - minor
+     - The locked entries of both grades and both levels name ``shift`` and
+       ``capture``.
+     - ``lock`` and ``sdc`` in the sign-off of each of the four
+       configurations, and in CI's early run of all four at every landing.
+     - fixed at the partition (build b15, commit 9b11782): ``lock`` and
+       ``sdc`` pass in the sign-off of ``rif_port`` and ``rif_port_1200``.
+       Open at the top, where the sign-off runs of ``wagga_rif`` and
+       ``wagga_rif_1200`` have not been made
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

@@ -10,13 +10,13 @@ Wagga-RIF integration notes
 =========
 
 Wagga-RIF is the requester ID filter of an eight-port PCIe Gen5 switch, in
-ASAP7 at a core clock of 1 GHz. It is delivered as one hard block,
-``wagga_rif``, which holds eight copies of the hardened port partition
-``rif_port`` (``u_port0`` to ``u_port7``) in one row, the top strip above
-them with the register ring node, the update engine, the counters and the
-logs, and a band of rows below them for the header port buffers. The ports,
-formats and register map are defined in *Wagga-RIF interface*, and the
-architecture in *Wagga-RIF specification*.
+ASAP7 at a core clock of 1 GHz or 1.2 GHz. It is delivered as one hard
+block, ``wagga_rif``, which holds eight copies of the hardened port
+partition ``rif_port`` (``u_port0`` to ``u_port7``) in one row, the top
+strip above them with the register ring node, the update engine, the
+counters and the logs, and a band of rows below them for the header port
+buffers. The ports, formats and register map are defined in *Wagga-RIF
+interface*, and the architecture in *Wagga-RIF specification*.
 
 Every figure in these notes comes from the release run ``release-1.1``
 (build ``r5``, commit 69d0f37), which built both levels from a clean checkout
@@ -93,8 +93,8 @@ and no clock is divided or forwarded inside the block.
 ================ ========= ============================================ ============ ==========
 Clock            Frequency Source in the chip                           Setup unc.   Hold unc.
 ================ ========= ============================================ ============ ==========
-``core_clk``     1 GHz     clock of the PCIe datapath, which also       30 ps        8 ps
-                           clocks the transaction layers and crossbar
+``core_clk``     1 GHz or  clock of the PCIe datapath, which also       30 ps        8 ps
+                 1.2 GHz   clocks the transaction layers and crossbar
 ``ring_clk``     200 MHz   register ring clock, asynchronous to         150 ps       8 ps
                            ``core_clk``
 ``scan_clk0``    100 MHz   tester, one pin per scan group, staggered    300 ps       8 ps
@@ -104,6 +104,13 @@ to ``scan_clk4``           by 2 ns (section 7)
 The chip's jitter and skew at the clock pins must stay within these
 uncertainties. ``core_clk`` and ``ring_clk`` need no phase relation, because
 every signal between them crosses through a synchronizer inside the block.
+
+``core_clk`` has two speed grades, 1 GHz with a period of 1.0 ns and 1.2 GHz
+with a period of 0.832 ns. One layout of each level is built against the
+1.2 GHz grade and signed off at both. The grades differ only in the core
+period and in the core-clock port budgets of both levels (section 4), and
+the uncertainties above hold at both (*Wagga-RIF specification*, section
+10.1).
 
 3.2 Latency at the port registers
 ---------------------------------
@@ -325,9 +332,10 @@ below it, and OCV acts on about 500 ps of latency at SS from the port to the
 registers on either side of a path between the strip and a partition
 (*Wagga-RIF specification*, section 7.6). The offset bound is the share
 that the partitions' minimum delays keep for it (section 4.2), and the
-maximum budgets cover it as well. Each partition's own spread is the
-partition's figure, judged against the partition's own 30 ps bound, and is
-not added to the top's.
+maximum budgets of the 1 GHz grade cover it as well. Those of the 1.2 GHz
+grade hold the offset of the measured layout instead, as given in section
+4.2. Each partition's own spread is the partition's figure, judged against
+the partition's own 30 ps bound, and is not added to the top's.
 
 The figures of release-1.2 (build r9) are given in the following table, from
 the rows of the own ``check-figures`` on flat timing. Latencies count from
@@ -366,28 +374,66 @@ the top's clock port.
 ---------------
 
 The delays that the chip must meet at the block's ports are given in the
-following table. They are maximum delays at SS, 0.63 V, 100 C with 5% OCV.
-Each counts from the mean clock arrival at the block's registers on that
-clock (section 3.2), which the Liberty views turn into arcs at the clock pin.
+following table for each grade. They are maximum delays at SS, 0.63 V,
+100 C with 5% OCV. Each counts from the mean clock arrival at the block's
+registers on that clock (section 3.2), which the Liberty views turn into
+arcs at the clock pin.
 
-=============================================== ========== ============ ============
-Ports                                           Clock      Input delay  Output delay
-=============================================== ========== ============ ============
-``hdr<p>_valid``, ``hdr<p>_data``               core_clk   350 ps
-``hdr<p>_ready``                                core_clk                300 ps
-``vrd<p>_valid``, ``vrd<p>_data``,              core_clk                450 ps
-``cpl<p>_valid``, ``cpl<p>_data``
-``vrd<p>_ready``, ``cpl<p>_ready``              core_clk   450 ps
-``ring_in_valid``, ``ring_in_data``,            ring_clk   2.2 ns
-``ring_out_ready``
-``ring_in_ready``, ``ring_out_valid``,          ring_clk                2.2 ns
-``ring_out_data``
-=============================================== ========== ============ ============
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 8 18 18
+
+   * - Ports
+     - Clock
+     - Dir
+     - 1 GHz
+     - 1.2 GHz
+   * - ``hdr<p>_valid``, ``hdr<p>_data``
+     - core_clk
+     - in
+     - 350 ps
+     - 292 ps
+   * - ``hdr<p>_ready``
+     - core_clk
+     - out
+     - 300 ps
+     - 250 ps
+   * - ``vrd<p>_valid``, ``vrd<p>_data``, ``cpl<p>_valid``,
+       ``cpl<p>_data``
+     - core_clk
+     - out
+     - 450 ps
+     - 375 ps
+   * - ``vrd<p>_ready``, ``cpl<p>_ready``
+     - core_clk
+     - in
+     - 450 ps
+     - 375 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - ring_clk
+     - in
+     - 2.2 ns
+     - 2.2 ns
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - ring_clk
+     - out
+     - 2.2 ns
+     - 2.2 ns
+
+At 1.2 GHz each core-clock budget keeps its share of the period at 1 GHz,
+rounded up to the next picosecond: 35% for the header inputs, 30% for
+``hdr<p>_ready``, and 45% for the verdict and completion outputs and their
+ready inputs (*Wagga-RIF specification*, section 10.1). The header budgets
+are scaled in this way on the assumption that the transaction layer runs on
+``core_clk`` and scales with it. The integrator must confirm them against
+the logic that drives ``hdr<p>_valid`` and ``hdr<p>_data`` and samples
+``hdr<p>_ready``.
 
 The minimum delay is 0 on every port, so the chip holds each input until the
-clock edge at the block, and each output holds until that edge. The header
-inputs leave 65% of the cycle to the block, because the transaction layer
-decodes at the PHY end of the die and samples ``hdr<p>_ready`` early.
+clock edge at the block, and each output holds until that edge. At both
+grades the header inputs leave 65% of the cycle to the block, because the
+transaction layer decodes at the PHY end of the die and samples
+``hdr<p>_ready`` early.
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as
 loaded with 10 fF. Each switching port has its own buffer inside the block.
@@ -409,65 +455,97 @@ timing, because the top padded the ready on its pin's net for the
 partition's hold. Section 4.2 gives the budgets that take that delay off
 the path.
 
+The top's setup goal at SS in ``func`` is 5% of the period, +50 ps at 1 GHz
+and +42 ps at 1.2 GHz, at sign-off and in flat timing on every path of the
+top and through a partition pin. On build b15 the top reached +39.7 ps in
+flat timing at 1.2 GHz, on ``vrd1_ready`` into the clock gate of
+``u_port1``'s outcome queue. The sign-off runs of this top at both grades
+have not yet been made.
+
 4.2 Partition port budgets
 --------------------------
 
 The partition ``rif_port`` is timed in ``func`` against the budgets of the
-following table, which its SDC view and timing views carry. Their derivation
-is given in *Wagga-RIF specification*, section 7.9. Every budget counts from
-the partition's mean clock arrival at its own registers. The maximum delays
-of the stream pins follow from the block's budgets of section 4.1 and the
-top's port buffers and wires, and those toward the strip from the strip's
-own paths. Each minimum delay is the top's shortest path outside the
-partition at FF, less the designed offset of the partitions' mean arrival
-after the strip's (0 ps), less its bound (10 ps) and less the top's hold
-margin (8 ps), so it can be negative. Toward the slice registers the margin
-is left to the top, and the event outputs take the bound alone.
+following table, which the SDC view of each grade carries. Every budget
+counts from the partition's mean clock arrival at its own registers. At
+1 GHz the maximum delays of the stream pins follow from the block's budgets
+of section 4.1 and the top's port buffers and wires, and those toward the
+strip from the strip's own paths (*Wagga-RIF specification*, section 7.9).
+At 1.2 GHz each maximum delay is the top's share of the path at the pin,
+measured in flat timing, which holds the trunks' OCV and the layout's
+offset, plus the top's setup goal of 42 ps, rounded up to 5 ps. The shares
+were measured on build b15 (*Wagga-RIF specification*, section 10.2).
+``rst_n`` and the valid outputs that it gates share one path through the
+partition, so they keep their first estimates (150 ps and 487 ps), whose
+sum that path meets with +45.3 ps in flat timing. The scan pins keep
+450 ps at both grades, since no path reaches them in ``func``.
+
+The minimum delays do not depend on the grade and are one set for both.
+Each is the top's shortest path outside the partition at FF, less the
+designed offset of the partitions' mean arrival after the strip's (0 ps),
+less its bound (10 ps) and less the top's hold margin (8 ps), so it can be
+negative. Toward the slice registers the margin is left to the top, and
+the event outputs take the bound alone. Their derivation is given in
+*Wagga-RIF specification*, section 7.9.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 6 12 12 40
+   :widths: 28 6 11 11 10 34
 
    * - Partition pins
      - Dir
-     - Maximum
+     - Maximum, 1 GHz
+     - Maximum, 1.2 GHz
      - Minimum
      - Shortest path outside, at FF
    * - ``hdr_valid``, ``hdr_data``
      - in
      - 420 ps
+     - 400 ps
      - -3 ps
      - port buffer and wire
    * - ``vrd_ready``, ``cpl_ready``
      - in
      - 520 ps
+     - 495 ps
      - 0 ps
      - port buffer and wire
    * - ``bc_valid``, ``bc_data``
      - in
      - 450 ps
+     - 550 ps
      - 33 ps
      - broadcast register and wire
    * - ``rst_n``
      - in
      - 200 ps
+     - 150 ps
      - 27 ps
      - slice reset register and wire
    * - ``hdr_ready``
      - out
      - 360 ps
+     - 365 ps
      - -2 ps
      - wire and port buffer to the output port
    * - ``vrd_valid``, ``vrd_data``, ``cpl_valid``, ``cpl_data``
      - out
      - 520 ps
+     - 487 ps
      - -2 ps
      - wire and port buffer to the output port
    * - ``ev_valid``, ``ev_data``, ``init_done``
      - out
      - 450 ps
+     - 280 ps
      - -15 ps
      - wire to the slice register, less its hold, without the margin
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 450 ps
+     - 450 ps
+     - 0 ps
+     - none timed in ``func``, where the scan hop is a false path
 
 The minimum delays are valid only while the top keeps the offset of section
 3.5 within 10 ps and repairs its own hold with a margin of 8 ps. A top that
@@ -475,6 +553,13 @@ keeps another bound or margin must derive them again. In shift and capture
 the partition's minimum delays stay at 0, except that of ``scan_en`` in
 capture, which is the 2 ns after the top's edge at which the tester changes
 it (section 7.4).
+
+The maximum delays at 1.2 GHz hold the offset of build b15's layout
+(-4.6 ps at SS), so an offset anywhere within the 10 ps bound moves a
+boundary path by at most 14.6 ps. A top's least boundary margin in flat
+timing must then be 14.6 ps or more above the 42 ps goal for the bound to
+hold without a further check. The own flat check judges the goal on the
+layout as built.
 
 Each level repairs the hold that it owns. The partition repairs the hold of
 its own paths against these budgets, on the branch that fails and never on a
@@ -757,34 +842,50 @@ latest end is a scan flop of ``u_port7``, reached 4.37 ns after the edge
 through its partition pin at 3.81 ns.
 
 The Liberty views cannot hold a maximum delay, so the bound is delivered in
-the SDC view of each mode beside them, as given in the following table. In
-the ``capture`` views it is the constraint ``set_max_delay 11700
--ignore_clock_latency -from [get_ports scan_en]``, which replaces the
-one-period setup check from ``scan_en`` and leaves its hold check. At the
-top it counts from the edge of ``scan_clk4`` at the block's pin. In the
-partition it counts from the edge of the partition's ``scan_clk`` at its
-pin, which comes no later than the top's edge, and the top's share is the
-input delay of the partition's ``scan_en``. The ``func`` and ``shift``
-views state the bound in a comment with its reason, because a constraint
-there would be wrong.
+the SDC view of each mode and grade beside them, as given in the following
+table. The bound does not depend on the grade, and the views of both
+grades of a mode state it alike. In the ``capture`` views it is the
+constraint ``set_max_delay 11700 -ignore_clock_latency -from [get_ports
+scan_en]``, which replaces the one-period setup check from ``scan_en`` and
+leaves its hold check. At the top it counts from the edge of ``scan_clk4``
+at the block's pin. In the partition it counts from the edge of the
+partition's ``scan_clk`` at its pin, which comes no later than the top's
+edge, and the top's share is the input delay of the partition's
+``scan_en``. The ``func`` and ``shift`` views state the bound in a comment
+with its reason, because a constraint there would be wrong.
 
-========================================= ============== =====================================
-SDC view                                  Bound given as Notes
-========================================= ============== =====================================
-``wagga_rif/views/wagga_rif_capture.sdc`` constraint     counts from the edge of ``scan_clk4``
-                                                         at the block's pin
-``rif_port/views/rif_port_capture.sdc``   constraint     counts from the edge of ``scan_clk``
-                                                         at the partition's pin
-``wagga_rif/views/wagga_rif_func.sdc``,   comment        ``scan_en`` is held at 0 and never
-``rif_port/views/rif_port_func.sdc``                     changes, so a maximum delay would
-                                                         allow it a change
-``wagga_rif/views/wagga_rif_shift.sdc``   comment        ``scan_en`` is held at 1, and its
-                                                         fall and rise around the capture
-                                                         cycle are timed in ``capture``
-``rif_port/views/rif_port_shift.sdc``     comment        ``scan_en`` is timed as a shift input
-                                                         against one period of ``scan_clk``,
-                                                         which a maximum delay would replace
-========================================= ============== =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - SDC views
+     - Bound given as
+     - Notes
+   * - ``wagga_rif/views/wagga_rif_capture_1000.sdc``,
+       ``wagga_rif_capture_1200.sdc``
+     - constraint
+     - counts from the edge of ``scan_clk4`` at the block's pin
+   * - ``rif_port/views/rif_port_capture_1000.sdc``,
+       ``rif_port_capture_1200.sdc``
+     - constraint
+     - counts from the edge of ``scan_clk`` at the partition's pin
+   * - ``wagga_rif/views/wagga_rif_func_1000.sdc``,
+       ``wagga_rif_func_1200.sdc``,
+       ``rif_port/views/rif_port_func_1000.sdc``,
+       ``rif_port_func_1200.sdc``
+     - comment
+     - ``scan_en`` is held at 0 and never changes, so a maximum delay
+       would allow it a change
+   * - ``wagga_rif/views/wagga_rif_shift_1000.sdc``,
+       ``wagga_rif_shift_1200.sdc``
+     - comment
+     - ``scan_en`` is held at 1, and its fall and rise around the capture
+       cycle are timed in ``capture``
+   * - ``rif_port/views/rif_port_shift_1000.sdc``,
+       ``rif_port_shift_1200.sdc``
+     - comment
+     - ``scan_en`` is timed as a shift input against one period of
+       ``scan_clk``, which a maximum delay would replace
 
 7.5 Paths between groups
 ------------------------
@@ -894,10 +995,16 @@ The files delivered to the chip are listed in the following table, with the
 make target that builds each under ``build/`` and the run that checked it.
 ``make views`` builds them all from a clean checkout, and ``make check-ir``
 the IR results. Each Liberty view is written in a session of its own with one
-corner loaded, from constraints without the port driver. Each SDC view is the
-mode's constraints written from the layout with its reference pins resolved,
-for timing the block's netlist with its SPEF. The chip times the block by its
-Liberty views.
+corner loaded, from constraints without the port driver. The Liberty views
+are one set, written at the 1.2 GHz grade against which the layout is
+built, because their arcs do not depend on the period. Each SDC view is one
+mode's constraints at one grade, written from the layout with its reference
+pins resolved, for timing the block's netlist with its SPEF. The views of
+``func`` differ between the grades in the core period and the core-clock
+port budgets, and at the top also in the bounds of the crossings between
+``ring_clk`` and ``core_clk``, which are one core period. The views of shift
+and capture carry the same constraints at both grades. The chip times the
+block by its Liberty views.
 
 The views check compares the port arcs of the timing models of every mode
 with flat timing of the same build at SS and FF (header input setup and
@@ -907,7 +1014,8 @@ check's tolerance of 0.005 ps. The largest difference is 58.9 ps at the top,
 the setup of ``scan_in[19]`` in shift and capture at SS, and 5.8 ps in the
 partition, the hold of the ready inputs at SS, both on the pessimistic side.
 In func the largest difference at the top is 12.6 ps, the early clock to
-output of ``hdr3_ready`` at SS.
+output of ``hdr3_ready`` at SS. The check also reads every SDC view back,
+with the clocks of its mode and, in ``func``, the core period of its grade.
 
 .. list-table::
    :header-rows: 1
@@ -984,18 +1092,27 @@ output of ``hdr3_ready`` at SS.
      - ``wagga_rif-views``, ``rif_port-views``
      - own ``check-flat`` on the final SPEF of the same layouts (r5),
        views-check (release-1.1, r5)
-   * - ``wagga_rif/views/wagga_rif_func.sdc``, ``_shift.sdc``, and
-       ``rif_port/views/rif_port_func.sdc``, ``_shift.sdc``
-     - func, shift
+   * - ``wagga_rif/views/wagga_rif_func_1000.sdc``, ``_1200``, and
+       ``rif_port/views/rif_port_func_1000.sdc``, ``_1200``
+     - func at 1 GHz and 1.2 GHz
      - ``wagga_rif-views``, ``rif_port-views``
-     - sign-off constraint checks on the source constraints
-       (release-1.1, both levels), views-check (release-1.1, r5)
-   * - ``wagga_rif/views/wagga_rif_capture.sdc``, and
-       ``rif_port/views/rif_port_capture.sdc``
-     - capture
+     - sign-off constraint checks on the source constraints of each grade
+       (the partition's at both grades on build b15, the top's not yet
+       run), views-check at both grades
+   * - ``wagga_rif/views/wagga_rif_shift_1000.sdc``, ``_1200``, and
+       ``rif_port/views/rif_port_shift_1000.sdc``, ``_1200``
+     - shift, one view for each grade
      - ``wagga_rif-views``, ``rif_port-views``
-     - sign-off constraint checks on the source constraints
-       (release-1.1, both levels), views-check (release-1.1, r5)
+     - sign-off constraint checks on the source constraints of each grade
+       (the partition's at both grades on build b15, the top's not yet
+       run), views-check at both grades
+   * - ``wagga_rif/views/wagga_rif_capture_1000.sdc``, ``_1200``, and
+       ``rif_port/views/rif_port_capture_1000.sdc``, ``_1200``
+     - capture, one view for each grade
+     - ``wagga_rif-views``, ``rif_port-views``
+     - sign-off constraint checks on the source constraints of each grade
+       (the partition's at both grades on build b15, the top's not yet
+       run), views-check at both grades
    * - ``checks/ir/report.txt``
      - func at 1.25 times load, shift
      - ``check-ir``
@@ -1024,4 +1141,6 @@ views of release 1.3 have the same names and contents as the base's, under
 eco-final eco-views``. Their netlist and chain files hold the 24 new
 registers (section 7.1). The views check runs on them as on the base's
 (``make eco-views-check``), and every own check of the top runs on the
-ECO's layout (``make own-checks-eco-all``).
+ECO's layout (``make own-checks-eco-all``). These targets are those of
+release 1.3's commit (4ffc709). From release 2.0 the change is part of the
+RTL, and the ECO's targets have left the build.

@@ -27,7 +27,7 @@ The ports of ``wagga_rif`` are listed in the following table. ``p`` runs from
 ========================= ===== ===== ========== ========================================
 Port                      Dir   Width Clock      Description
 ========================= ===== ===== ========== ========================================
-``core_clk``              in    1                core clock, 1 GHz
+``core_clk``              in    1                core clock, 1 or 1.2 GHz (section 7.3)
 ``rst_core_n``            in    1     async      core reset, active low
 ``ring_clk``              in    1                register ring clock, 200 MHz
 ``rst_ring_n``            in    1     async      ring reset, active low
@@ -424,6 +424,35 @@ late) and takes no slot. The rule latency from the commit transfer is at most
 
 Each port takes one header every cycle, less one cycle for each rule write
 that its port mask selects, when its output ready inputs are high.
+
+7.3 Speed grades and port budgets
+---------------------------------
+
+The block has two speed grades of ``core_clk``, 1 GHz with a period of
+1.0 ns and 1.2 GHz with a period of 0.832 ns. The grades differ only in the
+period and in the budgets of the core-clock ports. The latencies of
+sections 5.3, 7.1 and 7.2 count ``core_clk`` cycles, and every rule of this
+document holds at both grades.
+
+The top's core-clock port budgets are given in the following table. Each is
+the maximum delay outside the block, counted from the mean ``core_clk``
+arrival at the block's registers, and keeps the same share of the period at
+both grades, rounded up to the next picosecond. The minimum delay of every
+port is 0.
+
+====================================================================== ===== ======== ======== =====
+Ports                                                                  Dir   1 GHz    1.2 GHz  Share
+====================================================================== ===== ======== ======== =====
+``hdr<p>_valid``, ``hdr<p>_data``                                      in    350 ps   292 ps   35%
+``hdr<p>_ready``                                                       out   300 ps   250 ps   30%
+``vrd<p>_valid``, ``vrd<p>_data``, ``cpl<p>_valid``, ``cpl<p>_data``   out   450 ps   375 ps   45%
+``vrd<p>_ready``, ``cpl<p>_ready``                                     in    450 ps   375 ps   45%
+====================================================================== ===== ======== ======== =====
+
+The header budgets at 1.2 GHz are scaled to the same share of the period as
+at 1 GHz, on the assumption that the transaction layer runs on ``core_clk``
+and scales with it. The integrator must confirm them against the logic that
+drives ``hdr<p>_valid`` and ``hdr<p>_data`` and samples ``hdr<p>_ready``.
 
 8. Reset
 ========
