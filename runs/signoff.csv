@@ -35,39 +35,3 @@ rif_port_1200,setup_slack_ns,0.013908
 rif_port_1200,synth_cells,10534
 rif_port_1200,timed_endpoints,34889
 rif_port_1200,wire_length_um,140785
-wagga_rif,bench_header_rate_pct,100
-wagga_rif,bench_rule_latency_max,7
-wagga_rif,bench_verdict_latency_max,7
-wagga_rif,bench_workload_end_ns,12458
-wagga_rif,bench_workload_start_ns,4458
-wagga_rif,cell_area_um2,7044.04
-wagga_rif,core_area_um2,148170
-wagga_rif,die_area_um2,150114
-wagga_rif,excepted_endpoints,10985
-wagga_rif,exceptions,27
-wagga_rif,hold_slack_ns,0.00187
-wagga_rif,max_delays_ns,12.7
-wagga_rif,period_ns,1
-wagga_rif,power_mw,139.655
-wagga_rif,setup_slack_ns,0.057503
-wagga_rif,synth_cells,34686
-wagga_rif,timed_endpoints,87291
-wagga_rif,wire_length_um,473282
-wagga_rif_eco,bench_header_rate_pct,100
-wagga_rif_eco,bench_rule_latency_max,7
-wagga_rif_eco,bench_verdict_latency_max,7
-wagga_rif_eco,bench_workload_end_ns,12458
-wagga_rif_eco,bench_workload_start_ns,4458
-wagga_rif_eco,cell_area_um2,7071.46
-wagga_rif_eco,core_area_um2,148170
-wagga_rif_eco,die_area_um2,150114
-wagga_rif_eco,excepted_endpoints,11009
-wagga_rif_eco,exceptions,27
-wagga_rif_eco,hold_slack_ns,0.002049
-wagga_rif_eco,max_delays_ns,12.7
-wagga_rif_eco,period_ns,1
-wagga_rif_eco,power_mw,139.624
-wagga_rif_eco,setup_slack_ns,0.056974
-wagga_rif_eco,synth_cells,34234
-wagga_rif_eco,timed_endpoints,87459
-wagga_rif_eco,wire_length_um,477273

@@ -340,13 +340,13 @@ report_trunk_arrivals eco
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Worst slack of the paths through a pin over the scenes given, in ps, or
-# an empty string where no scene times a path through it
-proc path_slack {pin kind scenes} {
+# Worst slack of the paths through a pin (or to it) over the scenes given,
+# in ps, or an empty string where no scene times such a path
+proc path_slack {pin kind scenes {side -through}} {
   set worst {}
   foreach scene $scenes {
     with_output_to_variable text {
-      report_checks -path_delay $kind -scenes $scene -through $pin -digits 2
+      report_checks -path_delay $kind -scenes $scene $side $pin -digits 2
     }
     foreach {- value} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text] {
       if {$worst eq "" || $value < $worst} {
@@ -364,7 +364,9 @@ proc path_slack {pin kind scenes} {
 # (build b15). Each new hold cell on a path under the setup margin in func
 # at SS takes the cell of least delay in the list of hold cells that still
 # keeps the hold margin on every path through it in every mode and corner,
-# and only where that gains setup.
+# and only where that gains setup. The repair also resizes the top's input
+# buffers into hold cells (an HB2 on vrd7_ready, 67.8 ps at SS), and these
+# are trimmed alike.
 proc trim_hold_cells {before} {
   set setup_scenes [list func_$::setup_corner shift_$::setup_corner capture_$::setup_corner]
   set hold_scenes [flow_scenes]
@@ -374,7 +376,7 @@ proc trim_hold_cells {before} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set rank [lsearch -exact $::hold_cells $master]
-    if {[dict exists $before $name] || $rank <= 0} {
+    if {$rank <= 0 || ([dict exists $before $name] && [dict get $before $name] eq $master)} {
       continue
     }
     incr looked
@@ -400,7 +402,7 @@ proc trim_hold_cells {before} {
     }
     replace_cell $cell $best
   }
-  puts "eco: $trimmed of $looked new hold cells on paths under the setup margin took a smaller delay cell"
+  puts "eco: $trimmed of $looked new or resized hold cells on paths under the setup margin took a smaller delay cell"
 }
 
 # Hold is repaired here alone, on extracted wires and balanced trees. The
@@ -427,10 +429,36 @@ set_dont_use $::dont_use
 set_output_delay {*}$reference -max $::top_result_out $gated_outputs
 set before_hold {}
 foreach inst [$block getInsts] {
-  dict set before_hold [$inst getName] 1
+  dict set before_hold [$inst getName] [[$inst getMaster] getName]
 }
+
+# Sign-off's extraction reads the partitions' trunk nets with about 7% more
+# capacitance than the flow's (51.5 against 48.3 fF on partition_trunk_l0_0),
+# and so the partitions' clock pins about 12 ps later at FF (u_port3 at
+# 172.2 against 160.5 ps). On the top of commit 2712c74 this took the header
+# inputs' hold from +8.3 ps in the flow to -2.7 ps at sign-off. Hold repair
+# in func at FF therefore keeps that much more margin at the partitions'
+# clock pins, and sets it back after the repair.
+set hold_uncertainty     8
+set partition_hold_extra 6
+set_mode func_$::hold_corner
+set partition_clocks [get_pins u_port*/core_clk]
+set probe [get_pins {u_port3/hdr_data[121]}]
+set before [path_slack $probe min [list func_$::hold_corner] -to]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $partition_hold_extra}] $partition_clocks
+set after [path_slack $probe min [list func_$::hold_corner] -to]
+if {$before eq "" || $after eq "" || $before - $after < $partition_hold_extra - 0.5} {
+  error "eco: the partitions' extra hold margin did not reach u_port3/hdr_data\[121\] ($before, then $after ps)"
+}
+puts [format "eco: hold at u_port3/hdr_data\[121\] %.1f ps, %.1f ps with the partitions' extra margin" $before $after]
+
 repair_hold $::eco_hold_margin
 trim_hold_cells $before_hold
+
+set_mode func_$::hold_corner
+unset_clock_uncertainty -hold $partition_clocks
+set after [path_slack $probe min [list func_$::hold_corner] -to]
+puts [format "eco: hold at u_port3/hdr_data\[121\] %.1f ps after the repair, on the SDC's margin" $after]
 route_changes repair
 
 # The repair round's own wires are checked once more for slew and
