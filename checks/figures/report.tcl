@@ -114,6 +114,10 @@ proc slvt_share {level} {
   set share [expr {100.0 * [dict get $counts SL] / $cells}]
   judge [expr {$share <= $::limit(slvt_pct)}] "SLVT share $level" \
     [format "%.1f%% of %d cells" $share $cells] [format "%.0f%% at most" $::limit(slvt_pct)] $path
+  foreach {vt name} {R RVT L LVT} {
+    judge report "$name share $level" \
+      [format "%.1f%% of %d cells" [expr {100.0 * [dict get $counts $vt] / $cells}] $cells] "none set" $path
+  }
 }
 
 # ----------------------------------------------------------------------------
