@@ -1166,8 +1166,9 @@ Release 2.0 changes the frozen RTL once, after freeze: release 1.3's ECO
 (section 9) is folded into ``rtl/rif_slice.sv`` as the RTL patch that the
 ECO applied to a copy, and the testbench and model are the patched copies
 that sign-off's lock holds. The reason is the released ECO, whose change of
-function every later spin must carry. A new freeze point follows once the
-changes of the 1.2 GHz grade, if any, are in (section 10).
+function every later spin must carry. The 1.2 GHz grade needed no RTL
+change (section 10.5), so release 2.0's RTL is frozen at commit 9b11782,
+the fold.
 
 9. Release 1.3 ECO
 ==================
