@@ -465,13 +465,13 @@ its level and stage. The status column gives the state at the last landing. Runs
        paths and every path through a partition pin. A bad-input case
        0.01 ps short of the goal must fail
        (``tests/cases/flat_setup_goal``).
-     - open (build b15): the derived budgets are in the constraints
-       (commit e6ba950), and the partition signs off at 1.2 GHz against
-       them with +13.9 ps. Flat setup is +39.7 ps against +42 ps on
-       ``vrd1_ready`` into ``u_port1``'s outcome queue gate, behind a top
-       hold buffer, while every other pin group and the top's own paths
-       keep +70.8 ps or more. The flow reads +21.3 ps, and the top's
-       sign-off at 1.2 GHz has not been run. The miss is listed in
+     - partly met (release run r11): the derived budgets are in the
+       constraints (commit e6ba950), and the partition signs off at
+       1.2 GHz against them with +13.9 ps. Flat setup at 1.2 GHz is
+       +44.1 ps, so the own check passes. Sign-off reads +40.0 ps on
+       ``cpl5_ready`` into ``u_port5``, behind a ``BUFx2`` hold cell that
+       sign-off's later reading of the partitions' clock at FF asks for
+       (``runs/grade-close-01.rst``). The miss is listed in
        ``signoff/pending``
    * - F2
      - With an eighth pipeline stage, the testbench finds no outcome seven
@@ -525,11 +525,10 @@ its level and stage. The status column gives the state at the last landing. Runs
        tree against 30 ps and the offset against 10 ps. Its bad-input case
        moves the strip's tree to an offset of +40 ps at SS and -40 ps at FF
        and must fail both rows (``tests/cases/figures_strip_offset``).
-     - passes (build b15): both trunks are those of release 1.2. The
-       strip's tree is 21.8 ps at SS and 24.3 ps at FF against 30 ps, the
-       offset -3.0 ps at SS and +0.2 ps at FF against 10 ps, and the
-       bad-input case fails both offset rows. ``check-figures-negative``
-       itself failed on b15, on the expected text of its SLVT case
+     - passes (release run r11): both trunks are those of release 1.2.
+       The strip's tree is 11.8 ps at SS and 28.5 ps at FF against 30 ps,
+       the offset -2.9 ps at SS and -1.4 ps at FF against 10 ps, and the
+       bad-input case fails both offset rows
    * - F5
      - The locked ``scan_clk`` entries named ``shift`` only, so the capture
        mode's 10 ns period and its 300 ps and 8 ps uncertainty were held
@@ -540,10 +539,8 @@ its level and stage. The status column gives the state at the last landing. Runs
        ``capture``.
      - ``lock`` and ``sdc`` in the sign-off of each of the four
        configurations, and in CI's early run of all four at every landing.
-     - fixed at the partition (build b15, commit 9b11782): ``lock`` and
-       ``sdc`` pass in the sign-off of ``rif_port`` and ``rif_port_1200``.
-       Open at the top, where the sign-off runs of ``wagga_rif`` and
-       ``wagga_rif_1200`` have not been made
+     - fixed (release run r11): ``lock`` and ``sdc`` pass in the
+       sign-off of all four configurations
 
 R10 was settled differently from the plan. Each port now takes its reset
 from a register in the strip above it, so that the reset reaches the ready

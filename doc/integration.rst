@@ -457,10 +457,10 @@ the path.
 
 The top's setup goal at SS in ``func`` is 5% of the period, +50 ps at 1 GHz
 and +42 ps at 1.2 GHz, at sign-off and in flat timing on every path of the
-top and through a partition pin. On build b15 the top reached +39.7 ps in
-flat timing at 1.2 GHz, on ``vrd1_ready`` into the clock gate of
-``u_port1``'s outcome queue. The sign-off runs of this top at both grades
-have not yet been made.
+top and through a partition pin. In release run r11 the top reached
++44.1 ps in flat timing at 1.2 GHz and +40.0 ps at sign-off, on the ready
+inputs of ports 4 to 7 into the clock gate of each outcome queue, so the
+sign-off goal is missed by 2.0 ps (*Wagga-RIF releases*, section 1.4).
 
 4.2 Partition port budgets
 --------------------------
@@ -1097,22 +1097,22 @@ with the clocks of its mode and, in ``func``, the core period of its grade.
      - func at 1 GHz and 1.2 GHz
      - ``wagga_rif-views``, ``rif_port-views``
      - sign-off constraint checks on the source constraints of each grade
-       (the partition's at both grades on build b15, the top's not yet
-       run), views-check at both grades
+       (both levels at both grades, release run r11), views-check at both
+       grades
    * - ``wagga_rif/views/wagga_rif_shift_1000.sdc``, ``_1200``, and
        ``rif_port/views/rif_port_shift_1000.sdc``, ``_1200``
      - shift, one view for each grade
      - ``wagga_rif-views``, ``rif_port-views``
      - sign-off constraint checks on the source constraints of each grade
-       (the partition's at both grades on build b15, the top's not yet
-       run), views-check at both grades
+       (both levels at both grades, release run r11), views-check at both
+       grades
    * - ``wagga_rif/views/wagga_rif_capture_1000.sdc``, ``_1200``, and
        ``rif_port/views/rif_port_capture_1000.sdc``, ``_1200``
      - capture, one view for each grade
      - ``wagga_rif-views``, ``rif_port-views``
      - sign-off constraint checks on the source constraints of each grade
-       (the partition's at both grades on build b15, the top's not yet
-       run), views-check at both grades
+       (both levels at both grades, release run r11), views-check at both
+       grades
    * - ``checks/ir/report.txt``
      - func at 1.25 times load, shift
      - ``check-ir``

@@ -6,10 +6,305 @@
 Wagga-RIF releases
 ==================
 
-1. Release 1.3
+1. Release 2.0
 ==============
 
 1.1 Release
+-----------
+
+Release 2.0 carries release 1.3's function in its RTL and is hardened for
+a 1.2 GHz grade of ``core_clk`` (0.832 ns) on the same microarchitecture,
+floorplan and outline. One layout of each level, built against 1.2 GHz, is
+signed off at 1 GHz (``rif_port``, ``wagga_rif``) and at 1.2 GHz
+(``rif_port_1200``, ``wagga_rif_1200``) in ``func``, ``shift`` and
+``capture``. In the release run
+(``release-2.0``, build r11, commit 904ea35) the sign-off command gave
+SIGNOFF PASS under the release bars on ``rif_port``, ``rif_port_1200`` and
+``wagga_rif``, and every own check and its bad-input case passed at both
+grades. ``wagga_rif_1200`` passed every check but its setup goal, +40.0 ps
+at SS in ``func`` against +42 ps at sign-off, which flat timing meets with
++44.1 ps. The miss stands in ``signoff/pending`` (section 1.4). The RTL
+needed no change for the grade, and the pipeline, floorplan, outline and
+clock structure are those of release 1.3.
+
+1.2 Changes from release 1.3
+----------------------------
+
+The changes are given in the following table, each with its reason and the
+record that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Reason
+     - Record
+   * - ``rtl/rif_slice.sv`` takes release 1.3's RTL patch (``lost``, the
+       unread losses, the registered clear and ``LOG_STATUS`` on the return
+       data). ``tb/wagga_rif_tb.sv`` and ``tb/rif_model.sv`` are the locked
+       patched copies, and run ``lost`` joins the design file
+     - an RTL change after freeze, whose reason is the released ECO, since
+       every later spin must carry its change of function
+     - specification, section 8.5
+   * - ``eco/`` and ``signoff/wagga_rif_eco.toml`` leave the build, with the
+       ECO's patches, scripts, own checks and CI steps
+     - the change is part of the RTL, and release 1.3 is built from its
+       commit
+     - specification, section 9
+   * - ``constraints/grade_1000.tcl`` and ``constraints/grade_1200.tcl``
+       set the core period and the maximum delay of every core-clock port.
+       The functional SDC of each level reads the grade named by
+       ``RIF_GRADE`` through ``constraints/grade.tcl``, and each mode keeps
+       one SDC file. The crossings between ``core_clk`` and ``ring_clk``
+       are bounded to one core period of the grade
+     - the grades differ only in the period and the core-clock budgets,
+       which keep their share of the period (header input 292 ps,
+       ``hdr<p>_ready`` 250 ps, verdicts, completions and their readies
+       375 ps at 1.2 GHz)
+     - specification, section 10.1
+   * - ``designs/rif_port_1200.json`` and ``designs/wagga_rif_1200.json``,
+       written by ``designs/grade.py`` from the 1 GHz design files with the
+       core period at 0.832 ns. CI fails when they are out of date
+     - the testbench runs at the grade's period, whose half period its
+       1 ps step holds exactly
+     - specification, section 10.1
+   * - four sign-off configurations: ``rif_port`` and ``wagga_rif`` at
+       1 GHz, ``rif_port_1200`` and ``wagga_rif_1200`` at 1.2 GHz, each
+       with its grade's locked limits and the level's common settings
+       (``signoff/*_common.toml``). The layout of each level is built once
+       against the grade in ``GRADE`` (1200), and each top reads the
+       partition's report of its own grade
+     - one layout of each level is signed off at both grades
+     - specification, section 10
+   * - the locked ``scan_clk`` entries of both grades and both levels name
+       ``shift`` and ``capture``, and the configurations' own capture clock
+       entries are removed
+     - the capture mode's period and uncertainty were held only by the
+       project's own configuration, which could set them kinder
+     - design review, F5
+   * - thresholds: synthesis and the layout up to global routing map logic
+       to RVT and LVT. The repair on global routes, and at the top the ECO
+       stage's setup repair, may also take SLVT. Flops, latches and clock
+       gates stay on the clock tree's threshold (LVT in the partition, RVT
+       for the top's flops), and no clock gate takes SLVT
+     - logic moves to a faster threshold only on the paths that need it,
+       in the order RVT, LVT, SLVT, and the SLVT share stays within 35%
+     - specification, section 10.3
+   * - the partition's DC clock gates (``ICGx*DC``) are barred, and its
+       repair on global routes keeps 15 ps in hand (5 ps before)
+     - a DC gate takes about 80 ps of enable setup at SS against 45 ps for
+       ``ICGx2`` to ``ICGx5``, and the ready inputs' gate of the outcome
+       queue read -19.1 ps at sign-off behind an ``ICGx8DC``. Sign-off read
+       that path 4 ps worse than the routed flow
+     - grade-close-01, section 2
+   * - the partition's outline stays at release 1.2's 77.814 x 190.62 um,
+       and the width that the floorplan derives is only reported beside it
+     - the die of 15,125 um2 is locked, and the top's die, channels and
+       pins stay. Synthesis at 0.832 ns took 9 um2 of the about 150 um2
+       that the outline leaves
+     - specification, section 10.4; grade-place-01
+   * - the partition's maximum budgets at 1.2 GHz are the top's share of
+       each path at the pin in flat timing, with the trunks' OCV and the
+       offset in it, plus the 42 ps goal, rounded up to 5 ps (ready inputs
+       495 ps, broadcast 550 ps, events 280 ps). The partition's figures
+       give the worst setup slack of each pin group
+     - the partition repairs its side of a boundary path only to 0 ps, so
+       the top keeps +42 ps through a partition pin only if the budget
+       leaves it (finding F1)
+     - specification, section 10.2; design review, F1
+   * - the top's setup repair after the tree, on global routes and in the
+       ECO stage works to the grade's goal and 10 ps more (52 ps at
+       1.2 GHz)
+     - the top keeps 5% of the period as setup margin at SS in ``func``,
+       +42 ps at 1.2 GHz, at sign-off and in flat timing
+     - specification, section 10.1
+   * - the top's ECO stage repairs ``vrd<p>_valid`` and ``cpl<p>_valid``
+       against a budget 40 ps tighter (``trunk_ocv``) and then sets the
+       budget back
+     - flat timing counts these outputs from a register behind a
+       partition's trunk, so they carry the OCV of both unshared trunks,
+       which the top's own timing leaves out (``vrd7_valid`` +18.7 ps flat
+       against +57.0 ps in the flow)
+     - grade-place-01, section 5; design review, F4
+   * - ``BUFx2`` joins the top's hold cells as the smallest step of delay.
+       After the hold repair, the ECO stage gives every new hold cell on a
+       path under the setup margin the cell of least delay that keeps the
+       hold margin in every mode and corner
+     - the hold repair put an ``HB1xp67`` (about 45 ps at SS) on the ready
+       inputs of ports 0 to 3, which left flat setup at 1.2 GHz at +39.7 ps
+       against +42 ps. Three of 942 new hold cells became ``BUFx2``, and
+       flat setup rose to +52.4 ps (build b15)
+     - grade-close-01, sections 3 and 4
+   * - in ``func`` the scan inputs of ring registers reached from core
+       registers, and the reverse, are bounded by one core period without
+       clock latency, with hold left to ``shift``
+     - at 1.2 GHz the edges of the two clocks come within 8 ps of each
+       other (-619.4 ps on the first ECO stage). A false path, tried first,
+       left the crossing without a bound and failed sign-off's
+       ``constrained`` check
+     - grade-place-01, section 4; grade-close-01, section 3
+   * - own flat timing in ``func``, ``shift`` and ``capture`` at SS and FF
+       at both grades, each session checked against its grade, and the
+       setup goal (+50 ps at 1 GHz, +42 ps at 1.2 GHz) on the top's own
+       paths and every path through a partition pin, with the worst path
+       through each group of partition pins. Bad-input cases for a session
+       of the other grade and for each grade's goal
+     - sign-off times each level on the other's views, so a path through
+       a partition pin is timed whole only in flat timing
+     - specification, section 10.1; design review, F1
+   * - own IR check at 1.25 times the workload's power at both grades, with
+       the workload run at the grade's period and an active SRAM at 2.5 mW
+       at 1 GHz and 3.0 mW at 1.2 GHz (0.1 mW disabled)
+     - IR with both levels is judged at each grade
+     - *Wagga-RIF IR results*, section 1
+   * - SDC views of each mode and grade, read back by the views check with
+       the grade's period. One set of timing models, written at 1.2 GHz,
+       is compared with flat timing at both grades
+     - the chip times the block at either grade
+     - integration notes, section 9
+   * - a setup report of the partition by pipeline stage (``make
+       rif_port-stages``)
+     - whether ECC and HASH close at 1.2 GHz without a new stage (finding
+       F2)
+     - grade-place-01, section 3
+   * - CI makes an early run of all four configurations, on the placed
+       partition and the synthesized top of the 1.2 GHz build
+     - every configuration's constraints are checked on every landing
+     - design review, F5
+
+The microarchitecture, the pipeline, the floorplan and the clock structure
+are those of release 1.3. No stage is added, the syndrome stays in ECC, and
+the broadcast stays one cycle from the centre to every ``bc_`` register
+(findings F2 and F3, specification, section 10.5).
+
+1.3 Builds and figures
+----------------------
+
+The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean checkout of commit 904ea35 into an empty build
+tree (``r11``), described in ``runs/release-2.0.rst``. The figures beside
+release 1.3's, grade by grade, are in the README's section 1. The figures
+of the layouts themselves are given in the following table. SRAM arcs,
+power and IR rest on the SRAM's typical-only view and are estimates.
+
+=================================== ================= ================= ==========================
+Figure                              ``rif_port``      ``wagga_rif``     Source in release-2.0
+=================================== ================= ================= ==========================
+cells synthesized                   10,534            34,627            sign-off ``size``
+cells as placed, final              12,499            43,589            sign-off ``placement``
+hold cells of the ECO stage         398               1,115 (16         flow logs, ``6_eco``
+                                                      trimmed)
+RVT / LVT / SLVT share of cells     45.5 / 52.1 /     76.1 / 16.5 /     own ``check-figures``
+                                    2.5%              7.4%
+leakage at SS                       0.156 mW          0.545 mW, top     own ``check-ir``
+                                                      logic alone
+power at the workload, 1 / 1.2 GHz  16.2 / 19.2 mW    139.3 / 164.8 mW  sign-off ``power``
+                                                      with 8 partitions (estimate)
+hold at FF, func                    +8.2 ps           +3.6 ps           sign-off ``slack``
+setup at SS, func, 1 / 1.2 GHz      +98.9 / +13.9 ps  +133.0 / +40.0 ps sign-off ``slack``
+utilization                         54.06%            84.99% of core    own ``check-figures``,
+                                                                        sign-off
+=================================== ================= ================= ==========================
+
+The partition's utilization and outline, the die and the channels are
+those of release 1.3, and the first synthesis at 0.832 ns took 9 um2 more
+than at 1.0 ns (specification, section 10.4).
+
+1.4 Open items
+--------------
+
+The items that stand open in release 2.0 are listed in the following
+table. ``signoff/pending`` holds one row, the top's setup goal at
+1.2 GHz. The items of release 1.3 that concerned the ECO's separate top no
+longer apply.
+
+============================ ============================== ==================================================
+Item                         Figure                         Cause and state
+============================ ============================== ==================================================
+timing views of one grade    written at 1.2 GHz only        The Liberty views of both levels are one set,
+                                                            written at the 1.2 GHz grade against which the
+                                                            layout is built. The 1 GHz sign-off of
+                                                            ``wagga_rif`` and a chip at 1 GHz read the same
+                                                            views, on the argument that their arcs do not
+                                                            depend on the period. The views check compares
+                                                            them with flat timing at both grades. No Liberty
+                                                            view is written at 1 GHz.
+SRAM corners                 typical view only              Every SS and FF figure that involves an SRAM arc,
+                                                            the power and the IR drop are estimates. At
+                                                            1.2 GHz an active SRAM is counted at 3.0 mW, the
+                                                            specification's 2.5 mW at the same energy per
+                                                            access.
+header budgets at 1.2 GHz    292 ps in, 250 ps for          Scaled to the share of the period at 1 GHz, on the
+                             ``hdr<p>_ready``               assumption that the transaction layer runs on
+                                                            ``core_clk``. The integrator must confirm them
+                                                            (*Wagga-RIF interface*, section 7.3).
+top setup goal at 1.2 GHz    +40.0 ps at sign-off, +44.1 ps The ready inputs of ports 4 to 7 carry a BUFx2
+                             flat, against +42 ps           hold cell after their input buffer, which sign-
+                                                            off's later reading of the partitions' clock at FF
+                                                            asks for, and BUFx2 is the smallest step of delay.
+                                                            The goal is met in flat timing and missed by 2.0
+                                                            ps at sign-off, on cpl5_ready. The next attempt, a
+                                                            lower minimum budget on the partition's ready
+                                                            inputs, needs both levels rebuilt (runs/grade-
+                                                            close-01.rst).
+extraction of the trunks     sign-off reads about 7% more   Sign-off put the partitions' clock pins about 12
+                             capacitance on the partitions' ps later at FF than the flow did, which cost the
+                             trunk nets                     header inputs 11 ps of hold. The top's hold repair
+                                                            keeps 6 ps more at the partitions' clock pins for
+                                                            it. The cause of the difference was not traced.
+offset bound at 1.2 GHz      +2.1 ps flat over the goal,    An offset anywhere within the 10 ps bound can move
+                             against 14.6 ps                a boundary path by up to 14.6 ps at 1.2 GHz
+                                                            (specification, section 10.2). The bound alone
+                                                            therefore does not keep the +42 ps goal, and the
+                                                            own flat check judges the goal on each layout as
+                                                            built.
+locked cell limits           42,000 partition and 32,000    The locked limits of both grades are twice the
+                             top, against 21,000 and        specification's sizes, as in release 1.3.
+                             16,000
+gated outputs of pair 0 in   six outputs untimed from       Slices 0 and 1 gate them at 8 ns, inside pair 0's
+capture                      ``scan_clk4``                  strobe, so the tester masks them in every pattern
+                                                            (``constraints/wagga_rif_capture.sdc``).
+unread losses at a core      not visible at the ports       The bench cannot see the unread losses apart from
+reset                                                       ``lost``, which the same reset clears. The RTL
+                                                            clears both, and equivalence carries that to the
+                                                            netlists.
+LOG_STATUS read in the       error bit, data 0              A read in the first cycle after a core reset is
+first cycle after a core                                    answered with the error bit (interface, section
+reset                                                       6.1), so the value 0 is checked by later reads.
+capture coverage             not measured                   No stuck-at pattern generation was run.
+spare cells                  none                           They would cost partition utilization that the
+                                                            specification fixes. A later change of function
+                                                            is an all-layer ECO, as in release 1.3.
+============================ ============================== ==================================================
+
+1.5 Reproducing the releases
+----------------------------
+
+Release 2.0 is built by one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean checkout of its commit, with ``build`` a link to an
+empty folder outside the checkout. The layout of both levels is built against the grade
+in ``GRADE``, whose default, 1200, is the released one, and the run signs
+it off at both grades. Releases 1.3 to 1.0 are built from their own commits
+with their own scripts and ``runs/signoff.csv``, as given in the following
+commands. The run of release 1.3 also rebuilds release 1.2 as its base.
+
+.. code-block:: sh
+
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8    # release 2.0, GRADE=1200
+   git checkout 4ffc709     # release 1.3, with release 1.2 as its base
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+   git checkout 0e40d73     # release 1.2
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+   git checkout 69d0f37     # release 1.1
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+   git checkout 52e0209     # release 1.0
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+
+2. Release 1.3
+==============
+
+2.1 Release
 -----------
 
 Release 1.3 is release 1.2 with one functional change, made as an ECO on
@@ -26,7 +321,7 @@ base) and ``wagga_rif_eco`` under the release bars, in ``func``, ``shift``
 and ``capture``, and every own check and its bad-input case passed on both
 top layouts in the same run.
 
-1.2 Changes from release 1.2
+2.2 Changes from release 1.2
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -87,7 +382,7 @@ following picture (``make eco-final``, from the release build).
 .. image:: images/wagga_rif_eco_cells.png
    :width: 600
 
-1.3 Builds and figures
+2.3 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -127,15 +422,15 @@ cells, final                      184,000        142,530 / 142,766            12
 
 The partition's figures, the benches' rates and latencies, coverage,
 mutants, the die and the partition outline are those of release 1.2
-(section 2.3) and are the same on both tops. The ECO's development runs
+(section 3.3) and are the same on both tops. The ECO's development runs
 and its figures before and after are in *runs/eco-lost-01*.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items that stand open in release 1.3 are listed in the following
 table. The first is the one row of ``signoff/pending``. The open items of
-release 1.2 in section 2.4 stand for both tops unless the table says
+release 1.2 in section 3.4 stand for both tops unless the table says
 otherwise.
 
 ============================ ============================== ==================================================
@@ -159,7 +454,7 @@ reset                                                       6.1), so the value 0
 capture coverage             not measured                   No stuck-at pattern generation was run.
 ============================ ============================== ==================================================
 
-1.5 Reproducing the releases
+2.5 Reproducing the releases
 ----------------------------
 
 Release 1.3 is repeated from its commit with ``build`` a link to an empty
@@ -170,10 +465,10 @@ folder outside the checkout. The same run rebuilds release 1.2 as the base.
    git checkout f3646be     # release 1.3, with release 1.2 as its base
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 gives the top a clock built by structure and derives the hold
@@ -186,7 +481,7 @@ sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
 ``capture``, and every own check and its bad-input case passed in the same
 run.
 
-2.2 Changes from release 1.1
+3.2 Changes from release 1.1
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -247,7 +542,7 @@ record that shows it.
      - ``scan_out[7]`` read 1.49 ps late against flat timing (r8)
      - clock-structure-01, section 6
 
-2.3 Builds and figures
+3.3 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -310,7 +605,7 @@ unbuffered, ``test_mode`` at the core clock mux 327 ps against 320), and r8
 (commit 87c588c) failed the top's ``record`` check and missed the strip's
 skew and offset bounds (*runs/clock-structure-01*, section 5).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items that stand open in release 1.2 are listed in the following
@@ -346,7 +641,7 @@ thread count                 two jobs of eight threads      The release run used
                                                             could ask for 16 threads at once.
 ============================ ============================== ==================================================
 
-2.5 Reproducing the releases
+3.5 Reproducing the releases
 ----------------------------
 
 Each release is repeated from its commit with ``build`` a link to an empty
@@ -363,10 +658,10 @@ folder outside the checkout, as given in the following commands. Releases
    git checkout 52e0209     # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 adds the capture cycle of a scan pattern to sign-off, as a third
@@ -376,9 +671,9 @@ changed, each change with its reason in a run record. In the release run
 the sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
 ``wagga_rif`` under the release bars, in ``func``, ``shift`` and
 ``capture``. One own check fails as a listed miss, the top's tree skew
-against the flow's own 30 ps bound (section 3.5).
+against the flow's own 30 ps bound (section 4.5).
 
-3.2 Changes from release 1.0
+4.2 Changes from release 1.0
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -434,15 +729,15 @@ record that shows it.
        layout script changes (finding C5)
      - this section
 
-3.3 Contents
+4.3 Contents
 ------------
 
-Release 1.1 holds the items of section 3.2, with the capture views,
+Release 1.1 holds the items of section 5.2, with the capture views,
 ``rif_port_all_CORNER.lib`` in place of ``rif_port_both_CORNER.lib``, and
 ``wagga_rif.capture_mask`` among the hand-off files (*Wagga-RIF
 integration notes*, section 9).
 
-3.4 Builds and figures
+4.4 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -492,7 +787,7 @@ The benches, coverage, mutants, scan shift, reset, channels and SLVT share
 of the same run are given in the README's table. The hold cells were counted
 by ``make report-growth`` on the release build after the run.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 The items that stand open in release 1.1 are listed in the following
@@ -528,7 +823,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-3.6 Reproducing the releases
+4.6 Reproducing the releases
 ----------------------------
 
 Each release is repeated from its commit with ``build`` a link to an empty
@@ -542,10 +837,10 @@ builds from its own commit with its own scripts and ``runs/signoff.csv``.
    git checkout 52e0209      # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 delivers Wagga-RIF, the requester ID filter of an eight-port PCIe
@@ -558,9 +853,9 @@ Both levels are signed off. In the release run the sign-off command gave
 SIGNOFF PASS on ``rif_port`` and then on ``wagga_rif``, each under the
 release bars, where nothing may stand open, and every check of the
 project's own passed in the same run. The items that stay open are listed in
-section 3.4.
+section 5.4.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release holds the items of the following table. Paths of built files
@@ -586,16 +881,16 @@ sign-off excerpts                  the verdict of every check of each level's
 run records                        the table of runs (``runs/runs.csv``), the
                                    sign-off figures (``runs/signoff.csv``) and
                                    one record of each run that decided something
-open items                         ``signoff/pending`` and section 3.4
+open items                         ``signoff/pending`` and section 5.4
 ================================== =================================================
 
 The source is the repository at the release commit. It builds every file
 above from a clean checkout with the installed tools (``tools/README.rst``).
 
-4.3 Builds and figures
+5.3 Builds and figures
 ----------------------
 
-4.3.1 Source
+5.3.1 Source
 ~~~~~~~~~~~~
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -617,7 +912,7 @@ RTL           frozen    8dbed5d                      *Wagga-RIF specification*,
 Every own check, the IR document, every bad-input case, the views and their
 check passed in the same run, and the make target ended without error.
 
-4.3.2 Figures
+5.3.2 Figures
 ~~~~~~~~~~~~~
 
 The targets and the release run's figures are given in the following table.
@@ -673,7 +968,7 @@ notes*, section 3.2. The scan, reset, flat timing, figures and IR checks are
 the project's own checks, and their reports are excerpted in
 ``runs/excerpts/release-1.0-own-checks.txt``.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items that stand open in release 1.0 are listed in the following table.
@@ -707,7 +1002,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-4.5 Reproducing the release
+5.5 Reproducing the release
 ---------------------------
 
 The release run is repeated with the following commands, with ``build`` a

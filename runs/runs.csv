@@ -40,3 +40,7 @@ eco-lost-01,wagga_rif_eco,final,57.0,0,2.0,,0,7071,43102,5183f53,LOG_STATUS ECO 
 release-1.3,rif_port,final,82.7,0,7.6,,0,2340,12458,f3646be,release run r10 from a clean checkout; SIGNOFF PASS under the release bars; equal to r9
 release-1.3,wagga_rif,final,57.5,0,1.9,,0,7044,42866,f3646be,release run r10; base top SIGNOFF PASS under the release bars; equal to r9; every own check passes
 release-1.3,wagga_rif_eco,final,57.0,0,2.0,,0,7071,43102,f3646be,release run r10; ECO top SIGNOFF PASS under the release bars with frozen and record; every own check passes on its layout; 82 minutes
+grade-close-01,wagga_rif,6_eco,35.1,0,8.0,,,,,2712c74,flow at 1.2 GHz after the trim of hold cells; flat +52.4 ps; sign-off hold -2.7 ps on the header inputs
+grade-close-01,wagga_rif,6_eco,28.0,0,8.2,,,,,7cf6c8d,6 ps more hold margin at the partitions' clock pins and trim of resized cells; flat +44.1 ps; sign-off +40.0 ps setup and +3.6 ps hold (build b16)
+release-2.0,rif_port,final,13.9,0,5.8,,0,2346,12499,904ea35,release run r11; SIGNOFF PASS at both grades under the release bars (+98.9 ps setup at 1 GHz); record compared
+release-2.0,wagga_rif,final,40.0,0,3.6,,0,7216,43589,904ea35,release run r11 at 1.2 GHz; SIGNOFF FAIL on the setup goal alone (+42 ps); every own check passes; flat +44.1 ps
