@@ -23,7 +23,10 @@ SIGNOFF PASS under the release bars on ``rif_port``, ``rif_port_1200`` and
 ``wagga_rif``, and every own check and its bad-input case passed at both
 grades. ``wagga_rif_1200`` passed every check but its setup goal, +40.0 ps
 at SS in ``func`` against +42 ps at sign-off, which flat timing meets with
-+44.1 ps. The miss stands in ``signoff/pending`` (section 1.4). The RTL
++44.1 ps. The miss stands in ``signoff/pending`` (section 1.4). The
+sign-off of ``wagga_rif`` was stopped by the kernel for lack of memory
+while both tops ran side by side, and was run again alone on the same
+build tree (``runs/release-2.0.rst``). The RTL
 needed no change for the grade, and the pipeline, floorplan, outline and
 clock structure are those of release 1.3.
 
