@@ -586,7 +586,9 @@ clocks running, which also lets the other domain see it.
 At power-up both resets are asserted together with both clocks running. They
 can be released in either order, and no port accepts a transfer while the
 logic behind it is in reset. Software reads STATUS[0] before it counts on its
-rules. A commit offered earlier is held with ``ring_in_ready`` low, not lost.
+rules. A commit offered during the table clear is held with ``ring_in_ready``
+low. One offered while the core domain is still in reset is cancelled and sets
+STATUS[2].
 After a scan test both resets are applied before functional use.
 
 Each reset can also be applied alone while the other domain runs. Its effect
@@ -609,7 +611,7 @@ reset synchronizer                       2      ``u_core_reset_sync``
 port reset register in the strip slice   1      ``u_slice<p>.port_rst_n``
 table clear start                        1      ``u_table_clear``
 all-zero row written into rows 0 to 255  256    every way of the partition
-``init_done``, then ``hdr<p>_ready``     1      ``ready_q``
+``hdr<p>_ready``, after ``init_done``    1      ``ready_q``
 ======================================== ====== ===========================
 
 ``hdr<p>_ready`` of every port therefore rises 261 core cycles after the
@@ -623,8 +625,8 @@ captures nor acknowledges a commit before then.
 
 After ``rst_ring_n`` is released, ``ring_in_ready`` rises for ring-domain
 registers after the two edges of ``u_ring_reset_sync``. Accesses to
-core-domain registers and writes to COMMIT are held for three more ring
-cycles, and the core side ignores the ring's toggles for three core cycles
+core-domain registers and commits (COMMIT of kind 0 to 2) are held for three
+more ring cycles, and the core side ignores the ring's toggles for three core cycles
 after it has seen the ring reset end. These ring counts follow from the RTL.
 The testbench covers each reset alone with an access in the first cycle
 after release, but does not print them as figures.

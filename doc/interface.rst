@@ -279,13 +279,16 @@ Bits       ring_in_data    ring_out_data
 31:0       write data      read data
 ========== =============== ==================================
 
-The ring node handles one access at a time. An access to a core-domain
-register holds ``ring_in_ready`` low for later accesses until the core domain
-has answered. A read response waits in ``ring_out_data`` until taken. A read of
-a core-domain register while the core domain is in reset, or across a core
+The ring node handles one access at a time, and takes the next one only after
+a read's response has been taken. An access to a core-domain register holds
+``ring_in_ready`` low for later accesses until the core domain has answered.
+A read response waits in ``ring_out_data`` until taken. A read of a
+core-domain register while the core domain is in reset, or across a core
 reset, is answered with the error bit set and data 0. A write to a core-domain
 register during a core reset is dropped. Unmapped addresses read as 0 and
-ignore writes.
+ignore writes. An unmapped address from 0x0100 to 0x02FF is a core-domain
+address and, like the registers, is answered with the error bit during a core
+reset.
 
 6.2 Register map
 ----------------
@@ -315,8 +318,8 @@ Address  Name         Type  Contents
                             2 completer ID, 3 ignored
 ======== ============ ===== ==============================================
 
-Unused bits read as 0. The core-domain registers of port ``p`` lie at
-``0x0100 + 0x40 * p`` plus the offsets in the following table.
+Unused bits and registers of type W read as 0. The core-domain registers of
+port ``p`` lie at ``0x0100 + 0x40 * p`` plus the offsets in the following table.
 
 ======== ============== ===== ==============================================
 Offset   Name           Type  Contents
@@ -350,7 +353,8 @@ the valid bit clear. A way number of ``WAYS`` or more writes nothing.
 
 An epoch change (kind 1) sets the current epoch of every port in PORTS to
 EPOCH. A completer ID change (kind 2) sets the completer ID of every port in
-PORTS to CPLID. Neither takes a header slot.
+PORTS to CPLID. Neither takes a header slot. Neither clears INJECT0 to
+INJECT3.
 
 STATUS[1] is high from the commit transfer until the core domain has taken
 the commit. While it is high, a write to a staging register (0x0010 to
@@ -381,8 +385,9 @@ are counted but not logged. LOG_FREE clears the valid bit of each selected
 entry, which can then take a new denial. A read of word 0 of an entry takes a
 snapshot of the whole entry, and words 1 to 4 are read from that snapshot.
 Each port has one snapshot, so words 1 to 4 of an entry read 0 unless the
-last word-0 read of that port was of the same entry and found it valid. An
-entry that is not valid reads 0 in every word.
+last word-0 read of that port was of the same entry and found it valid. Word 0
+of an entry that is not valid reads 0. Words 1 to 4 come from the snapshot,
+also after its entry has been freed.
 
 From release 1.3, LOG_STATUS tells software which entries are valid and
 whether a denial was lost. A denial is lost at an edge where it arrives and
@@ -401,7 +406,9 @@ LOG_FREE with the entries read and bit 4 set. A denial lost at any time after
 that LOG_STATUS read keeps ``lost`` at 1 after the write, so it is reported
 by the next LOG_STATUS read.
 The timestamp is a 32-bit free-running count of core cycles that starts at 0
-on the first edge after a core reset, equal in every port.
+on the first edge after a core reset, equal in every port. The header accepted
+at the nth ``core_clk`` edge that samples ``rst_core_n`` high is logged with
+timestamp n + 4 (n + 3 when the reset synchronizer resolves late).
 
 7. Timing
 =========

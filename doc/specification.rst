@@ -361,6 +361,9 @@ payload      127:0   codeword of a rule write, epoch in [27:0], or completer ID
                      in [15:0]
 ============ ======= ===========================================================
 
+``bc_valid`` pulses must be at least seven core cycles apart. The commit
+handshake keeps them further apart.
+
 4.3 Rule latency
 ----------------
 
@@ -396,8 +399,10 @@ commit transfer on the ring, with the phase of the ring clock swept.
 --------------------
 
 Each slice of the strip above a partition holds that port's five deny
-counters and its violation log. The partition reports one event per header on
-``ev_``, with the fields of the following table. The slice adds the timestamp.
+counters and its violation log. The partition reports an event on ``ev_`` for
+each header that is denied, hits several ways, or meets a corrected or
+uncorrectable row, with the fields of the following table. The slice adds the
+timestamp.
 
 ============= ======= ================================================
 Field         Bits    Contents
@@ -475,7 +480,7 @@ ring read waiting            answered with the error bit           dropped with 
 
 After a core reset each partition writes the all-zero codeword into every row
 of every way (256 cycles) with ``hdr_ready`` low, and then raises
-``init_done``. The all-zero row is a valid codeword with the valid bit clear.
+``init_done``, and ``hdr_ready`` one edge later. The all-zero row is a valid codeword with the valid bit clear.
 STATUS[0] rises in the ring domain once all eight partitions report
 ``init_done``, through a synchronizer. A commit offered during the clear is
 held with ``ring_in_ready`` low until STATUS[0] rises. As a second guard, the
