@@ -375,8 +375,11 @@ each selected counter the value that the last ring read of that counter
 returned, so an event counted after that read is kept, as is an event on the
 clearing edge. The clear also sets that last-read value to zero, which is its
 value after a core reset, so a clear with no read since the previous clear
-or reset leaves the counter unchanged. No event is ever removed from a count
-unless software has read it.
+or reset leaves the counter unchanged. A ring reset can drop the response of
+a read that the counter has already taken, so a ring reset also sets every
+last-read value to zero, and a clear after it removes nothing until the
+counter has been read again. No event is ever removed from a count unless
+software has read it.
 
 A denied header (dropped write or UR completion) is written into the lowest
 free entry of its port's four-entry log, with its reason, key fields, Fmt and
@@ -399,7 +402,9 @@ snapshot and marks every loss before that edge as read. A write of LOG_FREE
 with bit 4 set clears ``lost`` only if no loss is still unread, that is, if
 no loss came after the last LOG_STATUS read or on the clearing edge. Bits 3
 to 0 of the same write free their entries as before. A core reset clears
-``lost`` and the unread losses with the log. A ring reset alone leaves both.
+``lost`` and the unread losses with the log. A ring reset alone keeps
+``lost`` and marks every loss as unread again, since it can drop the response
+of a LOG_STATUS read.
 
 The typical sequence is: read LOG_STATUS, read the valid entries, then write
 LOG_FREE with the entries read and bit 4 set. A denial lost at any time after

@@ -462,7 +462,9 @@ Item                         Core reset alone                      Ring reset al
 rule tables                  cleared with the all-zero row         kept, lookups go on
 epochs, completer IDs        cleared                               kept
 counters, log, timestamp     cleared                               kept
-lost, unread losses (1.3)    cleared                               kept
+last-read counter values     zero                                  zero
+lost (1.3)                   cleared                               kept
+unread losses (1.3)          cleared                               every kept loss unread again
 staged rule, injection mask  kept                                  cleared
 STATUS                       [3] set, [0] low until the clear ends cleared
 ready outputs                ``hdr<p>_ready`` low, and low for the ``ring_in_ready`` low

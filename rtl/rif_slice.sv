@@ -8,6 +8,7 @@ module rif_slice import rif_pkg::*; #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic            quiet,
   input  logic            ev_valid,
   input  logic [EV_W-1:0] ev_data,
   input  logic            access_valid,
@@ -39,6 +40,20 @@ module rif_slice import rif_pkg::*; #(
     end else begin
       port_rst_n <= 1'b1;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forgotten reads
+  // ---------------------------------------------------------------------------
+  // A ring reset may drop the response of a read that has already acted
+  // here, so through the core side's quiet window of a reset every read is
+  // forgotten: each counter's last-read value returns to 0 and every loss is
+  // unread again. The window lasts far longer than an access takes to reach
+  // the slice, and a new access starts only after it.
+  logic forget;
+
+  always_ff @(posedge clk) begin
+    forget <= quiet;
   end
 
   // ---------------------------------------------------------------------------
@@ -135,7 +150,7 @@ module rif_slice import rif_pkg::*; #(
   // A clear subtracts the value returned by the last read of that counter and
   // then zeroes it, so only events that software has read are removed. A
   // counter never falls below its last-read value, so the difference needs
-  // no floor.
+  // no floor. A forgotten read leaves nothing to subtract.
   logic [COUNTERS-1:0] events;
   logic [31:0]         count     [COUNTERS];
   logic [31:0]         last_read [COUNTERS];
@@ -163,7 +178,7 @@ module rif_slice import rif_pkg::*; #(
         last_read[k] <= '0;
       end else begin
         count[k] <= hold ? count[k] : sum;
-        if (counter_clear[k]) begin
+        if (counter_clear[k] || forget) begin
           last_read[k] <= '0;
         end else if (counter_read[k]) begin
           last_read[k] <= count[k];
@@ -242,20 +257,23 @@ module rif_slice import rif_pkg::*; #(
   // Lost denials
   // ---------------------------------------------------------------------------
   // A clear keeps every loss that no LOG_STATUS read has returned, and a loss
-  // on the read's own edge is not in the value that the read returns
+  // on the read's own edge is not in the value that the read returns. A
+  // forgotten read makes every kept loss unread again.
   logic loss;
   logic lost;
+  logic lost_next;
   logic unread;
 
-  assign loss = denial & (&kept);
+  assign loss      = denial & (&kept);
+  assign lost_next = (status_clear ? unread : lost) | loss;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost   <= 1'b0;
       unread <= 1'b0;
     end else begin
-      lost   <= (status_clear ? unread : lost) | loss;
-      unread <= (status_read ? 1'b0 : unread) | loss;
+      lost   <= lost_next;
+      unread <= forget ? lost_next : (status_read ? 1'b0 : unread) | loss;
     end
   end
 
