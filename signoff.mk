@@ -35,10 +35,13 @@ SIGNOFF_TOPS  := wagga_rif wagga_rif_1200
 $(addprefix signoff-,$(SIGNOFF_PORTS)): signoff-%: rif_port-final rif_port-views
 	signoff run signoff/$*.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
+# The two tops' runs take turns, since together they outgrew the machine's
+# 47 GB in release run r11
 signoff-wagga_rif: signoff-rif_port wagga_rif-final
 signoff-wagga_rif_1200: signoff-rif_port_1200 wagga_rif-final
 $(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%:
-	signoff run signoff/$*.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
+	@mkdir -p $(SIGNOFF_OUT)
+	flock $(SIGNOFF_OUT)/.tops.lock signoff run signoff/$*.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 # The final netlists with their chain orders: the partition's as its views
 # hold it, the top's as its final stage wrote it

@@ -1177,6 +1177,15 @@ function every later spin must carry. The 1.2 GHz grade needed no RTL
 change (section 10.5), so release 2.0's RTL is frozen at commit 9b11782,
 the fold.
 
+Release 2.1 changes the RTL once more, for a failing test. A ring reset
+could drop the response of a counter or ``LOG_STATUS`` read that its slice
+had already taken, and a later clear then removed what software had not
+read. Each slice now forgets its reads through the core side's quiet window
+of a reset (section 5), and run ``reset_ring`` of the testbench cuts such
+reads at every core cycle after their transfer. The change lies in the
+top's slices, so the partition is built from release 2.0's RTL and scripts,
+and the top is laid out again. Release 2.1's RTL is frozen at commit a754688.
+
 9. Release 1.3 ECO
 ==================
 

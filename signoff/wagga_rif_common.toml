@@ -109,15 +109,6 @@ scheme = "qualified"
 from   = ["u_core_access.answer_data"]
 reason = "the answer is held until the next request, which waits for the answer toggle, and is loaded into the read response by the enable that the synchronized answer toggle raises"
 
-# In func a chain that ends on a ring register leaves through a lockup
-# latch on ring_clk into a scan_out port that the SDC counts from core_clk
-[[crossing]]
-scheme = "other"
-from   = ["scan_lockup_*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan_en and test_mode are 0 in func, so the chains do not shift and the tester takes nothing from scan_out, which the func SDC makes a false path; the lockup latches pass data only in shift, where scan clocks drive both ends"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

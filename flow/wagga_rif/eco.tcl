@@ -459,6 +459,35 @@ set_mode func_$::hold_corner
 unset_clock_uncertainty -hold $partition_clocks
 set after [path_slack $probe min [list func_$::hold_corner] -to]
 puts [format "eco: hold at u_port3/hdr_data\[121\] %.1f ps after the repair, on the SDC's margin" $after]
+
+# Sign-off also reads the strip's trunk branches apart from the flow: a scan
+# hop from u_slice4.stamp[28] to u_slice3.return_out_data[13]/SI had +10.3 ps
+# of hold at FF in the flow and -0.6 ps at sign-off (build b17), with the
+# launch 6 ps earlier and the capture 5 ps later. A scan hop has the whole
+# period for setup, so each one under the hold margin plus scan_hop_extra
+# takes a hold cell in front of its SI pin.
+set scan_hop_extra 8
+set scan_hop_cell  HB1xp67_ASAP7_75t_R
+set scan_hop_target [expr {$::eco_hold_margin + $scan_hop_extra}]
+with_output_to_variable text {
+  report_checks -path_delay min -scenes func_$::hold_corner -to [get_pins */SI] \
+    -group_path_count 10000 -endpoint_path_count 1 -format end -slack_max $scan_hop_target -digits 2
+}
+set hops {}
+foreach {- name value} [regexp -all -inline -line {^(\S+/SI) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+  lappend hops $name $value
+}
+if {[llength $hops] == 0 && ![regexp {No paths found} $text]} {
+  error "eco: no scan hop slack could be read from the report"
+}
+foreach {name value} $hops {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "eco: scan hop pin $name not found"
+  }
+  insert_buffer -buffer_cell $scan_hop_cell -load_pins $pin -buffer_name scan_hop_hold -net_name scan_hop_hold
+}
+puts [format "eco: %d scan hops under %.1f ps of hold took a hold cell" [expr {[llength $hops] / 2}] $scan_hop_target]
 route_changes repair
 
 # The repair round's own wires are checked once more for slew and
