@@ -492,9 +492,58 @@ route_changes repair
 
 # The repair round's own wires are checked once more for slew and
 # capacitance (release run r7 found the core clock mux's test_mode input at
-# 327 ps against 320, behind a BUFx2 that the repair round had put there)
+# 327 ps against 320, behind a BUFx2 that the repair round had put there).
+# That repair does not look at setup: on build b17 it put a BUFx2
+# (load_slew10980, 93 ps at SS) on bc_data[123] into u_port0, which left
+# +29.2 ps in flat timing at 1.2 GHz against the +42 ps goal. Each buffer
+# that it adds on a path under the setup margin then takes the size of best
+# setup that still keeps the hold margin.
+proc size_drv_buffers {before sizes} {
+  set setup_scenes [list func_$::setup_corner shift_$::setup_corner capture_$::setup_corner]
+  set hold_scenes [flow_scenes]
+  set sized 0
+  set looked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] || ![string match BUF* $master]} {
+      continue
+    }
+    incr looked
+    set pin [get_pins $name/Y]
+    set setup [path_slack $pin max $setup_scenes]
+    if {$setup eq "" || $setup >= $::eco_setup_margin} {
+      continue
+    }
+    set cell [get_cells $name]
+    set best $master
+    set best_setup $setup
+    foreach choice $sizes {
+      replace_cell $cell $choice
+      set hold [path_slack $pin min $hold_scenes]
+      set gain [path_slack $pin max $setup_scenes]
+      if {$hold ne "" && $hold >= $::eco_hold_margin && $gain ne "" && $gain > $best_setup} {
+        set best $choice
+        set best_setup $gain
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      puts [format "eco: slew buffer %s from %s to %s, setup %.1f to %.1f ps" $name $master $best $setup $best_setup]
+      incr sized
+    }
+  }
+  puts "eco: $sized of $looked new slew buffers sized for setup"
+}
+
+set before_drv {}
+foreach inst [$block getInsts] {
+  dict set before_drv [$inst getName] 1
+}
 begin_changes
 repair_design_with_test_inputs
+size_drv_buffers $before_drv {BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                              BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 route_changes drv
 check_placement -verbose
 
