@@ -35,3 +35,21 @@ rif_port_1200,setup_slack_ns,0.013908
 rif_port_1200,synth_cells,10534
 rif_port_1200,timed_endpoints,34889
 rif_port_1200,wire_length_um,140785
+wagga_rif,bench_header_rate_pct,100
+wagga_rif,bench_rule_latency_max,7
+wagga_rif,bench_verdict_latency_max,7
+wagga_rif,bench_workload_end_ns,12458
+wagga_rif,bench_workload_start_ns,4458
+wagga_rif,cell_area_um2,7157.91
+wagga_rif,core_area_um2,148170
+wagga_rif,die_area_um2,150114
+wagga_rif,excepted_endpoints,11019
+wagga_rif,exceptions,29
+wagga_rif,hold_slack_ns,0.006294
+wagga_rif,max_delays_ns,12.7
+wagga_rif,period_ns,1
+wagga_rif,power_mw,139.341
+wagga_rif,setup_slack_ns,0.140679
+wagga_rif,synth_cells,33694
+wagga_rif,timed_endpoints,87515
+wagga_rif,wire_length_um,476320
