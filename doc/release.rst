@@ -6,10 +6,199 @@
 Wagga-RIF releases
 ==================
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Release
+-----------
+
+Release 2.1 is release 2.0 with one change of function, made after freeze
+for a failing test: a ring reset that drops the response of a counter or
+``LOG_STATUS`` read no longer lets a later COUNTER_CLEAR or LOG_FREE bit 4
+remove what software has not read (*Wagga-RIF interface*, section 6.4). The
+partition is built from release 2.0's RTL and scripts and gives the same
+layout. The top is laid out again. On build b17, ``rif_port`` and
+``rif_port_1200`` gave SIGNOFF PASS under the release bars in ``func``,
+``shift`` and ``capture``, with release 2.0's records compared. The 1 GHz
+top was recorded in a run of its own, which passed
+every check that it ran, ``slack`` and ``goals`` among them, with ``power``
+passing in a second run after the first had found the partition's report
+missing. The 1.2 GHz top's recording
+run had passed every check reached, ``slack`` and ``power`` among them, but
+had not ended at landing. Setup at SS in ``func`` is +140.7 ps at 1 GHz and
++47.7 ps at 1.2 GHz against the +42 ps goal, and hold at FF +6.3 ps. The
+tops' runs under the release bars had passed every check reached (DRC, LVS,
+equivalence, bench, coverage, mutants, IR and power at 1 GHz) but had not
+finished when this release landed, so the tops are not signed off under the
+release bars. Every own check and its bad-input case passed but one row of
+the level figures, the strip tree's skew at FF (30.1 ps against the own 30
+ps bound).
+
+1.2 Changes from release 2.0
+----------------------------
+
+The changes are given in the following table, each with its reason and the
+record that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Reason
+     - Record
+   * - ``rtl/rif_slice.sv`` forgets every read through the core side's
+       quiet window of a reset: each counter's last-read value returns to
+       0 and every kept loss is unread again. ``rtl/wagga_rif.sv`` takes
+       ``core_quiet`` to every slice
+     - run ``reset_ring`` failed on the RTL of release 2.0: a read cut by a
+       ring reset 0 to 11 core cycles after its transfer left a clear that
+       removed an unread count or loss
+     - specification, section 8.5
+   * - ``tb/rif_model.sv`` forgets its reads at a ring reset, and
+       ``tb/wagga_rif_tb.sv`` adds the test of cut reads to run
+       ``reset_ring`` (ports 3 and 6, every counter and the log status,
+       the ring reset swept over the core cycles after the read's
+       transfer)
+     - the test that fails before the change; it runs inside
+       ``reset_ring`` because the sign-off command takes at most 12 runs
+     - specification, section 8.5
+   * - the top's ECO stage puts a hold cell in front of every scan hop
+       under 16 ps of hold at FF (38 cells)
+     - sign-off read one hop between slices 0.6 ps under hold at FF, which
+       the flow read at +10.3 ps
+     - *top-eco-02*
+   * - the slew repair after the hold round sizes its new buffers for setup
+     - it put a ``BUFx2`` on ``bc_data[123]`` into ``u_port0``, and flat
+       timing at 1.2 GHz fell to +29.2 ps
+     - *top-eco-02*
+   * - the ``func`` crossing entry from a ring lockup latch to ``scan_out``
+       leaves ``signoff/wagga_rif_common.toml``
+     - every chain of the new strip ends on a core-clock register, and the
+       entry matched nothing
+     - *top-eco-02*
+   * - the two tops' sign-off runs take turns under a file lock
+     - together they ran out of memory in release run r11
+     - *release-2.0*
+   * - eleven sentences of the specification, interface and integration
+       notes are corrected or completed (events on ``ev_``, commits during
+       a core reset, log words after a free, reads of write-only
+       registers, commits after a ring reset and others)
+     - each was false of the design or left a rule to be guessed
+     - none
+
+1.3 Builds and figures
+----------------------
+
+Build b17 was started from an empty folder at commit a754688. The top's
+ECO stage was built again at commits 72b83a9 and 5ba229e
+(``runs/top-eco-02.rst``), and the partition did not change. On b17 the
+partition was signed off under the release bars at both grades, with its
+record of release 2.0 compared. The tops were recorded in runs of their own,
+and their runs under the release bars were started but had not finished
+when the release landed. The own checks, the views and their checks were
+run (``runs/release-2.1.rst``).
+No run from a clean checkout was made for release 2.1. The figures of the
+layouts are given in the following table. SRAM arcs, power and IR rest on
+the SRAM's typical-only view and are estimates.
+
+=================================== ================= ================= ==========================
+Figure                              ``rif_port``      ``wagga_rif``     Source on b17     
+=================================== ================= ================= ==========================
+cells synthesized                   10,534            33,694            sign-off ``size``
+cells as placed, final              12,499            42,519            sign-off ``placement``
+hold cells of the ECO stage         398               1,013 and 38 on   flow logs, ``6_eco``
+                                                      scan hops (15
+                                                      trimmed)
+RVT / LVT / SLVT share of cells     45.5 / 52.1 /     73.7 / 18.6 /     own ``check-figures``
+                                    2.5%              7.7%
+leakage at SS                       0.156 mW          0.567 mW, top     own ``check-ir``
+                                                      logic alone
+power at the workload, 1 / 1.2 GHz  16.2 / 19.2 mW    139.3 mW at 1 GHz sign-off ``power``
+                                                      with 8 partitions (estimate)
+hold at FF, func                    +8.2 ps           +6.3 ps           sign-off ``slack``
+setup at SS, func, 1 / 1.2 GHz      +98.9 / +13.9 ps  +140.7 / +47.7 ps sign-off ``slack``
+utilization                         54.06%            84.95% of core    own ``check-figures``,
+                                                                        sign-off
+=================================== ================= ================= ==========================
+
+1.4 Open items
+--------------
+
+The items that stand open in release 2.1 are listed in the following
+table. ``signoff/pending`` holds one row, the strip tree's skew at FF.
+The items of release 2.0 (section 2.4) stand unless the table says
+otherwise, and the top's setup goal at 1.2 GHz is met in the recording run
+and in flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Item
+     - Figure
+     - Cause and state
+   * - strip tree skew at FF
+     - 30.1 ps (``scan_clk4`` in shift 30.2 ps), against the own 30 ps
+       bound
+     - The balance rounds of the ECO stage work at SS, where the skew is
+       17.4 ps. Release 2.0 had 28.5 ps at FF. Sign-off's clock checks
+       pass, and the hold that the skew costs is repaired at FF.
+   * - extraction of the clock trunks
+     - sign-off reads the partitions' trunks about 7% heavier, and the
+       strip's trunk branches up to 11 ps apart from the flow at FF
+     - The top's hold repair keeps 6 ps more at the partitions' clock pins
+       and 8 ps more on scan hops. A data path between strip registers on
+       two trunk branches keeps only the 8 ps margin. The cause of the
+       difference was not traced.
+   * - tops under the release bars
+     - runs not finished at landing
+     - Both tops were recorded on build b17, where they were built, and
+       their recording runs passed every check that they ran. Their runs
+       under the release bars, which need those records, were started
+       after them and had not ended when the release landed. No release
+       run from a clean checkout was made. The partition's layout matched
+       release 2.0's records.
+   * - surviving mutants, top
+     - 3 of 30 (90%, at least 85%)
+     - The request synchronizer's output of ``u_core_access`` inverted, a
+       log entry's clock gate fed an inverted clock, and a constant bit in
+       a counter's saturation hold. No better test has been written for
+       them yet.
+   * - cut reads at the slice
+     - not exercised
+     - In every trial the read reached its slice before the core side saw
+       the ring reset, so a cut read that never reaches a slice is not
+       exercised. The rule gives the same result for it.
+   * - capture coverage
+     - not measured
+     - No stuck-at pattern generation was run.
+
+
+1.5 Reproducing the releases
+----------------------------
+
+Release 2.1 is built by ``make -k -j2 signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean checkout of its commit, with ``build`` a link to an
+empty folder outside the checkout. The layout of both levels is built
+against the grade in ``GRADE``, whose default, 1200, is the released one.
+Release 2.0 and release 1.3 are built from their own commits with their
+own scripts and ``runs/signoff.csv``, as given in the following commands,
+and the older releases as section 2.5 gives.
+
+.. code-block:: sh
+
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8    # release 2.1, GRADE=1200
+   git checkout 904ea35     # release 2.0
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+   git checkout 4ffc709     # release 1.3, with release 1.2 as its base
+   make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
+
+
+2. Release 2.0
+==============
+
+2.1 Release
 -----------
 
 Release 2.0 carries release 1.3's function in its RTL and is hardened for
@@ -23,14 +212,14 @@ SIGNOFF PASS under the release bars on ``rif_port``, ``rif_port_1200`` and
 ``wagga_rif``, and every own check and its bad-input case passed at both
 grades. ``wagga_rif_1200`` passed every check but its setup goal, +40.0 ps
 at SS in ``func`` against +42 ps at sign-off, which flat timing meets with
-+44.1 ps. The miss stands in ``signoff/pending`` (section 1.4). The
++44.1 ps. The miss stands in ``signoff/pending`` (section 2.4). The
 sign-off of ``wagga_rif`` was stopped by the kernel for lack of memory
 while both tops ran side by side, and was run again alone on the same
 build tree (``runs/release-2.0.rst``). The RTL
 needed no change for the grade, and the pipeline, floorplan, outline and
 clock structure are those of release 1.3.
 
-1.2 Changes from release 1.3
+2.2 Changes from release 1.3
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -181,7 +370,7 @@ are those of release 1.3. No stage is added, the syndrome stays in ECC, and
 the broadcast stays one cycle from the centre to every ``bc_`` register
 (findings F2 and F3, specification, section 10.5).
 
-1.3 Builds and figures
+2.3 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -214,7 +403,7 @@ The partition's utilization and outline, the die and the channels are
 those of release 1.3, and the first synthesis at 0.832 ns took 9 um2 more
 than at 1.0 ns (specification, section 10.4).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items that stand open in release 2.0 are listed in the following
@@ -281,7 +470,7 @@ spare cells                  none                           They would cost part
                                                             is an all-layer ECO, as in release 1.3.
 ============================ ============================== ==================================================
 
-1.5 Reproducing the releases
+2.5 Reproducing the releases
 ----------------------------
 
 Release 2.0 is built by one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -304,10 +493,10 @@ commands. The run of release 1.3 also rebuilds release 1.2 as its base.
    git checkout 52e0209     # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 is release 1.2 with one functional change, made as an ECO on
@@ -324,7 +513,7 @@ base) and ``wagga_rif_eco`` under the release bars, in ``func``, ``shift``
 and ``capture``, and every own check and its bad-input case passed on both
 top layouts in the same run.
 
-2.2 Changes from release 1.2
+3.2 Changes from release 1.2
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -385,7 +574,7 @@ following picture (``make eco-final``, from the release build).
 .. image:: images/wagga_rif_eco_cells.png
    :width: 600
 
-2.3 Builds and figures
+3.3 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -425,15 +614,15 @@ cells, final                      184,000        142,530 / 142,766            12
 
 The partition's figures, the benches' rates and latencies, coverage,
 mutants, the die and the partition outline are those of release 1.2
-(section 3.3) and are the same on both tops. The ECO's development runs
+(section 4.3) and are the same on both tops. The ECO's development runs
 and its figures before and after are in *runs/eco-lost-01*.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items that stand open in release 1.3 are listed in the following
 table. The first is the one row of ``signoff/pending``. The open items of
-release 1.2 in section 3.4 stand for both tops unless the table says
+release 1.2 in section 4.4 stand for both tops unless the table says
 otherwise.
 
 ============================ ============================== ==================================================
@@ -457,7 +646,7 @@ reset                                                       6.1), so the value 0
 capture coverage             not measured                   No stuck-at pattern generation was run.
 ============================ ============================== ==================================================
 
-2.5 Reproducing the releases
+3.5 Reproducing the releases
 ----------------------------
 
 Release 1.3 is repeated from its commit with ``build`` a link to an empty
@@ -468,10 +657,10 @@ folder outside the checkout. The same run rebuilds release 1.2 as the base.
    git checkout f3646be     # release 1.3, with release 1.2 as its base
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 gives the top a clock built by structure and derives the hold
@@ -484,7 +673,7 @@ sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
 ``capture``, and every own check and its bad-input case passed in the same
 run.
 
-3.2 Changes from release 1.1
+4.2 Changes from release 1.1
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -545,7 +734,7 @@ record that shows it.
      - ``scan_out[7]`` read 1.49 ps late against flat timing (r8)
      - clock-structure-01, section 6
 
-3.3 Builds and figures
+4.3 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -608,7 +797,7 @@ unbuffered, ``test_mode`` at the core clock mux 327 ps against 320), and r8
 (commit 87c588c) failed the top's ``record`` check and missed the strip's
 skew and offset bounds (*runs/clock-structure-01*, section 5).
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items that stand open in release 1.2 are listed in the following
@@ -644,7 +833,7 @@ thread count                 two jobs of eight threads      The release run used
                                                             could ask for 16 threads at once.
 ============================ ============================== ==================================================
 
-3.5 Reproducing the releases
+4.5 Reproducing the releases
 ----------------------------
 
 Each release is repeated from its commit with ``build`` a link to an empty
@@ -661,10 +850,10 @@ folder outside the checkout, as given in the following commands. Releases
    git checkout 52e0209     # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 adds the capture cycle of a scan pattern to sign-off, as a third
@@ -674,9 +863,9 @@ changed, each change with its reason in a run record. In the release run
 the sign-off command gave SIGNOFF PASS on ``rif_port`` and then on
 ``wagga_rif`` under the release bars, in ``func``, ``shift`` and
 ``capture``. One own check fails as a listed miss, the top's tree skew
-against the flow's own 30 ps bound (section 4.5).
+against the flow's own 30 ps bound (section 5.5).
 
-4.2 Changes from release 1.0
+5.2 Changes from release 1.0
 ----------------------------
 
 The changes are given in the following table, each with its reason and the
@@ -732,15 +921,15 @@ record that shows it.
        layout script changes (finding C5)
      - this section
 
-4.3 Contents
+5.3 Contents
 ------------
 
-Release 1.1 holds the items of section 5.2, with the capture views,
+Release 1.1 holds the items of section 6.2, with the capture views,
 ``rif_port_all_CORNER.lib`` in place of ``rif_port_both_CORNER.lib``, and
 ``wagga_rif.capture_mask`` among the hand-off files (*Wagga-RIF
 integration notes*, section 9).
 
-4.4 Builds and figures
+5.4 Builds and figures
 ----------------------
 
 The release run is one ``make -k -j2 signoff SIGNOFF_FLAGS=--release
@@ -790,7 +979,7 @@ The benches, coverage, mutants, scan shift, reset, channels and SLVT share
 of the same run are given in the README's table. The hold cells were counted
 by ``make report-growth`` on the release build after the run.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items that stand open in release 1.1 are listed in the following
@@ -826,7 +1015,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-4.6 Reproducing the releases
+5.6 Reproducing the releases
 ----------------------------
 
 Each release is repeated from its commit with ``build`` a link to an empty
@@ -840,10 +1029,10 @@ builds from its own commit with its own scripts and ``runs/signoff.csv``.
    git checkout 52e0209      # release 1.0
    make -k -j2 signoff SIGNOFF_FLAGS=--release THREADS=8
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 delivers Wagga-RIF, the requester ID filter of an eight-port PCIe
@@ -856,9 +1045,9 @@ Both levels are signed off. In the release run the sign-off command gave
 SIGNOFF PASS on ``rif_port`` and then on ``wagga_rif``, each under the
 release bars, where nothing may stand open, and every check of the
 project's own passed in the same run. The items that stay open are listed in
-section 5.4.
+section 6.4.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release holds the items of the following table. Paths of built files
@@ -884,13 +1073,13 @@ sign-off excerpts                  the verdict of every check of each level's
 run records                        the table of runs (``runs/runs.csv``), the
                                    sign-off figures (``runs/signoff.csv``) and
                                    one record of each run that decided something
-open items                         ``signoff/pending`` and section 5.4
+open items                         ``signoff/pending`` and section 6.4
 ================================== =================================================
 
 The source is the repository at the release commit. It builds every file
 above from a clean checkout with the installed tools (``tools/README.rst``).
 
-5.3 Builds and figures
+6.3 Builds and figures
 ----------------------
 
 5.3.1 Source
@@ -971,7 +1160,7 @@ notes*, section 3.2. The scan, reset, flat timing, figures and IR checks are
 the project's own checks, and their reports are excerpted in
 ``runs/excerpts/release-1.0-own-checks.txt``.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items that stand open in release 1.0 are listed in the following table.
@@ -1005,7 +1194,7 @@ SRAM corners                 typical view only              Every SS and FF figu
                                                             the power and the IR drop are estimates.
 ============================ ============================== ==================================================
 
-5.5 Reproducing the release
+6.5 Reproducing the release
 ---------------------------
 
 The release run is repeated with the following commands, with ``build`` a

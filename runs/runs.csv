@@ -44,3 +44,6 @@ grade-close-01,wagga_rif,6_eco,35.1,0,8.0,,,,,2712c74,flow at 1.2 GHz after the 
 grade-close-01,wagga_rif,6_eco,28.0,0,8.2,,,,,7cf6c8d,6 ps more hold margin at the partitions' clock pins and trim of resized cells; flat +44.1 ps; sign-off +40.0 ps setup and +3.6 ps hold (build b16)
 release-2.0,rif_port,final,13.9,0,5.8,,0,2346,12499,904ea35,release run r11; SIGNOFF PASS at both grades under the release bars (+98.9 ps setup at 1 GHz); record compared
 release-2.0,wagga_rif,final,40.0,0,3.6,,0,7216,43589,904ea35,release run r11 at 1.2 GHz; SIGNOFF FAIL on the setup goal alone (+42 ps); every own check passes; flat +44.1 ps
+top-eco-02,wagga_rif,6_eco,32.5,0,8.4,,,7158,42519,5ba229e,build b17; 38 scan-hop hold cells and the slew buffer sized for setup; flat +51.8 ps at 1.2 GHz; sign-off +47.7 ps setup and +6.3 ps hold
+release-2.1,rif_port,final,13.9,0,5.8,,0,2346,12499,5ba229e,build b17; SIGNOFF PASS at both grades under the release bars; record of release 2.0 compared
+release-2.1,wagga_rif,final,47.7,0,6.3,,,7158,42519,5ba229e,build b17 at 1.2 GHz; recorded; release-bar runs not ended at landing; own checks pass but the strip skew at FF (30.1 ps)
