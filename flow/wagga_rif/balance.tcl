@@ -261,3 +261,201 @@ proc remove_balance_buffers {names} {
   }
   puts "clock: [llength $names] balance buffers out, $cleared joined nets to route again"
 }
+
+# The rounds above aim at SS alone. A subtree near the tree's root, with
+# short wires and more cells on its way, then comes early at FF, where the
+# cells speed up more than the wires: on build b17 the centre tap's free
+# registers and the update unit's capture gate stood 15 to 20 ps ahead of
+# the other subtrees at FF (means 291.5 and 294.4 ps against 305.0 to
+# 318.7 ps) and in the middle at SS, which made the tree 30.1 ps wide at FF
+# and 17.4 ps at SS. A cell moves a subtree about twice as far at SS as at
+# FF (one more RVT buffer: 21 and 11 ps on b17), so each early subtree can
+# only be traded along that slope, and the two corners' ranges meet at one
+# delay for each. One buffer after the other, each on the subtree then
+# earliest at FF, overshot that point: 29.2 ps at SS and 25.4 ps at FF in
+# flat timing on b17 with such a round (runs/top-eco-03.rst).
+#
+# So the subtrees that lie more than 8 ps ahead of the median at FF (three
+# at most) are changed together. Each has these choices:
+# - as it is;
+# - another threshold for one of its cells (driving cell and balance
+#   buffers), at the same size;
+# - one more balance buffer at its clock input, in any size and threshold
+#   of the balance sizes, with the subtree's other cells as they are or all
+#   at the lowest threshold.
+# Each choice is measured on the subtree's sample at both corners, and the
+# combination that leaves the wider of the two corners' ranges of subtree
+# means narrowest is taken, if it narrows it by 0.5 ps or more.
+
+# The cell's masters of the same size in each threshold that the libraries
+# hold
+proc threshold_choices {master} {
+  regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> base
+  set choices {}
+  foreach flavor {R L SL} {
+    if {[llength [get_lib_cells -quiet */$base$flavor]]} {
+      lappend choices $base$flavor
+    }
+  }
+  return $choices
+}
+
+# The choices of one subtree as {slow fast kind masters}, where masters
+# lists {cell master} pairs and, for an added buffer, the new buffer's
+# master first
+proc fast_corner_choices {driver sample setup_scene hold_scene name buffer} {
+  set choices [list [list [sample_mean $sample $setup_scene] [sample_mean $sample $hold_scene] keep {}]]
+  set cells [lmap cell [concat [list $driver] [balance_chain $driver $name]] {$cell getName}]
+  set originals [lmap cell $cells {get_property [get_cells $cell] ref_name}]
+  foreach cell $cells original $originals {
+    foreach master [threshold_choices $original] {
+      if {$master ne $original} {
+        replace_cell [get_cells $cell] $master
+        lappend choices [list [sample_mean $sample $setup_scene] [sample_mean $sample $hold_scene] swap [list [list $cell $master]]]
+      }
+    }
+    replace_cell [get_cells $cell] $original
+  }
+  set place [$driver getLocation]
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins [$driver getName]/[clock_input_pin $driver]] \
+    -location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]] \
+    -buffer_name $name -net_name $name
+  set new [[lindex [balance_chain $driver $name] 0] getName]
+  set lowest [lmap master $originals {lindex [threshold_choices $master] end}]
+  foreach masters [list $originals $lowest] {
+    foreach cell $cells master $masters {
+      replace_cell [get_cells $cell] $master
+    }
+    foreach size $::buffer_sizes {
+      foreach master [threshold_choices [regsub {^BUF[^_]*} $buffer $size]] {
+        replace_cell [get_cells $new] $master
+        set pairs [list [list "" $master]]
+        foreach cell $cells other $masters original $originals {
+          if {$other ne $original} {
+            lappend pairs [list $cell $other]
+          }
+        }
+        lappend choices [list [sample_mean $sample $setup_scene] [sample_mean $sample $hold_scene] add $pairs]
+      }
+    }
+  }
+  foreach cell $cells original $originals {
+    replace_cell [get_cells $cell] $original
+  }
+  remove_balance_buffers [list $new]
+  return $choices
+}
+
+proc fast_corner_balance {roots setup_scene hold_scene name buffer} {
+  set samples {}
+  set slow {}
+  set fast {}
+  foreach root $roots {
+    set sample [tap_sample $root 16]
+    lappend samples $sample
+    lappend slow [sample_mean $sample $setup_scene]
+    lappend fast [sample_mean $sample $hold_scene]
+  }
+  set range [expr {max([tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow], \
+                       [tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast])}]
+  puts [format "clock: subtree means %.1f to %.1f ps at %s, %.1f to %.1f ps at %s" \
+    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] $setup_scene \
+    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] $hold_scene]
+  set median [lindex [lsort -real $fast] [expr {[llength $fast] / 2}]]
+  set order [lsort -real -index 0 [lmap f $fast index [lsearch -all -regexp $fast .] {list $f $index}]]
+  set early {}
+  foreach entry $order {
+    lassign $entry f index
+    if {$f < $median - 8.0 && [llength $early] < 3} {
+      lappend early $index
+    }
+  }
+  if {![llength $early]} {
+    puts "clock: no subtree more than 8 ps ahead of the median at $hold_scene"
+    return
+  }
+  # The ranges of the other subtrees, and each early one's choices
+  set rest_slow {}
+  set rest_fast {}
+  foreach s $slow f $fast index [lsearch -all -regexp $fast .] {
+    if {$index ni $early} {
+      lappend rest_slow $s
+      lappend rest_fast $f
+    }
+  }
+  set bounds [list [tcl::mathfunc::min {*}$rest_slow] [tcl::mathfunc::max {*}$rest_slow] \
+                   [tcl::mathfunc::min {*}$rest_fast] [tcl::mathfunc::max {*}$rest_fast]]
+  set tables {}
+  foreach index $early {
+    set driver [[[lindex $roots $index] getFirstOutput] getInst]
+    lappend tables [fast_corner_choices $driver [lindex $samples $index] $setup_scene $hold_scene $name $buffer]
+  }
+  # Every combination of the early subtrees' choices
+  set best {}
+  set picks [lrepeat [llength $early] 0]
+  while {1} {
+    lassign $bounds slow_low slow_high fast_low fast_high
+    foreach table $tables pick $picks {
+      lassign [lindex $table $pick] s f
+      set slow_low  [expr {min($slow_low, $s)}]
+      set slow_high [expr {max($slow_high, $s)}]
+      set fast_low  [expr {min($fast_low, $f)}]
+      set fast_high [expr {max($fast_high, $f)}]
+    }
+    set wide [expr {max($slow_high - $slow_low, $fast_high - $fast_low)}]
+    set score [expr {$wide + 0.01 * ($slow_high - $slow_low + $fast_high - $fast_low)}]
+    if {![llength $best] || $score < [lindex $best 0]} {
+      set best [list $score $wide $picks]
+    }
+    # The next combination
+    set position 0
+    while {$position < [llength $picks]} {
+      lset picks $position [expr {[lindex $picks $position] + 1}]
+      if {[lindex $picks $position] < [llength [lindex $tables $position]]} {
+        break
+      }
+      lset picks $position 0
+      incr position
+    }
+    if {$position == [llength $picks]} {
+      break
+    }
+  }
+  lassign $best score wide picks
+  if {$wide > $range - 0.5} {
+    puts [format "clock: no change for the fast corner narrows the wider range of subtree means (%.1f ps)" $range]
+    return
+  }
+  set added 0
+  set swapped 0
+  foreach index $early table $tables pick $picks {
+    lassign [lindex $table $pick] s f kind pairs
+    set driver [[[lindex $roots $index] getFirstOutput] getInst]
+    if {$kind eq "add"} {
+      set place [$driver getLocation]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins [$driver getName]/[clock_input_pin $driver]] \
+        -location [list [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]] \
+        -buffer_name $name -net_name $name
+      lset pairs 0 0 [[lindex [balance_chain $driver $name] 0] getName]
+      incr added
+    }
+    foreach pair $pairs {
+      lassign $pair cell master
+      replace_cell [get_cells $cell] $master
+      if {$kind ne "add" || $cell ne [lindex $pairs 0 0]} {
+        incr swapped
+      }
+    }
+    set sample [lindex $samples $index]
+    set s_now [sample_mean $sample $setup_scene]
+    set f_now [sample_mean $sample $hold_scene]
+    puts [format "clock: %s at %s (%s): %.1f to %.1f ps at %s, %.1f to %.1f ps at %s (%.1f and %.1f ps measured)" \
+      $kind [$driver getName] [join [lmap pair $pairs {join $pair " "}] ", "] [lindex $slow $index] $s $setup_scene \
+      [lindex $fast $index] $f $hold_scene $s_now $f_now]
+    lset slow $index $s_now
+    lset fast $index $f_now
+  }
+  puts [format "clock: %d balance buffers in and %d thresholds changed for the fast corner, subtree means %.1f to %.1f ps at %s, %.1f to %.1f ps at %s (planned wider range %.1f ps, was %.1f ps)" \
+    $added $swapped [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] $setup_scene \
+    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] $hold_scene $wide $range]
+}

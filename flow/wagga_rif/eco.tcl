@@ -38,6 +38,8 @@ proc mean {values} {
 #   core clock mux bring the strip's mean near the partitions' mean; in
 #   shift the ring registers follow the strip's;
 # - fine: the subtrees are sized again, and the ring is topped up in shift;
+# - fast: the subtrees that the rounds at SS leave early at FF get a buffer
+#   or another threshold where that narrows the wider corner's range;
 # - offset rounds: whole buffers after the core clock mux in or out, or
 #   their sizes, to the offset's target.
 # A balance buffer in a chain, driving the next one, adds about 17 ps at SS
@@ -142,6 +144,14 @@ size_subtree_balance $roots func_$::setup_corner subtree_balance
 size_subtree_balance $pins func_$::setup_corner partition_balance
 add_balance_buffers $ring_root [ring_buffers_needed $ring_pins] ring_topup
 route_changes fine
+
+# The subtrees early at FF take, together, the buffers and thresholds that
+# leave the wider of the two corners' ranges of subtree means narrowest
+# (flow/wagga_rif/balance.tcl). The offset rounds below move every subtree
+# together and leave the ranges as they are.
+begin_changes
+fast_corner_balance $roots func_$::setup_corner func_$::hold_corner subtree_balance $::balance_buffer
+route_changes fast
 
 set step $::chain_step
 set last_offset $offset
