@@ -17,22 +17,16 @@ for a failing test: a ring reset that drops the response of a counter or
 ``LOG_STATUS`` read no longer lets a later COUNTER_CLEAR or LOG_FREE bit 4
 remove what software has not read (*Wagga-RIF interface*, section 6.4). The
 partition is built from release 2.0's RTL and scripts and gives the same
-layout. The top is laid out again. On build b17, ``rif_port`` and
-``rif_port_1200`` gave SIGNOFF PASS under the release bars in ``func``,
-``shift`` and ``capture``, with release 2.0's records compared. The 1 GHz
-top was recorded in a run of its own, which passed
-every check that it ran, ``slack`` and ``goals`` among them, with ``power``
-passing in a second run after the first had found the partition's report
-missing. The 1.2 GHz top's recording
-run had passed every check reached, ``slack`` and ``power`` among them, but
-had not ended at landing. Setup at SS in ``func`` is +140.7 ps at 1 GHz and
-+47.7 ps at 1.2 GHz against the +42 ps goal, and hold at FF +6.3 ps. The
-tops' runs under the release bars had passed every check reached (DRC, LVS,
-equivalence, bench, coverage, mutants, IR and power at 1 GHz) but had not
-finished when this release landed, so the tops are not signed off under the
-release bars. Every own check and its bad-input case passed but one row of
-the level figures, the strip tree's skew at FF (30.1 ps against the own 30
-ps bound).
+layout. The top is laid out again, and its ECO stage now balances the strip
+tree at FF as well as at SS. In release run ``release-2.1`` (build r13, from
+a clean checkout) the sign-off command gave SIGNOFF PASS under the release
+bars in ``func``, ``shift`` and ``capture`` on all four configurations:
+``rif_port`` and ``rif_port_1200`` with 30 checks, ``wagga_rif`` and
+``wagga_rif_1200`` with 31, DRC and record included. Setup at SS in ``func``
+is +139.9 ps at 1 GHz and +46.9 ps at 1.2 GHz against the +42 ps goal, and
+hold at FF +6.4 ps. Every own check passed at both grades and every
+bad-input case failed as expected. The views check gave 48 results with none
+failed and no model arc optimistic, and ``signoff/pending`` is empty.
 
 1.2 Changes from release 2.0
 ----------------------------
@@ -72,6 +66,19 @@ record that shows it.
      - it put a ``BUFx2`` on ``bc_data[123]`` into ``u_port0``, and flat
        timing at 1.2 GHz fell to +29.2 ps
      - *top-eco-02*
+   * - the top's ECO stage takes a round after the balance rounds at SS:
+       the subtrees more than 8 ps ahead of the median at FF get, together,
+       the buffers and thresholds that leave the wider corner's range of
+       subtree means narrowest
+     - the strip tree was 30.1 ps wide at FF against the own 30 ps bound
+       (17.4 ps at SS); two subtrees near the tree's root were 10 to 14 ps
+       early at FF. Now 20.6 ps at SS and 19.9 ps at FF
+     - *top-eco-03*
+   * - ``eco/`` holds release 1.3's ECO again, outside the build and CI, to
+       be run at commit 4ffc709
+     - the scripts and patches of an ECO that the layout no longer needs
+       stay in the tree
+     - none
    * - the ``func`` crossing entry from a ring lockup latch to ``scan_out``
        leaves ``signoff/wagga_rif_common.toml``
      - every chain of the new strip ends on a core-clock register, and the
@@ -91,33 +98,33 @@ record that shows it.
 ----------------------
 
 Build b17 was started from an empty folder at commit a754688. The top's
-ECO stage was built again at commits 72b83a9 and 5ba229e
-(``runs/top-eco-02.rst``), and the partition did not change. On b17 the
-partition was signed off under the release bars at both grades, with its
-record of release 2.0 compared. The tops were recorded in runs of their own,
-and their runs under the release bars were started but had not finished
-when the release landed. The own checks, the views and their checks were
-run (``runs/release-2.1.rst``).
-No run from a clean checkout was made for release 2.1. The figures of the
+ECO stage was built again at commits 72b83a9, 5ba229e and f94c456
+(``runs/top-eco-02.rst``, ``runs/top-eco-03.rst``), and the partition did
+not change. The tops were recorded on b17 in runs of their own. Release run
+``release-2.1`` then built both levels from a clean clone of f94c456 into
+an empty folder (build r13), with layouts equal to b17's, and ran ``make -k
+-j2 signoff SIGNOFF_FLAGS=--release THREADS=8`` at 4d494a8, which adds only
+the records and a run record (``runs/release-2.1.rst``). The figures of the
 layouts are given in the following table. SRAM arcs, power and IR rest on
 the SRAM's typical-only view and are estimates.
 
 =================================== ================= ================= ==========================
-Figure                              ``rif_port``      ``wagga_rif``     Source on b17     
+Figure                              ``rif_port``      ``wagga_rif``     Source on r13
 =================================== ================= ================= ==========================
 cells synthesized                   10,534            33,694            sign-off ``size``
-cells as placed, final              12,499            42,519            sign-off ``placement``
-hold cells of the ECO stage         398               1,013 and 38 on   flow logs, ``6_eco``
-                                                      scan hops (15
-                                                      trimmed)
-RVT / LVT / SLVT share of cells     45.5 / 52.1 /     73.7 / 18.6 /     own ``check-figures``
+cells as placed, final              12,499            42,574            sign-off ``placement``
+hold cells of the ECO stage         398               1,038 and 39 on   flow logs, ``6_eco``
+                                                      scan hops (13
+                                                      made smaller)
+RVT / LVT / SLVT share of cells     45.5 / 52.1 /     74.2 / 18.1 /     own ``check-figures``
                                     2.5%              7.7%
 leakage at SS                       0.156 mW          0.567 mW, top     own ``check-ir``
                                                       logic alone
-power at the workload, 1 / 1.2 GHz  16.2 / 19.2 mW    139.3 mW at 1 GHz sign-off ``power``
-                                                      with 8 partitions (estimate)
-hold at FF, func                    +8.2 ps           +6.3 ps           sign-off ``slack``
-setup at SS, func, 1 / 1.2 GHz      +98.9 / +13.9 ps  +140.7 / +47.7 ps sign-off ``slack``
+power at the workload, 1 / 1.2 GHz  16.2 / 19.2 mW    139.4 / 164.9 mW, sign-off ``power``
+                                                      8 partitions      (estimate)
+hold at FF, func                    +8.2 ps           +6.4 ps           sign-off ``slack``
+setup at SS, func, 1 / 1.2 GHz      +98.9 / +13.9 ps  +139.9 / +46.9 ps sign-off ``slack``
+strip tree skew, SS / FF            none              20.6 / 19.9 ps    own ``check-figures``
 utilization                         54.06%            84.95% of core    own ``check-figures``,
                                                                         sign-off
 =================================== ================= ================= ==========================
@@ -126,10 +133,9 @@ utilization                         54.06%            84.95% of core    own ``ch
 --------------
 
 The items that stand open in release 2.1 are listed in the following
-table. ``signoff/pending`` holds one row, the strip tree's skew at FF.
-The items of release 2.0 (section 2.4) stand unless the table says
-otherwise, and the top's setup goal at 1.2 GHz is met in the recording run
-and in flat timing.
+table. ``signoff/pending`` is empty. The items of release 2.0 (section 2.4)
+stand unless the table says otherwise, and the top's setup goal at 1.2 GHz
+is met at sign-off and in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +144,6 @@ and in flat timing.
    * - Item
      - Figure
      - Cause and state
-   * - strip tree skew at FF
-     - 30.1 ps (``scan_clk4`` in shift 30.2 ps), against the own 30 ps
-       bound
-     - The balance rounds of the ECO stage work at SS, where the skew is
-       17.4 ps. Release 2.0 had 28.5 ps at FF. Sign-off's clock checks
-       pass, and the hold that the skew costs is repaired at FF.
    * - extraction of the clock trunks
      - sign-off reads the partitions' trunks about 7% heavier, and the
        strip's trunk branches up to 11 ps apart from the flow at FF
@@ -151,14 +151,12 @@ and in flat timing.
        and 8 ps more on scan hops. A data path between strip registers on
        two trunk branches keeps only the 8 ps margin. The cause of the
        difference was not traced.
-   * - tops under the release bars
-     - runs not finished at landing
-     - Both tops were recorded on build b17, where they were built, and
-       their recording runs passed every check that they ran. Their runs
-       under the release bars, which need those records, were started
-       after them and had not ended when the release landed. No release
-       run from a clean checkout was made. The partition's layout matched
-       release 2.0's records.
+   * - strip tree balanced on samples
+     - 20.6 / 19.9 ps at SS / FF, against 30 ps
+     - The balance rounds judge each subtree on 16 of its registers, and
+       the round at FF takes at most three early subtrees. The flow's
+       planned range of subtree means (19.1 ps) and the own check's skew
+       over every register differ by the subtrees' own spread.
    * - surviving mutants, top
      - 3 of 30 (90%, at least 85%)
      - The request synchronizer's output of ``u_core_access`` inverted, a
@@ -184,7 +182,9 @@ empty folder outside the checkout. The layout of both levels is built
 against the grade in ``GRADE``, whose default, 1200, is the released one.
 Release 2.0 and release 1.3 are built from their own commits with their
 own scripts and ``runs/signoff.csv``, as given in the following commands,
-and the older releases as section 2.5 gives.
+and the older releases as section 2.5 gives. Release 1.3's ECO, kept in
+``eco/`` outside the build, runs only at 4ffc709, where its make files and
+sign-off configuration stand in place.
 
 .. code-block:: sh
 

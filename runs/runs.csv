@@ -45,5 +45,6 @@ grade-close-01,wagga_rif,6_eco,28.0,0,8.2,,,,,7cf6c8d,6 ps more hold margin at t
 release-2.0,rif_port,final,13.9,0,5.8,,0,2346,12499,904ea35,release run r11; SIGNOFF PASS at both grades under the release bars (+98.9 ps setup at 1 GHz); record compared
 release-2.0,wagga_rif,final,40.0,0,3.6,,0,7216,43589,904ea35,release run r11 at 1.2 GHz; SIGNOFF FAIL on the setup goal alone (+42 ps); every own check passes; flat +44.1 ps
 top-eco-02,wagga_rif,6_eco,32.5,0,8.4,,,7158,42519,5ba229e,build b17; 38 scan-hop hold cells and the slew buffer sized for setup; flat +51.8 ps at 1.2 GHz; sign-off +47.7 ps setup and +6.3 ps hold
-release-2.1,rif_port,final,13.9,0,5.8,,0,2346,12499,5ba229e,build b17; SIGNOFF PASS at both grades under the release bars; record of release 2.0 compared
-release-2.1,wagga_rif,final,47.7,0,6.3,,,7158,42519,5ba229e,build b17 at 1.2 GHz; recorded; release-bar runs not ended at landing; own checks pass but the strip skew at FF (30.1 ps)
+top-eco-03,wagga_rif,6_eco,30.6,0,8.1,,,7164,42574,f94c456,build b17; the early subtrees at FF take a buffer and SLVT together; strip tree 20.6 / 19.9 ps at SS / FF (was 17.4 / 30.1); flat +48.7 ps at 1.2 GHz
+release-2.1,rif_port,final,13.9,0,5.8,,0,2346,12499,4d494a8,release run r13 from a clean clone of f94c456; SIGNOFF PASS at both grades under the release bars; record compared
+release-2.1,wagga_rif,final,46.9,0,6.4,,0,7164,42574,4d494a8,release run r13 at 1.2 GHz; SIGNOFF PASS at both grades under the release bars (31 checks; +139.9 ps at 1 GHz); every own check passes; flat +48.7 ps
